@@ -1,0 +1,26 @@
+// Reset synchronizer with asynchronous assertion and synchronous release.
+module str_reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  input  logic test_mode,
+  output logic rst_n_sync
+);
+
+  logic stage1;
+  logic stage2;
+
+  // These two flops are the only asynchronous ones and stay out of the scan chains.
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan test drives the reset straight from the port
+  assign rst_n_sync = test_mode ? rst_n_async : stage2;
+
+endmodule
