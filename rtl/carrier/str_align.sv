@@ -1,0 +1,53 @@
+// Groups T/2 samples into symbol pairs of midpoint and on-time sample.
+module str_align (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        adv,
+  input  logic        r0_valid,
+  input  logic [23:0] r0,
+  input  logic        r1_valid,
+  input  logic [23:0] r1,
+  output logic        sym_valid,
+  output logic [23:0] mid,
+  output logic [23:0] on
+);
+
+  logic        pend_valid;
+  logic [23:0] pend;
+
+  // SAMPLE LIST
+  logic [1:0]  count;
+  logic [23:0] first;
+  logic [23:0] second;
+  logic        issue;
+
+  assign count  = 2'(pend_valid) + 2'(r0_valid) + 2'(r1_valid);
+  assign first  = pend_valid ? pend : r0_valid ? r0 : r1;
+  assign second = (pend_valid && r0_valid) ? r0 : r1;
+  assign issue  = (count >= 2'd2);
+
+  // PENDING SAMPLE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+      pend       <= '0;
+    end else if (adv) begin
+      pend_valid <= issue ? (count == 2'd3) : (count == 2'd1);
+      pend       <= issue ? r1 : first;
+    end
+  end
+
+  // SYMBOL PAIR
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sym_valid <= 1'b0;
+      mid       <= '0;
+      on        <= '0;
+    end else if (adv) begin
+      sym_valid <= issue;
+      mid       <= first;
+      on        <= second;
+    end
+  end
+
+endmodule

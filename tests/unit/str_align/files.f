@@ -1,0 +1,2 @@
+rtl/carrier/str_align.sv
+tests/unit/str_align/str_align_tb.sv
