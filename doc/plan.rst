@@ -1,0 +1,179 @@
+Herbertia-STR plan
+==================
+
+Herbertia-STR recovers symbol timing and equalizes four DVB-S2X carriers in the feeder-link gateway
+demodulator, between the channelizer and the LDPC decoder cluster. Each carrier takes two complex 12-bit
+samples per 1.41 GHz clock (2.82 GS/s), interpolates them to T/2 spacing under a Gardner timing loop,
+equalizes them with a decision-directed LMS equalizer of ``EQ_TAPS`` complex T/2-spaced taps, and delivers
+at most one symbol per clock. The top merges the four symbol streams onto one credit link to the decoders.
+The block is built in ASAP7 at 709 ps.
+
+The interface document specifies the ports, registers and protocols, and the carrier datapath document
+the arithmetic of a carrier, step by step. This document gives the structure, the floorplan, the clocks,
+resets and power, and the derivation of the main sizes and margins.
+
+Structure
+---------
+
+We build two levels. The carrier partition ``str_carrier`` is hardened once and placed four times
+(``u_carrier0`` to ``u_carrier3``). The top ``str_top`` holds the sample pipelines, the register port,
+the symbol merge and the link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - ``str_elastic``
+     - carrier
+     - input elastic buffer, two 64x64 SRAMs (256 samples), and the read window that makes the step enable
+   * - ``str_nco``
+     - carrier
+     - 32-bit timing NCO, two sample intervals a step, and the mu multiply
+   * - ``str_farrow`` (two)
+     - carrier
+     - piecewise-parabolic interpolators, one for each sample interval of a step
+   * - ``str_align``
+     - carrier
+     - groups T/2 samples into symbol pairs, at most one a step
+   * - ``str_equalizer``
+     - carrier
+     - complex T/2-spaced FIR, on-time and midpoint outputs, each array with its own tap copy
+   * - ``str_slicer``
+     - carrier
+     - hard decisions for QPSK, 8PSK, 16APSK and 32APSK
+   * - ``str_lms``
+     - carrier
+     - time-shared decision-directed LMS updater and the regressor store
+   * - ``str_ted``
+     - carrier
+     - Gardner detector on the equalizer outputs
+   * - ``str_centroid``
+     - carrier
+     - energy-weighted tap position, one tap a step
+   * - ``str_loop_filter``
+     - carrier
+     - return register and proportional-integral filter with the centroid term
+   * - ``str_carrier_regs``
+     - carrier
+     - the partition's registers, shadow copies and status
+   * - ``str_sample_pipe`` (four)
+     - top
+     - one register stage for each carrier's samples at the west edge
+   * - ``str_merge`` (four)
+     - top
+     - packs symbols into 64-bit words in two 128x64 SRAMs (512 symbols)
+   * - ``str_link``
+     - top
+     - credit counters, credit-weighted round robin, beat multiplexer and the link registers
+   * - ``str_regs``
+     - top
+     - the register port, its crossing and the configuration bus
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only through the wrappers
+``str_ram_64x64``, ``str_ram_128x64``, ``str_clock_gate``, ``str_sync`` and ``str_reset_sync``. The
+fakeregfile behavioural models shipped with the platform have other ports than the macros, so
+``rtl/models/`` holds our own. The fakeregfile Liberty is a typical-only view, so timing through it carries
+a 10% derate and every figure that rests on it is an estimate.
+
+Main sizes and margins
+----------------------
+
+- Sample rate 2 x 1.41 = 2.82 GS/s. At 1.2 Gbaud the T/2 strobe rate is 2.4 G/s, below the sample rate, so a
+  sample interval holds at most one strobe and two interpolators serve a step. ``M / 2^32 = 2 Rs / fs`` is
+  at most 0.851.
+- A carrier consumes exactly one pair a step, and the channelizer offers at most one pair a cycle, so the
+  elastic buffer fills only under ``hold``. Its 128 pairs cover 128 cycles of hold.
+- The merge buffer holds 512 symbols, 422 ns of one carrier at 1.212 Gsym/s, or about 590 cycles without
+  credits.
+- The link carries 4 symbols a cycle, 5,640 Msym/s, against 4,848 Msym/s for four carriers offered 1%
+  above 1.2 Gbaud: 86% of its capacity.
+- Timing loop: 15 steps against 20; LMS loop: 9 steps against 10 (carrier datapath document).
+- Decoder link: an output delay of 461 ps leaves 709 - 461 - 21 = 227 ps after setup uncertainty, counted
+  from the mean clock arrival at the link registers, for clock to output, wire and port buffer. This
+  allows no logic between the link registers and the pins.
+- Channelizer input: 284 ps of input delay leaves 404 ps to the sample pipeline registers at the west edge.
+- Register port: 5 ns each way at 100 MHz leaves 5 ns for the port registers.
+
+Floorplan
+---------
+
+The first outline came from 75,000 cells at about 0.13 um2 each plus two 8.36 x 28 um macros at 62%
+utilization. The outline is set again from the first synthesis at full size (``runs/``) and then held as a
+goal on die area.
+
+Partition, about 203 x 81 um (2.5:1). Samples enter on the west edge, and symbols and the configuration
+bus leave on the east edge. The two input macros stand one above the other about 10 um inside the west
+edge, mirrored so that their pins face east towards the window and the interpolators, with room beside
+the pins for hold buffers. The NCO, loop filter and interpolators sit behind them, so the timing loop
+closes in the west third. The on-time multiplier array fills the north half of the middle and the
+midpoint array the south half, with the tap registers, LMS updaters and regressor store in a band along
+the centre line. The slicer, Gardner detector and output registers sit at the east end, and the Gardner
+error returns west through the return register. ``clk`` enters at the middle of the south edge, and the
+scan, reset and test pins sit on the west edge.
+
+Top, about 266 x 372 um (1.4:1). The four partitions stack north to south in carrier order with 12 um
+channels between them and a 10 um channel along the south edge: 4 x 81 + 3 x 12 + 10 = 370 um of height.
+A 10 um west strip holds the sample pipelines level with their partitions and carries the scan and reset
+wiring to the south edge. An east strip of about 49 um holds each carrier's merge logic and its two
+macros level with its partition. The macros form one column 8 um inside the east core edge with their pins
+facing west, and the band between that column and the edge holds the link output and credit registers.
+The ``dec_`` pins are centred on the east edge, the ``chn_`` pins lie on the west edge in carrier order,
+and the register port, scan, clocks and resets sit on the south edge. Every partition is placed R0.
+
+Clocks
+------
+
+============  ==========================  =======  =======
+clock         source                      func     shift
+============  ==========================  =======  =======
+``clk``       port ``clk``, core, SRAMs   709 ps   10 ns
+``reg_clk``   port ``reg_clk``, port      10 ns    10 ns
+============  ==========================  =======  =======
+
+The two clocks are asynchronous. Setup uncertainty is 21 ps and hold uncertainty 5 ps in every mode, with
+5% OCV, at SS 0.63 V 100 C for setup and at SS and FF for hold. Max transition on data nets is 150 ps.
+
+The top's ``clk`` enters at the middle of the south edge and runs north in the east strip, with a branch
+along each partition's south channel to its clock pin. The partition's tree starts at its south-edge pin.
+The top's tree is balanced against the partition's insertion delay as its timing views give it. The SRAM
+clock pins are taken off the tree builder's macro tree and joined to the register tree, so that they are
+clocked with their flops.
+
+Crossings between the clocks exist only in the register port: a four-phase request and acknowledge with
+two-flop synchronizers, with address, write enable and data held in ``reg_clk`` registers and read data
+held in ``clk`` registers while the handshake is in the state that reads them. Each such path keeps a
+bound of one ``clk`` period (``set_max_delay -ignore_clock_latency``) and no hold check.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``reg_rst_n`` for ``reg_clk``,
+asserted asynchronously into a reset synchronizer and released synchronously. ``reg_rst_n`` has a second
+synchronizer into ``clk`` for the core side of the register port. Every other flop uses the synchronized
+reset as a synchronous reset, through a pipelined reset tree, because ASAP7 scan flops have no
+asynchronous reset. The clock-gate wrapper opens the clock while its leaf reset is active, so gated
+registers are cleared too. In ``shift`` the synchronizer output is bypassed by the reset port under
+``test_mode``. The minimum lengths and what each reset does alone are in the interface document.
+
+Test
+----
+
+``func`` holds ``scan_en`` and ``test_mode`` at 0; ``shift`` holds both at 1 and runs both clocks at
+100 MHz. Full scan uses ASAP7 SDFH flops, which have only QN, so chains invert. Chains never mix clocks and
+never end on a synchronizer's first stage. Each partition has 16 chains and the top 8, one of them on
+``reg_clk``, so the top has 72 scan inputs and outputs. The reset-synchronizer flops are the only flops
+outside the chains. Clock gates are ASAP7 ICG cells with SE driven by ``scan_en``.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7
+straps over the partitions and M8 and M9 straps over the whole die, fed at supply bumps on a 50 um pitch
+for each rail. The sign-off run takes as sources the points where the M9 straps cross each 16 um bump pad.
+Static IR drop is 3% per rail in total, shared as 0.5% inside a partition and 2.5% at the top, because at
+about 2 W/mm2 the top grid carries the whole block's current from the bumps. Each ``fakeregfile_64x64``
+counts 3 mW and each ``fakeregfile_128x64`` 4 mW.
+
+Signal routing is M1 to M6 in the partitions and up to M7 at the top. M8 and M9 carry only power.
