@@ -3,6 +3,7 @@ module str_align (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        adv,
+  input  logic        scan_en,
   input  logic        r0_valid,
   input  logic [23:0] r0,
   input  logic        r1_valid,
@@ -26,27 +27,42 @@ module str_align (
   assign second = (pend_valid && r0_valid) ? r0 : r1;
   assign issue  = (count >= 2'd2);
 
-  // PENDING SAMPLE
+  // FLAGS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend_valid <= 1'b0;
-      pend       <= '0;
+      sym_valid  <= 1'b0;
     end else if (adv) begin
       pend_valid <= issue ? (count == 2'd3) : (count == 2'd1);
-      pend       <= issue ? r1 : first;
+      sym_valid  <= issue;
+    end
+  end
+
+  // PENDING SAMPLE
+  logic pend_clk;
+
+  str_clock_gate u_gate_pend (.clk(clk), .en(adv & (count != 2'd0)), .rst_n(rst_n), .scan_en(scan_en), .gclk(pend_clk));
+
+  always_ff @(posedge pend_clk) begin
+    if (!rst_n) begin
+      pend <= '0;
+    end else begin
+      pend <= issue ? r1 : first;
     end
   end
 
   // SYMBOL PAIR
-  always_ff @(posedge clk) begin
+  logic pair_clk;
+
+  str_clock_gate u_gate_pair (.clk(clk), .en(adv & issue), .rst_n(rst_n), .scan_en(scan_en), .gclk(pair_clk));
+
+  always_ff @(posedge pair_clk) begin
     if (!rst_n) begin
-      sym_valid <= 1'b0;
-      mid       <= '0;
-      on        <= '0;
-    end else if (adv) begin
-      sym_valid <= issue;
-      mid       <= first;
-      on        <= second;
+      mid <= '0;
+      on  <= '0;
+    end else begin
+      mid <= first;
+      on  <= second;
     end
   end
 

@@ -3,6 +3,7 @@ module str_farrow (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        adv,
+  input  logic        scan_en,
   input  logic        strobe,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] mu,            // interpolation uses mu[15:4]
@@ -28,16 +29,31 @@ module str_farrow (
     end
   end
 
+  // STAGE CLOCKS
+  // Each stage loads only at a step that carries a strobe into it.
+  logic [3:0] stage_clk;
+
+  str_clock_gate u_gate_stage1 (.clk(clk), .en(adv & strobe), .rst_n(rst_n), .scan_en(scan_en), .gclk(stage_clk[0]));
+  str_clock_gate u_gate_stage2 (.clk(clk), .en(adv & valid_stage[0]), .rst_n(rst_n), .scan_en(scan_en), .gclk(stage_clk[1]));
+  str_clock_gate u_gate_stage3 (.clk(clk), .en(adv & valid_stage[1]), .rst_n(rst_n), .scan_en(scan_en), .gclk(stage_clk[2]));
+  str_clock_gate u_gate_stage4 (.clk(clk), .en(adv & valid_stage[2]), .rst_n(rst_n), .scan_en(scan_en), .gclk(stage_clk[3]));
+
   // FRACTION
   logic [11:0] fraction_stage1;
   logic [11:0] fraction_stage2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     if (!rst_n) begin
       fraction_stage1 <= '0;
-      fraction_stage2 <= '0;
-    end else if (adv) begin
+    end else begin
       fraction_stage1 <= mu[15:4];
+    end
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    if (!rst_n) begin
+      fraction_stage2 <= '0;
+    end else begin
       fraction_stage2 <= fraction_stage1;
     end
   end
@@ -65,12 +81,12 @@ module str_farrow (
     logic signed [14:0] s1;
     logic signed [11:0] center_stage1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[0]) begin
       if (!rst_n) begin
         s2            <= '0;
         s1            <= '0;
         center_stage1 <= '0;
-      end else if (adv) begin
+      end else begin
         s2            <= s2_next;
         s1            <= s1_next;
         center_stage1 <= sample_0;
@@ -89,11 +105,11 @@ module str_farrow (
     logic signed [15:0] inner;
     logic signed [11:0] center_stage2;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[1]) begin
       if (!rst_n) begin
         inner         <= '0;
         center_stage2 <= '0;
-      end else if (adv) begin
+      end else begin
         inner         <= inner_next;
         center_stage2 <= center_stage1;
       end
@@ -111,11 +127,11 @@ module str_farrow (
     logic signed [15:0] outer;
     logic signed [11:0] center_stage3;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[2]) begin
       if (!rst_n) begin
         outer         <= '0;
         center_stage3 <= '0;
-      end else if (adv) begin
+      end else begin
         outer         <= outer_next;
         center_stage3 <= center_stage2;
       end
@@ -133,10 +149,10 @@ module str_farrow (
 
     logic signed [11:0] result;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[3]) begin
       if (!rst_n) begin
         result <= '0;
-      end else if (adv) begin
+      end else begin
         result <= result_next;
       end
     end

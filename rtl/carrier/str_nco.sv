@@ -3,6 +3,7 @@ module str_nco (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        adv,
+  input  logic        scan_en,
   input  logic [31:0] m_nom,
   input  logic [19:0] recip,
   input  logic [31:0] loop_v,
@@ -45,14 +46,17 @@ module str_nco (
   logic [1:0]  strobe_step;
   logic [15:0] residue0;
   logic [15:0] residue1;
+  logic        step_clk;
 
-  always_ff @(posedge clk) begin
+  str_clock_gate u_gate_step (.clk(clk), .en(adv), .rst_n(rst_n), .scan_en(scan_en), .gclk(step_clk));
+
+  always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       accumulator <= '0;
       strobe_step <= '0;
       residue0    <= '0;
       residue1    <= '0;
-    end else if (adv) begin
+    end else begin
       accumulator <= second_sum[31:0];
       strobe_step <= {wrap1, wrap0};
       residue0    <= residue0_next[31:16];
@@ -77,15 +81,18 @@ module str_nco (
   logic [25:0] product0_high;
   logic [25:0] product1_low;
   logic [25:0] product1_high;
+  logic        product_clk;
 
-  always_ff @(posedge clk) begin
+  str_clock_gate u_gate_product (.clk(clk), .en(adv), .rst_n(rst_n), .scan_en(scan_en), .gclk(product_clk));
+
+  always_ff @(posedge product_clk) begin
     if (!rst_n) begin
       strobe_product <= '0;
       product0_low   <= '0;
       product0_high  <= '0;
       product1_low   <= '0;
       product1_high  <= '0;
-    end else if (adv) begin
+    end else begin
       strobe_product <= strobe_step;
       product0_low   <= product0_low_next;
       product0_high  <= product0_high_next;
@@ -101,18 +108,21 @@ module str_nco (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] mu0_product;
   logic [15:0] mu1_product;
+  logic        mu_clk;
 
   assign product0    = {10'd0, product0_low} + {product0_high, 10'd0};
   assign product1    = {10'd0, product1_low} + {product1_high, 10'd0};
   assign mu0_product = (product0[35:32] != 4'd0) ? 16'hffff : product0[31:16];
   assign mu1_product = (product1[35:32] != 4'd0) ? 16'hffff : product1[31:16];
 
-  always_ff @(posedge clk) begin
+  str_clock_gate u_gate_mu (.clk(clk), .en(adv), .rst_n(rst_n), .scan_en(scan_en), .gclk(mu_clk));
+
+  always_ff @(posedge mu_clk) begin
     if (!rst_n) begin
       strobe <= '0;
       mu0    <= '0;
       mu1    <= '0;
-    end else if (adv) begin
+    end else begin
       strobe <= strobe_product;
       mu0    <= mu0_product;
       mu1    <= mu1_product;

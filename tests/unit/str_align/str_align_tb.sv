@@ -19,6 +19,7 @@ module str_align_tb;
     .clk       (clk),
     .rst_n     (rst_n),
     .adv       (adv),
+    .scan_en   (1'b0),
     .r0_valid  (r0_valid),
     .r0        (r0),
     .r1_valid  (r1_valid),

@@ -20,6 +20,7 @@ module str_farrow_tb;
     .clk     (clk),
     .rst_n   (rst_n),
     .adv     (adv),
+    .scan_en (1'b0),
     .strobe  (strobe),
     .mu      (mu),
     .x_m1    (x_m1),
@@ -60,6 +61,7 @@ module str_farrow_tb;
   logic [24:0] expected [$];
   int          errors = 0;
   int          steps = 0;
+  int          valid_outputs = 0;
 
   task automatic reference_step();
     logic [23:0] value;
@@ -73,7 +75,8 @@ module str_farrow_tb;
   task automatic check_outputs();
     logic [24:0] want;
     want = (expected.size() > 3) ? expected[expected.size() - 4] : '0;
-    if ({r_valid, r} !== want) begin
+    if (r_valid) valid_outputs++;
+    if (r_valid !== want[24] || (r_valid && r !== want[23:0])) begin
       errors++;
       if (errors < 10) $error("step %0d: %b %h, expected %b %h", steps, r_valid, r, want[24], want[23:0]);
     end
@@ -122,7 +125,7 @@ module str_farrow_tb;
       #1;
       check_outputs();
     end
-    if (errors == 0) $display("PASS str_farrow_tb, %0d steps", steps);
+    if (errors == 0) $display("PASS str_farrow_tb, %0d steps, %0d samples checked", steps, valid_outputs);
     else $fatal(1, "FAIL str_farrow_tb: %0d errors", errors);
     $finish;
   end

@@ -15,15 +15,16 @@ module str_nco_tb;
   always #5 clk = ~clk;
 
   str_nco u_dut (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .adv    (adv),
-    .m_nom  (m_nom),
-    .recip  (recip),
-    .loop_v (loop_v),
-    .strobe (strobe),
-    .mu0    (mu0),
-    .mu1    (mu1)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .adv     (adv),
+    .scan_en (1'b0),
+    .m_nom   (m_nom),
+    .recip   (recip),
+    .loop_v  (loop_v),
+    .strobe  (strobe),
+    .mu0     (mu0),
+    .mu1     (mu1)
   );
 
   // REFERENCE
