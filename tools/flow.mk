@@ -1,0 +1,200 @@
+FLOW_MK := $(lastword $(MAKEFILE_LIST))
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build
+FLOW_THREADS ?= 4
+PYTHON ?= python3
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+
+# The layout steps read the functional SDC with the test controls free, so that shift paths are timed and
+# get their hold repair there.
+export FLOW_TEST_PORTS = free
+
+.PHONY: FORCE
+FORCE:
+
+ifeq ($(FLOW_LEVEL),)
+
+# LEVEL TARGETS
+FLOW_LEVELS ?= $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
+FLOW_STEPS := settings synth outline floorplan place report def picture eqcheck early clean
+
+define level_targets
+.PHONY: $(addprefix $(1)-,$(FLOW_STEPS))
+$(addprefix $(1)-,$(FLOW_STEPS)):
+	@$$(MAKE) --no-print-directory -f $(FLOW_MK) FLOW_LEVEL=$(1) $$(patsubst $(1)-%,%,$$@)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
+
+else
+
+# ONE LEVEL
+LEVEL_DIR := $(FLOW_BUILD)/$(FLOW_LEVEL)
+CONFIG := $(or $(FLOW_CONFIG),flow/$(FLOW_LEVEL)/config.mk)
+SETTINGS := $(LEVEL_DIR)/settings.env
+SYNTH_DIR := $(LEVEL_DIR)/synth
+NETLIST := $(SYNTH_DIR)/$(FLOW_LEVEL).v
+RESULTS := $(LEVEL_DIR)/results
+LOGS := $(LEVEL_DIR)/logs
+REPORTS := $(LEVEL_DIR)/reports
+STAMPS := $(LEVEL_DIR)/stamps
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(CONFIG)) \
+       WORK_HOME=$(abspath $(LEVEL_DIR)) RESULTS_DIR=$(abspath $(RESULTS)) LOG_DIR=$(abspath $(LOGS)) \
+       REPORTS_DIR=$(abspath $(REPORTS)) OBJECTS_DIR=$(abspath $(LEVEL_DIR)/objects) \
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$$(FLOW_DONT_USE)'
+IN_SETTINGS = set -a && . $(SETTINGS) && set +a &&
+
+# Each stage depends on a stamp that holds a hash of its inputs. The stamp is rewritten only when that hash
+# changes, so a stage is redone when an input changes its content and never for a newer date alone.
+define write_stamp
+sha256sum | cut -d' ' -f1 > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SETTINGS
+# The flow's variables as the level's configuration and the platform give them.
+SETTING_NAMES := DESIGN_NAME PLATFORM VERILOG_FILES VERILOG_INCLUDE_DIRS SYNTH_BLACKBOXES SDC_FILE \
+                 SYNTH_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL FLOW_DONT_USE \
+                 TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SYNTH_KEEP_MODULES SYNTH_RESET_INPUTS SYNTH_LEAK_PRICE SYNTH_EFFORT \
+                 SYNTH_SDC_DIR FLOW_SDC_FILES FLOW_FLOORPLAN_INPUTS FLOW_PLACE_INPUTS FLOW_OUTLINE_TCL \
+                 FLOW_OUTLINE_FILE LIB_FILES MAX_ROUTING_LAYER MIN_ROUTING_LAYER FLOW_SIGNOFF_SDC \
+                 FLOW_EQCHECK_CONSTANTS FLOW_EQCHECK_REMOVE_PORTS FLOW_EQCHECK_CLOCKS TAP_CELL_NAME LAYER_PARASITICS_FILE PLATFORM_DIR
+
+$(SETTINGS): FORCE
+	@mkdir -p $(dir $@)
+	@$(ORFS) $(addprefix print-,$(SETTING_NAMES)) \
+	  | sed -n "s/^\([A-Z0-9_]*\): *\(.*\)$$/\1='\2'/p" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: settings
+settings: $(SETTINGS)
+	@cat $(SETTINGS)
+
+# SYNTHESIS
+$(STAMPS)/synth: $(SETTINGS) FORCE
+	@mkdir -p $(dir $@)
+	@$(IN_SETTINGS) cat $(FLOW_MK) tools/synth.tcl $(SETTINGS) $$VERILOG_FILES $$FLOW_SDC_FILES \
+	  $$SYNTH_LIB_FILES $$ADDITIONAL_LIBS | $(write_stamp)
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis of $(FLOW_LEVEL), log in $(SYNTH_DIR)/synth.log"
+	@$(IN_SETTINGS) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_MACRO_LIB_FILES="$$ADDITIONAL_LIBS" \
+	  DONT_USE_CELLS="$$FLOW_DONT_USE" NUM_CORES=$(FLOW_THREADS) \
+	  /usr/bin/time -f 'elapsed %e s, %M kB' $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|elapsed" $(SYNTH_DIR)/synth.log; cat $(SYNTH_DIR)/threshold.txt
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# OUTLINE
+# Sets the outline from the synthesized cell area. The result is committed and read by the floorplan, so
+# this runs only when asked for.
+.PHONY: outline
+outline: $(NETLIST)
+	@$(IN_SETTINGS) FLOW_NETLIST=$(NETLIST) $(LAYPNR) -exit $$FLOW_OUTLINE_TCL > $(SYNTH_DIR)/outline.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/outline.log; exit 1; }
+	@$(IN_SETTINGS) cat $$FLOW_OUTLINE_FILE
+
+# FLOORPLAN
+$(STAMPS)/floorplan: $(NETLIST) $(SETTINGS) FORCE
+	@$(IN_SETTINGS) cat $(FLOW_MK) $(CONFIG) $(NETLIST) $(SETTINGS) $$FLOW_SDC_FILES $$FLOW_FLOORPLAN_INPUTS \
+	  flow/common/write_def.tcl | $(write_stamp)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS) $(LOGS)
+	@cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	@$(IN_SETTINGS) cp $$SDC_FILE $(RESULTS)/1_2_yosys.sdc
+	@echo "floorplan of $(FLOW_LEVEL), logs in $(LOGS)"
+	@$(ORFS) do-1_synth do-floorplan > $(LOGS)/floorplan.log 2>&1 || { tail -40 $(LOGS)/floorplan.log; exit 1; }
+	@$(MAKE) --no-print-directory -f $(FLOW_MK) FLOW_LEVEL=$(FLOW_LEVEL) \
+	  $(patsubst %,$(RESULTS)/%.def,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan)
+	@grep -h "elapsed" $(LOGS)/2_*.log | sed 's/^/  /'
+
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb $(SETTINGS) FORCE
+	@$(IN_SETTINGS) cat $(FLOW_MK) $(CONFIG) $(RESULTS)/2_floorplan.odb $(SETTINGS) $$FLOW_SDC_FILES \
+	  $$FLOW_PLACE_INPUTS flow/common/write_def.tcl | $(write_stamp)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	@echo "placement of $(FLOW_LEVEL), logs in $(LOGS)"
+	@$(ORFS) do-place > $(LOGS)/place.log 2>&1 || { tail -40 $(LOGS)/place.log; exit 1; }
+	@$(MAKE) --no-print-directory -f $(FLOW_MK) FLOW_LEVEL=$(FLOW_LEVEL) \
+	  $(patsubst %,$(RESULTS)/%.def,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_place)
+	@grep -h "elapsed" $(LOGS)/3_*.log | sed 's/^/  /'
+
+.PHONY: place
+place: $(RESULTS)/3_place.odb $(REPORTS)/place_timing.txt
+
+# DEF OF EACH SAVED STAGE
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	@FLOW_ODB=$< FLOW_DEF=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(LOGS)/$*_def.log 2>&1 \
+	  || { tail -20 $(LOGS)/$*_def.log; exit 1; }
+
+.PHONY: def
+def: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+
+# TIMING AT PLACEMENT
+# The sign-off mode's own SDC, with the test controls held, at the slow corner.
+$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb
+	@$(IN_SETTINGS) env -u FLOW_TEST_PORTS FLOW_ODB=$< FLOW_SDC=$$FLOW_SIGNOFF_SDC FLOW_REPORT=$@ \
+	  $(LAYPNR) -exit flow/common/report_timing.tcl > $(LOGS)/place_timing.log 2>&1 \
+	  || { tail -20 $(LOGS)/place_timing.log; exit 1; }
+	@head -12 $@
+
+.PHONY: report
+report: $(REPORTS)/place_timing.txt
+
+# PICTURE
+$(LEVEL_DIR)/$(FLOW_LEVEL).png: $(RESULTS)/3_place.def
+	@$(IN_SETTINGS) QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
+	  FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+	  $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+	@echo "picture in $@"
+
+.PHONY: picture
+picture: $(LEVEL_DIR)/$(FLOW_LEVEL).png
+
+# EQUIVALENCE
+# The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below.
+EQ_DIR = $(realpath $(LEVEL_DIR))/eqcheck
+
+.PHONY: eqcheck
+eqcheck: $(RESULTS)/3_place.odb
+	@mkdir -p $(LEVEL_DIR)/eqcheck/in
+	@$(IN_SETTINGS) FLOW_ODB=$(RESULTS)/3_place.odb FLOW_NETLIST=$(EQ_DIR)/in/netlist.v \
+	  FLOW_REMOVE_PORTS="$$FLOW_EQCHECK_REMOVE_PORTS" \
+	  $(LAYPNR) -exit flow/common/write_check_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	@$(IN_SETTINGS) $(GATESYN) ref --top $$DESIGN_NAME $$(for lib in $$SYNTH_LIB_FILES $$ADDITIONAL_LIBS; do echo --lib $$lib; done) \
+	  $$(for port in $$FLOW_EQCHECK_REMOVE_PORTS; do echo --remove-port $$port; done) \
+	  $$(for dir in $$VERILOG_INCLUDE_DIRS; do echo -I $$dir; done) \
+	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $$VERILOG_FILES > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	@rm -rf $(EQ_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@$(IN_SETTINGS) FLOW_EQ_DIR=$(EQ_DIR) FLOW_THREADS=$(FLOW_THREADS) $(PYTHON) tools/eqcheck_job.py \
+	  > $(EQ_DIR)/job.yaml
+	@echo "equivalence of $(FLOW_LEVEL), log in $(EQ_DIR)/eqcheck.log"
+	@cd $(EQ_DIR) && /usr/bin/time -f 'elapsed %e s, %M kB' $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; exit $$status
+
+# EARLY SIGN-OFF
+.PHONY: early
+early: $(RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/$(FLOW_LEVEL).toml --early $(RESULTS)/3_place.def
+
+.PHONY: clean
+clean:
+	rm -rf $(LEVEL_DIR)
+
+endif
