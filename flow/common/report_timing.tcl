@@ -1,0 +1,43 @@
+foreach lib $::env(LIB_FILES) { read_liberty $lib }
+read_db $::env(FLOW_ODB)
+read_sdc $::env(FLOW_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set report [open $::env(FLOW_REPORT) w]
+proc figure {name value} {
+    puts $::report [format "%-28s %s" $name $value]
+}
+
+# SUMMARY
+figure "setup wns (ps)" [format %.1f [sta::worst_slack -max]]
+figure "setup tns (ps)" [format %.1f [sta::total_negative_slack -max]]
+figure "hold wns (ps, no tree)" [format %.1f [sta::worst_slack -min]]
+
+set counts [dict create]
+set flops 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} { set flavour other }
+    dict incr counts $flavour
+    if {[$master isSequential]} { incr flops }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+figure "standard cells" $cells
+figure "sequential cells" $flops
+figure "cell area (um2)" [format %.1f [expr {$area / $dbu / $dbu}]]
+dict for {flavour count} $counts {
+    figure "share $flavour (%)" [format %.2f [expr {100.0 * $count / $cells}]]
+}
+close $report
+
+# PATHS
+set report [open $::env(FLOW_REPORT) a]
+puts $report "\nWorst endpoints"
+close $report
+report_checks -path_delay max -group_path_count 40 -format end >> $::env(FLOW_REPORT)
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $::env(FLOW_REPORT)
