@@ -16,10 +16,10 @@ class Case:
     esn0_db: float = 20.0
     amplitude: float = 0.4
     echoes: tuple = ()
-    kp_shift: int = 6
-    ki_shift: int = 14
+    kp_shift: int = 7
+    ki_shift: int = 15
     kc_shift: int = 12
-    lms_shift: int = 9
+    lms_shift: int = 8
     holdoff: int = 256
     adapt_en: int = 1
     centroid_en: int = 1
@@ -75,9 +75,22 @@ CASES = {case.name: case for case in [
     Case('16apsk_1212_m200', '16apsk', 1.212e9, ppm=-200.0, seed=13, esn0_db=22.0),
     Case('32apsk_1212_mp', '32apsk', 1.212e9, seed=14, esn0_db=25.0, amplitude=0.35,
          echoes=tuple((delay, complex(*gain)) for delay, gain in MULTIPATH)),
-    Case('qpsk_100', 'qpsk', 100e6, seed=15, esn0_db=16.0, kp_shift=8, ki_shift=15),
+    Case('qpsk_100', 'qpsk', 100e6, seed=15, esn0_db=16.0, kp_shift=8, ki_shift=16),
     Case('64apsk_1212_fixed', '64apsk', 1.212e9, seed=16, esn0_db=28.0, adapt_en=0, centroid_en=0,
          taps=FIXED_TAPS),
-    Case('8psk_600_retune', '8psk', 600e6, pairs=8000, seed=17, esn0_db=20.0, kp_shift=6,
-         ki_shift=13),
+    Case('8psk_600_retune', '8psk', 600e6, pairs=8000, seed=17, esn0_db=20.0, ki_shift=14),
 ]}
+
+# LOCK RUNS
+# The case files above plus the rates and offsets that bound the range.
+LOCK_RUNS = dict(CASES)
+LOCK_RUNS.update({case.name: case for case in [
+    Case('qpsk_1200_p200', 'qpsk', 1.2e9, ppm=200.0, seed=21, esn0_db=16.0),
+    Case('qpsk_1200_m200', 'qpsk', 1.2e9, ppm=-200.0, seed=22, esn0_db=16.0),
+    Case('8psk_100_p200', '8psk', 100e6, ppm=200.0, pairs=96000, seed=23, esn0_db=20.0, kp_shift=8,
+         ki_shift=16),
+    Case('8psk_100_m200', '8psk', 100e6, ppm=-200.0, pairs=96000, seed=24, esn0_db=20.0, kp_shift=8,
+         ki_shift=16),
+    Case('16apsk_1200_mp_p200', '16apsk', 1.2e9, ppm=200.0, seed=25, esn0_db=22.0, amplitude=0.35,
+         echoes=tuple((delay, complex(*gain)) for delay, gain in MULTIPATH)),
+]})
