@@ -1,0 +1,83 @@
+# CLOCKS
+set clk_period 709
+set reg_clk_period 10000
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup 21 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 5 [get_clocks {clk reg_clk}]
+
+# TEST CONTROLS
+# Scan enable and test mode are held low in the functional mode. The layout flow reads this file with
+# FLOW_TEST_PORTS=free so that the shift paths are timed at this period and get their hold repair.
+if {![info exists ::env(FLOW_TEST_PORTS)] || $::env(FLOW_TEST_PORTS) ne "free"} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set register_clock [at_mean_arrival reg_clk]
+
+# CHANNELIZER SAMPLES
+set_input_delay {*}$core_clock -max 284 [get_ports {chn_valid[*] chn_data[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {chn_valid[*] chn_data[*]}]
+
+# DECODER LINK
+set_input_delay {*}$core_clock -max 461 [get_ports {dec_credit[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {dec_credit[*]}]
+set_output_delay {*}$core_clock -max 461 [get_ports {dec_valid dec_carrier[*] dec_data[*] dec_ready}]
+set_output_delay {*}$core_clock -min 0 [get_ports {dec_valid dec_carrier[*] dec_data[*] dec_ready}]
+
+# REGISTER PORT
+set_input_delay {*}$register_clock -max 5000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$register_clock -max 5000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# SCAN PORTS
+# The scan ports are used only in shift, so here they get the whole period. The last chain is the register
+# port's own, on reg_clk.
+set register_chain 71
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $register_chain} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_clock 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_clock 0 [get_ports $core_scan_out]
+set_input_delay {*}$register_clock 0 [get_ports "scan_in\[$register_chain\]"]
+set_output_delay {*}$register_clock 0 [get_ports "scan_out\[$register_chain\]"]
+
+# RESETS
+# Both resets assert asynchronously into their synchronizers and are released through them, so they carry
+# no hold check. The bound of one core clock period keeps the assertion within a cycle of every
+# synchronizer, the core clock being the faster domain that either reset enters.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] $clk_period
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# CLOCK CROSSINGS
+# The register port crosses between the two asynchronous clocks only through synchronizers, with address,
+# write data and read data held stable by the four-phase handshake. One core clock period bounds the
+# skew between a held word and its synchronized request.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $clk_period
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The merge buffer macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# DESIGN RULES
+set_max_transition 150 [current_design]
