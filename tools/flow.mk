@@ -21,7 +21,7 @@ ifeq ($(FLOW_LEVEL),)
 
 # LEVEL TARGETS
 FLOW_LEVELS ?= $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-FLOW_STEPS := settings synth outline floorplan place report def picture eqcheck early clean
+FLOW_STEPS := settings synth outline floorplan place report def picture eqcheck check check-bad early clean
 
 define level_targets
 .PHONY: $(addprefix $(1)-,$(FLOW_STEPS))
@@ -57,12 +57,13 @@ endef
 
 # SETTINGS
 # The flow's variables as the level's configuration and the platform give them.
-SETTING_NAMES := DESIGN_NAME PLATFORM VERILOG_FILES VERILOG_INCLUDE_DIRS SYNTH_BLACKBOXES SDC_FILE \
-                 SYNTH_LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL FLOW_DONT_USE \
-                 TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SYNTH_KEEP_MODULES SYNTH_RESET_INPUTS SYNTH_LEAK_PRICE SYNTH_EFFORT \
-                 SYNTH_SDC_DIR FLOW_SDC_FILES FLOW_FLOORPLAN_INPUTS FLOW_PLACE_INPUTS FLOW_OUTLINE_TCL \
-                 FLOW_OUTLINE_FILE LIB_FILES MAX_ROUTING_LAYER MIN_ROUTING_LAYER FLOW_SIGNOFF_SDC \
-                 FLOW_EQCHECK_CONSTANTS FLOW_EQCHECK_REMOVE_PORTS FLOW_EQCHECK_CLOCKS TAP_CELL_NAME LAYER_PARASITICS_FILE PLATFORM_DIR
+# Beside these, every FLOW_ and SYNTH_ variable that the level's configuration sets.
+SETTING_NAMES := DESIGN_NAME PLATFORM PLATFORM_DIR VERILOG_FILES VERILOG_INCLUDE_DIRS SYNTH_BLACKBOXES \
+                 SDC_FILE LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL \
+                 LAYER_PARASITICS_FILE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT TAP_CELL_NAME \
+                 MAX_ROUTING_LAYER MIN_ROUTING_LAYER \
+                 $(sort $(shell sed -n 's/^export \(\(FLOW\|SYNTH\)_[A-Z0-9_]*\).*/\1/p' $(CONFIG) \
+                   flow/$(FLOW_LEVEL)/config.mk))
 
 $(SETTINGS): FORCE
 	@mkdir -p $(dir $@)
@@ -187,6 +188,20 @@ eqcheck: $(RESULTS)/3_place.odb
 	@echo "equivalence of $(FLOW_LEVEL), log in $(EQ_DIR)/eqcheck.log"
 	@cd $(EQ_DIR) && /usr/bin/time -f 'elapsed %e s, %M kB' $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
+
+# FLOORPLAN AND SCAN CHECK
+check_on = $(IN_SETTINGS) FLOW_DEF=$(1) FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+           $(OPENROAD) -no_splash -exit tests/floorplan/check.tcl
+
+.PHONY: check
+check: $(RESULTS)/3_place.def
+	@$(call check_on,$<)
+
+# The check must fail on a small placement with every kind of miss.
+.PHONY: check-bad
+check-bad: $(SETTINGS)
+	@if $(call check_on,tests/cases/$(FLOW_LEVEL)_floorplan_bad.def); then \
+	  echo "the floorplan check passed a bad placement"; exit 1; fi
 
 # EARLY SIGN-OFF
 .PHONY: early
