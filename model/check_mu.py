@@ -25,6 +25,7 @@ def open_loop(symbol_rate, rule, steps=20000):
     m_nom = round(2 ** 33 * symbol_rate / FS)
     nco = StrNco(Settings(m_nom=m_nom, recip=2 ** 48 // m_nom))
     worst = 0.0
+    largest = 0.0
     wraps = 0
     for j in range(steps):
         _, strobes = nco.step(0)
@@ -33,8 +34,10 @@ def open_loop(symbol_rate, rule, steps=20000):
                 continue
             wraps += 1
             exact = wraps * 2 ** 32 / m_nom - (2 * j + copy)
-            worst = max(worst, abs(rule(rho, m_nom, nco.recip) / 65536 - exact) / quantization(m_nom))
-    return worst
+            error = abs(rule(rho, m_nom, nco.recip) / 65536 - exact)
+            worst = max(worst, error / quantization(m_nom))
+            largest = max(largest, error)
+    return worst, largest
 
 
 def closed_loop(case, rule):
@@ -46,11 +49,13 @@ def closed_loop(case, rule):
     carrier, _ = run(case, mu_rule=rule)
     m_nom = case.settings().m_nom
     worst = 0.0
+    largest = 0.0
     for _, _, _, rho, m, mu in carrier.strobes:
         exact = rho / m
         bound = exact * abs(m - m_nom) / m_nom + quantization(m_nom)
         worst = max(worst, abs(mu / 65536 - exact) / bound)
-    return worst
+        largest = max(largest, abs(mu / 65536 - exact))
+    return worst, largest
 
 
 def main():
@@ -68,20 +73,20 @@ def main():
           f'mirrored {mirrored(rho, m_nom, recip) / 65536:.4f}')
 
     for rate in (100e6, 600e6, 1.2e9, 1.212e9):
-        worst = open_loop(rate, rule)
+        worst, largest = open_loop(rate, rule)
         ok = worst <= 1.0
         failed |= not ok
-        print(f'open loop {rate / 1e6:6.0f} Mbaud  worst |{name} - exact| / bound {worst:9.3f}  '
-              f'{"ok" if ok else "FAIL"}')
+        print(f'open loop   {rate / 1e6:6.0f} Mbaud       |{name} - exact| at most {largest:.6f}, '
+              f'{worst:9.3f} of its bound  {"ok" if ok else "FAIL"}')
 
     for case_name in ('8psk_1212_p200', '16apsk_1212_m200'):
         case = CASES[case_name]
         short = Case(**{**case.__dict__, 'pairs': 6000})
-        worst = closed_loop(short, rule)
+        worst, largest = closed_loop(short, rule)
         ok = worst <= 1.0
         failed |= not ok
-        print(f'closed loop {case_name:18}  worst |{name} - rho/M| / bound {worst:9.3f}  '
-              f'{"ok" if ok else "FAIL"}')
+        print(f'closed loop {case_name:18} |{name} - rho/M| at most {largest:.6f}, '
+              f'{worst:9.3f} of its bound  {"ok" if ok else "FAIL"}')
 
     print('mu check FAIL' if failed else 'mu check PASS')
     return 1 if failed else 0
