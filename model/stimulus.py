@@ -116,8 +116,3 @@ class Stimulus:
                 word |= ((si & 0xFFF) | (sq & 0xFFF) << 12) << (24 * part)
             words.append(word)
         return words
-
-    def symbol_at(self, time):
-        """Transmitted symbol whose pulse centre is nearest to a sample time."""
-        index = int(np.round((time - self.start) / self.period)) - self.first_index
-        return self.symbols[index], (time - self.centres[index]) / self.period

@@ -368,7 +368,6 @@ class StrCarrier:
         self.pending = {}
         self.symbols = []
         self.strobes = []
-        self.e_ted_log = []
         self.step_index = 0
 
     def schedule(self, step, key, value):
@@ -424,7 +423,6 @@ class StrCarrier:
             decision = str_slicer(y_on, self.settings)
             e_ted = self.ted.step(y_on, y_mid)
             self.symbols.append(Symbol(k, nco_step, y_on, y_mid, decision, strobe_time))
-            self.e_ted_log.append(e_ted)
             self.schedule(j + 2, 'y', (k, y_on, y_mid))
             self.schedule(j + 4, 'd', decision)
             self.schedule(j + 4, 'e_ted', e_ted)
