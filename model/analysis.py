@@ -32,6 +32,7 @@ def lock_table(case, carrier, stimulus, blocks=8):
     phase = (strobe - stimulus.start) / stimulus.period
     timing = phase - np.round(phase)
     nearest = np.round(phase).astype(int) - stimulus.first_index
+    slip = np.concatenate(([False], np.diff(nearest) != 1))
     output = np.array([complex(*symbol.y_on) for symbol in symbols]) / scale
     rows = []
     size = count // blocks
@@ -53,13 +54,15 @@ def lock_table(case, carrier, stimulus, blocks=8):
                      'timing_mean': float(np.mean(timing[low:high])),
                      'timing_rms': float(np.std(timing[low:high])),
                      'mer_db': float(10 * np.log10(power / max(error, 1e-12))),
-                     'offset': offset})
+                     'offset': offset,
+                     'slips': int(np.sum(slip[low:high]))})
     return rows
 
 
 def print_table(name, rows, out=print):
     out(f'{name}')
-    out(f'  {"symbols":>13}  {"timing mean":>11}  {"timing rms":>10}  {"MER dB":>6}  {"offset":>6}')
+    out(f'  {"symbols":>13}  {"timing mean":>11}  {"timing rms":>10}  {"MER dB":>6}  {"offset":>6}  '
+        f'{"slips":>5}')
     for row in rows:
         out(f'  {row["first"]:>6}-{row["last"]:<6}  {row["timing_mean"]:>+11.4f}  '
-            f'{row["timing_rms"]:>10.4f}  {row["mer_db"]:>6.1f}  {row["offset"]:>+6d}')
+            f'{row["timing_rms"]:>10.4f}  {row["mer_db"]:>6.1f}  {row["offset"]:>+6d}  {row["slips"]:>5d}')

@@ -10,7 +10,8 @@ from check_mu import mirrored
 
 # LOCK CRITERIA
 # Over the second half of a run every block must meet these, with one
-# symbol offset throughout (no slip).
+# symbol offset throughout and one transmitted symbol for every on-time
+# strobe (no slip).
 TIMING_RMS_LIMIT = 0.04
 MER_LIMIT = {'qpsk': 13.0, '8psk': 17.0, '16apsk': 19.0, '32apsk': 21.0, '64apsk': 22.0}
 # Mean integrator over the second half against -ppm M_nom, in ppm of M_nom
@@ -29,7 +30,7 @@ def check(case, mu_rule=None):
         problems.append('timing jitter')
     if min(row['mer_db'] for row in late) < MER_LIMIT[case.modulation]:
         problems.append('MER')
-    if len({row['offset'] for row in late}) != 1:
+    if len({row['offset'] for row in late}) != 1 or any(row['slips'] for row in late):
         problems.append('symbol slip')
     m_nom = case.settings().m_nom
     expected = -case.ppm * 1e-6 * m_nom
