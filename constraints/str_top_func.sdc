@@ -39,8 +39,8 @@ set_output_delay {*}$register_clock -max 5000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # SCAN PORTS
-# The scan ports are used only in shift, so here they get the whole period. The last chain is the register
-# port's own, on reg_clk.
+# The scan ports carry data only in shift and have no functional budget. A nominal 10 ps each way keeps
+# their paths timed within the period here. The last chain is the register port's own, on reg_clk.
 set register_chain 71
 set core_scan_in {}
 set core_scan_out {}
@@ -48,11 +48,13 @@ for {set chain 0} {$chain < $register_chain} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_clock 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_clock 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_clock 0 [get_ports $core_scan_out]
-set_input_delay {*}$register_clock 0 [get_ports "scan_in\[$register_chain\]"]
-set_output_delay {*}$register_clock 0 [get_ports "scan_out\[$register_chain\]"]
+set_input_delay {*}$core_clock 10 [get_ports {scan_en test_mode}]
+foreach side {{-max 10} {-min 0}} {
+    set_input_delay {*}$core_clock {*}$side [get_ports $core_scan_in]
+    set_output_delay {*}$core_clock {*}$side [get_ports $core_scan_out]
+    set_input_delay {*}$register_clock {*}$side [get_ports "scan_in\[$register_chain\]"]
+    set_output_delay {*}$register_clock {*}$side [get_ports "scan_out\[$register_chain\]"]
+}
 
 # RESETS
 # Both resets assert asynchronously into their synchronizers and are released through them, so they carry
