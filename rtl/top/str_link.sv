@@ -53,76 +53,72 @@ module str_link (
   end
 
   // ELIGIBILITY
+  // The arbiter loop closes in one cycle, so eligibility is kept in its own register. Its next value
+  // comes from whether each counter now stands at 0 or 1, which is known before the grant.
   logic [3:0][7:0] available_q;       // full beats in the merge buffer not yet granted, 0 to 128
   logic [3:0][6:0] credit_count_q;
   logic [3:0]      eligible;
+  logic [3:0]      grant;
+  logic [3:0]      beats_left;
+  logic [3:0]      credits_left;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      eligible[c] = enable_q[c] & (available_q[c] != 8'd0) & (credit_count_q[c] != 7'd0);
-    end
-  end
-
-  // ARBITER
-  // The holder keeps the grant while it is eligible and has taken fewer beats than its weight in this
-  // run. Otherwise the search starts after the holder and reaches the holder itself last. A cycle
-  // without a grant ends the run.
-  logic [1:0] holder_q;
-  logic       run_open_q;
-  logic [3:0] served_q;
-  logic [3:0] holder_weight;
-  logic       keep;
-  logic [3:0] rotated;
-  logic [1:0] step;
-  logic       found;
-  logic [1:0] next_holder;
-  logic [3:0] grant;
-
-  assign holder_weight = weight[4*holder_q +: 4];
-  assign keep = run_open_q & eligible[holder_q] & (served_q < holder_weight);
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      rotated[k] = eligible[(32'(holder_q) + k + 1) % 4];
-    end
-  end
-
-  always_comb begin
-    step = 2'd0;
-    found = 1'b1;
-    if (rotated[0]) begin
-      step = 2'd0;
-    end else if (rotated[1]) begin
-      step = 2'd1;
-    end else if (rotated[2]) begin
-      step = 2'd2;
-    end else if (rotated[3]) begin
-      step = 2'd3;
-    end else begin
-      found = 1'b0;
-    end
-  end
-
-  assign next_holder = holder_q + step + 2'd1;
-
-  always_comb begin
-    grant = '0;
-    if (keep) begin
-      grant[holder_q] = 1'b1;
-    end else if (found) begin
-      grant[next_holder] = 1'b1;
+      beats_left[c] = enable_q[c]
+                      & ~((available_q[c] == 8'd0) & ~beat_added_q[c])
+                      & ~((available_q[c] == 8'd1) & grant[c] & ~beat_added_q[c]);
+      credits_left[c] = ~((credit_count_q[c] == 7'd0) & ~credit_taken[c])
+                        & ~((credit_count_q[c] == 7'd1) & grant[c] & ~credit_taken[c]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      holder_q <= 2'd3;
+      eligible <= '0;
+    end else begin
+      eligible <= enable & beats_left & credits_left;
+    end
+  end
+
+  // ARBITER
+  // The holder keeps the grant while it is eligible and has taken fewer beats than its weight in this
+  // run. Otherwise the grant goes to the first eligible carrier after the holder, or failing that the
+  // first from carrier 0, which reaches the holder itself last. A cycle without a grant ends the run.
+  // The holder is one-hot with a mask of the carriers after it, so no rotation lies in the loop.
+  logic [3:0] holder_q;
+  logic [3:0] after_q;
+  logic       run_open_q;
+  logic [3:0] served_q;
+  logic [3:0] holder_weight;
+  logic       keep;
+  logic [3:0] upper;
+  logic [3:0] next_holder;
+  logic       found;
+
+  always_comb begin
+    holder_weight = '0;
+    for (int c = 0; c < 4; c++) begin
+      holder_weight = holder_weight | (holder_q[c] ? weight[4*c +: 4] : 4'd0);
+    end
+  end
+
+  assign keep = run_open_q & (|(eligible & holder_q)) & (served_q < holder_weight);
+  assign upper = eligible & after_q;
+  assign next_holder = (|upper) ? upper & ~(upper - 4'd1) : eligible & ~(eligible - 4'd1);
+  assign found = |eligible;
+  assign grant = keep ? holder_q : next_holder;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holder_q <= 4'b1000;
+      after_q <= 4'b0000;
       run_open_q <= 1'b0;
       served_q <= '0;
     end else if (keep) begin
       served_q <= served_q + 4'd1;
     end else if (found) begin
       holder_q <= next_holder;
+      after_q <= {|next_holder[2:0], |next_holder[1:0], next_holder[0], 1'b0};
       run_open_q <= 1'b1;
       served_q <= 4'd1;
     end else begin
