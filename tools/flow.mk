@@ -21,7 +21,7 @@ ifeq ($(FLOW_LEVEL),)
 
 # LEVEL TARGETS
 FLOW_LEVELS ?= $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-FLOW_STEPS := settings synth outline floorplan place report def picture eqcheck check check-bad early clean
+FLOW_STEPS := settings synth outline floorplan place report def picture views eqcheck check check-bad early clean
 
 define level_targets
 .PHONY: $(addprefix $(1)-,$(FLOW_STEPS))
@@ -188,6 +188,27 @@ eqcheck: $(RESULTS)/3_place.odb
 	@echo "equivalence of $(FLOW_LEVEL), log in $(EQ_DIR)/eqcheck.log"
 	@cd $(EQ_DIR) && /usr/bin/time -f 'elapsed %e s, %M kB' $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
+
+# ABSTRACT VIEWS
+# The LEF and a Liberty view for each corner, from the latest database, for the level above. The SDC is read
+# without driving cells, which would be counted into every arc.
+VIEWS := $(LEVEL_DIR)/views
+FLOW_VIEW_SOURCE ?= $(RESULTS)/3_place.odb
+
+$(VIEWS)/$(FLOW_LEVEL).lef: $(FLOW_VIEW_SOURCE)
+	@mkdir -p $(VIEWS)
+	@FLOW_VIEW=lef FLOW_ODB=$< FLOW_OUT=$@ $(LAYPNR) -exit flow/common/write_views.tcl > $(VIEWS)/lef.log 2>&1 \
+	  || { tail -20 $(VIEWS)/lef.log; exit 1; }
+
+$(VIEWS)/$(FLOW_LEVEL)_%.lib: $(FLOW_VIEW_SOURCE)
+	@mkdir -p $(VIEWS)
+	@$(IN_SETTINGS) eval libs=\"\$$FLOW_$$(echo $* | tr a-z A-Z)_LIB_FILES\" && \
+	  SDC_VIEWS=1 FLOW_VIEW=$* FLOW_LIBS="$$libs" FLOW_ODB=$< FLOW_SDC=$$SDC_FILE FLOW_OUT=$@ \
+	  $(LAYPNR) -exit flow/common/write_views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+.PHONY: views
+views: $(VIEWS)/$(FLOW_LEVEL).lef $(patsubst %,$(VIEWS)/$(FLOW_LEVEL)_%.lib,slow typical fast)
+	@ls $(VIEWS)/*.lef $(VIEWS)/*.lib
 
 # FLOORPLAN AND SCAN CHECK
 check_on = $(IN_SETTINGS) FLOW_DEF=$(1) FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
