@@ -59,3 +59,47 @@ dict for {index insts} $merge_insts {
         set y [expr {$y - $macro_height - $macro_gap}]
     }
 }
+
+# LINK PORT REGISTERS
+# The decoder link's budgets leave no time for a wire across the east strip, so the registers that drive
+# the dec_ outputs and take the dec_credit inputs are held to the band between the macro column and the
+# east core edge, level with the centred dec_ pins.
+proc port_registers {bterm} {
+    set found {}
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential]} {
+                    lappend found $inst
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set direction [expr {[$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                    if {$direction && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
+                }
+            }
+        }
+        if {[llength $found]} break
+        set nets $next
+    }
+    return $found
+}
+
+set registers {}
+foreach bterm [$block getBTerms] {
+    if {[string match dec_* [$bterm getName]]} { lappend registers {*}[port_registers $bterm] }
+}
+set registers [lsort -unique $registers]
+
+set band_lx [expr {$core_ux - $macro_inset + $::env(MACRO_ROWS_HALO_X)}]
+set band_half_height 50.0
+set die_cy [expr {double([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2 / $dbu}]
+set region [odb::dbRegion_create $block link_ports]
+odb::dbBox_create $region [expr {round($band_lx * $dbu)}] [expr {round(($die_cy - $band_half_height) * $dbu)}] \
+    [expr {round($core_ux * $dbu)}] [expr {round(($die_cy + $band_half_height) * $dbu)}]
+set group [odb::dbGroup_create $region link_ports]
+foreach inst $registers { $group addInst $inst }
+utl::info FLW 5 "[llength $registers] link port registers held to the east band"

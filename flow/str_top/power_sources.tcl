@@ -37,8 +37,22 @@ dict for {net pads} $sites {
     utl::info FLW 21 "$net: [llength $pads] pads, [llength $points] feed points"
 }
 
+# The sign-off configuration includes the committed copy beside this script, which must follow the
+# outline: a copy that differs is reported here, and the new list is in the results folder.
+set text "# Written by flow/str_top/power_sources.tcl from the floorplan.\n\[power\]\n[join $lines \n]\n"
 set path [file join $::env(RESULTS_DIR) power_sources.toml]
 set out [open $path w]
-puts $out "\[power\]\n[join $lines \n]"
+puts -nonewline $out $text
 close $out
 utl::info FLW 22 "feed points written to $path"
+
+set committed [file join [file dirname [info script]] power_sources.toml]
+set old ""
+if {[file exists $committed]} {
+    set in [open $committed]
+    set old [read $in]
+    close $in
+}
+if {$old ne $text} {
+    utl::warn FLW 23 "$committed differs from the feed points of this floorplan; copy $path there"
+}
