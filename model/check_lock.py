@@ -20,8 +20,11 @@ FREQUENCY_TOLERANCE_PPM = 60.0
 
 def check(case, mu_rule=None):
     integrator = []
-    carrier, stimulus = run(case, mu_rule=mu_rule,
-                            trace=lambda step, record, now, unit: integrator.append(unit.loop_filter.integrator))
+
+    def record_integrator(step, record, now, unit):
+        integrator.append(unit.loop_filter.integrator)
+
+    carrier, stimulus = run(case, mu_rule=mu_rule, trace=record_integrator)
     rows = lock_table(case, carrier, stimulus)
     print_table(case.name, rows)
     late = rows[len(rows) // 2:]

@@ -77,7 +77,9 @@ def main():
         beats = 3 * len(received_at[c]) // 4 - len(received_at[c]) // 4
         rate = 4 * beats / (last - first) * CLOCK_MHZ
         mismatch = next((n for n, (a, b) in enumerate(zip(received[c], expected)) if a != b), None)
-        detail = '' if ok else f', first wrong beat {mismatch} {beat_symbols(received[c][mismatch]) if mismatch is not None else ""}'
+        detail = ''
+        if mismatch is not None:
+            detail = f', first wrong beat {mismatch} {beat_symbols(received[c][mismatch])}'
         print(f'carrier {c} {name:18} {len(received[c]):5d} beats of {len(expected):5d} expected, '
               f'{rate:7.1f} Msym/s, overflow {int(merges[c].overflow)}  {"ok" if ok else "FAIL"}{detail}')
     print('merge check FAIL' if failed else 'merge check PASS')
