@@ -1,0 +1,65 @@
+# Herbertia-STR build. `make` rebuilds every result from the committed files; `make ci` is the check that
+# runs on every landing; `make signoff` is the full sign-off of both levels.
+
+PYTHON ?= /usr/bin/python3
+THREADS ?= 4
+BUILD := build
+LEVELS := str_carrier str_top
+
+.PHONY: all ci cases cases-check model-check unit latency bench early flow eqcheck floorplan-check \
+        picture signoff clean
+.DEFAULT_GOAL := all
+
+all: model-check unit latency bench flow eqcheck floorplan-check early picture
+
+# MODEL AND CASES
+cases:
+	cd model && $(PYTHON) gen_cases.py
+
+model-check:
+	$(PYTHON) model/check.py
+
+# UNIT AND LATENCY TESTS
+UNITS := $(patsubst tests/unit/%/files.f,%,$(wildcard tests/unit/*/files.f))
+
+unit: $(addprefix unit-,$(UNITS))
+
+unit-%:
+	@mkdir -p $(BUILD)/unit/$*
+	verilator --binary --timing -Wno-fatal -j $(THREADS) -f tests/unit/$*/files.f \
+	  --top-module $*_tb --Mdir $(BUILD)/unit/$* -o sim > $(BUILD)/unit/$*/build.log 2>&1 \
+	  || (tail -30 $(BUILD)/unit/$*/build.log; exit 1)
+	$(BUILD)/unit/$*/sim
+
+latency:
+	$(MAKE) -f tests/latency/latency.mk BUILD=$(BUILD) THREADS=$(THREADS)
+
+# SIGN-OFF CHECKS OF THE SOURCES
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.bench \
+	    || exit 1; \
+	done
+
+# LAYOUT
+include tools/flow.mk
+
+flow: $(addsuffix -place,$(LEVELS))
+
+eqcheck: $(addsuffix -eqcheck,$(LEVELS))
+
+floorplan-check: $(addsuffix -check,$(LEVELS))
+
+early: $(addsuffix -early,$(LEVELS))
+
+picture: $(addsuffix -picture,$(LEVELS))
+
+signoff: flow
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(PYTHON) tests/ci.py
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,47 @@
+#!/usr/bin/python3
+import os
+import subprocess
+import sys
+import time
+
+THREADS = os.environ.get('THREADS', '8')
+
+# CHECKS
+# Each is a make target. A later check may need an earlier one's results (the top places the partition's
+# abstract), so a failed layout step stops the steps that build on it.
+CHECKS = [
+    ('model', ['model-check'], []),
+    ('unit', ['unit'], []),
+    ('latency', ['latency'], []),
+    ('bench', ['bench'], []),
+    ('carrier place', ['str_carrier-place'], []),
+    ('carrier early', ['str_carrier-early'], ['carrier place']),
+    ('carrier floorplan', ['str_carrier-check'], ['carrier place']),
+    ('carrier eqcheck', ['str_carrier-eqcheck'], ['carrier place']),
+    ('top place', ['str_top-place'], ['carrier place']),
+    ('top early', ['str_top-early'], ['top place']),
+    ('top floorplan', ['str_top-check'], ['top place']),
+    ('top eqcheck', ['str_top-eqcheck'], ['top place']),
+    ('pictures', ['picture'], ['carrier place', 'top place']),
+]
+
+
+def main():
+    failed, passed = [], []
+    for name, targets, needs in CHECKS:
+        if any(need in failed for need in needs):
+            print(f'FAIL {name}: not run, it needs {", ".join(needs)}', flush=True)
+            failed.append(name)
+            continue
+        start = time.time()
+        result = subprocess.run(['make', '--no-print-directory', f'THREADS={THREADS}', *targets])
+        seconds = time.time() - start
+        verdict = 'PASS' if result.returncode == 0 else 'FAIL'
+        print(f'{verdict} {name} ({seconds:.0f} s)', flush=True)
+        (passed if result.returncode == 0 else failed).append(name)
+    print(f'{len(passed)} passed, {len(failed)} failed')
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
