@@ -72,9 +72,10 @@ export MAX_ROUTING_LAYER = M7
 # Chains 64 to 70 take the top's clk flops and chain 71 its reg_clk flops. The partitions' chains pass
 # through the top as wires. The top's flops lie in strips on both sides of the partitions, and before the
 # pins are placed the sample pipelines have no place of their own, so the chains are stitched after the
-# global placement with pins; stitched earlier, they pulled the pipelines across the die.
+# global placement with pins; stitched earlier, they pulled the pipelines across the die. The top's own
+# stitch runs each chain north and back south, so that its ends meet the scan pins on the south edge.
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/str_top/scan_stitch.tcl
 export FLOW_SCAN_PLAIN_FLOPS = DFF*
 export FLOW_SCAN_TWIN = DFFHQN SDFH DFFLQN SDFL
 export FLOW_SCAN_FALLING = SDFL*
@@ -86,15 +87,19 @@ export FLOW_SCAN_IN_PORT = scan_in
 export FLOW_SCAN_OUT_PORT = scan_out
 export FLOW_SCAN_CHAINS = clk 64 70 reg_clk 71 71
 export FLOW_SCAN_EXCLUDE =
+export FLOW_SCAN_ENABLE_FANOUT = 64
+
+# EVERY STAGE
+export LAYER_PARASITICS_FILE = flow/common/stage_setup.tcl
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.08
 
 # HASHED INPUTS OF EACH STAGE
-export FLOW_FLOORPLAN_INPUTS = flow/str_top/plan.tcl flow/str_top/outline.tcl flow/str_top/bumps.tcl \
+export FLOW_FLOORPLAN_INPUTS = $(LAYER_PARASITICS_FILE) flow/str_top/plan.tcl flow/str_top/outline.tcl flow/str_top/bumps.tcl \
                                $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL) $(TAPCELL_TCL) $(PDN_TCL) $(POST_PDN_TCL) \
                                $(POST_FLOORPLAN_TCL) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
-export FLOW_PLACE_INPUTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_TCL)
+export FLOW_PLACE_INPUTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_TCL) flow/common/scan_stitch.tcl
 
 # EQUIVALENCE
 export FLOW_EQCHECK_CLOCKS = clk reg_clk

@@ -58,20 +58,24 @@ place_pin -pin_name clk -layer M5 -location [list $die_cx $die_ly] -force_to_die
 # TEST AND CORE RESET
 # The partitions' chains come down the west strip, so their ports take the west half of the south edge.
 set register_chain 71
+set top_chain 64
 set scan_in_bits [bus_bits scan_in]
 set scan_out_bits [bus_bits scan_out]
 set names {}
-for {set chain 0} {$chain < $register_chain} {incr chain} {
+for {set chain 0} {$chain < $top_chain} {incr chain} {
     lappend names [lindex $scan_in_bits $chain] [lindex $scan_out_bits $chain]
 }
 lappend names scan_en test_mode rst_n
 set_io_pin_constraint -pin_names $names -region bottom:[format "%.3f-%.3f" [expr {$die_lx + 4}] [expr {$die_cx - 4}]] \
     -group -order
 
-# REGISTER PORT
-# The register port sits at the south end of the east strip.
+# REGISTER PORT AND TOP CHAINS
+# The register port sits at the south end of the east strip, and the top's own chains end below the
+# east strip too.
 set names [list reg_clk reg_rst_n]
 foreach bus {reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata} { lappend names {*}[bus_bits $bus] }
-lappend names [lindex $scan_in_bits $register_chain] [lindex $scan_out_bits $register_chain]
+for {set chain $top_chain} {$chain <= $register_chain} {incr chain} {
+    lappend names [lindex $scan_in_bits $chain] [lindex $scan_out_bits $chain]
+}
 set_io_pin_constraint -pin_names $names -region bottom:[format "%.3f-%.3f" [expr {$die_cx + 4}] [expr {$die_ux - 4}]] \
     -group -order
