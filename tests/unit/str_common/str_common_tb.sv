@@ -131,7 +131,10 @@ module str_common_tb;
     ren = 1'b1;
     raddr = 6'd7;
     @(negedge clk);
+    // A two-state simulator cannot see the unknown read data
+`ifndef VERILATOR
     check($isunknown(rdata), "read of the word written in the same cycle is not unknown");
+`endif
     wen = 1'b0;
     @(negedge clk);
     check(rdata == '1, "write in a colliding cycle lost");
