@@ -17,8 +17,8 @@ export SYNTH_SDC_DIR = /opt/signoff
 # PARTITION ABSTRACT
 # The partition flow writes the LEF and a Liberty view for each corner; the slow one times the top here.
 export CARRIER_VIEWS ?= build/str_carrier/views
-export CARRIER_LEF ?= $(CARRIER_VIEWS)/str_carrier.lef
-export CARRIER_LIB ?= $(CARRIER_VIEWS)/str_carrier_slow.lib
+export CARRIER_LEF ?= $(abspath $(CARRIER_VIEWS)/str_carrier.lef)
+export CARRIER_LIB ?= $(abspath $(CARRIER_VIEWS)/str_carrier_slow.lib)
 
 # LIBRARIES
 # Flops, clock gates and clock buffers are LVT, the first threshold named. RVT and SLVT serve logic, SLVT
