@@ -15,10 +15,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails and M5/M6 straps feed the top's own cells in the strips and channels. M8 and M9 cover the whole
-# die and carry every partition's current from the bumps. The M9 pair pitch divides the bump pitch into
-# an odd number of steps, so a VDD strap runs through the centre of every VDD pad and a VSS strap through
-# every VSS pad.
+# Rails and M5/M6 straps feed the top's own cells in the strips and channels, and M7 straps join them to
+# the mesh; stacked vias from M6 straight to M8 were mostly dropped for spacing, which left the strips on
+# a few dozen vias. M8 and M9 cover the whole die and carry every partition's current from the bumps. The
+# M9 pair pitch divides the bump pitch into an odd number of steps, so a VDD strap runs through the centre
+# of every VDD pad and a VSS strap through every VSS pad.
 set mesh_pitch [expr {$bump_pitch / 9}]
 set mesh_width 1.6
 set first_vdd [lindex [dict get [bump_sites $core_lx $core_ly $core_ux $core_uy] VDD] 0]
@@ -30,17 +31,18 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $row_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $column_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# The via stack from M6 to M8 lands on M7 pads, whose cuts need the wider pitch of the deck.
-add_pdn_connect -grid top -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# M7 straps over each partition cross its M6 supply pins and join them to the M8 mesh.
+# The partition grid puts the same M7 straps over each partition and joins them to its M6 supply pins.
 define_pdn_grid -name partition -macro -cells str_carrier -voltage_domains CORE -starts_with POWER -halo 1.0
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
