@@ -14,7 +14,7 @@ module str_nco (
 
   // ACCUMULATOR STEP
   // M = M_nom - V is never formed on its own, because the accumulator loop must close in one cycle.
-  // Both sums take M_nom and ~V + 1 as separate operands, and borrow tells whether M_nom - V wrapped.
+  // Both sums take M_nom and ~V + 1 as separate operands, and borrow_clear tells whether M_nom - V wrapped.
   logic [31:0] accumulator;
   logic [31:0] loop_v_inverted;
   logic        borrow_clear;
