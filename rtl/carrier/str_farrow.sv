@@ -38,26 +38,6 @@ module str_farrow (
   str_clock_gate u_gate_stage3 (.clk(clk), .en(adv & valid_stage[1]), .rst_n(rst_n), .scan_en(scan_en), .gclk(stage_clk[2]));
   str_clock_gate u_gate_stage4 (.clk(clk), .en(adv & valid_stage[2]), .rst_n(rst_n), .scan_en(scan_en), .gclk(stage_clk[3]));
 
-  // FRACTION
-  logic [11:0] fraction_stage1;
-  logic [11:0] fraction_stage2;
-
-  always_ff @(posedge stage_clk[0]) begin
-    if (!rst_n) begin
-      fraction_stage1 <= '0;
-    end else begin
-      fraction_stage1 <= mu[15:4];
-    end
-  end
-
-  always_ff @(posedge stage_clk[1]) begin
-    if (!rst_n) begin
-      fraction_stage2 <= '0;
-    end else begin
-      fraction_stage2 <= fraction_stage1;
-    end
-  end
-
   // I AND Q COMPONENTS
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic signed [11:0] sample_m1;
@@ -69,6 +49,26 @@ module str_farrow (
     assign sample_0  = x_0[12*part +: 12];
     assign sample_1  = x_1[12*part +: 12];
     assign sample_2  = x_2[12*part +: 12];
+
+    // Each component keeps its own copy of the fraction to halve the fanout into its multipliers
+    logic [11:0] fraction_stage1;
+    logic [11:0] fraction_stage2;
+
+    always_ff @(posedge stage_clk[0]) begin
+      if (!rst_n) begin
+        fraction_stage1 <= '0;
+      end else begin
+        fraction_stage1 <= mu[15:4];
+      end
+    end
+
+    always_ff @(posedge stage_clk[1]) begin
+      if (!rst_n) begin
+        fraction_stage2 <= '0;
+      end else begin
+        fraction_stage2 <= fraction_stage1;
+      end
+    end
 
     // Stage 1: coefficient sums
     logic signed [13:0] s2_next;

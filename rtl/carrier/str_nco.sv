@@ -43,24 +43,31 @@ module str_nco (
   assign residue0_next = ~accumulator + 32'd1;
   assign residue1_next = ~accumulator + ~m_nom + loop_v + 32'd2;
 
+  // Each half of the mu multiply reads its own copy of the residue, which halves the fanout
   logic [1:0]  strobe_step;
-  logic [15:0] residue0;
-  logic [15:0] residue1;
+  logic [15:0] residue0_low;
+  logic [15:0] residue0_high;
+  logic [15:0] residue1_low;
+  logic [15:0] residue1_high;
   logic        step_clk;
 
   str_clock_gate u_gate_step (.clk(clk), .en(adv), .rst_n(rst_n), .scan_en(scan_en), .gclk(step_clk));
 
   always_ff @(posedge step_clk) begin
     if (!rst_n) begin
-      accumulator <= '0;
-      strobe_step <= '0;
-      residue0    <= '0;
-      residue1    <= '0;
+      accumulator   <= '0;
+      strobe_step   <= '0;
+      residue0_low  <= '0;
+      residue0_high <= '0;
+      residue1_low  <= '0;
+      residue1_high <= '0;
     end else begin
-      accumulator <= second_sum[31:0];
-      strobe_step <= {wrap1, wrap0};
-      residue0    <= residue0_next[31:16];
-      residue1    <= residue1_next[31:16];
+      accumulator   <= second_sum[31:0];
+      strobe_step   <= {wrap1, wrap0};
+      residue0_low  <= residue0_next[31:16];
+      residue0_high <= residue0_next[31:16];
+      residue1_low  <= residue1_next[31:16];
+      residue1_high <= residue1_next[31:16];
     end
   end
 
@@ -71,10 +78,10 @@ module str_nco (
   logic [25:0] product1_low_next;
   logic [25:0] product1_high_next;
 
-  assign product0_low_next  = residue0 * recip[9:0];
-  assign product0_high_next = residue0 * recip[19:10];
-  assign product1_low_next  = residue1 * recip[9:0];
-  assign product1_high_next = residue1 * recip[19:10];
+  assign product0_low_next  = residue0_low * recip[9:0];
+  assign product0_high_next = residue0_high * recip[19:10];
+  assign product1_low_next  = residue1_low * recip[9:0];
+  assign product1_high_next = residue1_high * recip[19:10];
 
   logic [1:0]  strobe_product;
   logic [25:0] product0_low;
