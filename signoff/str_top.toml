@@ -28,3 +28,24 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "str_carrier"
 lef = "build/str_carrier/views/str_carrier.lef"
 lib = { slow = "build/str_carrier/views/str_carrier_slow.lib", typical = "build/str_carrier/views/str_carrier_typical.lib", fast = "build/str_carrier/views/str_carrier_fast.lib" }
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset asserts asynchronously into its synchronizers and is released through them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.port_request_q", "u_regs.core_ack_q"]
+reason = "the four-phase request and acknowledge of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.captured_we", "u_regs.captured_address", "u_regs.captured_wdata"]
+reason = "the captured access is held from before the request rises until the acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata_q"]
+reason = "read data is held while the acknowledge that qualifies it crosses back"
