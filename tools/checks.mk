@@ -1,0 +1,122 @@
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 2
+PYTHON ?= /usr/bin/python3
+POPPY ?= poppy
+OPENROAD ?= openroad
+
+.PHONY: xcheck xcheck-two-state xcheck-bad scan-str_carrier scan-str_top scan-bad
+
+# CELL MODELS
+# The kit's models are written for RVT alone. Run-time copies give the LVT and SLVT cells the same
+# function under their own names.
+KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+CELL_MODELS := $(foreach vt,L R SL,$(patsubst %.v,$(CHECKS_BUILD)/models/%_$(vt).v,$(notdir $(KIT_MODELS))))
+
+$(CHECKS_BUILD)/models/%_L.v $(CHECKS_BUILD)/models/%_R.v $(CHECKS_BUILD)/models/%_SL.v: \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(dir $@)
+	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(FLOW_HOME)"; exit 1; }
+	@for vt in L R SL; do sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $< > $(CHECKS_BUILD)/models/$*_$$vt.v; done
+
+# FOUR-STATE CHECK OF THE RTL
+# XCHECK_REPLACE swaps one design file for another (ORIGINAL:REPLACEMENT), for the run on a bad input.
+XCHECK_DIR ?= $(CHECKS_BUILD)/xcheck
+XCHECK_CASE ?= qpsk_1212
+XCHECK_CYCLES ?= 4000
+XCHECK_CARRIER ?= 0
+XCHECK_REPLACE ?=
+XCHECK_DESIGN = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_SOURCES = $(if $(XCHECK_REPLACE),$(patsubst $(word 1,$(subst :, ,$(XCHECK_REPLACE))),$(word 2,$(subst :, ,$(XCHECK_REPLACE))),$(XCHECK_DESIGN)),$(XCHECK_DESIGN)) \
+                 $(wildcard rtl/models/*.sv) tests/models/ICGx2_ASAP7_75t_L.v tests/xcheck/str_xcheck_tb.sv
+XCHECK_RUN = $(POPPY) sim --threads $(CHECKS_THREADS) --top str_xcheck_tb --timescale 1ns/1ps \
+             +case=tests/cases/$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) +carrier=$(XCHECK_CARRIER)
+
+.PHONY: xcheck-sources
+xcheck-sources:
+	@mkdir -p $(XCHECK_DIR)
+	@test -n "$(XCHECK_DESIGN)" || { echo "XCHECK FAILED: design.json lists no files"; exit 1; }
+	@for file in $(XCHECK_SOURCES) tests/cases/$(XCHECK_CASE)/cfg.hex tests/cases/$(XCHECK_CASE)/smp.hex; do \
+	  test -f $$file || { echo "XCHECK FAILED: $$file is missing"; exit 1; }; done
+
+xcheck: xcheck-sources
+	@$(XCHECK_RUN) $(XCHECK_SOURCES) > $(XCHECK_DIR)/four_state.log 2>&1; status=$$?; \
+	  grep -v '^$$' $(XCHECK_DIR)/four_state.log | tail -12; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASSED' $(XCHECK_DIR)/four_state.log
+
+# The same run with str_top started from random two-state values, once for each seed.
+XCHECK_SEEDS ?= 1 2 3
+
+xcheck-two-state: xcheck-sources
+	@for seed in $(XCHECK_SEEDS); do \
+	  $(XCHECK_RUN) --two-state=random:$$seed --two-state-module str_top $(XCHECK_SOURCES) \
+	    > $(XCHECK_DIR)/two_state_$$seed.log 2>&1; status=$$?; \
+	  echo "random start, seed $$seed"; grep -v '^$$\|^poppy: note' $(XCHECK_DIR)/two_state_$$seed.log | tail -12; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASSED' $(XCHECK_DIR)/two_state_$$seed.log || exit 1; \
+	done
+
+# The check must fail with a reset synchronizer that never passes the reset on.
+xcheck-bad:
+	@if $(MAKE) --no-print-directory -f $(CHECKS_MK) xcheck XCHECK_DIR=$(CHECKS_BUILD)/xcheck_bad \
+	    XCHECK_REPLACE=rtl/common/str_reset_sync.sv:tests/cases/xcheck_bad_reset_sync.sv; then \
+	  echo "the four-state check passed a design that is never reset"; exit 1; \
+	else echo "the four-state check failed on the design that is never reset, as it must"; fi
+
+# SCAN SHIFT SIMULATION
+# The latest stage of a level's layout is written as a netlist and every chain is shifted through in the
+# shift mode. At the top each partition stands as a shell with one flop in each of its chains, so that the
+# top's wiring of the partition chains is shifted too; the partition's own chains are checked at its level.
+SCAN_CHAINS_str_carrier = clk:0-15
+SCAN_CHAINS_str_top = clk:0-63:1 clk:64-70 reg_clk:71
+SCAN_SHELLS_str_top = str_carrier
+SCAN_STAGES = 2_floorplan 3_place 4_cts 5_route 5_3_fillcell 6_final
+
+scan-str_carrier scan-str_top: scan-%: $(CELL_MODELS)
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) scan-run SCAN_LEVEL=$* \
+	  SCAN_RESULTS=$(FLOW_BUILD)/$*/results SCAN_SETTINGS=$(FLOW_BUILD)/$*/settings.env \
+	  SCAN_CHAINS="$(SCAN_CHAINS_$*)" SCAN_SHELLS="$(SCAN_SHELLS_$*)" SCAN_DIR=$(CHECKS_BUILD)/scan/$*
+
+SCAN_DEF ?= $(shell ls -t $(wildcard $(SCAN_STAGES:%=$(SCAN_RESULTS)/%.def)) 2>/dev/null | head -1)
+SCAN_LISTING ?= $(SCAN_RESULTS)/scan_chains.tsv
+
+.PHONY: scan-run
+scan-run:
+	@test -f "$(SCAN_SETTINGS)" || { echo "SCAN SHIFT FAILED: no layout settings $(SCAN_SETTINGS)"; exit 1; }
+	@test -n "$(SCAN_DEF)" || { echo "SCAN SHIFT FAILED: no layout DEF in $(SCAN_RESULTS)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan shift of $(SCAN_LEVEL) on $(SCAN_DEF)"
+	@set -a && . $(SCAN_SETTINGS) && set +a && \
+	  SCAN_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/netlist.v \
+	  $(OPENROAD) -no_splash -exit tests/scan/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/netlist.log; echo "SCAN SHIFT FAILED: no netlist"; exit 1; }
+	@set -a && . $(SCAN_SETTINGS) && set +a && \
+	  $(PYTHON) tests/scan/chains.py --netlist $(SCAN_DIR)/netlist.v --listing $(SCAN_LISTING) \
+	  $(addprefix --chains ,$(SCAN_CHAINS)) $(addprefix --shell ,$(SCAN_SHELLS)) \
+	  $$(for lef in $$ADDITIONAL_LEFS; do echo --lef $$lef; done) --out $(SCAN_DIR)
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) scan-sim SCAN_DIR=$(SCAN_DIR) \
+	  SCAN_NETLIST=$(SCAN_DIR)/netlist.v SCAN_DUT=$(SCAN_DIR)/scan_dut.sv
+
+SCAN_TIMEOUT ?= 3600
+
+.PHONY: scan-sim
+scan-sim: $(CELL_MODELS)
+	@timeout $(SCAN_TIMEOUT) $(POPPY) sim --threads $(CHECKS_THREADS) -nospecify --timescale 1ns/1ps \
+	  --top str_scan_tb -I $(SCAN_DIR) $(CELL_MODELS) $(wildcard rtl/models/fakeregfile_*.sv) \
+	  $(SCAN_NETLIST) $(SCAN_DUT) tests/scan/str_scan_tb.sv > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -v '^$$' $(SCAN_DIR)/sim.log | tail -$(SCAN_SHOW); \
+	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASSED' $(SCAN_DIR)/sim.log
+
+SCAN_SHOW ?= 80
+
+# The check must fail on a small netlist with a broken chain, a chain of the wrong length and a missing one.
+scan-bad: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)/scan/bad
+	@$(PYTHON) tests/scan/chains.py --netlist tests/cases/scan_bad.v --listing tests/cases/scan_bad_chains.tsv \
+	  --chains clk:0-3 --out $(CHECKS_BUILD)/scan/bad
+	@if $(MAKE) --no-print-directory -f $(CHECKS_MK) scan-sim SCAN_DIR=$(CHECKS_BUILD)/scan/bad \
+	    SCAN_NETLIST=tests/cases/scan_bad.v SCAN_DUT=$(CHECKS_BUILD)/scan/bad/scan_dut.sv; then \
+	  echo "the scan shift passed a netlist with bad chains"; exit 1; \
+	else echo "the scan shift failed on the bad chains, as it must"; fi
