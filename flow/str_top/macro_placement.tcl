@@ -33,7 +33,7 @@ dict for {index inst} $carrier_insts {
 # Each carrier's two macros stand one above the other, level with the partition's centre, in one column
 # inside the east core edge. The LEF puts every signal pin on the west edge, so R0 faces them towards
 # the merge logic.
-set macro_gap 2.16
+set macro_gap $macro_grid_y
 set merge_insts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
@@ -47,16 +47,15 @@ dict for {index insts} $merge_insts {
     set master [[lindex $insts 0] getMaster]
     set macro_width [expr {double([$master getWidth]) / $dbu}]
     set macro_height [expr {double([$master getHeight]) / $dbu}]
-    set x [snap_down [expr {$core_ux - $macro_inset - $macro_width - $core_lx}] $site_width]
-    set x [expr {$core_lx + $x}]
+    set x [snap_down [expr {$core_ux - $macro_inset - $macro_width}] $macro_grid_x]
     lassign [carrier_origin $index] carrier_x carrier_y
-    set stack_height [expr {[llength $insts] * $macro_height + ([llength $insts] - 1) * $macro_gap}]
-    set y [expr {$carrier_y + ($carrier_height - $stack_height) / 2 + $stack_height - $macro_height}]
+    set step [snap_up [expr {$macro_height + $macro_gap}] $macro_grid_y]
+    set stack_height [expr {([llength $insts] - 1) * $step + $macro_height}]
+    set y [snap_down [expr {$carrier_y + ($carrier_height + $stack_height) / 2 - $macro_height}] $macro_grid_y]
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
-        set y_row [expr {$core_ly + [snap_down [expr {$y - $core_ly}] $row_height]}]
-        place_macro -macro_name [$inst getName] -location [list $x $y_row] -orientation R0 -exact
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$y - $macro_height - $macro_gap}]
+        set y [expr {$y - $step}]
     }
 }
 

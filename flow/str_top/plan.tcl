@@ -11,22 +11,26 @@ set macro_inset 8.0          ;# macro column to the east core edge, for the link
 set carriers 4
 
 # PLACEMENT GRID
+# Partitions and macros stand on a grid that is a whole number of sites and M5 tracks across and of rows
+# and M4 tracks up, so that their pins meet the top's routing tracks.
 set row_height 0.270
 set site_width 0.054
+set macro_grid_x 0.432
+set macro_grid_y 2.160
 
 proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 
 # PARTITION STACK
-set carrier_pitch [snap_down [expr {$carrier_height + $channel}] $row_height]
-set stack_south [snap_down $south_channel $row_height]
-set stack_west [snap_up $west_strip $site_width]
+set core_lx [snap_up $die_margin $site_width]
+set core_ly [snap_up $die_margin $macro_grid_y]
+set carrier_pitch [snap_down [expr {$carrier_height + $channel}] $macro_grid_y]
+set stack_west [expr {[snap_up [expr {$core_lx + $west_strip}] $macro_grid_x] - $core_lx}]
+set stack_south [expr {[snap_up [expr {$core_ly + $south_channel}] $macro_grid_y] - $core_ly}]
 
 # OUTLINE
 set core_width [snap_up [expr {$stack_west + $carrier_width + $east_strip}] $site_width]
 set core_height [snap_up [expr {$stack_south + ($carriers - 1) * $carrier_pitch + $carrier_height}] $row_height]
-set core_lx [snap_up $die_margin $site_width]
-set core_ly [snap_up $die_margin $row_height]
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
 set die_width [expr {$core_ux + $core_lx}]
