@@ -1,8 +1,9 @@
-# Supply bumps over the core: each rail on a square lattice of bump_pitch, the VSS lattice offset by half
-# a pitch in both directions, the whole centred on the core.
-set bump_pitch 50.0
+# BUMPS
+set bump_pitch 50.0          ;# each rail
 set pad_size 16.0
 
+# Each rail's bumps form a square lattice, the VSS lattice offset by half a pitch both ways from the VDD
+# lattice, and the whole is centred on the core.
 proc bump_sites {core_lx core_ly core_ux core_uy} {
     global bump_pitch pad_size
     set half [expr {$bump_pitch / 2}]

@@ -1,4 +1,4 @@
-# Prints the die or core area for the flow's configuration: tclsh outline.tcl die|core CARRIER.lef
+# Usage: tclsh outline.tcl die|core CARRIER.lef
 lassign $argv area lef
 
 set text [read [open $lef]]

@@ -1,6 +1,3 @@
-# Floorplan of str_top, derived from the size of the hardened partition. The caller sets carrier_width and
-# carrier_height in um; every other figure here follows from them and the strip widths below.
-
 # STRIPS AND CHANNELS
 set west_strip 10.0          ;# sample pipelines, scan and reset wiring
 set east_strip 49.0          ;# merge logic, merge buffer macros, link registers
@@ -22,6 +19,8 @@ proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 
 # PARTITION STACK
+# carrier_width and carrier_height (um) come from the partition's abstract, and every figure below
+# follows from them and the strips above.
 set core_lx [snap_up $die_margin $site_width]
 set core_ly [snap_up $die_margin $macro_grid_y]
 set carrier_pitch [snap_down [expr {$carrier_height + $channel}] $macro_grid_y]
