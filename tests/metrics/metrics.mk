@@ -1,0 +1,70 @@
+METRICS_MK := $(lastword $(MAKEFILE_LIST))
+
+FLOW_BUILD ?= build
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+# LIMITS
+export METRIC_SLVT_LIMIT = 25
+export METRIC_SLVT_CELLS = *_ASAP7_75t_SL
+export METRIC_HOLD_LIMIT = 7
+export METRIC_HOLD_NAMES = ^hold[0-9]+$$
+export METRIC_UTILIZATION = 62
+export METRIC_UTILIZATION_TOLERANCE = 1.5
+export METRIC_CHANNEL_LIMIT = 12
+export METRIC_PARTITION ?= str_carrier
+export METRIC_PARTITIONS ?= 4
+
+.PHONY: metrics metrics-str_carrier metrics-str_top metrics-bad
+
+metrics: metrics-str_carrier metrics-str_top
+
+metrics-str_carrier: str_carrier-slvt str_carrier-hold str_carrier-utilization
+
+metrics-str_top: str_top-slvt str_top-hold str_top-channels
+
+# LAYOUT OF A LEVEL
+# The latest stage is the stage DEF written last. Utilization is judged on the floorplan, where the outline
+# is set.
+STAGES := 2_floorplan 3_place 4_cts 5_route 5_3_fillcell 6_final
+latest_def = $(shell ls -t $(wildcard $(STAGES:%=$(FLOW_BUILD)/$(1)/results/%.def)) 2>/dev/null | head -1)
+
+# The script $(1) on the DEF $(2) of level $(3), with the LEFs of that level's flow.
+define measure
+	@test -f $(FLOW_BUILD)/$(3)/settings.env || { echo "$(1): no layout settings in $(FLOW_BUILD)/$(3)"; exit 1; }
+	@test -n "$(2)" -a -f "$(2)" || { echo "$(1): no layout DEF of $(3) in $(FLOW_BUILD)/$(3)/results"; exit 1; }
+	@set -a && . $(FLOW_BUILD)/$(3)/settings.env && set +a && \
+	  METRIC_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" METRIC_DEF=$(2) \
+	  $(OPENROAD) -no_splash -exit tests/metrics/$(1).tcl 2>&1 | grep '^FIGURE\|^ok\|^MISS\|PASSED$$\|FAILED$$\|ERROR'; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+SHELL := /bin/bash
+
+.PHONY: str_carrier-slvt str_top-slvt str_carrier-hold str_top-hold str_carrier-utilization str_top-channels
+
+str_carrier-slvt str_top-slvt: %-slvt:
+	$(call measure,slvt_share,$(call latest_def,$*),$*)
+
+str_carrier-hold str_top-hold: %-hold:
+	$(call measure,hold_buffers,$(call latest_def,$*),$*)
+
+str_carrier-utilization:
+	$(call measure,utilization,$(wildcard $(FLOW_BUILD)/str_carrier/results/2_floorplan.def),str_carrier)
+
+str_top-channels:
+	$(call measure,channels,$(call latest_def,str_top),str_top)
+
+# Every script must fail on a small layout that misses each limit.
+BAD_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           tests/cases/metrics_bad_partition.lef
+
+metrics-bad:
+	@for script in slvt_share hold_buffers utilization channels; do \
+	  if METRIC_LEFS="$(BAD_LEFS)" METRIC_DEF=tests/cases/metrics_bad.def METRIC_PARTITION=metrics_bad_partition \
+	      $(OPENROAD) -no_splash -exit tests/metrics/$$script.tcl 2>&1 | grep '^FIGURE\|^MISS\|PASSED$$\|FAILED$$'; \
+	      test $${PIPESTATUS[0]} -eq 0; then \
+	    echo "$$script passed the bad layout"; exit 1; \
+	  else echo "$$script failed on the bad layout, as it must"; fi; \
+	done
