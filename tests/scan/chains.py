@@ -29,6 +29,7 @@ def read_netlist(path):
         fail(f'{path} holds {len(modules)} modules, not one flat level')
     ports = {}
     cells = collections.Counter()
+    masters = {}
     for line in text.splitlines():
         match = PORT.match(line)
         if match:
@@ -40,19 +41,21 @@ def read_netlist(path):
         match = INSTANCE.match(line)
         if match and match.group(1) not in ('module', 'assign', 'wire', 'input', 'output'):
             cells[match.group(1)] += 1
-    return modules[0], ports, cells
+            masters[match.group(2).lstrip('\\')] = match.group(1)
+    return modules[0], ports, cells, masters
 
 
 def read_listing(path):
-    lengths = collections.Counter()
+    members = collections.defaultdict(list)
     with open(path) as listing:
         header = listing.readline().split()
         if header[:2] != ['chain', 'position']:
             fail(f'{path} is not a chain listing')
         for line in listing:
             if line.strip():
-                lengths[int(line.split('\t')[0])] += 1
-    return lengths
+                chain, _, instance = line.split('\t')[:3]
+                members[int(chain)].append(instance.replace('\\', ''))
+    return members
 
 
 # The pins of a hardened block, from its LEF, grouped into buses.
@@ -104,6 +107,7 @@ def main():
     parser.add_argument('--chains', type=chain_spec, action='append', required=True)
     parser.add_argument('--high', default='scan_en test_mode rst_n reg_rst_n')
     parser.add_argument('--scan-cells', default='SDF')
+    parser.add_argument('--falling-cells', default='SDFL')
     parser.add_argument('--shell', action='append', default=[])
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--out', required=True)
@@ -112,8 +116,9 @@ def main():
     for path in (arguments.netlist, arguments.listing):
         if not Path(path).is_file():
             fail(f'{path} is missing')
-    top, ports, cells = read_netlist(arguments.netlist)
-    listed = read_listing(arguments.listing)
+    top, ports, cells, masters = read_netlist(arguments.netlist)
+    members = read_listing(arguments.listing)
+    listed = {chain: len(flops) for chain, flops in members.items()}
     clocks = sorted({clock for clock, _, _, _ in arguments.chains})
     for port in ['scan_in', 'scan_out', *clocks]:
         if port not in ports:
@@ -121,19 +126,27 @@ def main():
     width = ports['scan_in'][1]
 
     # CHAIN TABLE
-    # A chain with a given length runs through the one-flop chains of a block's shell.
+    # A chain with a given length runs through the one-flop chains of a block's shell. A bit gains half a
+    # cycle where a falling-edge flop hands it to a rising-edge one, so it leaves the chain one sample
+    # earlier than its flop count for each such step.
     table = []
     shell_flops = 0
     for clock, first, last, length in arguments.chains:
         for chain in range(first, last + 1):
             if chain >= width:
                 fail(f'chain {chain} lies beyond scan_in[{width - 1}:0]')
-            if length is None:
-                table.append((chain, clock, listed.get(chain, 0)))
-            else:
-                table.append((chain, clock, length))
+            if length is not None:
+                table.append((chain, clock, length, 0))
                 shell_flops += length
-    unexpected = sorted(set(listed) - {chain for chain, _, _ in table})
+                continue
+            kinds = []
+            for instance in members.get(chain, []):
+                if instance not in masters:
+                    fail(f'{instance} of chain {chain} is not in the netlist')
+                kinds.append(masters[instance].startswith(arguments.falling_cells))
+            steps = sum(1 for falling, next_falling in zip(kinds, kinds[1:]) if falling and not next_falling)
+            table.append((chain, clock, len(kinds), steps))
+    unexpected = sorted(set(listed) - {chain for chain, _, _, _ in table})
     if unexpected:
         fail(f'the listing has chains {unexpected} that this level should not have')
 
@@ -149,9 +162,10 @@ def main():
         header.write(f'localparam int CHAINS = {len(table)};\n')
         header.write(f'localparam int SCAN_FLOPS = {scan_flops};\n')
         header.write(f'localparam int SHELL_FLOPS = {shell_flops};\n')
-        header.write(f"localparam int CHAIN_PORT [CHAINS] = '{{{', '.join(str(chain) for chain, _, _ in table)}}};\n")
-        header.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(str(length) for _, _, length in table)}}};\n")
-        header.write(f"localparam bit CHAIN_ON_REG_CLK [CHAINS] = '{{{', '.join(str(int(clock == 'reg_clk')) for _, clock, _ in table)}}};\n")
+        header.write(f"localparam int CHAIN_PORT [CHAINS] = '{{{', '.join(str(row[0]) for row in table)}}};\n")
+        header.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(str(row[2]) for row in table)}}};\n")
+        header.write(f"localparam int CHAIN_EDGE_STEPS [CHAINS] = '{{{', '.join(str(row[3]) for row in table)}}};\n")
+        header.write(f"localparam bit CHAIN_ON_REG_CLK [CHAINS] = '{{{', '.join(str(int(row[1] == 'reg_clk')) for row in table)}}};\n")
 
     # WRAPPER
     high = arguments.high.split()

@@ -38,8 +38,9 @@ module str_scan_tb;
   );
 
   // PATTERNS AND WHAT COMES OUT
-  // Each chain gets its own maximal-length sequence. The input changes and the output is sampled at the
-  // falling edge of the chain's clock, so a bit leaves a chain of n flops n samples after it went in.
+  // Each chain gets its own maximal-length sequence. The input changes and the output is sampled a quarter
+  // period after the rising edge of the chain's clock, clear of both edges, so a bit leaves a chain of n
+  // rising-edge flops n samples after it went in.
   bit   sent [CHAINS][Cycles];
   logic seen [CHAINS][Cycles];
   int   shifts_clk = 0;
@@ -65,14 +66,16 @@ module str_scan_tb;
     end
   endtask
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
+    #2.5;
     if (shifts_clk < Cycles) begin
       shift(1'b0, shifts_clk);
       shifts_clk++;
     end
   end
 
-  always @(negedge reg_clk) begin
+  always @(posedge reg_clk) begin
+    #2.5;
     if (shifts_reg_clk < Cycles) begin
       shift(1'b1, shifts_reg_clk);
       shifts_reg_clk++;
@@ -81,14 +84,15 @@ module str_scan_tb;
 
   // MEASURED LENGTHS
   // The length of a chain is the delay at which every later sample equals the input bit, inverted once for
-  // each flop.
+  // each flop, plus a sample for each step from a falling-edge to a rising-edge flop.
   function automatic int measured_length(int chain);
     for (int delay = 1; delay <= Cycles - Window; delay++) begin
-      bit match = 1'b1;
+      automatic int flops = delay + CHAIN_EDGE_STEPS[chain];
+      automatic bit match = 1'b1;
       for (int cycle = delay; cycle < Cycles && match; cycle++) begin
-        match = seen[chain][cycle] === (sent[chain][cycle - delay] ^ delay[0]);
+        match = seen[chain][cycle] === (sent[chain][cycle - delay] ^ flops[0]);
       end
-      if (match) return delay;
+      if (match) return flops;
     end
     return -1;
   endfunction
