@@ -1,4 +1,4 @@
-CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+SIM_CHECKS_MK := $(lastword $(MAKEFILE_LIST))
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build
@@ -60,7 +60,7 @@ xcheck-two-state: xcheck-sources
 
 # The check must fail with a reset synchronizer that never passes the reset on.
 xcheck-bad:
-	@if $(MAKE) --no-print-directory -f $(CHECKS_MK) xcheck XCHECK_DIR=$(CHECKS_BUILD)/xcheck_bad \
+	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) xcheck XCHECK_DIR=$(CHECKS_BUILD)/xcheck_bad \
 	    XCHECK_REPLACE=rtl/common/str_reset_sync.sv:tests/cases/xcheck_bad_reset_sync.sv; then \
 	  echo "the four-state check passed a design that is never reset"; exit 1; \
 	else echo "the four-state check failed on the design that is never reset, as it must"; fi
@@ -75,7 +75,7 @@ SCAN_SHELLS_str_top = str_carrier
 SCAN_STAGES = 2_floorplan 3_place 4_cts 5_route 5_3_fillcell 6_final
 
 scan-str_carrier scan-str_top: scan-%: $(CELL_MODELS)
-	@$(MAKE) --no-print-directory -f $(CHECKS_MK) scan-run SCAN_LEVEL=$* \
+	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-run SCAN_LEVEL=$* \
 	  SCAN_RESULTS=$(FLOW_BUILD)/$*/results SCAN_SETTINGS=$(FLOW_BUILD)/$*/settings.env \
 	  SCAN_CHAINS="$(SCAN_CHAINS_$*)" SCAN_SHELLS="$(SCAN_SHELLS_$*)" SCAN_DIR=$(CHECKS_BUILD)/scan/$*
 
@@ -96,7 +96,7 @@ scan-run:
 	  $(PYTHON) tests/scan/chains.py --netlist $(SCAN_DIR)/netlist.v --listing $(SCAN_LISTING) \
 	  $(addprefix --chains ,$(SCAN_CHAINS)) $(addprefix --shell ,$(SCAN_SHELLS)) \
 	  $$(for lef in $$ADDITIONAL_LEFS; do echo --lef $$lef; done) --out $(SCAN_DIR)
-	@$(MAKE) --no-print-directory -f $(CHECKS_MK) scan-sim SCAN_DIR=$(SCAN_DIR) \
+	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-sim SCAN_DIR=$(SCAN_DIR) \
 	  SCAN_NETLIST=$(SCAN_DIR)/netlist.v SCAN_DUT=$(SCAN_DIR)/scan_dut.sv
 
 SCAN_TIMEOUT ?= 3600
@@ -116,7 +116,7 @@ scan-bad: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/scan/bad
 	@$(PYTHON) tests/scan/chains.py --netlist tests/cases/scan_bad.v --listing tests/cases/scan_bad_chains.tsv \
 	  --chains clk:0-3 --out $(CHECKS_BUILD)/scan/bad
-	@if $(MAKE) --no-print-directory -f $(CHECKS_MK) scan-sim SCAN_DIR=$(CHECKS_BUILD)/scan/bad \
+	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-sim SCAN_DIR=$(CHECKS_BUILD)/scan/bad \
 	    SCAN_NETLIST=tests/cases/scan_bad.v SCAN_DUT=$(CHECKS_BUILD)/scan/bad/scan_dut.sv; then \
 	  echo "the scan shift passed a netlist with bad chains"; exit 1; \
 	else echo "the scan shift failed on the bad chains, as it must"; fi
