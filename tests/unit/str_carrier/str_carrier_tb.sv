@@ -1,4 +1,4 @@
-// Carrier test against the model's case files, with sample gaps and hold in traffic.
+// Carrier test against the model's case files, with sample gaps, hold and a disable in traffic.
 `timescale 1ns/1ps
 module str_carrier_tb;
 
@@ -48,6 +48,7 @@ module str_carrier_tb;
   string       folder;
   int          gap_percent;
   int          hold_percent;
+  int          restart_at;
   int          errors = 0;
   int          received = 0;
   int          expected_count;
@@ -59,9 +60,13 @@ module str_carrier_tb;
   endtask
 
   // SYMBOL CHECK
+  // Control outputs are known from a few cycles after the reset on.
+  int cycles_out_of_reset = 0;
+
   always @(posedge clk) begin
+    cycles_out_of_reset = rst_n ? cycles_out_of_reset + 1 : 0;
+    if (cycles_out_of_reset > 4 && $isunknown({sym_valid, cfg_ack})) fail("control output unknown");
     if (rst_n && enable) begin
-      if ($isunknown(sym_valid)) fail("sym_valid unknown");
       if (sym_valid === 1'b1) begin
         if (received < expected_count && sym_data !== sym_file[1 + received][31:0]) begin
           fail($sformatf("symbol %0d: %h, expected %h", received, sym_data, sym_file[1 + received][31:0]));
@@ -100,14 +105,15 @@ module str_carrier_tb;
   endtask
 
   // HOLD IN TRAFFIC
-  // Holds stay short enough that the buffer never overflows.
+  // A hold starts only while few pairs wait, since without gaps the waiting pairs never drain, and it is
+  // short enough that the buffer never overflows.
   bit feeding = 1'b0;
 
   initial begin
     wait (feeding);
     while (feeding) begin
       repeat ($urandom_range(400, 100)) @(negedge clk);
-      if (feeding && $urandom_range(99) < hold_percent) begin
+      if (feeding && $urandom_range(99) < hold_percent && u_dut.u_elastic.waiting < 8'd40) begin
         write(8'h00, ctrl_value | 32'h8);
         repeat ($urandom_range(60)) @(negedge clk);
         write(8'h00, ctrl_value);
@@ -120,16 +126,17 @@ module str_carrier_tb;
     int settings;
     logic [31:0] value;
     if (!$value$plusargs("case=%s", folder)) folder = "tests/cases/qpsk_1212";
-    if (!$value$plusargs("gaps=%d", gap_percent)) gap_percent = 0;
-    if (!$value$plusargs("holds=%d", hold_percent)) hold_percent = 0;
+    if (!$value$plusargs("gaps=%d", gap_percent)) gap_percent = 5;
+    if (!$value$plusargs("holds=%d", hold_percent)) hold_percent = 20;
+    if (!$value$plusargs("restart=%d", restart_at)) restart_at = 6000;
     $readmemh({folder, "/cfg.hex"}, cfg_file);
     $readmemh({folder, "/smp.hex"}, pair_file);
     $readmemh({folder, "/sym.hex"}, sym_file);
     settings = int'(cfg_file[0]);
     pairs = int'(pair_file[0]);
     expected_count = int'(sym_file[0]);
-    $display("case %s: %0d writes, %0d pairs, %0d symbols, gaps %0d%%, holds %0d%%", folder, settings, pairs,
-             expected_count, gap_percent, hold_percent);
+    $display("case %s: %0d writes, %0d pairs, %0d symbols, gaps %0d%%, holds %0d%%, restart at %0d", folder,
+             settings, pairs, expected_count, gap_percent, hold_percent, restart_at);
 
     rst_n = 1'b0;
     enable = 1'b0;
@@ -156,9 +163,25 @@ module str_carrier_tb;
     enable = 1'b1;
     repeat (4) @(negedge clk);
 
-    // Traffic
+    // Traffic, with a disable in mid-traffic that starts the case again from its first pair
     feeding = 1'b1;
     for (int index = 1; index <= pairs; index++) begin
+      if (index == restart_at) begin
+        restart_at = 0;
+        enable = 1'b0;
+        repeat (8) @(negedge clk);
+        if (sym_valid !== 1'b0) fail("symbol while disabled");
+        smp_valid = 1'b0;
+        read(8'h21, value);
+        if (value !== 32'd0) fail("SYMBOLS is not cleared while disabled");
+        read(8'h20, value);
+        if (value[1] !== 1'b0) fail("STATUS shows a disabled carrier enabled");
+        received = 0;
+        enable = 1'b1;
+        repeat (4) @(negedge clk);
+        index = 0;
+        continue;
+      end
       while ($urandom_range(99) < gap_percent) begin
         smp_valid = 1'b0;
         smp_data = 'x;
