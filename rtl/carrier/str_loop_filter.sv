@@ -16,14 +16,23 @@ module str_loop_filter (
   output logic [31:0] loop_i
 );
 
-  localparam int XW = 42;                            // scaled error and sums before saturation
+  localparam int XW = 42;                            // sums of scaled errors, taken modulo 2^XW
   localparam logic signed [XW-1:0] MAX32 = XW'(64'sh7fff_ffff);
   localparam logic signed [XW-1:0] MIN32 = -XW'(64'sh8000_0000);
+  localparam logic signed [XW-1:0] ERROR_HIGH = XW'(64'sh7f_ffff_0000);
+  localparam logic signed [XW-1:0] ERROR_LOW = -XW'(64'sh80_0000_0000);
 
   function automatic logic [31:0] sat32(input logic signed [XW-1:0] value);
     if (value > MAX32) return 32'h7fff_ffff;
     if (value < MIN32) return 32'h8000_0000;
     return value[31:0];
+  endfunction
+
+  // Both steps have the sign of the error, so a saturated integrator never changes the saturated output,
+  // and the output is the saturated sum of the integrator and both steps.
+  function automatic logic [63:0] filter_case(input logic signed [XW-1:0] integral_sum,
+                                              input logic signed [XW-1:0] output_sum);
+    return {sat32(output_sum), sat32(integral_sum)};
   endfunction
 
   // RETURN REGISTER
@@ -38,52 +47,110 @@ module str_loop_filter (
     else e_ret <= e_ted;
   end
 
+  // The error is also kept scaled by each gain, floor(e * 2^(16 - k)). These copies have no reset, because
+  // they are read only behind the valid flag of the return register.
+  logic signed [XW-1:0] error_i;
+  logic signed [XW-1:0] error_p;
+
+  always_ff @(posedge return_clk) begin
+    error_i <= XW'($signed({e_ted, 16'h0000})) >>> ki_shift;
+    error_p <= XW'($signed({e_ted, 16'h0000})) >>> kp_shift;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) e_ret_valid <= 1'b0;
     else if (adv) e_ret_valid <= e_valid;
   end
 
-  // ERROR
-  logic signed [32:0]   centroid_term;
-  logic signed [33:0]   difference;
-  logic signed [23:0]   error;
-  logic signed [XW-1:0] integral_step;
-  logic signed [XW-1:0] proportional_step;
+  // GAIN CONTROLS
+  // Each gain k scales the error e - c as floor((e - c) * 2^(16 - k)). That is split exactly into
+  // floor(e * 2^(16 - k)) + ~floor(c * 2^(16 - k)) + r, where r is 1 for k up to 16 and otherwise the carry
+  // out of the low k - 16 bits, so that the shifted centroid term is summed without a subtraction in front
+  // of it. The controls and the saturated steps are registered from the static settings in every cycle,
+  // reset included, so they need no reset and are current at the first step.
+  logic [4:0]           shift_c;
+  logic                 centroid_on;
+  logic [5:0]           shift_i;
+  logic [5:0]           shift_p;
+  logic [15:0]          clear_i;
+  logic [15:0]          clear_p;
+  logic [14:0]          carry_mask_i;
+  logic [14:0]          carry_mask_p;
+  logic signed [XW-1:0] high_i;
+  logic signed [XW-1:0] low_i;
+  logic signed [XW-1:0] high_p;
+  logic signed [XW-1:0] low_p;
 
-  assign centroid_term = centroid_en ? 33'($signed(centroid)) >>> kc_shift : 33'sd0;
-  assign difference = 34'($signed(e_ret)) - 34'(centroid_term);
+  function automatic logic [5:0] combined_shift(input logic [4:0] gain);
+    logic [5:0] total;
+    total = 6'(kc_shift) + 6'(gain);
+    return (total > 6'd47) ? 6'd47 : total;
+  endfunction
 
-  always_comb begin
-    if (difference > 34'sd8388607) error = 24'sh7fffff;
-    else if (difference < -34'sd8388608) error = -24'sd8388608;
-    else error = difference[23:0];
+  function automatic logic [15:0] clear_mask(input logic [4:0] gain);
+    return (gain <= 5'd16) ? ~(16'hffff << (5'd16 - gain)) : 16'h0000;
+  endfunction
+
+  function automatic logic [14:0] carry_mask(input logic [4:0] gain);
+    return (gain > 5'd16) ? ~(15'h7fff << (gain - 5'd16)) : 15'h0000;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    shift_c <= kc_shift;
+    centroid_on <= centroid_en;
+    shift_i <= combined_shift(ki_shift);
+    shift_p <= combined_shift(kp_shift);
+    clear_i <= clear_mask(ki_shift);
+    clear_p <= clear_mask(kp_shift);
+    carry_mask_i <= carry_mask(ki_shift);
+    carry_mask_p <= carry_mask(kp_shift);
+    high_i <= ERROR_HIGH >>> ki_shift;
+    low_i <= ERROR_LOW >>> ki_shift;
+    high_p <= ERROR_HIGH >>> kp_shift;
+    low_p <= ERROR_LOW >>> kp_shift;
   end
 
-  assign integral_step = $signed({{(XW-40){error[23]}}, error, 16'h0000}) >>> ki_shift;
-  assign proportional_step = $signed({{(XW-40){error[23]}}, error, 16'h0000}) >>> kp_shift;
+  // ERROR TERMS
+  logic signed [31:0]   centroid_used;
+  logic signed [31:0]   centroid_term;
+  logic signed [33:0]   difference;
+  logic                 error_high;
+  logic                 error_low;
+  logic signed [47:0]   centroid_wide;
+  logic [XW-1:0]        centroid_i;
+  logic [XW-1:0]        centroid_p;
+  logic                 carry_i;
+  logic                 carry_p;
+
+  assign centroid_used = centroid_on ? $signed(centroid) : 32'sd0;
+  assign centroid_term = centroid_used >>> shift_c;
+  assign difference = 34'($signed(e_ret)) - 34'(centroid_term);
+  assign error_high = difference > 34'sd8388607;
+  assign error_low = difference < -34'sd8388608;
+
+  assign centroid_wide = $signed({centroid_used, 16'h0000});
+  assign centroid_i = ~(XW'(centroid_wide >>> shift_i) & ~XW'(clear_i));
+  assign centroid_p = ~(XW'(centroid_wide >>> shift_p) & ~XW'(clear_p));
+  assign carry_i = (e_ret[14:0] & carry_mask_i) >= (centroid_term[14:0] & carry_mask_i);
+  assign carry_p = (e_ret[14:0] & carry_mask_p) >= (centroid_term[14:0] & carry_mask_p);
 
   // INTEGRATOR AND OUTPUT
-  // The output is formed beside the integrator from the same sum, and from the two saturated cases, so that
-  // the second saturation does not wait for the first.
-  logic signed [XW-1:0] integral_sum;
-  logic signed [XW-1:0] output_sum;
-  logic signed [XW-1:0] output_high;
-  logic signed [XW-1:0] output_low;
-  logic [31:0]          integral_next;
-  logic [31:0]          output_next;
+  // Every case of the error saturation is summed and saturated beside the others, and the case is chosen
+  // at the end, so that the compare of the error does not precede the sums.
+  logic signed [XW-1:0] integral;
+  logic [63:0]          in_range;
+  logic [63:0]          above;
+  logic [63:0]          below;
+  logic [63:0]          chosen;
   logic                 filter_clk;
 
-  assign integral_sum = XW'($signed(loop_i)) + integral_step;
-  assign output_sum = XW'($signed(loop_i)) + integral_step + proportional_step;
-  assign output_high = MAX32 + proportional_step;
-  assign output_low = MIN32 + proportional_step;
-  assign integral_next = sat32(integral_sum);
+  assign integral = XW'($signed(loop_i));
 
-  always_comb begin
-    if (integral_sum > MAX32) output_next = sat32(output_high);
-    else if (integral_sum < MIN32) output_next = sat32(output_low);
-    else output_next = sat32(output_sum);
-  end
+  assign in_range = filter_case(integral + error_i + centroid_i + XW'(carry_i),
+                                integral + error_i + centroid_i + XW'(carry_i) + error_p + centroid_p + XW'(carry_p));
+  assign above = filter_case(integral + high_i, integral + high_i + high_p);
+  assign below = filter_case(integral + low_i, integral + low_i + low_p);
+  assign chosen = error_high ? above : (error_low ? below : in_range);
 
   str_clock_gate u_gate_filter (.clk(clk), .en(adv & e_ret_valid & loop_en), .rst_n(rst_n), .scan_en(scan_en), .gclk(filter_clk));
 
@@ -92,8 +159,8 @@ module str_loop_filter (
       loop_i <= '0;
       loop_v <= '0;
     end else begin
-      loop_i <= integral_next;
-      loop_v <= output_next;
+      loop_i <= chosen[31:0];
+      loop_v <= chosen[63:32];
     end
   end
 

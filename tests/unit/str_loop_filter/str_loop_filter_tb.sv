@@ -61,12 +61,14 @@ module str_loop_filter_tb;
     e_ret_valid = e_valid;
   endtask
 
-  task automatic new_settings();
-    loop_en = ($urandom_range(7) != 0);
+  // Every other run has a strong integrator, so that both saturations are reached.
+  task automatic new_settings(input bit strong_integrator);
+    loop_en = strong_integrator || ($urandom_range(7) != 0);
     centroid_en = ($urandom_range(1) == 0);
     kp_shift = 5'($urandom_range(31));
     ki_shift = ($urandom_range(1) == 0) ? 5'($urandom_range(31)) : 5'(12 + $urandom_range(12));
     kc_shift = 5'($urandom_range(31));
+    if (strong_integrator) ki_shift = 5'($urandom_range(4));
   endtask
 
   initial begin
@@ -75,11 +77,11 @@ module str_loop_filter_tb;
     e_valid = 1'b0;
     e_ted = '0;
     centroid = '0;
-    new_settings();
+    new_settings(1'b1);
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
-      if (cycle % RUN == 0) new_settings();
+      if (cycle % RUN == 0) new_settings((cycle / RUN) % 2 == 0);
       rst_n = (cycle % RUN >= 3);
       adv = ($urandom_range(9) < 7);
       e_valid = ($urandom_range(9) < 6);
