@@ -51,21 +51,28 @@ module str_lms #(
     return PW'(error_part * sample_part);
   endfunction
 
-  // The shifted sum of two products, split so that no carry crosses between the products before the
+  // The shifted sum of two products is split so that no carry crosses between the products before the
   // shift: floor((a + b + cin) / 2^k) is (a >>> k) + (b >>> k) plus the carry out of their low k bits.
-  function automatic logic signed [AW-1:0] shifted_sum(input logic [PW-1:0] a, input logic [PW-1:0] b,
-                                                       input logic invert_b, input logic [4:0] shift,
-                                                       input logic [XW-1:0] mask);
+  function automatic logic signed [AW-1:0] shifted_pair(input logic [PW-1:0] a, input logic [PW-1:0] b,
+                                                        input logic invert_b, input logic [4:0] shift);
     logic signed [XW-1:0] a_wide;
     logic signed [XW-1:0] b_wide;
-    logic [XW:0]          low_sum;
-    logic                 carry;
+    a_wide = XW'($signed(a));
+    b_wide = XW'($signed(b));
+    if (invert_b) b_wide = ~b_wide;
+    return AW'((a_wide >>> 3) >>> shift) + AW'((b_wide >>> 3) >>> shift);
+  endfunction
+
+  function automatic logic low_carry(input logic [PW-1:0] a, input logic [PW-1:0] b, input logic invert_b,
+                                     input logic [XW-1:0] mask);
+    logic [XW-1:0] a_wide;
+    logic [XW-1:0] b_wide;
+    logic [XW:0]   low_sum;
     a_wide = XW'($signed(a));
     b_wide = XW'($signed(b));
     if (invert_b) b_wide = ~b_wide;
     low_sum = {1'b0, a_wide & mask} + {1'b0, b_wide & mask} + (XW+1)'(invert_b);
-    carry = |(low_sum & ~{1'b0, mask});
-    return AW'((a_wide >>> 3) >>> shift) + AW'((b_wide >>> 3) >>> shift) + AW'(carry);
+    return |(low_sum & ~{1'b0, mask});
   endfunction
 
   // REGRESSOR STORE
@@ -199,25 +206,34 @@ module str_lms #(
 
   // ACCUMULATE
   // Shifts past 29 give the same step as 29 for a 28-bit product, so the shift is limited there. Each
-  // multiplier has its own registered copy of the shift and its mask, loaded from the static setting in
-  // every cycle, reset included, so these need no reset and are current at the first step.
-  logic [UNITS-1:0][AW-1:0] step_re;
-  logic [UNITS-1:0][AW-1:0] step_im;
+  // component of each multiplier has its own registered copy of the shift and its mask, loaded from the
+  // static setting in every cycle, reset included, so these need no reset and are current at the first step.
+  // The carry out of the low bits arrives late, so both sums are formed and saturated and the carry picks one.
+  logic [UNITS-1:0][AW-1:0] pair_re;
+  logic [UNITS-1:0][AW-1:0] pair_im;
+  logic [UNITS-1:0]         carry_re;
+  logic [UNITS-1:0]         carry_im;
   logic [4:0]               shift_limited;
 
   assign shift_limited = (lms_shift > 5'd26) ? 5'd26 : lms_shift;
 
   for (genvar u = 0; u < UNITS; u++) begin : g_step
-    logic [4:0]    shift_q;
-    logic [XW-1:0] mask_q;
+    logic [4:0]    shift_re;
+    logic [4:0]    shift_im;
+    logic [XW-1:0] mask_re;
+    logic [XW-1:0] mask_im;
 
     always_ff @(posedge clk) begin
-      shift_q <= shift_limited;
-      mask_q <= ~(~XW'(0) << (5'd3 + shift_limited));
+      shift_re <= shift_limited;
+      shift_im <= shift_limited;
+      mask_re <= ~(~XW'(0) << (5'd3 + shift_limited));
+      mask_im <= ~(~XW'(0) << (5'd3 + shift_limited));
     end
 
-    assign step_re[u] = shifted_sum(rr[u], ii[u], 1'b0, shift_q, mask_q);
-    assign step_im[u] = shifted_sum(ri[u], ir[u], 1'b1, shift_q, mask_q);
+    assign pair_re[u] = shifted_pair(rr[u], ii[u], 1'b0, shift_re);
+    assign pair_im[u] = shifted_pair(ri[u], ir[u], 1'b1, shift_im);
+    assign carry_re[u] = low_carry(rr[u], ii[u], 1'b0, mask_re);
+    assign carry_im[u] = low_carry(ri[u], ir[u], 1'b1, mask_im);
   end
 
   for (genvar i = 0; i < EQ_TAPS; i++) begin : g_acc
@@ -227,8 +243,10 @@ module str_lms #(
     logic [23:0] next_im;
     logic        acc_clk;
 
-    assign next_re = sat24(AW'($signed(acc_re)) + step_re[i/2]);
-    assign next_im = sat24(AW'($signed(acc_im)) + step_im[i/2]);
+    assign next_re = carry_re[i/2] ? sat24(AW'($signed(acc_re)) + pair_re[i/2] + AW'(1))
+                                   : sat24(AW'($signed(acc_re)) + pair_re[i/2]);
+    assign next_im = carry_im[i/2] ? sat24(AW'($signed(acc_im)) + pair_im[i/2] + AW'(1))
+                                   : sat24(AW'($signed(acc_im)) + pair_im[i/2]);
     assign tap_we[i] = multiply_full && multiply_parity == 1'(i % 2);
     assign tap_wdata[i] = {next_im[23:8], next_re[23:8]};
     assign acc[i] = {acc_im[23:12], acc_re[23:12]};
