@@ -574,6 +574,9 @@ module str_top_tb;
   // REGISTER PORT TASKS
   event   request_raised;
   longint access_cycles = 0;
+  longint answer_cycle = 0;                // reg_ack seen
+  bit     answer_in_reset = 1'b0;          // reg_ack seen while reg_rst_n was low
+  longint reset_cycle = 0;                 // last reset asserted
 
   // A requester that follows the port reset drops its request when it sees reg_rst_n low, as logic in
   // that reset domain would. Otherwise it holds the request until the port answers.
@@ -606,6 +609,8 @@ module str_top_tb;
       end
     end
     rdata = reg_rdata;
+    answer_cycle = cycle;
+    answer_in_reset = !reg_rst_n;
     reg_req <= 1'b0;
     waited = 0;
     forever begin
@@ -706,6 +711,7 @@ module str_top_tb;
   task automatic core_reset(input int length);
     @(negedge clk);
     rst_n <= 1'b0;
+    reset_cycle = cycle;
     enable_mask = '0;
     for (int c = 0; c < 4; c++) begin
       feed_on[c] = 1'b0;
@@ -718,6 +724,7 @@ module str_top_tb;
   endtask
 
   task automatic port_reset();
+    reset_cycle = cycle;
     reg_rst_n = 1'b0;
     #80.0;
     if (reg_ack !== 1'b0) fail("reg_ack not low at the end of a port reset");
@@ -765,16 +772,19 @@ module str_top_tb;
     wait_cycles(16);
   endtask
 
-  // End every stream of the mask where it stands, wait for the link to drain, and check that the carriers
-  // delivered their symbols in full and that the counters agree with the bench.
+  task automatic cut_streams(input logic [3:0] mask, input int more);
+    for (int c = 0; c < 4; c++)
+      if (mask[c] && feed_limit[c] > fed[c] + more) feed_limit[c] = fed[c] + more;
+  endtask
+
+  // Wait for the streams of the mask to end and the link to drain, then check that the carriers delivered
+  // their symbols in full and that the counters agree with the bench.
   task automatic finish_lanes(input logic [3:0] mask, input logic [3:0] prefix_lanes);
     int target [4];
     bit short;
     longint start;
     logic [31:0] value;
     int delivered;
-    for (int c = 0; c < 4; c++)
-      if (mask[c] && feed_limit[c] > fed[c] + 400) feed_limit[c] = fed[c] + 400;
     wait_fed(mask);
     for (int c = 0; c < 4; c++) target[c] = 4 * (expected_by(c, fed[c]) / 4);
     start = cycle;
@@ -1050,6 +1060,7 @@ module str_top_tb;
     set_enable(4'hC, PAIR_MAX);
     wait_cycles(100);
     set_enable(4'hF, 4000);
+    cut_streams(4'hC, 4000);
     finish_lanes(4'hF, 4'h0);
   endtask
 
@@ -1086,6 +1097,7 @@ module str_top_tb;
     program_lane(2);
     set_enable(4'hF, PAIR_MAX);
     wait_fed(4'h4);
+    cut_streams(4'hB, 200);
     finish_lanes(4'hF, 4'h0);
   endtask
 
@@ -1248,6 +1260,7 @@ module str_top_tb;
       read_check(carrier_address(c, REG_M_NOM), case_setting(c, REG_M_NOM, 32'h0), $sformatf("carrier %0d M_NOM after the port resets", c));
       read_check(carrier_address(c, REG_RECIP), case_setting(c, REG_RECIP, 32'h0), $sformatf("carrier %0d RECIP after the port resets", c));
     end
+    cut_streams(4'hF, 400);
     finish_lanes(4'hF, 4'h0);
   endtask
 
@@ -1314,7 +1327,8 @@ module str_top_tb;
       if (wrong > reported) begin
         reported = wrong;
         if (wrong <= 5)
-          $display("NOTE core reset %0d cycles into a transfer, access kind %0d: done %0b, read %08h", offset, kind, done, value);
+          $display("NOTE core reset at cycle %0d, %0d cycles into a transfer, access kind %0d: done %0b, read %08h, answer at cycle %0d",
+                   reset_cycle, offset, kind, done, value, answer_cycle);
       end
     end
     check(wrong == 0, $sformatf("core reset at each of %0d cycles of a register transfer: %0d wrong or lost accesses", length + 1, wrong));
@@ -1408,15 +1422,20 @@ module str_top_tb;
         end
       endcase
       if (wrong > reported) begin
+        string request;
+        if (hold) request = "held";
+        else request = "abandoned";
         reported = wrong;
         if (wrong <= 5)
-          $display("NOTE port reset %0d cycles into a transfer, %s request, access kind %0d: done %0b, read %08h, then ID %08h",
-                   offset, hold ? "held" : "abandoned", kind, done, value, after_value);
+          $display("NOTE port reset at cycle %0d, %0d cycles into a transfer, %s request, access kind %0d: done %0b, read %08h, answer at cycle %0d%s, then ID %08h",
+                   reset_cycle, offset, request, kind, done, value, answer_cycle,
+                   answer_in_reset ? " with reg_rst_n low" : "", after_value);
       end
     end
     check(wrong == 0, $sformatf("port reset at each of %0d cycles of a register transfer: %0d wrong or lost accesses", length + 1, wrong));
     read_check(carrier_address(1, REG_CTRL), control, "carrier 1 CTRL after the port resets");
     read_check(ADDR_ENABLE, 32'h3, "ENABLE after the port resets");
+    cut_streams(4'h3, 400);
     finish_lanes(4'h3, 4'h0);
   endtask
 
