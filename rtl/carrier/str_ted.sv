@@ -11,28 +11,34 @@ module str_ted (
   output logic [23:0] e_ted
 );
 
-  localparam logic signed [33:0] E_MAX = 34'sd8388607;
-  localparam logic signed [33:0] E_MIN = -34'sd8388608;
+  // Upper byte of the midpoint (signed) times an on-time component
+  function automatic logic [23:0] product_high(input logic [7:0] midpoint_byte, input logic [15:0] on_time);
+    logic signed [7:0]  high;
+    logic signed [15:0] other;
+    high = midpoint_byte;
+    other = on_time;
+    return 24'(high * other);
+  endfunction
 
-  function automatic logic [31:0] product(input logic [15:0] a, input logic [15:0] b);
-    logic signed [15:0] a_part;
-    logic signed [15:0] b_part;
-    a_part = a;
-    b_part = b;
-    return 32'(a_part * b_part);
+  // Lower byte of the midpoint (unsigned) times an on-time component
+  function automatic logic [23:0] product_low(input logic [7:0] midpoint_byte, input logic [15:0] on_time);
+    logic signed [8:0]  low;
+    logic signed [15:0] other;
+    low = {1'b0, midpoint_byte};
+    other = on_time;
+    return 24'(low * other);
   endfunction
 
   // T1 PRODUCTS
   // The midpoint is multiplied by the previous and the present on-time output apart, so that no
-  // difference lies in front of a multiplier. The product registers have no reset, because they are read
-  // only behind the valid flag of their stage.
-  logic [31:0] previous;
-  logic [31:0] mid_prev_re;                          // midpoint I x previous I
-  logic [31:0] mid_now_re;                           // midpoint I x present I
-  logic [31:0] mid_prev_im;
-  logic [31:0] mid_now_im;
-  logic        t1_valid;
-  logic        t1_clk;
+  // difference lies in front of a multiplier, and each product is split at the midpoint's byte boundary,
+  // because a whole 16x16 product misses the clock. The product registers have no reset, because they are
+  // read only behind the valid flag of their stage.
+  logic [31:0]      previous;
+  logic [3:0][23:0] high_part;                         // previous I, present I, previous Q, present Q
+  logic [3:0][23:0] low_part;                        // the same order
+  logic             t1_valid;
+  logic             t1_clk;
 
   str_clock_gate u_gate_t1 (.clk(clk), .en(adv & y_valid), .rst_n(rst_n), .scan_en(scan_en), .gclk(t1_clk));
 
@@ -42,28 +48,32 @@ module str_ted (
   end
 
   always_ff @(posedge t1_clk) begin
-    mid_prev_re <= product(y_mid[15:0], previous[15:0]);
-    mid_now_re <= product(y_mid[15:0], y_on[15:0]);
-    mid_prev_im <= product(y_mid[31:16], previous[31:16]);
-    mid_now_im <= product(y_mid[31:16], y_on[31:16]);
+    high_part[0] <= product_high(y_mid[15:8], previous[15:0]);
+    high_part[1] <= product_high(y_mid[15:8], y_on[15:0]);
+    high_part[2] <= product_high(y_mid[31:24], previous[31:16]);
+    high_part[3] <= product_high(y_mid[31:24], y_on[31:16]);
+    low_part[0] <= product_low(y_mid[7:0], previous[15:0]);
+    low_part[1] <= product_low(y_mid[7:0], y_on[15:0]);
+    low_part[2] <= product_low(y_mid[23:16], previous[31:16]);
+    low_part[3] <= product_low(y_mid[23:16], y_on[31:16]);
   end
 
-  // T2 SUM, SCALE AND SATURATE
+  // T2 SUM AND SCALE
+  // Each midpoint component times a difference of two on-time components fits in 32 bits, so the sum of
+  // both fits in 33 bits and the scaled error always fits in 24 bits, which needs no saturation.
   logic signed [33:0] sum;
-  logic signed [33:0] scaled;
   logic               t2_clk;
 
-  assign sum = 34'($signed(mid_prev_re)) - 34'($signed(mid_now_re)) + 34'($signed(mid_prev_im))
-             - 34'($signed(mid_now_im));
-  assign scaled = sum >>> 10;
+  assign sum = (34'($signed(high_part[0])) - 34'($signed(high_part[1])) + 34'($signed(high_part[2]))
+                - 34'($signed(high_part[3]))) * 34'sd256
+             + 34'($signed(low_part[0])) - 34'($signed(low_part[1])) + 34'($signed(low_part[2]))
+             - 34'($signed(low_part[3]));
 
   str_clock_gate u_gate_t2 (.clk(clk), .en(adv & t1_valid), .rst_n(rst_n), .scan_en(scan_en), .gclk(t2_clk));
 
   always_ff @(posedge t2_clk) begin
     if (!rst_n) e_ted <= '0;
-    else if (scaled > E_MAX) e_ted <= 24'h7fffff;
-    else if (scaled < E_MIN) e_ted <= 24'h800000;
-    else e_ted <= scaled[23:0];
+    else e_ted <= 24'(sum >>> 10);
   end
 
   // VALID PIPELINE
