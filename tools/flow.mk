@@ -113,8 +113,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	@$(IN_SETTINGS) cp $$SDC_FILE $(RESULTS)/1_2_yosys.sdc
 	@echo "floorplan of $(FLOW_LEVEL), logs in $(LOGS)"
 	@$(ORFS) do-1_synth do-floorplan > $(LOGS)/floorplan.log 2>&1 || { tail -40 $(LOGS)/floorplan.log; exit 1; }
-	@$(MAKE) --no-print-directory -f $(FLOW_MK) FLOW_LEVEL=$(FLOW_LEVEL) \
-	  $(patsubst %,$(RESULTS)/%.def,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan)
+	@$(call write_defs,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan)
 	@grep -h "elapsed" $(LOGS)/2_*.log | sed 's/^/  /'
 
 .PHONY: floorplan
@@ -128,20 +127,22 @@ $(STAMPS)/place: $(RESULTS)/2_floorplan.odb $(SETTINGS) FORCE
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	@echo "placement of $(FLOW_LEVEL), logs in $(LOGS)"
 	@$(ORFS) do-place > $(LOGS)/place.log 2>&1 || { tail -40 $(LOGS)/place.log; exit 1; }
-	@$(MAKE) --no-print-directory -f $(FLOW_MK) FLOW_LEVEL=$(FLOW_LEVEL) \
-	  $(patsubst %,$(RESULTS)/%.def,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_place)
+	@$(call write_defs,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_place)
 	@grep -h "elapsed" $(LOGS)/3_*.log | sed 's/^/  /'
 
 .PHONY: place
 place: $(RESULTS)/3_place.odb $(REPORTS)/place_timing.txt
 
 # DEF OF EACH SAVED STAGE
-$(RESULTS)/%.def: $(RESULTS)/%.odb
-	@FLOW_ODB=$< FLOW_DEF=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(LOGS)/$*_def.log 2>&1 \
-	  || { tail -20 $(LOGS)/$*_def.log; exit 1; }
+# Written by the stage that saved the database, three at a time.
+define write_defs
+printf '%s\n' $(1) | xargs -P 3 -I{} sh -c 'FLOW_ODB=$(RESULTS)/{}.odb FLOW_DEF=$(RESULTS)/{}.def \
+  $(LAYPNR) -exit flow/common/write_def.tcl > $(LOGS)/{}_def.log 2>&1 || { tail -20 $(LOGS)/{}_def.log; exit 1; }'
+endef
 
 .PHONY: def
-def: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+def: $(RESULTS)/3_place.odb
+	@ls $(RESULTS)/*.def
 
 # TIMING AT PLACEMENT
 # The sign-off mode's own SDC, with the test controls held, at the slow corner.
@@ -155,8 +156,8 @@ $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb
 report: $(REPORTS)/place_timing.txt
 
 # PICTURE
-$(LEVEL_DIR)/$(FLOW_LEVEL).png: $(RESULTS)/3_place.def
-	@$(IN_SETTINGS) QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
+$(LEVEL_DIR)/$(FLOW_LEVEL).png: $(RESULTS)/3_place.odb
+	@$(IN_SETTINGS) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(RESULTS)/3_place.def FLOW_IMAGE=$@ \
 	  FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
 	  $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
@@ -215,8 +216,8 @@ check_on = $(IN_SETTINGS) FLOW_DEF=$(1) FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIO
            $(OPENROAD) -no_splash -exit tests/floorplan/check.tcl
 
 .PHONY: check
-check: $(RESULTS)/3_place.def
-	@$(call check_on,$<)
+check: $(RESULTS)/3_place.odb
+	@$(call check_on,$(RESULTS)/3_place.def)
 
 # The check must fail on a small placement with every kind of miss.
 .PHONY: check-bad
@@ -226,7 +227,7 @@ check-bad: $(SETTINGS)
 
 # EARLY SIGN-OFF
 .PHONY: early
-early: $(RESULTS)/3_place.def
+early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/$(FLOW_LEVEL).toml --early $(RESULTS)/3_place.def
 
 .PHONY: clean
