@@ -35,10 +35,11 @@ module str_equalizer #(
     return {{(SW-PW){value[PW-1]}}, value};
   endfunction
 
-  // Reduces the operands to a sum and a carry vector with layers of 3:2 compressors, so only the final
-  // add in the next stage propagates a carry. The compressors are written bit by bit to keep synthesis from
+  // Reduces the operands to three vectors with layers of 3:2 compressors, so only the final add in the next
+  // stage propagates a carry. The last layer is left to that stage, which has time for it, because six
+  // layers of compressors miss the clock here. The compressors are written bit by bit to keep synthesis from
   // merging them into one adder.
-  function automatic logic [2*SW-1:0] compress(input logic [OPS-1:0][SW-1:0] operand);
+  function automatic logic [3*SW-1:0] compress(input logic [OPS-1:0][SW-1:0] operand);
     logic [OPS-1:0][SW-1:0] row;
     logic [OPS-1:0][SW-1:0] next;
     logic [SW-2:0]          majority;
@@ -47,7 +48,7 @@ module str_equalizer #(
     row = operand;
     rows = OPS;
     for (int level = 0; level < OPS; level++) begin
-      if (rows > 2) begin
+      if (rows > 3) begin
         next = '0;
         kept = 0;
         for (int k = 0; k + 2 < OPS; k += 3) begin
@@ -69,11 +70,11 @@ module str_equalizer #(
         rows = kept;
       end
     end
-    return {row[1], row[0]};
+    return {row[2], row[1], row[0]};
   endfunction
 
   // Real part: the products of the imaginary parts are subtracted as their complements plus one each.
-  function automatic logic [2*SW-1:0] sum_re(input logic [EQ_TAPS-1:0][PW-1:0] re_re,
+  function automatic logic [3*SW-1:0] sum_re(input logic [EQ_TAPS-1:0][PW-1:0] re_re,
                                              input logic [EQ_TAPS-1:0][PW-1:0] im_im);
     logic [OPS-1:0][SW-1:0] operand;
     for (int i = 0; i < EQ_TAPS; i++) begin
@@ -84,7 +85,7 @@ module str_equalizer #(
     return compress(operand);
   endfunction
 
-  function automatic logic [2*SW-1:0] sum_im(input logic [EQ_TAPS-1:0][PW-1:0] re_im,
+  function automatic logic [3*SW-1:0] sum_im(input logic [EQ_TAPS-1:0][PW-1:0] re_im,
                                              input logic [EQ_TAPS-1:0][PW-1:0] im_re);
     logic [OPS-1:0][SW-1:0] operand;
     for (int i = 0; i < EQ_TAPS; i++) begin
@@ -95,11 +96,11 @@ module str_equalizer #(
     return compress(operand);
   endfunction
 
-  // Final add, round and saturate of one component
-  function automatic logic [15:0] finish(input logic [SW-1:0] sum, input logic [SW-1:0] carry);
+  // Last compressor layer, final add, round and saturate of one component
+  function automatic logic [15:0] finish(input logic [3*SW-1:0] vectors);
     logic signed [SW-1:0] total;
     logic signed [SW-12:0] scaled;
-    total = sum + carry;
+    total = vectors[SW-1:0] + vectors[2*SW-1:SW] + vectors[3*SW-1:2*SW];
     scaled = (SW-11)'(total >>> 11);
     if (scaled > 21'sd32767) return 16'h7fff;
     if (scaled < -21'sd32768) return 16'h8000;
@@ -207,10 +208,10 @@ module str_equalizer #(
   end
 
   // E2 CARRY-SAVE SUMS
-  logic [2*SW-1:0]          on_re_cs_q;
-  logic [2*SW-1:0]          on_im_cs_q;
-  logic [2*SW-1:0]          mid_re_cs_q;
-  logic [2*SW-1:0]          mid_im_cs_q;
+  logic [3*SW-1:0]          on_re_cs_q;
+  logic [3*SW-1:0]          on_im_cs_q;
+  logic [3*SW-1:0]          mid_re_cs_q;
+  logic [3*SW-1:0]          mid_im_cs_q;
   logic [EQ_TAPS-1:0][23:0] snap_e2_q;
   logic                     e2_clk_on;
   logic                     e2_clk_mid;
@@ -253,8 +254,8 @@ module str_equalizer #(
     if (!rst_n) begin
       y_on <= '0;
     end else begin
-      y_on[15:0] <= finish(on_re_cs_q[SW-1:0], on_re_cs_q[2*SW-1:SW]);
-      y_on[31:16] <= finish(on_im_cs_q[SW-1:0], on_im_cs_q[2*SW-1:SW]);
+      y_on[15:0] <= finish(on_re_cs_q);
+      y_on[31:16] <= finish(on_im_cs_q);
     end
   end
 
@@ -262,8 +263,8 @@ module str_equalizer #(
     if (!rst_n) begin
       y_mid <= '0;
     end else begin
-      y_mid[15:0] <= finish(mid_re_cs_q[SW-1:0], mid_re_cs_q[2*SW-1:SW]);
-      y_mid[31:16] <= finish(mid_im_cs_q[SW-1:0], mid_im_cs_q[2*SW-1:SW]);
+      y_mid[15:0] <= finish(mid_re_cs_q);
+      y_mid[31:16] <= finish(mid_im_cs_q);
     end
   end
 
