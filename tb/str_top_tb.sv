@@ -920,19 +920,26 @@ module str_top_tb;
     set_decoder(2, 24, 30, 90);
     set_decoder(3, 127, 0, 3);
     for (int c = 0; c < 4; c++) program_lane(c);
-    reg_write(ADDR_WEIGHT, 32'h0000_4052);
+    reg_write(ADDR_WEIGHT, 32'h0000_9052);
     arbitration_weight[0] = 2;
     arbitration_weight[1] = 5;
     arbitration_weight[2] = 0;
-    arbitration_weight[3] = 4;
+    arbitration_weight[3] = 9;
     set_enable(4'hF, PAIR_MAX);
     wait_cycles(2500);
 
     // backlog on every carrier, then all released at once
     for (int c = 0; c < 4; c++) set_decoder(c, 16, 0, 0);
     wait_cycles(700);
-    for (int c = 0; c < 4; c++) slot_hold[c] = 1'b1;
-    wait_cycles(300);
+    // The carrier with the largest weight gets the largest backlog and the one with the smallest the
+    // smallest, so that all four stay eligible for many turns without a merge overflow.
+    slot_hold[3] = 1'b1;
+    wait_cycles(150);
+    slot_hold[0] = 1'b1;
+    slot_hold[1] = 1'b1;
+    wait_cycles(80);
+    slot_hold[2] = 1'b1;
+    wait_cycles(220);
     arbitration_on = 1'b1;
     for (int c = 0; c < 4; c++) begin
       set_decoder(c, 64, 0, 0);
@@ -941,9 +948,10 @@ module str_top_tb;
     wait_cycles(700);
     arbitration_on = 1'b0;
     check(arbitration_runs >= 16,
-          $sformatf("grant order and weights 2 5 0 4 over %0d cycles with every carrier eligible, %0d turns",
+          $sformatf("grant order and weights 2 5 0 9 over %0d cycles with every carrier eligible, %0d turns",
                     arbitration_cycles, arbitration_runs));
     wait_cycles(1500);
+    read_check(ADDR_MERGE_OVF, 32'h0, "MERGE_OVF after the backlog drained");
 
     // counter saturation with the carrier stopped
     set_decoder(3, 127, 0, 0);
@@ -1256,10 +1264,13 @@ module str_top_tb;
 
     // registers keep their values
     read_check(ADDR_WEIGHT, 32'h0000_2413, "WEIGHT after the port resets");
-    for (int c = 0; c < 4; c++) begin
-      read_check(carrier_address(c, REG_M_NOM), case_setting(c, REG_M_NOM, 32'h0), $sformatf("carrier %0d M_NOM after the port resets", c));
-      read_check(carrier_address(c, REG_RECIP), case_setting(c, REG_RECIP, 32'h0), $sformatf("carrier %0d RECIP after the port resets", c));
-    end
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < cfg_count[c]; i++) begin
+        logic [7:0] offset;
+        offset = cfgs[c][i][39:32];
+        read_check(carrier_address(c, offset), case_setting(c, offset, 32'h0),
+                   $sformatf("carrier %0d offset %02h after the port resets", c, offset));
+      end
     cut_streams(4'hF, 400);
     finish_lanes(4'hF, 4'h0);
   endtask
