@@ -8,7 +8,7 @@ PYTHON ?= /usr/bin/python3
 POPPY ?= poppy
 OPENROAD ?= openroad
 
-.PHONY: xcheck xcheck-two-state xcheck-bad scan-str_carrier scan-str_top scan-bad
+.PHONY: xcheck xcheck-two-state xcheck-bad scan-str_carrier scan-str_top scan-block scan-bad
 
 # CELL MODELS
 # The kit's models are written for RVT alone. Run-time copies give the LVT and SLVT cells the same
@@ -73,13 +73,28 @@ SCAN_CHAINS_str_carrier = clk:0-15
 SCAN_CHAINS_str_top = clk:0-63:1 clk:64-70 reg_clk:71
 SCAN_SHELLS_str_top = str_carrier
 SCAN_STAGES = 2_floorplan 3_place 4_cts 5_route 5_3_fillcell 6_final
+LEVEL_DIR_str_carrier ?= $(FLOW_BUILD)/str_carrier
+LEVEL_DIR_str_top ?= $(FLOW_BUILD)/str_top
+
+# The DEF of a level: SCAN_DEF_LEVEL where given, else the stage DEF written last.
+level_def = $(or $(SCAN_DEF_$(1)),$(shell ls -t $(wildcard $(SCAN_STAGES:%=$(LEVEL_DIR_$(1))/results/%.def)) 2>/dev/null | head -1))
 
 scan-str_carrier scan-str_top: scan-%: $(CELL_MODELS)
-	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-run SCAN_LEVEL=$* \
-	  SCAN_RESULTS=$(FLOW_BUILD)/$*/results SCAN_SETTINGS=$(FLOW_BUILD)/$*/settings.env \
+	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-run SCAN_LEVEL=$* SCAN_DEF=$(call level_def,$*) \
+	  SCAN_RESULTS=$(LEVEL_DIR_$*)/results SCAN_SETTINGS=$(LEVEL_DIR_$*)/settings.env \
 	  SCAN_CHAINS="$(SCAN_CHAINS_$*)" SCAN_SHELLS="$(SCAN_SHELLS_$*)" SCAN_DIR=$(CHECKS_BUILD)/scan/$*
 
-SCAN_DEF ?= $(shell ls -t $(wildcard $(SCAN_STAGES:%=$(SCAN_RESULTS)/%.def)) 2>/dev/null | head -1)
+# The whole block: the top with the partition's own layout in each of its four places, so that all 72
+# chains are shifted from the block's ports as a tester would.
+CARRIER_NETLIST = $(CHECKS_BUILD)/scan/str_carrier/netlist.v
+
+scan-block: scan-str_carrier
+	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-run SCAN_LEVEL=str_top SCAN_DEF=$(call level_def,str_top) \
+	  SCAN_RESULTS=$(LEVEL_DIR_str_top)/results SCAN_SETTINGS=$(LEVEL_DIR_str_top)/settings.env \
+	  SCAN_CHAINS="clk:0-63:str_carrier clk:64-70 reg_clk:71" SCAN_DIR=$(CHECKS_BUILD)/scan/block \
+	  SCAN_BLOCKS="str_carrier=$(CARRIER_NETLIST):$(LEVEL_DIR_str_carrier)/results/scan_chains.tsv" \
+	  SCAN_EXTRA=$(CARRIER_NETLIST)
+
 SCAN_LISTING ?= $(SCAN_RESULTS)/scan_chains.tsv
 
 .PHONY: scan-run
@@ -94,10 +109,10 @@ scan-run:
 	  || { tail -20 $(SCAN_DIR)/netlist.log; echo "SCAN SHIFT FAILED: no netlist"; exit 1; }
 	@set -a && . $(SCAN_SETTINGS) && set +a && \
 	  $(PYTHON) tests/scan/chains.py --netlist $(SCAN_DIR)/netlist.v --listing $(SCAN_LISTING) \
-	  $(addprefix --chains ,$(SCAN_CHAINS)) $(addprefix --shell ,$(SCAN_SHELLS)) \
+	  $(addprefix --chains ,$(SCAN_CHAINS)) $(addprefix --shell ,$(SCAN_SHELLS)) $(addprefix --block ,$(SCAN_BLOCKS)) \
 	  $$(for lef in $$ADDITIONAL_LEFS; do echo --lef $$lef; done) --out $(SCAN_DIR)
 	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-sim SCAN_DIR=$(SCAN_DIR) \
-	  SCAN_NETLIST=$(SCAN_DIR)/netlist.v SCAN_DUT=$(SCAN_DIR)/scan_dut.sv
+	  SCAN_NETLIST="$(SCAN_DIR)/netlist.v $(SCAN_EXTRA)" SCAN_DUT=$(SCAN_DIR)/scan_dut.sv
 
 SCAN_TIMEOUT ?= 3600
 
