@@ -27,13 +27,15 @@ metrics-str_top: str_top-slvt str_top-hold str_top-channels
 # The latest stage is the stage DEF written last. Utilization is judged on the floorplan, where the outline
 # is set.
 STAGES := 2_floorplan 3_place 4_cts 5_route 5_3_fillcell 6_final
-latest_def = $(shell ls -t $(wildcard $(STAGES:%=$(FLOW_BUILD)/$(1)/results/%.def)) 2>/dev/null | head -1)
+LEVEL_DIR_str_carrier ?= $(FLOW_BUILD)/str_carrier
+LEVEL_DIR_str_top ?= $(FLOW_BUILD)/str_top
+latest_def = $(shell ls -t $(wildcard $(STAGES:%=$(LEVEL_DIR_$(1))/results/%.def)) 2>/dev/null | head -1)
 
 # The script $(1) on the DEF $(2) of level $(3), with the LEFs of that level's flow.
 define measure
-	@test -f $(FLOW_BUILD)/$(3)/settings.env || { echo "$(1): no layout settings in $(FLOW_BUILD)/$(3)"; exit 1; }
-	@test -n "$(2)" -a -f "$(2)" || { echo "$(1): no layout DEF of $(3) in $(FLOW_BUILD)/$(3)/results"; exit 1; }
-	@set -a && . $(FLOW_BUILD)/$(3)/settings.env && set +a && \
+	@test -f $(LEVEL_DIR_$(3))/settings.env || { echo "$(1): no layout settings in $(LEVEL_DIR_$(3))"; exit 1; }
+	@test -n "$(2)" -a -f "$(2)" || { echo "$(1): no layout DEF of $(3) in $(LEVEL_DIR_$(3))/results"; exit 1; }
+	@set -a && . $(LEVEL_DIR_$(3))/settings.env && set +a && \
 	  METRIC_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" METRIC_DEF=$(2) \
 	  $(OPENROAD) -no_splash -exit tests/metrics/$(1).tcl 2>&1 | grep '^FIGURE\|^ok\|^MISS\|PASSED$$\|FAILED$$\|ERROR'; \
 	  test $${PIPESTATUS[0]} -eq 0
@@ -50,7 +52,7 @@ str_carrier-hold str_top-hold: %-hold:
 	$(call measure,hold_buffers,$(call latest_def,$*),$*)
 
 str_carrier-utilization:
-	$(call measure,utilization,$(wildcard $(FLOW_BUILD)/str_carrier/results/2_floorplan.def),str_carrier)
+	$(call measure,utilization,$(wildcard $(LEVEL_DIR_str_carrier)/results/2_floorplan.def),str_carrier)
 
 str_top-channels:
 	$(call measure,channels,$(call latest_def,str_top),str_top)

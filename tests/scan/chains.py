@@ -14,12 +14,19 @@ def fail(text):
 
 
 def chain_spec(text):
-    match = re.fullmatch(r'(\w+):(\d+)(?:-(\d+))?(?::(\d+))?', text)
+    match = re.fullmatch(r'(\w+):(\d+)(?:-(\d+))?(?::(\w+))?', text)
     if not match:
-        raise argparse.ArgumentTypeError(f'{text} is not CLOCK:FIRST[-LAST][:LENGTH]')
-    clock, first, last, length = match.groups()
+        raise argparse.ArgumentTypeError(f'{text} is not CLOCK:FIRST[-LAST][:LENGTH or BLOCK]')
+    clock, first, last, through = match.groups()
     last = last or first
-    return clock, int(first), int(last), None if length is None else int(length)
+    return clock, int(first), int(last), int(through) if through and through.isdigit() else through
+
+
+def block_spec(text):
+    match = re.fullmatch(r'(\w+)=([^:]+):([^:]+)', text)
+    if not match:
+        raise argparse.ArgumentTypeError(f'{text} is not NAME=NETLIST:LISTING')
+    return match.groups()
 
 
 def read_netlist(path):
@@ -109,6 +116,7 @@ def main():
     parser.add_argument('--scan-cells', default='SDF')
     parser.add_argument('--falling-cells', default='SDFL')
     parser.add_argument('--shell', action='append', default=[])
+    parser.add_argument('--block', type=block_spec, action='append', default=[])
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
@@ -125,32 +133,57 @@ def main():
             fail(f'{top} has no port {port}')
     width = ports['scan_in'][1]
 
+    # HARDENED BLOCKS
+    # A block given with its own netlist and listing is simulated as laid out, and its chains run on in the
+    # chains of this level in order.
+    blocks = {}
+    for name, netlist, listing in arguments.block:
+        for path in (netlist, listing):
+            if not Path(path).is_file():
+                fail(f'{path} of the block {name} is missing')
+        block_top, _, block_cells, block_masters = read_netlist(netlist)
+        if block_top != name:
+            fail(f'{netlist} holds {block_top}, not {name}')
+        block_flops = sum(count for cell, count in block_cells.items() if cell.startswith(arguments.scan_cells))
+        blocks[name] = (read_listing(listing), block_masters, block_flops)
+        print(f'{name}: {cells[name]} instances, {block_flops} scan flops each')
+
     # CHAIN TABLE
     # A chain with a given length runs through the one-flop chains of a block's shell. A bit gains half a
     # cycle where a falling-edge flop hands it to a rising-edge one, so it leaves the chain one sample
     # earlier than its flop count for each such step.
+    def chain_row(chain, clock, flops, chain_masters):
+        kinds = []
+        for instance in flops:
+            if instance not in chain_masters:
+                fail(f'{instance} of chain {chain} is not in the netlist')
+            kinds.append(chain_masters[instance].startswith(arguments.falling_cells))
+        steps = sum(1 for falling, next_falling in zip(kinds, kinds[1:]) if falling and not next_falling)
+        return chain, clock, len(kinds), steps
+
     table = []
     shell_flops = 0
-    for clock, first, last, length in arguments.chains:
+    for clock, first, last, through in arguments.chains:
         for chain in range(first, last + 1):
             if chain >= width:
                 fail(f'chain {chain} lies beyond scan_in[{width - 1}:0]')
-            if length is not None:
-                table.append((chain, clock, length, 0))
-                shell_flops += length
-                continue
-            kinds = []
-            for instance in members.get(chain, []):
-                if instance not in masters:
-                    fail(f'{instance} of chain {chain} is not in the netlist')
-                kinds.append(masters[instance].startswith(arguments.falling_cells))
-            steps = sum(1 for falling, next_falling in zip(kinds, kinds[1:]) if falling and not next_falling)
-            table.append((chain, clock, len(kinds), steps))
-    unexpected = sorted(set(listed) - {chain for chain, _, _, _ in table})
+            if isinstance(through, int):
+                table.append((chain, clock, through, 0))
+                shell_flops += through
+            elif through is not None:
+                if through not in blocks:
+                    fail(f'chains {first} to {last} run through {through}, which has no netlist')
+                block_members, block_masters, _ = blocks[through]
+                inner = (chain - first) % len(block_members)
+                table.append(chain_row(chain, clock, block_members[inner], block_masters))
+            else:
+                table.append(chain_row(chain, clock, members.get(chain, []), masters))
+    unexpected = sorted(set(listed) - {row[0] for row in table})
     if unexpected:
         fail(f'the listing has chains {unexpected} that this level should not have')
 
     scan_flops = sum(count for cell, count in cells.items() if cell.startswith(arguments.scan_cells))
+    scan_flops += sum(cells[name] * block_flops for name, (_, _, block_flops) in blocks.items())
     other_flops = sum(count for cell, count in cells.items() if re.match(r'(DFF|DHL|DLL)', cell))
     print(f'{top}: {sum(cells.values())} cells, {scan_flops} scan flops, {other_flops} other flops and latches')
     print(f'{len(table)} chains, {sum(listed.values())} flops listed by the layout')
