@@ -241,12 +241,16 @@ when the strobes are late. It is renewed every ``N`` steps.
 Loop filter
 -----------
 
-Registers ``I`` (integrator) and ``V`` (32-bit signed, reset 0). At a step where ``e_ret`` is valid and
-``loop_en`` is set::
+Registers ``I`` (integrator) and ``V`` (32-bit signed, reset 0), and ``C_d``, a copy of ``C`` written at
+every step, so that at step ``t`` it holds what ``C`` held at step ``t - 1`` (reset 0). At a step where
+``e_ret`` is valid and ``loop_en`` is set::
 
-    eps = sat_24(e_ret - (centroid_en ? (C >>> kc_shift) : 0))
+    eps = sat_24(e_ret - (centroid_en ? (C_d >>> kc_shift) : 0))
     I  <= sat_32(I + ((eps * 2^16) >>> ki_shift))
     V  <= sat_32(((eps * 2^16) >>> kp_shift) + sat_32(I + ((eps * 2^16) >>> ki_shift)))
+
+The centroid term enters one step late so that its shifted forms can be registered ahead of the filter's
+adder. ``C`` changes only every ``N`` steps, and the timing loop keeps its 15 steps.
 
 With ``loop_en`` clear, ``I`` and ``V`` stay at 0 and the NCO runs at ``M_nom``. Late strobes give a negative
 ``eps``, so ``V`` falls and ``M`` rises, and the strobes move earlier.

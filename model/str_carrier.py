@@ -306,8 +306,10 @@ class StrCentroid:
         self.entry = (0, 0)
         self.partial = 0
         self.value = 0
+        self.delayed = 0
 
     def step(self, acc):
+        self.delayed = self.value
         q, power = self.entry
         term = (2 * q - (self.taps - 1)) * power
         if q == self.taps - 1:
@@ -433,9 +435,9 @@ class StrCarrier:
                 error = (sat(decision[0] - y_on[0], 16), sat(decision[1] - y_on[1], 16))
                 self.schedule(j + 5, 'ER', (error, snapshot))
 
-        # loop filter reads e_ret and C as they stand
+        # loop filter reads e_ret as it stands and C as it stood one step earlier
         if 'loop' in now:
-            record['eps'] = self.loop_filter.step(now['loop'], self.centroid.value)
+            record['eps'] = self.loop_filter.step(now['loop'], self.centroid.delayed)
 
         # centroid reads the accumulators before this step's update
         self.centroid.step(self.lms.acc)
