@@ -42,7 +42,7 @@ if {[setting SYNTH_RESET_INPUTS] ne ""} { set_reset_inputs [setting SYNTH_RESET_
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SDC_FILE]
 
 # SYNTHESIS
-synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
+synthesize -effort [setting SYNTH_EFFORT medium] -goal [setting SYNTH_GOAL balanced] -stages $out/stages
 
 # RESULTS
 write_netlist -flat $out/$design.v
@@ -67,4 +67,24 @@ dict for {flavour count} $counts {
     puts $summary [format "%-6s %8d %6.2f%%" $flavour $count [expr {100.0 * $count / $total}]]
 }
 puts $summary [format "%-6s %8d" total $total]
+close $summary
+
+# WORST SLACK BY UNIT
+# Ideal clocks and wires by fan-out, at the given period: which units hold the late paths.
+set worst [dict create]
+set late [dict create]
+foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack > 1e29} continue
+    set unit [lindex [split [get_full_name $pin] .] 0]
+    if {![string match u_* $unit]} { set unit (top) }
+    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} { dict set worst $unit $slack }
+    if {$slack < 0} { dict incr late $unit }
+}
+set summary [open $out/units.txt w]
+puts $summary [format "%-20s %12s %8s" unit "worst (ps)" late]
+foreach {unit slack} [lsort -stride 2 -index 1 -real $worst] {
+    set count [expr {[dict exists $late $unit] ? [dict get $late $unit] : 0}]
+    puts $summary [format "%-20s %12.1f %8d" $unit $slack $count]
+}
 close $summary
