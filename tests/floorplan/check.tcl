@@ -158,7 +158,7 @@ proc clock_port {inst} {
 # The next flop of a chain, or "end" at the chain's output, through the buffers that repair put on the way.
 proc next_on_chain {net end} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
         set further {}
         foreach net $nets {
             if {$net eq "NULL"} continue
