@@ -11,6 +11,9 @@ if {![info exists ::env(FLOW_TEST_PORTS)] || $::env(FLOW_TEST_PORTS) ne "free"} 
 source constraints/str_carrier.sdc
 
 # SCAN PORTS
-# The chains carry no functional data, so their ports get the whole period here.
-set_input_delay {*}$core_clock 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock 0 [get_ports {scan_out[*]}]
+# The chains carry data only in shift and have no functional budget. A nominal 10 ps each way keeps their
+# paths timed within the period here.
+set_input_delay {*}$core_clock -max 10 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 10 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
