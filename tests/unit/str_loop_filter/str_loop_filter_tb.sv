@@ -29,6 +29,7 @@ module str_loop_filter_tb;
   // REFERENCE STATE
   longint e_ret;
   logic   e_ret_valid;
+  logic [31:0] centroid_delayed;
   longint integral;
   logic [31:0] out;
   int     errors = 0;
@@ -48,7 +49,7 @@ module str_loop_filter_tb;
     longint scaled;
     longint next_integral;
     if (e_ret_valid && loop_en) begin
-      eps = e_ret - (centroid_en ? (longint'($signed(centroid)) >>> kc_shift) : 0);
+      eps = e_ret - (centroid_en ? (longint'($signed(centroid_delayed)) >>> kc_shift) : 0);
       eps = clamp(eps, 24);
       scaled = eps * 65536;
       next_integral = clamp(integral + (scaled >>> ki_shift), 32);
@@ -59,6 +60,7 @@ module str_loop_filter_tb;
     end
     if (e_valid) e_ret = longint'($signed(e_ted));
     e_ret_valid = e_valid;
+    centroid_delayed = centroid;
   endtask
 
   // Every other run has a strong integrator, so that both saturations are reached.
@@ -90,6 +92,7 @@ module str_loop_filter_tb;
       if (!rst_n) begin
         e_ret = 0;
         e_ret_valid = 1'b0;
+        centroid_delayed = '0;
         integral = 0;
         out = '0;
       end else if (adv) begin
