@@ -35,33 +35,6 @@ module str_loop_filter (
     return {sat32(output_sum), sat32(integral_sum)};
   endfunction
 
-  // RETURN REGISTER
-  logic [23:0] e_ret;
-  logic        e_ret_valid;
-  logic        return_clk;
-
-  str_clock_gate u_gate_return (.clk(clk), .en(adv & e_valid), .rst_n(rst_n), .scan_en(scan_en), .gclk(return_clk));
-
-  always_ff @(posedge return_clk) begin
-    if (!rst_n) e_ret <= '0;
-    else e_ret <= e_ted;
-  end
-
-  // The error is also kept scaled by each gain, floor(e * 2^(16 - k)). These copies have no reset, because
-  // they are read only behind the valid flag of the return register.
-  logic signed [XW-1:0] error_i;
-  logic signed [XW-1:0] error_p;
-
-  always_ff @(posedge return_clk) begin
-    error_i <= XW'($signed({e_ted, 16'h0000})) >>> ki_shift;
-    error_p <= XW'($signed({e_ted, 16'h0000})) >>> kp_shift;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) e_ret_valid <= 1'b0;
-    else if (adv) e_ret_valid <= e_valid;
-  end
-
   // GAIN CONTROLS
   // Each gain k scales the error e - c as floor((e - c) * 2^(16 - k)). That is split exactly into
   // floor(e * 2^(16 - k)) + ~floor(c * 2^(16 - k)) + r, where r is 1 for k up to 16 and otherwise the carry
@@ -70,6 +43,8 @@ module str_loop_filter (
   // reset included, so they need no reset and are current at the first step.
   logic [4:0]           shift_c;
   logic                 centroid_on;
+  logic [4:0]           shift_e_i;
+  logic [4:0]           shift_e_p;
   logic [5:0]           shift_i;
   logic [5:0]           shift_p;
   logic [15:0]          clear_i;
@@ -78,8 +53,8 @@ module str_loop_filter (
   logic [14:0]          carry_mask_p;
   logic signed [XW-1:0] high_i;
   logic signed [XW-1:0] low_i;
-  logic signed [XW-1:0] high_p;
-  logic signed [XW-1:0] low_p;
+  logic signed [XW-1:0] high_both;
+  logic signed [XW-1:0] low_both;
 
   function automatic logic [5:0] combined_shift(input logic [4:0] gain);
     logic [5:0] total;
@@ -98,6 +73,8 @@ module str_loop_filter (
   always_ff @(posedge clk) begin
     shift_c <= kc_shift;
     centroid_on <= centroid_en;
+    shift_e_i <= ki_shift;
+    shift_e_p <= kp_shift;
     shift_i <= combined_shift(ki_shift);
     shift_p <= combined_shift(kp_shift);
     clear_i <= clear_mask(ki_shift);
@@ -106,37 +83,87 @@ module str_loop_filter (
     carry_mask_p <= carry_mask(kp_shift);
     high_i <= ERROR_HIGH >>> ki_shift;
     low_i <= ERROR_LOW >>> ki_shift;
-    high_p <= ERROR_HIGH >>> kp_shift;
-    low_p <= ERROR_LOW >>> kp_shift;
+    high_both <= (ERROR_HIGH >>> ki_shift) + (ERROR_HIGH >>> kp_shift);
+    low_both <= (ERROR_LOW >>> ki_shift) + (ERROR_LOW >>> kp_shift);
   end
 
-  // ERROR TERMS
+  // RETURN REGISTER
+  // Beside the error, the return stage keeps it scaled by the integral gain and by both gains summed, and
+  // its low bits for the carries. These copies have no reset, because they are read only behind the valid
+  // flag of the return register.
+  logic [23:0]          e_ret;
+  logic                 e_ret_valid;
+  logic signed [XW-1:0] error_i;
+  logic signed [XW-1:0] error_both;
+  logic [14:0]          error_low_i;
+  logic [14:0]          error_low_p;
+  logic signed [XW-1:0] error_wide;
+  logic                 return_clk;
+
+  assign error_wide = XW'($signed({e_ted, 16'h0000}));
+
+  str_clock_gate u_gate_return (.clk(clk), .en(adv & e_valid), .rst_n(rst_n), .scan_en(scan_en), .gclk(return_clk));
+
+  always_ff @(posedge return_clk) begin
+    if (!rst_n) e_ret <= '0;
+    else e_ret <= e_ted;
+  end
+
+  always_ff @(posedge return_clk) begin
+    error_i <= error_wide >>> shift_e_i;
+    error_both <= (error_wide >>> shift_e_i) + (error_wide >>> shift_e_p);
+    error_low_i <= e_ted[14:0] & carry_mask_i;
+    error_low_p <= e_ted[14:0] & carry_mask_p;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) e_ret_valid <= 1'b0;
+    else if (adv) e_ret_valid <= e_valid;
+  end
+
+  // DELAYED CENTROID TERMS
+  // The filter takes the centroid as it stood one step earlier, so its shifted forms are registered from
+  // the centroid at every step: the complemented terms of the integral gain and of both gains summed, the
+  // limits of the error saturation moved by the plain term, and the plain term's low bits for the carries.
+  // They have no reset, because the clock gate opens during reset and every step writes them before the
+  // return register can be valid.
   logic signed [31:0]   centroid_used;
   logic signed [31:0]   centroid_term;
-  logic signed [33:0]   difference;
-  logic                 error_high;
-  logic                 error_low;
   logic signed [47:0]   centroid_wide;
+  logic [XW-1:0]        centroid_shifted_i;
+  logic [XW-1:0]        centroid_shifted_p;
   logic [XW-1:0]        centroid_i;
-  logic [XW-1:0]        centroid_p;
-  logic                 carry_i;
-  logic                 carry_p;
+  logic [XW-1:0]        centroid_both;
+  logic signed [33:0]   limit_high;
+  logic signed [33:0]   limit_low;
+  logic [14:0]          centroid_low_i;
+  logic [14:0]          centroid_low_p;
+  logic                 step_clk;
 
   assign centroid_used = centroid_on ? $signed(centroid) : 32'sd0;
   assign centroid_term = centroid_used >>> shift_c;
-  assign difference = 34'($signed(e_ret)) - 34'(centroid_term);
-  assign error_high = difference > 34'sd8388607;
-  assign error_low = difference < -34'sd8388608;
-
   assign centroid_wide = $signed({centroid_used, 16'h0000});
-  assign centroid_i = ~(XW'(centroid_wide >>> shift_i) & ~XW'(clear_i));
-  assign centroid_p = ~(XW'(centroid_wide >>> shift_p) & ~XW'(clear_p));
-  assign carry_i = (e_ret[14:0] & carry_mask_i) >= (centroid_term[14:0] & carry_mask_i);
-  assign carry_p = (e_ret[14:0] & carry_mask_p) >= (centroid_term[14:0] & carry_mask_p);
+  assign centroid_shifted_i = ~(XW'(centroid_wide >>> shift_i) & ~XW'(clear_i));
+  assign centroid_shifted_p = ~(XW'(centroid_wide >>> shift_p) & ~XW'(clear_p));
+
+  str_clock_gate u_gate_step (.clk(clk), .en(adv), .rst_n(rst_n), .scan_en(scan_en), .gclk(step_clk));
+
+  always_ff @(posedge step_clk) begin
+    centroid_i <= centroid_shifted_i;
+    centroid_both <= centroid_shifted_i + centroid_shifted_p;
+    limit_high <= 34'(centroid_term) + 34'sd8388607;
+    limit_low <= 34'(centroid_term) - 34'sd8388608;
+    centroid_low_i <= centroid_term[14:0] & carry_mask_i;
+    centroid_low_p <= centroid_term[14:0] & carry_mask_p;
+  end
 
   // INTEGRATOR AND OUTPUT
   // Every case of the error saturation is summed and saturated beside the others, and the case is chosen
   // at the end, so that the compare of the error does not precede the sums.
+  logic                 error_high;
+  logic                 error_low;
+  logic                 carry_i;
+  logic                 carry_p;
   logic signed [XW-1:0] integral;
   logic [63:0]          in_range;
   logic [63:0]          above;
@@ -144,12 +171,16 @@ module str_loop_filter (
   logic [63:0]          chosen;
   logic                 filter_clk;
 
+  assign error_high = 34'($signed(e_ret)) > limit_high;
+  assign error_low = 34'($signed(e_ret)) < limit_low;
+  assign carry_i = error_low_i >= centroid_low_i;
+  assign carry_p = error_low_p >= centroid_low_p;
   assign integral = XW'($signed(loop_i));
 
   assign in_range = filter_case(integral + error_i + centroid_i + XW'(carry_i),
-                                integral + error_i + centroid_i + XW'(carry_i) + error_p + centroid_p + XW'(carry_p));
-  assign above = filter_case(integral + high_i, integral + high_i + high_p);
-  assign below = filter_case(integral + low_i, integral + low_i + low_p);
+                                integral + error_both + centroid_both + XW'(carry_i) + XW'(carry_p));
+  assign above = filter_case(integral + high_i, integral + high_both);
+  assign below = filter_case(integral + low_i, integral + low_both);
   assign chosen = error_high ? above : (error_low ? below : in_range);
 
   str_clock_gate u_gate_filter (.clk(clk), .en(adv & e_ret_valid & loop_en), .rst_n(rst_n), .scan_en(scan_en), .gclk(filter_clk));
