@@ -355,6 +355,29 @@ module str_regs_tb;
     register_reset(8);
     expect_read(12'h001, 32'h3);
 
+    // REGISTER RESET ACROSS A HELD READ
+    // The reset falls in each core cycle from the request to the acknowledge, and the requester holds the
+    // read until it is answered. An acknowledge during the reset or after it must carry the right data.
+    for (int offset = 0; offset < 100; offset++) begin
+      for (int target = 0; target < 2; target++) begin
+        fork
+          access(1'b0, target == 0 ? 12'h001 : 12'h502, '0);
+          begin
+            @(negedge reg_clk);
+            repeat (offset) @(negedge clk);
+            reg_rst_n_async = 1'b0;
+            repeat (8) @(negedge reg_clk);
+            reg_rst_n_async = 1'b1;
+          end
+        join
+        if (read_value !== (target == 0 ? 32'h3 : 32'h4321 + 11)) begin
+          fail($sformatf("read of target %0d held across a register reset at %0d gave %h", target, offset, read_value));
+        end
+        repeat (3) @(negedge reg_clk);
+      end
+    end
+    expect_read(12'h001, 32'h3);
+
     // BOTH RESETS TOGETHER
     fork
       register_reset(8);
