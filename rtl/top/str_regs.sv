@@ -37,7 +37,7 @@ module str_regs (
   logic [31:0] captured_wdata;    // no reset: read only after an accepted request
   logic        read_clock;
   logic        core_ack_q;
-  logic [31:0] core_rdata_q;
+  logic [31:0] core_rdata_q;      // no reset: read only behind the acknowledge of its access
 
   assign accept = reg_req & ~launch_q & ~port_request_q & ~reg_ack;
   assign answer_load = port_request_q & ack_sync;
@@ -210,20 +210,22 @@ module str_regs (
   end
 
   // CORE READ DATA
+  // The read data has no reset and its gate stays shut during reset. A port reset reaches this side about
+  // one register clock cycle before the other, which may still take the answer of an acknowledge already in
+  // its synchronizer, so the data of that answer must survive the reset. It is read only behind that
+  // acknowledge, which rises after the data is loaded.
   assign core_read_load = start_local | answered;
 
   str_clock_gate u_core_read_gate (
     .clk     (clk),
     .en      (core_read_load),
-    .rst_n   (port_rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (core_read_clock)
   );
 
   always_ff @(posedge core_read_clock) begin
-    if (!port_rst_n) begin
-      core_rdata_q <= '0;
-    end else if (answered) begin
+    if (answered) begin
       core_rdata_q <= answer_data_q;
     end else begin
       core_rdata_q <= captured_we ? 32'd0 : local_read_data;
