@@ -8,7 +8,11 @@ PYTHON ?= /usr/bin/python3
 POPPY ?= poppy
 OPENROAD ?= openroad
 
-.PHONY: xcheck xcheck-two-state xcheck-bad scan-str_carrier scan-str_top scan-block scan-bad
+.PHONY: sim-checks sim-checks-bad xcheck xcheck-two-state xcheck-bad scan-str_carrier scan-str_top scan-block scan-bad
+
+sim-checks: xcheck xcheck-two-state scan-str_carrier scan-str_top scan-block
+
+sim-checks-bad: xcheck-bad scan-bad
 
 # CELL MODELS
 # The kit's models are written for RVT alone. Run-time copies give the LVT and SLVT cells the same
