@@ -24,7 +24,7 @@ export CORNER = WC
 export SYNTH_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-export SYNTH_LEAK_PRICE = 1.0
+export SYNTH_LEAK_PRICE = 0.3
 export FLOW_SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FLOW_TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FLOW_FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -38,6 +38,7 @@ export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* \
 
 # SYNTHESIS
 export SYNTH_EFFORT = medium
+# Flat: keeping the equalizer, LMS, NCO and loop filter as modules lost 25 ps of placed slack.
 export SYNTH_KEEP_MODULES =
 export SYNTH_RESET_INPUTS = rst_n
 
