@@ -41,3 +41,21 @@ puts $report "\nWorst endpoints"
 close $report
 report_checks -path_delay max -group_path_count 40 -format end >> $::env(FLOW_REPORT)
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $::env(FLOW_REPORT)
+
+# WORST SLACK BY UNIT
+set worst [dict create]
+set late [dict create]
+foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack > 1e29} continue
+    set unit [lindex [split [get_full_name $pin] .] 0]
+    if {![string match u_* $unit]} { set unit (top) }
+    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} { dict set worst $unit $slack }
+    if {$slack < 0} { dict incr late $unit }
+}
+set report [open $::env(FLOW_REPORT) a]
+puts $report "\nWorst slack by unit (ps) and failing endpoints"
+foreach {unit slack} [lsort -stride 2 -index 1 -real $worst] {
+    puts $report [format "%-20s %10.1f %8d" $unit $slack [expr {[dict exists $late $unit] ? [dict get $late $unit] : 0}]]
+}
+close $report
