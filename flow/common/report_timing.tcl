@@ -44,18 +44,25 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 
 # WORST SLACK BY UNIT
 set worst [dict create]
+set worst_pin [dict create]
 set late [dict create]
 foreach pin [all_registers -data_pins] {
     set slack [get_property $pin slack_max]
     if {$slack eq "INF" || $slack > 1e29} continue
     set unit [lindex [split [get_full_name $pin] .] 0]
     if {![string match u_* $unit]} { set unit (top) }
-    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} { dict set worst $unit $slack }
+    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+        dict set worst $unit $slack
+        dict set worst_pin $unit $pin
+    }
     if {$slack < 0} { dict incr late $unit }
 }
 set report [open $::env(FLOW_REPORT) a]
-puts $report "\nWorst slack by unit (ps) and failing endpoints"
+puts $report "\nWorst slack by unit (ps), failing endpoints, and the worst path's start and end"
 foreach {unit slack} [lsort -stride 2 -index 1 -real $worst] {
-    puts $report [format "%-20s %10.1f %8d" $unit $slack [expr {[dict exists $late $unit] ? [dict get $late $unit] : 0}]]
+    set path [lindex [find_timing_paths -to [dict get $worst_pin $unit] -path_delay max] 0]
+    puts $report [format "%-16s %8.1f %6d  %s -> %s" $unit $slack \
+        [expr {[dict exists $late $unit] ? [dict get $late $unit] : 0}] \
+        [get_full_name [$path startpoint]] [get_full_name [dict get $worst_pin $unit]]]
 }
 close $report
