@@ -1,6 +1,7 @@
 # CLOCKS
 set clk_period 709
 set reg_clk_period 10000
+set shift_period 10000
 
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
@@ -9,9 +10,13 @@ set_clock_uncertainty -hold 5 [get_clocks {clk reg_clk}]
 
 # TEST CONTROLS
 # Scan enable and test mode are held low in the functional mode. The layout flow reads this file with
-# FLOW_TEST_PORTS=free so that the shift paths are timed at this period and get their hold repair.
+# FLOW_TEST_PORTS=free, so that the shift paths are timed at this period and get their hold repair. The
+# controls themselves change only between test phases, so there they keep a bound of one shift period.
 if {![info exists ::env(FLOW_TEST_PORTS)] || $::env(FLOW_TEST_PORTS) ne "free"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+    set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] $shift_period
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # DRIVERS AND LOADS
@@ -39,22 +44,14 @@ set_output_delay {*}$register_clock -max 5000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # SCAN PORTS
-# The scan ports carry data only in shift and have no functional budget. A nominal 10 ps each way keeps
-# their paths timed within the period here. The last chain is the register port's own, on reg_clk.
-set register_chain 71
-set core_scan_in {}
-set core_scan_out {}
-for {set chain 0} {$chain < $register_chain} {incr chain} {
-    lappend core_scan_in "scan_in\[$chain\]"
-    lappend core_scan_out "scan_out\[$chain\]"
-}
+# Scan enable is low in this mode, so the scan inputs reach no register and the scan outputs are not
+# observed. Their paths keep only a bound of one shift period and no hold check; the carriers' chains
+# cross the whole die between their partitions and the south edge.
 set_input_delay {*}$core_clock 10 [get_ports {scan_en test_mode}]
-foreach side {{-max 10} {-min 0}} {
-    set_input_delay {*}$core_clock {*}$side [get_ports $core_scan_in]
-    set_output_delay {*}$core_clock {*}$side [get_ports $core_scan_out]
-    set_input_delay {*}$register_clock {*}$side [get_ports "scan_in\[$register_chain\]"]
-    set_output_delay {*}$register_clock {*}$side [get_ports "scan_out\[$register_chain\]"]
-}
+set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] $shift_period
+set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] $shift_period
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # RESETS
 # Both resets assert asynchronously into their synchronizers and are released through them, so they carry

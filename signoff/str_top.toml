@@ -13,13 +13,6 @@ sdc = ["constraints/str_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/str_top_shift.sdc"]
 
-# Scan ports in the functional mode, where the specification gives them no budget
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.01]
-output_ns = [0.0, 0.01]
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]

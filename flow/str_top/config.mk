@@ -94,12 +94,14 @@ export LAYER_PARASITICS_FILE = flow/common/stage_setup.tcl
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.08
+export POST_DETAIL_PLACE_TCL = flow/str_top/place_repair.tcl
 
 # HASHED INPUTS OF EACH STAGE
 export FLOW_FLOORPLAN_INPUTS = $(LAYER_PARASITICS_FILE) flow/str_top/plan.tcl flow/str_top/outline.tcl flow/str_top/bumps.tcl \
                                $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL) $(TAPCELL_TCL) $(PDN_TCL) $(POST_PDN_TCL) \
                                $(POST_FLOORPLAN_TCL) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
-export FLOW_PLACE_INPUTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_TCL) flow/common/scan_stitch.tcl
+export FLOW_PLACE_INPUTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) \
+                           flow/common/scan_stitch.tcl
 
 # EQUIVALENCE
 export FLOW_EQCHECK_CLOCKS = clk reg_clk
