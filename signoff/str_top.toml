@@ -42,3 +42,9 @@ reason = "the captured access is held from before the request rises until the ac
 scheme = "qualified"
 from = ["u_regs.core_rdata_q"]
 reason = "read data is held while the acknowledge that qualifies it crosses back"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the scan inputs hold still in the functional mode, where scan enable is low, and reach the partitions only at their flops' scan inputs"
