@@ -92,6 +92,9 @@ export FLOW_SCAN_ENABLE_FANOUT = 64
 # EVERY STAGE
 export LAYER_PARASITICS_FILE = flow/common/stage_setup.tcl
 
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = flow/str_top/final_report.tcl
+
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.08
 export POST_DETAIL_PLACE_TCL = flow/str_top/place_repair.tcl
