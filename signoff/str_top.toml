@@ -1,5 +1,5 @@
 include = ["signoff/str_top.limits.toml", "flow/str_top/power_sources.toml"]
-design = "designs/str_top.json"
+design = "design.json"
 
 [files]
 synth = "build/str_top/synth/str_top.v"
@@ -16,6 +16,11 @@ sdc = ["constraints/str_top_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Inside each partition
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "str_carrier"

@@ -4,7 +4,7 @@ export PLATFORM = asap7
 
 # SOURCES
 # The partitions are hardened, so their RTL stays out of the top's synthesis and the abstract stands in.
-export DESIGN_JSON ?= designs/str_top.json
+export DESIGN_JSON ?= design.json
 TOP_SOURCES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 flow/common/design_files.py $(DESIGN_JSON) files),\
               $(wildcard rtl/common/*.sv rtl/top/*.sv))
 export VERILOG_FILES ?= $(filter-out rtl/carrier/% rtl/models/%,$(TOP_SOURCES))
