@@ -32,8 +32,8 @@ module str_top_tb;
 
   // BENCH LIMITS
   localparam int PAIR_MAX = 32768;
-  localparam int SYM_MAX = 32768;
-  localparam int CFG_MAX = 64;
+  localparam int SYMBOL_MAX = 32768;
+  localparam int SETTING_MAX = 64;
   localparam int SLOT_MAX = 128;
   localparam int LAG = 24;              // steps from a strobe to its certain delivery
   localparam int QUIET = 64;            // cycles a disabled carrier may still finish a beat
@@ -167,40 +167,40 @@ module str_top_tb;
 
   // CASE FILES
   logic [47:0] pair_file [0:PAIR_MAX];
-  logic [63:0] sym_file [0:SYM_MAX];
-  logic [39:0] cfg_file [0:CFG_MAX];
+  logic [63:0] symbol_file [0:SYMBOL_MAX];
+  logic [39:0] setting_file [0:SETTING_MAX];
 
   logic [47:0] pairs [4][PAIR_MAX];
-  logic [63:0] syms [4][SYM_MAX];
-  logic [39:0] cfgs [4][CFG_MAX];
+  logic [63:0] symbols [4][SYMBOL_MAX];    // {step, symbol} of each case
+  logic [39:0] settings [4][SETTING_MAX];
   int          pair_count [4];
-  int          sym_count [4];
-  int          cfg_count [4];
+  int          symbol_count [4];
+  int          setting_count [4];
   string       case_name [4];
 
   task automatic load_case(input int lane, input string name);
     string folder;
     folder = {"tests/cases/", name, "/"};
     pair_file[0] = '1;
-    sym_file[0] = '1;
-    cfg_file[0] = '1;
+    symbol_file[0] = '1;
+    setting_file[0] = '1;
     $readmemh({folder, "smp.hex"}, pair_file);
-    $readmemh({folder, "sym.hex"}, sym_file);
-    $readmemh({folder, "cfg.hex"}, cfg_file);
-    if (pair_file[0] == '1 || pair_file[0] > PAIR_MAX || sym_file[0] == '1 || sym_file[0] > SYM_MAX ||
-        cfg_file[0] == '1 || cfg_file[0] > CFG_MAX) begin
+    $readmemh({folder, "sym.hex"}, symbol_file);
+    $readmemh({folder, "cfg.hex"}, setting_file);
+    if (pair_file[0] == '1 || pair_file[0] > PAIR_MAX || symbol_file[0] == '1 || symbol_file[0] > SYMBOL_MAX ||
+        setting_file[0] == '1 || setting_file[0] > SETTING_MAX) begin
       fail($sformatf("case %s is missing or too large", name));
       finish_bench();
     end
     pair_count[lane] = int'(pair_file[0]);
-    sym_count[lane] = int'(sym_file[0]);
-    cfg_count[lane] = int'(cfg_file[0]);
+    symbol_count[lane] = int'(symbol_file[0]);
+    setting_count[lane] = int'(setting_file[0]);
     for (int i = 0; i < pair_count[lane]; i++) pairs[lane][i] = pair_file[i + 1];
-    for (int i = 0; i < sym_count[lane]; i++) syms[lane][i] = sym_file[i + 1];
-    for (int i = 0; i < cfg_count[lane]; i++) cfgs[lane][i] = cfg_file[i + 1];
+    for (int i = 0; i < symbol_count[lane]; i++) symbols[lane][i] = symbol_file[i + 1];
+    for (int i = 0; i < setting_count[lane]; i++) settings[lane][i] = setting_file[i + 1];
     case_name[lane] = name;
     $display("NOTE carrier %0d loads %s: %0d pairs, %0d symbols, %0d register writes", lane, name,
-             pair_count[lane], sym_count[lane], cfg_count[lane]);
+             pair_count[lane], symbol_count[lane], setting_count[lane]);
   endtask
 
   // Symbols that a carrier fed the first fed pairs must have delivered.
@@ -209,10 +209,10 @@ module str_top_tb;
     int high;
     int middle;
     low = 0;
-    high = sym_count[lane];
+    high = symbol_count[lane];
     while (low < high) begin
       middle = (low + high) / 2;
-      if (longint'(syms[lane][middle][63:32]) + LAG <= longint'(fed_pairs)) low = middle + 1;
+      if (longint'(symbols[lane][middle][63:32]) + LAG <= longint'(fed_pairs)) low = middle + 1;
       else high = middle;
     end
     return low;
@@ -223,12 +223,12 @@ module str_top_tb;
     int low;
     int high;
     int middle;
-    if (fed_pairs + LAG > pair_count[lane]) return sym_count[lane] + LAG;
+    if (fed_pairs + LAG > pair_count[lane]) return symbol_count[lane] + LAG;
     low = 0;
-    high = sym_count[lane];
+    high = symbol_count[lane];
     while (low < high) begin
       middle = (low + high) / 2;
-      if (longint'(syms[lane][middle][63:32]) < longint'(fed_pairs)) low = middle + 1;
+      if (longint'(symbols[lane][middle][63:32]) < longint'(fed_pairs)) low = middle + 1;
       else high = middle;
     end
     return low;
@@ -237,8 +237,8 @@ module str_top_tb;
   function automatic logic [31:0] case_setting(int lane, logic [7:0] offset, logic [31:0] default_value);
     logic [31:0] value;
     value = default_value;
-    for (int i = 0; i < cfg_count[lane]; i++)
-      if (cfgs[lane][i][39:32] == offset) value = cfgs[lane][i][31:0];
+    for (int i = 0; i < setting_count[lane]; i++)
+      if (settings[lane][i][39:32] == offset) value = settings[lane][i][31:0];
     return value;
   endfunction
 
@@ -273,7 +273,7 @@ module str_top_tb;
 
   // SYMBOL CHECKERS
   int          lane_mode [4];
-  int          rx [4];
+  int          received [4];
   int          first_bad [4];
   int          mismatches [4];
   int          unlisted [4];             // symbols past the end of the list
@@ -321,15 +321,15 @@ module str_top_tb;
       slot_tail[c] = 0;
       slot_last[c] = 0;
       lane_mode[c] = MODE_IDLE;
-      rx[c] = 0;
+      received[c] = 0;
       first_bad[c] = -1;
       mismatches[c] = 0;
       unlisted[c] = 0;
       quiet_from[c] = 0;
       beats_total[c] = 0;
       pair_count[c] = 0;
-      sym_count[c] = 0;
-      cfg_count[c] = 0;
+      symbol_count[c] = 0;
+      setting_count[c] = 0;
       case_name[c] = "none";
       arbitration_weight[c] = 1;
       ready_pointer[c] = 0;
@@ -338,22 +338,22 @@ module str_top_tb;
 
   function automatic string classify(int lane, int index, logic [31:0] got);
     for (int k = 1; k <= 64; k++)
-      if (index + k < sym_count[lane] && syms[lane][index + k][31:0] == got)
+      if (index + k < symbol_count[lane] && symbols[lane][index + k][31:0] == got)
         return $sformatf("it equals symbol %0d, so %0d symbols are missing before it", index + k, k);
     for (int k = 1; k <= 8; k++)
-      if (index - k >= 0 && syms[lane][index - k][31:0] == got)
+      if (index - k >= 0 && symbols[lane][index - k][31:0] == got)
         return $sformatf("it equals symbol %0d, so a symbol is repeated or out of order", index - k);
     return "it matches no nearby symbol, so the value is wrong";
   endfunction
 
   function automatic void check_symbol(int lane, logic [31:0] got);
     int index;
-    index = rx[lane];
-    rx[lane]++;
+    index = received[lane];
+    received[lane]++;
     if (lane_mode[lane] == MODE_PREFIX && first_bad[lane] >= 0) return;
-    if (index >= sym_count[lane]) begin
+    if (index >= symbol_count[lane]) begin
       // The list ends LAG steps before the last pair, so the last few symbols of a whole case have no entry.
-      if (fed[lane] + LAG > pair_count[lane] && index < sym_count[lane] + LAG) begin
+      if (fed[lane] + LAG > pair_count[lane] && index < symbol_count[lane] + LAG) begin
         unlisted[lane]++;
         return;
       end
@@ -362,17 +362,17 @@ module str_top_tb;
         mismatches[lane]++;
         if (mismatches[lane] <= PRINT_LIMIT)
           fail($sformatf("carrier %0d (%s): extra symbol %0d beyond the %0d of the case", lane,
-                         case_name[lane], index, sym_count[lane]));
+                         case_name[lane], index, symbol_count[lane]));
       end
       return;
     end
-    if (got !== syms[lane][index][31:0]) begin
+    if (got !== symbols[lane][index][31:0]) begin
       if (lane_mode[lane] == MODE_PREFIX) first_bad[lane] = index;
       else begin
         mismatches[lane]++;
         if (mismatches[lane] <= PRINT_LIMIT)
           fail($sformatf("carrier %0d (%s): symbol %0d (step %0d) is %08h, expected %08h; %s", lane,
-                         case_name[lane], index, syms[lane][index][63:32], got, syms[lane][index][31:0],
+                         case_name[lane], index, symbols[lane][index][63:32], got, symbols[lane][index][31:0],
                          classify(lane, index, got)));
       end
     end
@@ -416,10 +416,10 @@ module str_top_tb;
     int lane;
     all_eligible = 1'b1;
     for (int c = 0; c < 4; c++) begin
-      while (ready_pointer[c] < sym_count[c] &&
-             longint'(syms[c][ready_pointer[c]][63:32]) + 2 * LAG <= longint'(fed[c]))
+      while (ready_pointer[c] < symbol_count[c] &&
+             longint'(symbols[c][ready_pointer[c]][63:32]) + 2 * LAG <= longint'(fed[c]))
         ready_pointer[c]++;
-      if (outstanding[c] < 16 || ready_pointer[c] - rx[c] < 64 || lane_mode[c] != MODE_EXACT)
+      if (outstanding[c] < 16 || ready_pointer[c] - received[c] < 64 || lane_mode[c] != MODE_EXACT)
         all_eligible = 1'b0;
     end
     if (!all_eligible) begin
@@ -662,8 +662,8 @@ module str_top_tb;
   endtask
 
   task automatic program_lane(input int lane);
-    for (int i = 0; i < cfg_count[lane]; i++)
-      reg_write(carrier_address(lane, cfgs[lane][i][39:32]), cfgs[lane][i][31:0]);
+    for (int i = 0; i < setting_count[lane]; i++)
+      reg_write(carrier_address(lane, settings[lane][i][39:32]), settings[lane][i][31:0]);
   endtask
 
   logic [3:0] enable_mask = '0;
@@ -684,7 +684,7 @@ module str_top_tb;
     wait_cycles(8);
     for (int c = 0; c < 4; c++)
       if (rising[c]) begin
-        rx[c] = 0;
+        received[c] = 0;
         first_bad[c] = -1;
         mismatches[c] = 0;
         unlisted[c] = 0;
@@ -792,7 +792,7 @@ module str_top_tb;
       @(negedge clk);
       short = 1'b0;
       for (int c = 0; c < 4; c++)
-        if (mask[c] && !prefix_lanes[c] && rx[c] < target[c]) short = 1'b1;
+        if (mask[c] && !prefix_lanes[c] && received[c] < target[c]) short = 1'b1;
     end while (short && cycle - start < 6000);
     wait_cycles(200);
 
@@ -800,10 +800,10 @@ module str_top_tb;
       if (mask[c] && !prefix_lanes[c]) begin
         reg_read(carrier_address(c, REG_SYMBOLS), value);
         delivered = int'(value);
-        check(mismatches[c] == 0 && rx[c] >= target[c] && rx[c] == 4 * (delivered / 4) &&
+        check(mismatches[c] == 0 && received[c] >= target[c] && received[c] == 4 * (delivered / 4) &&
               delivered <= possible_by(c, fed[c]) && delivered >= expected_by(c, fed[c]),
               $sformatf("carrier %0d (%s): %0d symbols on the link in order and equal to the model (%0d past the list), from %0d pairs; SYMBOLS %0d, between %0d and %0d; %0d mismatches",
-                        c, case_name[c], rx[c], unlisted[c], fed[c], delivered, expected_by(c, fed[c]),
+                        c, case_name[c], received[c], unlisted[c], fed[c], delivered, expected_by(c, fed[c]),
                         possible_by(c, fed[c]), mismatches[c]));
         read_check(carrier_address(c, REG_STATUS), 32'h2, $sformatf("carrier %0d STATUS", c));
       end
@@ -855,10 +855,10 @@ module str_top_tb;
     mark_first = mark_second - 16000;
     check(mark_first - cycle > 7000, $sformatf("measuring window starts %0d cycles after the streams", mark_first - cycle));
     while (cycle < mark_first) @(negedge clk);
-    for (int c = 0; c < 4; c++) counted_first[c] = rx[c];
+    for (int c = 0; c < 4; c++) counted_first[c] = received[c];
     $display("FIGURE window_start_ns %.1f", $realtime);
     while (cycle < mark_second) @(negedge clk);
-    for (int c = 0; c < 4; c++) counted_second[c] = rx[c];
+    for (int c = 0; c < 4; c++) counted_second[c] = received[c];
     $display("FIGURE window_end_ns %.1f", $realtime);
 
     span_ns = (mark_second - mark_first) * period_ns;
@@ -1040,7 +1040,7 @@ module str_top_tb;
       polls++;
     end while (!value[0] && polls < 40);
     check(value == 32'h1, $sformatf("MERGE_OVF sets for carrier 0 alone with its credits withheld, %08h", value));
-    stall_count = rx[0];
+    stall_count = received[0];
     check(outstanding[0] == 0, "carrier 0 used every credit before its merge buffer overflowed");
     reg_write(ADDR_MERGE_OVF, 32'h1);
     reg_read(ADDR_MERGE_OVF, value);
@@ -1050,15 +1050,18 @@ module str_top_tb;
     check(first_bad[0] >= stall_count + 508 && first_bad[0] > 0,
           $sformatf("carrier 0: symbols equal to the model up to %0d, %0d after the stall at %0d, then the gap",
                     first_bad[0], first_bad[0] - stall_count, stall_count));
+    reg_write(ADDR_WEIGHT, 32'h0000_1111);
+    reg_write(ADDR_ENABLE, 32'h0000_000F);
+    read_check(ADDR_MERGE_OVF, 32'h1, "MERGE_OVF after writes of ones to the neighbouring registers");
     reg_write(ADDR_MERGE_OVF, 32'h1);
     read_check(ADDR_MERGE_OVF, 32'h0, "MERGE_OVF after the overflow ended and a clear");
 
     // carrier 1 drained from its accepted pairs
-    check(mismatches[1] == 0 && rx[1] >= 4 * (expected_by(1, hold_fed + 64) / 4),
+    check(mismatches[1] == 0 && received[1] >= 4 * (expected_by(1, hold_fed + 64) / 4),
           $sformatf("carrier 1: %0d symbols equal to the model after the elastic overflow, at least %0d due",
-                    rx[1], 4 * (expected_by(1, hold_fed + 64) / 4)));
+                    received[1], 4 * (expected_by(1, hold_fed + 64) / 4)));
     reg_read(carrier_address(1, REG_SYMBOLS), value);
-    check(rx[1] == 4 * (int'(value) / 4), $sformatf("carrier 1: SYMBOLS %0d against %0d on the link", value, rx[1]));
+    check(received[1] == 4 * (int'(value) / 4), $sformatf("carrier 1: SYMBOLS %0d against %0d on the link", value, received[1]));
     reg_read(carrier_address(1, REG_STATUS), value);
     check(value == 32'h3, $sformatf("carrier 1 STATUS %08h keeps overflow after the hold", value));
     reg_write(carrier_address(1, REG_STATUS), 32'h1);
@@ -1265,9 +1268,9 @@ module str_top_tb;
     // registers keep their values
     read_check(ADDR_WEIGHT, 32'h0000_2413, "WEIGHT after the port resets");
     for (int c = 0; c < 4; c++)
-      for (int i = 0; i < cfg_count[c]; i++) begin
+      for (int i = 0; i < setting_count[c]; i++) begin
         logic [7:0] offset;
-        offset = cfgs[c][i][39:32];
+        offset = settings[c][i][39:32];
         read_check(carrier_address(c, offset), case_setting(c, offset, 32'h0),
                    $sformatf("carrier %0d offset %02h after the port resets", c, offset));
       end
