@@ -105,6 +105,32 @@ module str_xcheck_tb;
     if (checking && $isunknown(reg_ack)) unknown("reg_ack", 4'(reg_ack));
   end
 
+  // SIGNATURE OF THE DATA
+  // Every symbol, beat and read folds into one word. A design whose reset clears all that reaches the
+  // outputs gives the same word from every start state.
+  logic [63:0] signature = '0;
+  logic        reg_ack_seen = 1'b0;
+
+  function automatic logic [63:0] fold(logic [63:0] word, logic [127:0] data);
+    logic [63:0] mixed = {word[62:0], word[63] ^ word[62] ^ word[60] ^ word[59]};
+    return mixed ^ data[63:0] ^ data[127:64];
+  endfunction
+
+  always @(negedge clk) begin
+    if (checking) begin
+      if (dec_valid === 1'b1) signature = fold(signature, dec_data ^ 128'(dec_carrier));
+      for (int lane = 0; lane < 4; lane++) begin
+        if (u_dut.sym_valid[lane] === 1'b1) signature = fold(signature, 128'(u_dut.sym_data[lane]) << (32 * lane));
+        if (u_dut.cfg_ack[lane] === 1'b1) signature = fold(signature, 128'(u_dut.cfg_rdata[lane]));
+      end
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (checking && reg_ack === 1'b1 && !reg_ack_seen) signature = fold(signature, 128'(reg_rdata));
+    reg_ack_seen = reg_ack === 1'b1;
+  end
+
   // DECODER
   // Each decoder gives one credit for each free slot while dec_ready is high, takes them all back when it
   // falls, and frees a slot for each beat that it receives.
@@ -226,6 +252,7 @@ module str_xcheck_tb;
     $display("FIGURE xcheck_cycles %0d", cycle);
     $display("FIGURE xcheck_symbols %0d", symbols);
     $display("FIGURE xcheck_beats %0d", beats);
+    $display("FIGURE xcheck_signature %h", signature);
     if (symbols == 0 || beats == 0 || port_answers == 0) begin
       $error("the carrier never ran: %0d symbols, %0d beats, %0d answers of the configuration bus",
              symbols, beats, port_answers);
