@@ -8,11 +8,11 @@ PYTHON ?= /usr/bin/python3
 POPPY ?= poppy
 OPENROAD ?= openroad
 
-.PHONY: sim-checks sim-checks-bad xcheck xcheck-two-state xcheck-bad scan-str_carrier scan-str_top scan-block scan-bad
+.PHONY: sim-checks sim-checks-bad xcheck xcheck-two-state xcheck-bad xcheck-two-state-bad scan-str_carrier scan-str_top scan-block scan-bad
 
 sim-checks: xcheck xcheck-two-state scan-str_carrier scan-str_top scan-block
 
-sim-checks-bad: xcheck-bad scan-bad
+sim-checks-bad: xcheck-bad xcheck-two-state-bad scan-bad
 
 # CELL MODELS
 # The kit's models are written for RVT alone. Run-time copies give the LVT and SLVT cells the same
@@ -51,15 +51,22 @@ xcheck: xcheck-sources
 	  grep -v '^$$' $(XCHECK_DIR)/four_state.log | tail -12; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASSED' $(XCHECK_DIR)/four_state.log
 
-# The same run with str_top started from random two-state values, once for each seed.
+# The same run with str_top started from random two-state values, once for each seed. Every run must also
+# give the four-state run's signature of the data, which only a reset that clears all state behind the
+# outputs does. In four states an unknown clock enable during reset makes clock edges, which hides a
+# register that the reset never reaches.
 XCHECK_SEEDS ?= 1 2 3
 
-xcheck-two-state: xcheck-sources
-	@for seed in $(XCHECK_SEEDS); do \
+xcheck-two-state: xcheck
+	@reference=$$(sed -n 's/^FIGURE xcheck_signature //p' $(XCHECK_DIR)/four_state.log); \
+	for seed in $(XCHECK_SEEDS); do \
 	  $(XCHECK_RUN) --two-state=random:$$seed --two-state-module str_top $(XCHECK_SOURCES) \
 	    > $(XCHECK_DIR)/two_state_$$seed.log 2>&1; status=$$?; \
 	  echo "random start, seed $$seed"; grep -v '^$$\|^poppy: note' $(XCHECK_DIR)/two_state_$$seed.log | tail -12; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASSED' $(XCHECK_DIR)/two_state_$$seed.log || exit 1; \
+	  signature=$$(sed -n 's/^FIGURE xcheck_signature //p' $(XCHECK_DIR)/two_state_$$seed.log); \
+	  if [ -z "$$signature" ] || [ "$$signature" != "$$reference" ]; then \
+	    echo "XCHECK FAILED: seed $$seed gives the signature $$signature, the four-state run $$reference"; exit 1; fi; \
 	done
 
 # The check must fail with a reset synchronizer that never passes the reset on.
@@ -68,6 +75,13 @@ xcheck-bad:
 	    XCHECK_REPLACE=rtl/common/str_reset_sync.sv:tests/cases/xcheck_bad_reset_sync.sv; then \
 	  echo "the four-state check passed a design that is never reset"; exit 1; \
 	else echo "the four-state check failed on the design that is never reset, as it must"; fi
+
+# The random starts must fail with a clock gate that stays shut during reset.
+xcheck-two-state-bad:
+	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) xcheck-two-state XCHECK_DIR=$(CHECKS_BUILD)/xcheck_bad_gate \
+	    XCHECK_REPLACE=rtl/common/str_clock_gate.sv:tests/cases/xcheck_bad_clock_gate.sv; then \
+	  echo "the random starts passed a clock gate that stays shut in reset"; exit 1; \
+	else echo "the random starts failed on the clock gate that stays shut in reset, as they must"; fi
 
 # SCAN SHIFT SIMULATION
 # The latest stage of a level's layout is written as a netlist and every chain is shifted through in the
