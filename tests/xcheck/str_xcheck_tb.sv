@@ -107,8 +107,10 @@ module str_xcheck_tb;
 
   // SIGNATURE OF THE DATA
   // Every symbol, beat and read folds into one word. A design whose reset clears all that reaches the
-  // outputs gives the same word from every start state.
-  logic [63:0] signature = '0;
+  // outputs gives the same word from every start state. Each clock has a word of its own, so that edges
+  // of the two clocks at the same instant cannot change the order of folding.
+  logic [63:0] core_signature = '0;
+  logic [63:0] port_signature = '0;
   logic        reg_ack_seen = 1'b0;
 
   function automatic logic [63:0] fold(logic [63:0] word, logic [127:0] data);
@@ -118,16 +120,18 @@ module str_xcheck_tb;
 
   always @(negedge clk) begin
     if (checking) begin
-      if (dec_valid === 1'b1) signature = fold(signature, dec_data ^ 128'(dec_carrier));
+      if (dec_valid === 1'b1) core_signature = fold(core_signature, dec_data ^ 128'(dec_carrier));
       for (int lane = 0; lane < 4; lane++) begin
-        if (u_dut.sym_valid[lane] === 1'b1) signature = fold(signature, 128'(u_dut.sym_data[lane]) << (32 * lane));
-        if (u_dut.cfg_ack[lane] === 1'b1) signature = fold(signature, 128'(u_dut.cfg_rdata[lane]));
+        if (u_dut.sym_valid[lane] === 1'b1) begin
+          core_signature = fold(core_signature, 128'(u_dut.sym_data[lane]) << (32 * lane));
+        end
+        if (u_dut.cfg_ack[lane] === 1'b1) core_signature = fold(core_signature, 128'(u_dut.cfg_rdata[lane]));
       end
     end
   end
 
   always @(negedge reg_clk) begin
-    if (checking && reg_ack === 1'b1 && !reg_ack_seen) signature = fold(signature, 128'(reg_rdata));
+    if (checking && reg_ack === 1'b1 && !reg_ack_seen) port_signature = fold(port_signature, 128'(reg_rdata));
     reg_ack_seen = reg_ack === 1'b1;
   end
 
@@ -252,7 +256,7 @@ module str_xcheck_tb;
     $display("FIGURE xcheck_cycles %0d", cycle);
     $display("FIGURE xcheck_symbols %0d", symbols);
     $display("FIGURE xcheck_beats %0d", beats);
-    $display("FIGURE xcheck_signature %h", signature);
+    $display("FIGURE xcheck_signature %h", core_signature ^ {port_signature[31:0], port_signature[63:32]});
     if (symbols == 0 || beats == 0 || port_answers == 0) begin
       $error("the carrier never ran: %0d symbols, %0d beats, %0d answers of the configuration bus",
              symbols, beats, port_answers);
