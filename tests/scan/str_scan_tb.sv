@@ -22,7 +22,7 @@ module str_scan_tb;
   logic [SCAN_WIDTH-1:0] scan_out;
 
   // BOTH CLOCKS AT 100 MHZ
-  // reg_clk runs a quarter period behind clk, so that no chain can pass by the edges of the other clock.
+  // reg_clk runs a quarter period behind clk, so the two clocks never share an edge.
   always #5 clk = ~clk;
 
   initial begin
