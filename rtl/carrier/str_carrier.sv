@@ -189,22 +189,26 @@ module str_carrier #(
   );
 
   // ALIGN
-  logic        pair_valid;
-  logic [23:0] mid;
-  logic [23:0] on;
+  logic             pair_valid;
+  logic [23:0]      mid;
+  logic [23:0]      on;
+  logic [1:0][35:0] mid_digits;
+  logic [1:0][35:0] on_digits;
 
   str_align u_align (
-    .clk       (clk),
-    .rst_n     (datapath_rst_n[RESET_ALIGN]),
-    .adv       (adv),
-    .scan_en   (scan_en),
-    .r0_valid  (r0_valid),
-    .r0        (r0),
-    .r1_valid  (r1_valid),
-    .r1        (r1),
-    .sym_valid (pair_valid),
-    .mid       (mid),
-    .on        (on)
+    .clk        (clk),
+    .rst_n      (datapath_rst_n[RESET_ALIGN]),
+    .adv        (adv),
+    .scan_en    (scan_en),
+    .r0_valid   (r0_valid),
+    .r0         (r0),
+    .r1_valid   (r1_valid),
+    .r1         (r1),
+    .sym_valid  (pair_valid),
+    .mid        (mid),
+    .on         (on),
+    .mid_digits (mid_digits),
+    .on_digits  (on_digits)
   );
 
   // EQUALIZER
@@ -216,20 +220,22 @@ module str_carrier #(
   logic [EQ_TAPS-1:0][23:0] snap;
 
   str_equalizer #(.EQ_TAPS(EQ_TAPS)) u_equalizer (
-    .clk       (clk),
-    .rst_n     (datapath_rst_n[RESET_EQUALIZER]),
-    .adv       (adv),
-    .scan_en   (scan_en),
-    .sym_valid (pair_valid),
-    .mid       (mid),
-    .on        (on),
-    .tap_init  (tap_init),
-    .tap_we    (tap_we),
-    .tap_wdata (tap_wdata),
-    .y_valid   (y_valid),
-    .y_on      (y_on),
-    .y_mid     (y_mid),
-    .snap      (snap)
+    .clk        (clk),
+    .rst_n      (datapath_rst_n[RESET_EQUALIZER]),
+    .adv        (adv),
+    .scan_en    (scan_en),
+    .sym_valid  (pair_valid),
+    .mid        (mid),
+    .on         (on),
+    .mid_digits (mid_digits),
+    .on_digits  (on_digits),
+    .tap_init   (tap_init),
+    .tap_we     (tap_we),
+    .tap_wdata  (tap_wdata),
+    .y_valid    (y_valid),
+    .y_on       (y_on),
+    .y_mid      (y_mid),
+    .snap       (snap)
   );
 
   // SLICER

@@ -9,6 +9,8 @@ module str_equalizer #(
   input  logic                      sym_valid,
   input  logic [23:0]               mid,
   input  logic [23:0]               on,
+  input  logic [1:0][35:0]          mid_digits,    // radix-4 digits, on-time array first
+  input  logic [1:0][35:0]          on_digits,
   input  logic [EQ_TAPS-1:0][31:0]  tap_init,
   input  logic [EQ_TAPS-1:0]        tap_we,
   input  logic [EQ_TAPS-1:0][31:0]  tap_wdata,
@@ -22,13 +24,21 @@ module str_equalizer #(
   localparam int SW = 32;                            // carry-save sum component
   localparam int OPS = 2 * EQ_TAPS + 1;              // products and the rounding constant
 
-  // One 16x12 real product per register, because two of them and their sum miss the clock.
-  function automatic logic [PW-1:0] product(input logic [15:0] tap, input logic [11:0] sample);
-    logic signed [15:0] tap_part;
-    logic signed [11:0] sample_part;
-    tap_part = tap;
-    sample_part = sample;
-    return PW'(tap_part * sample_part);
+  // One 16x12 real product per register, because two of them and their sum miss the clock. The sample
+  // arrives as six radix-4 digits {two, one, negative}, so each partial product is the tap, twice the tap or
+  // 0, inverted for a negative digit, with the digit's negative flag added at its lowest bit.
+  function automatic logic [PW-1:0] product(input logic [15:0] tap, input logic [17:0] digit);
+    logic [5:0][PW-1:0] partial;
+    logic [PW-1:0]      negatives;
+    logic [17:0]        magnitude;
+    negatives = '0;
+    for (int k = 0; k < 6; k++) begin
+      magnitude = digit[3*k+1] ? {{2{tap[15]}}, tap} : (digit[3*k+2] ? {tap[15], tap, 1'b0} : 18'd0);
+      if (digit[3*k]) magnitude = ~magnitude;
+      partial[k] = PW'($signed(magnitude)) << (2 * k);
+      negatives[2*k] = digit[3*k];
+    end
+    return partial[0] + partial[1] + partial[2] + partial[3] + partial[4] + partial[5] + negatives;
   endfunction
 
   function automatic logic [SW-1:0] extend(input logic [PW-1:0] value);
@@ -141,29 +151,44 @@ module str_equalizer #(
   end
 
   // DELAY LINES
-  // Each multiplier array has its own copy of the delay line to halve the load on the sample bits.
-  logic [EQ_TAPS-1:0][23:0] line_on_q;
-  logic [EQ_TAPS-2:0][23:0] line_mid_q;
-  logic [EQ_TAPS:0][23:0]   line_on_next;
-  logic [EQ_TAPS:0][23:0]   line_mid_next;
+  // The samples travel once, for the snapshot. Their digits travel in a copy for each multiplier array, to
+  // halve the load on them.
+  logic [EQ_TAPS-1:0][23:0] line_q;
+  logic [EQ_TAPS-3:0][35:0] line_on_q;
+  logic [EQ_TAPS-2:0][35:0] line_mid_q;
+  logic [EQ_TAPS-1:0][23:0] line_next;
+  logic [EQ_TAPS-1:0][35:0] line_on_next;
+  logic [EQ_TAPS:0][35:0]   line_mid_next;
+  logic                     line_clk;
   logic                     line_clk_on;
   logic                     line_clk_mid;
 
-  assign line_on_next[0] = on;
-  assign line_on_next[1] = mid;
-  assign line_mid_next[0] = on;
-  assign line_mid_next[1] = mid;
-  for (genvar i = 2; i <= EQ_TAPS; i++) begin : g_line
+  assign line_next[0] = on;
+  assign line_next[1] = mid;
+  assign line_on_next[0] = on_digits[0];
+  assign line_on_next[1] = mid_digits[0];
+  assign line_mid_next[0] = on_digits[1];
+  assign line_mid_next[1] = mid_digits[1];
+  for (genvar i = 2; i < EQ_TAPS; i++) begin : g_line
+    assign line_next[i] = line_q[i-2];
     assign line_on_next[i] = line_on_q[i-2];
+  end
+  for (genvar i = 2; i <= EQ_TAPS; i++) begin : g_line_mid
     assign line_mid_next[i] = line_mid_q[i-2];
   end
 
+  str_clock_gate u_gate_line (.clk(clk), .en(step_in), .rst_n(rst_n), .scan_en(scan_en), .gclk(line_clk));
   str_clock_gate u_gate_line_on (.clk(clk), .en(step_in), .rst_n(rst_n), .scan_en(scan_en), .gclk(line_clk_on));
   str_clock_gate u_gate_line_mid (.clk(clk), .en(step_in), .rst_n(rst_n), .scan_en(scan_en), .gclk(line_clk_mid));
 
+  always_ff @(posedge line_clk) begin
+    if (!rst_n) line_q <= '0;
+    else line_q <= line_next;
+  end
+
   always_ff @(posedge line_clk_on) begin
     if (!rst_n) line_on_q <= '0;
-    else line_on_q <= line_on_next[EQ_TAPS-1:0];
+    else line_on_q <= line_on_next[EQ_TAPS-3:0];
   end
 
   always_ff @(posedge line_clk_mid) begin
@@ -191,19 +216,19 @@ module str_equalizer #(
 
   always_ff @(posedge e1_clk_on) begin
     for (int i = 0; i < EQ_TAPS; i++) begin
-      on_rr_q[i] <= product(tap_on[i][15:0], line_on_next[i][11:0]);
-      on_ii_q[i] <= product(tap_on[i][31:16], line_on_next[i][23:12]);
-      on_ri_q[i] <= product(tap_on[i][15:0], line_on_next[i][23:12]);
-      on_ir_q[i] <= product(tap_on[i][31:16], line_on_next[i][11:0]);
+      on_rr_q[i] <= product(tap_on[i][15:0], line_on_next[i][17:0]);
+      on_ii_q[i] <= product(tap_on[i][31:16], line_on_next[i][35:18]);
+      on_ri_q[i] <= product(tap_on[i][15:0], line_on_next[i][35:18]);
+      on_ir_q[i] <= product(tap_on[i][31:16], line_on_next[i][17:0]);
     end
   end
 
   always_ff @(posedge e1_clk_mid) begin
     for (int i = 0; i < EQ_TAPS; i++) begin
-      mid_rr_q[i] <= product(tap_mid[i][15:0], line_mid_next[i+1][11:0]);
-      mid_ii_q[i] <= product(tap_mid[i][31:16], line_mid_next[i+1][23:12]);
-      mid_ri_q[i] <= product(tap_mid[i][15:0], line_mid_next[i+1][23:12]);
-      mid_ir_q[i] <= product(tap_mid[i][31:16], line_mid_next[i+1][11:0]);
+      mid_rr_q[i] <= product(tap_mid[i][15:0], line_mid_next[i+1][17:0]);
+      mid_ii_q[i] <= product(tap_mid[i][31:16], line_mid_next[i+1][35:18]);
+      mid_ri_q[i] <= product(tap_mid[i][15:0], line_mid_next[i+1][35:18]);
+      mid_ir_q[i] <= product(tap_mid[i][31:16], line_mid_next[i+1][17:0]);
     end
   end
 
@@ -236,7 +261,7 @@ module str_equalizer #(
 
   // The delay line still holds the snapshot of this symbol here.
   always_ff @(posedge e2_clk_snap) begin
-    snap_e2_q <= line_on_q;
+    snap_e2_q <= line_q;
   end
 
   // E3 FINAL ADD
