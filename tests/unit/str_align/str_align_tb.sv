@@ -12,6 +12,8 @@ module str_align_tb;
   logic        sym_valid;
   logic [23:0] mid;
   logic [23:0] on;
+  logic [1:0][35:0] mid_digits;
+  logic [1:0][35:0] on_digits;
 
   always #5 clk = ~clk;
 
@@ -25,9 +27,29 @@ module str_align_tb;
     .r1_valid  (r1_valid),
     .r1        (r1),
     .sym_valid (sym_valid),
-    .mid       (mid),
-    .on        (on)
+    .mid        (mid),
+    .on         (on),
+    .mid_digits (mid_digits),
+    .on_digits  (on_digits)
   );
+
+  // The digits of a copy, summed back with their weights, must give both components of the sample.
+  function automatic logic [23:0] from_digits(input logic [35:0] digits);
+    logic [23:0] sample;
+    int          value;
+    int          size;
+    for (int c = 0; c < 2; c++) begin
+      value = 0;
+      for (int k = 0; k < 6; k++) begin
+        size = digits[18*c + 3*k + 2] ? 2 : (digits[18*c + 3*k + 1] ? 1 : 0);
+        if (digits[18*c + 3*k + 2] && digits[18*c + 3*k + 1]) size = 99;
+        value += (digits[18*c + 3*k] ? -size : size) * (4 ** k);
+      end
+      sample[12*c +: 12] = 12'(value);
+      if (value < -2048 || value > 2047) sample[12*c +: 12] = 'x;
+    end
+    return sample;
+  endfunction
 
   // REFERENCE
   logic [23:0] queue [$];
@@ -50,7 +72,10 @@ module str_align_tb;
   endtask
 
   task automatic check_outputs();
-    if (sym_valid !== expected[48] || (sym_valid && {on, mid} !== expected[47:0])) begin
+    if (sym_valid !== expected[48] ||
+        (sym_valid && ({on, mid} !== expected[47:0] ||
+                       {from_digits(on_digits[0]), from_digits(mid_digits[0])} !== expected[47:0] ||
+                       {from_digits(on_digits[1]), from_digits(mid_digits[1])} !== expected[47:0]))) begin
       errors++;
       if (errors < 10) $error("step %0d: %b %h %h, expected %b %h %h", steps, sym_valid, mid, on,
                               expected[48], expected[23:0], expected[47:24]);

@@ -11,6 +11,8 @@ module str_equalizer_tb;
   logic                sym_valid;
   logic [23:0]         mid;
   logic [23:0]         on;
+  logic [1:0][35:0]    mid_digits;
+  logic [1:0][35:0]    on_digits;
   logic [N-1:0][31:0]  tap_init;
   logic [N-1:0]        tap_we;
   logic [N-1:0][31:0]  tap_wdata;
@@ -25,6 +27,22 @@ module str_equalizer_tb;
   end
 
   str_equalizer #(.EQ_TAPS(N)) u_dut (.*);
+
+  // Radix-4 digits of both components as the aligner delivers them: {two, one, negative} per digit.
+  function automatic logic [35:0] digits(input logic [23:0] sample);
+    logic [35:0] result;
+    int          value;
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 6; k++) begin
+        value = -2 * int'(sample[12*c + 2*k + 1]) + int'(sample[12*c + 2*k]);
+        if (k > 0) value += int'(sample[12*c + 2*k - 1]);
+        result[18*c + 3*k] = sample[12*c + 2*k + 1];
+        result[18*c + 3*k + 1] = (value == 1 || value == -1);
+        result[18*c + 3*k + 2] = (value == 2 || value == -2);
+      end
+    end
+    return result;
+  endfunction
 
   // REFERENCE STATE
   longint line_re [0:N];
@@ -160,6 +178,8 @@ module str_equalizer_tb;
     sym_valid = 1'b0;
     mid = '0;
     on = '0;
+    mid_digits = '0;
+    on_digits = '0;
     tap_we = '0;
     tap_wdata = '0;
     for (int i = 0; i < N; i++) tap_init[i] = random_tap();
@@ -174,6 +194,8 @@ module str_equalizer_tb;
       sym_valid = ($urandom_range(9) < 8);
       mid = 24'($urandom());
       on = 24'($urandom());
+      mid_digits = {2{digits(mid)}};
+      on_digits = {2{digits(on)}};
       for (int i = 0; i < N; i++) begin
         tap_we[i] = ($urandom_range(15) == 0);
         tap_wdata[i] = random_tap();
