@@ -263,6 +263,7 @@ module str_carrier #(
 
   // LMS UPDATER
   logic [EQ_TAPS-1:0][23:0] acc;
+  logic [EQ_TAPS-1:0][31:0] taps;
 
   str_lms #(.EQ_TAPS(EQ_TAPS)) u_lms (
     .clk        (clk),
@@ -281,7 +282,8 @@ module str_carrier #(
     .tap_init   (tap_init),
     .tap_we     (tap_we),
     .tap_wdata  (tap_wdata),
-    .acc        (acc)
+    .acc        (acc),
+    .taps       (taps)
   );
 
   // GARDNER DETECTOR
@@ -353,7 +355,6 @@ module str_carrier #(
     .scan_en        (scan_en),
     .datapath_rst_n (datapath_rst_n[RESET_REGS]),
     .enabled        (enable_registered),
-    .adv            (adv),
     .cfg_req        (cfg_req),
     .cfg_we         (cfg_we),
     .cfg_addr       (cfg_addr),
@@ -365,8 +366,7 @@ module str_carrier #(
     .loop_v         (loop_v),
     .loop_i         (loop_i),
     .centroid       (centroid),
-    .tap_we         (tap_we),
-    .tap_wdata      (tap_wdata),
+    .taps           (taps),
     .hold           (hold),
     .adapt_en       (adapt_en),
     .centroid_en    (centroid_en),

@@ -7,7 +7,6 @@ module str_carrier_regs #(
   input  logic                     scan_en,
   input  logic                     datapath_rst_n,
   input  logic                     enabled,
-  input  logic                     adv,
 
   // CONFIGURATION BUS
   input  logic                     cfg_req,
@@ -23,8 +22,7 @@ module str_carrier_regs #(
   input  logic [31:0]              loop_v,
   input  logic [31:0]              loop_i,
   input  logic [31:0]              centroid,
-  input  logic [EQ_TAPS-1:0]       tap_we,
-  input  logic [EQ_TAPS-1:0][31:0] tap_wdata,
+  input  logic [EQ_TAPS-1:0][31:0] taps,
 
   // SETTINGS
   output logic                     hold,
@@ -248,24 +246,6 @@ module str_carrier_regs #(
     else symbols <= symbols + 32'd1;
   end
 
-  // TAP READ-BACK
-  // Each copy takes the same writes as the equalizer's taps, and TAP_INIT while the datapath is in reset.
-  logic [EQ_TAPS-1:0][31:0] tap_now;
-
-  for (genvar i = 0; i < EQ_TAPS; i++) begin : g_tap_now
-    logic        tap_now_clk;
-    logic [31:0] value;
-
-    str_clock_gate u_gate (.clk(clk), .en(adv && tap_we[i]), .rst_n(datapath_rst_n), .scan_en(scan_en), .gclk(tap_now_clk));
-
-    always_ff @(posedge tap_now_clk) begin
-      if (!datapath_rst_n) value <= tap_init[i];
-      else value <= tap_wdata[i];
-    end
-
-    assign tap_now[i] = value;
-  end
-
   // READ
   logic [31:0] read_value;
 
@@ -289,7 +269,7 @@ module str_carrier_regs #(
     endcase
     for (int i = 0; i < EQ_TAPS; i++) begin
       if (request_addr == ADDR_TAP_INIT + 8'(i)) read_value = tap_init_value[i];
-      if (request_addr == ADDR_TAP + 8'(i)) read_value = tap_now[i];
+      if (request_addr == ADDR_TAP + 8'(i)) read_value = taps[i];
     end
   end
 

@@ -21,7 +21,8 @@ module str_lms #(
   input  logic [EQ_TAPS-1:0][31:0]  tap_init,
   output logic [EQ_TAPS-1:0]        tap_we,
   output logic [EQ_TAPS-1:0][31:0]  tap_wdata,
-  output logic [EQ_TAPS-1:0][23:0]  acc
+  output logic [EQ_TAPS-1:0][23:0]  acc,
+  output logic [EQ_TAPS-1:0][31:0]  taps             // the taps as they stand, for read-back
 );
 
   localparam int UNITS = (EQ_TAPS + 1) / 2;
@@ -250,6 +251,7 @@ module str_lms #(
     assign tap_we[i] = multiply_full && multiply_parity == 1'(i % 2);
     assign tap_wdata[i] = {next_im[23:8], next_re[23:8]};
     assign acc[i] = {acc_im[23:12], acc_re[23:12]};
+    assign taps[i] = {acc_im[23:8], acc_re[23:8]};
 
     str_clock_gate u_gate_acc (.clk(clk), .en(adv & tap_we[i]), .rst_n(rst_n), .scan_en(scan_en), .gclk(acc_clk));
 
