@@ -22,6 +22,7 @@ module str_carrier_regs_tb;
   logic [31:0]              centroid;
   logic [EQ_TAPS-1:0]       tap_we;
   logic [EQ_TAPS-1:0][31:0] tap_wdata;
+  logic [EQ_TAPS-1:0][31:0] taps;
   logic                     hold;
   logic                     adapt_en;
   logic                     centroid_en;
@@ -44,6 +45,15 @@ module str_carrier_regs_tb;
   always #5 clk = ~clk;
 
   str_carrier_regs #(.EQ_TAPS(EQ_TAPS)) u_dut (.*, .scan_en(1'b0));
+
+  // The taps as the updater holds them: the start values while the datapath is in reset, then the writes
+  // of the steps.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < EQ_TAPS; i++) begin
+      if (!datapath_rst_n) taps[i] <= tap_init[i];
+      else if (adv && tap_we[i]) taps[i] <= tap_wdata[i];
+    end
+  end
 
   int errors = 0;
 

@@ -22,6 +22,7 @@ module str_lms_tb;
   logic [N-1:0]        tap_we;
   logic [N-1:0][31:0]  tap_wdata;
   logic [N-1:0][23:0]  acc;
+  logic [N-1:0][31:0]  taps;
 
   initial begin
     clk = 1'b0;
@@ -201,6 +202,7 @@ module str_lms_tb;
       @(posedge clk);
       #1;
       for (int i = 0; i < N; i++) check(acc[i] === pack_acc($clog2(N)'(i)), $sformatf("accumulator %0d %h, expected %h", i, acc[i], pack_acc($clog2(N)'(i))));
+      for (int i = 0; i < N; i++) check(taps[i] === {16'(acc_im[i] >>> 8), 16'(acc_re[i] >>> 8)}, $sformatf("tap %0d %h", i, taps[i]));
     end
 
     if (errors == 0 && writes > CYCLES) $display("PASS str_lms_tb: %0d tap writes", writes);
