@@ -44,12 +44,36 @@ module str_lms #(
     return value[23:0];
   endfunction
 
-  function automatic logic [PW-1:0] product(input logic [15:0] error, input logic [11:0] sample);
-    logic signed [15:0] error_part;
-    logic signed [11:0] sample_part;
-    error_part = error;
-    sample_part = sample;
-    return PW'(error_part * sample_part);
+  // Each 12-bit sample component is held as six radix-4 digits d = -2 b[2k+1] + b[2k] + b[2k-1], in the
+  // flags {two, one, negative} of bits 3k+2:3k, so that no recoding lies in front of the partial products.
+  function automatic logic [35:0] digits(input logic [23:0] sample);
+    logic [35:0] result;
+    logic [2:0]  bits;
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 6; k++) begin
+        bits = {sample[12*c + 2*k + 1], sample[12*c + 2*k], (k == 0) ? 1'b0 : sample[12*c + 2*k - 1]};
+        result[18*c + 3*k]     = bits[2];
+        result[18*c + 3*k + 1] = bits[1] ^ bits[0];
+        result[18*c + 3*k + 2] = (bits == 3'b100) || (bits == 3'b011);
+      end
+    end
+    return result;
+  endfunction
+
+  // Each partial product is the error, twice the error or 0, inverted for a negative digit, with the
+  // digit's negative flag added at its lowest bit.
+  function automatic logic [PW-1:0] product(input logic [15:0] error, input logic [17:0] digit);
+    logic [5:0][PW-1:0] partial;
+    logic [PW-1:0]      negatives;
+    logic [17:0]        magnitude;
+    negatives = '0;
+    for (int k = 0; k < 6; k++) begin
+      magnitude = digit[3*k+1] ? {{2{error[15]}}, error} : (digit[3*k+2] ? {error[15], error, 1'b0} : 18'd0);
+      if (digit[3*k]) magnitude = ~magnitude;
+      partial[k] = PW'($signed(magnitude)) << (2 * k);
+      negatives[2*k] = digit[3*k];
+    end
+    return partial[0] + partial[1] + partial[2] + partial[3] + partial[4] + partial[5] + negatives;
   endfunction
 
   // The shifted sum of two products is split so that no carry crosses between the products before the
@@ -154,8 +178,8 @@ module str_lms #(
 
     logic [15:0] error_re_q;
     logic [15:0] error_im_q;
-    logic [23:0] sample_now;
-    logic [23:0] sample_later;
+    logic [35:0] sample_now;                         // digits of the sample for this slot
+    logic [35:0] sample_later;                       // and for the next
     logic        error_clk;
     logic        sample_clk;
     logic        multiply_clk;
@@ -179,8 +203,8 @@ module str_lms #(
         sample_now <= '0;
         sample_later <= '0;
       end else if (load) begin
-        sample_now <= phase ? store2_q[EVEN] : store2_q[ODD];
-        sample_later <= phase ? store2_q[ODD] : store2_q[EVEN];
+        sample_now <= digits(phase ? store2_q[EVEN] : store2_q[ODD]);
+        sample_later <= digits(phase ? store2_q[ODD] : store2_q[EVEN]);
       end else begin
         sample_now <= sample_later;
         sample_later <= sample_now;
@@ -188,10 +212,10 @@ module str_lms #(
     end
 
     always_ff @(posedge multiply_clk) begin
-      rr[u] <= product(error_re_q, sample_now[11:0]);
-      ii[u] <= product(error_im_q, sample_now[23:12]);
-      ri[u] <= product(error_im_q, sample_now[11:0]);
-      ir[u] <= product(error_re_q, sample_now[23:12]);
+      rr[u] <= product(error_re_q, sample_now[17:0]);
+      ii[u] <= product(error_im_q, sample_now[35:18]);
+      ri[u] <= product(error_im_q, sample_now[17:0]);
+      ir[u] <= product(error_re_q, sample_now[35:18]);
     end
   end
 
