@@ -27,3 +27,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the chains by location"
+# Port budgets of the partition, set from the top's floorplan (see constraints/str_carrier.sdc)
+[[timing.port]]
+name = ["smp_*", "rst_n"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["enable", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["sym_*"]
+output_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata*"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.01]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.01]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
