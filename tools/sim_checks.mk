@@ -94,8 +94,8 @@ SCAN_STAGES = 2_floorplan 3_place 4_cts 5_route 5_3_fillcell 6_final
 LEVEL_DIR_str_carrier ?= $(FLOW_BUILD)/str_carrier
 LEVEL_DIR_str_top ?= $(FLOW_BUILD)/str_top
 
-# The DEF of a level: SCAN_DEF_LEVEL where given, else the stage DEF written last.
-level_def = $(or $(SCAN_DEF_$(1)),$(shell ls -t $(wildcard $(SCAN_STAGES:%=$(LEVEL_DIR_$(1))/results/%.def)) 2>/dev/null | head -1))
+# The DEF of a level: SCAN_DEF_LEVEL where given, else that of the latest stage in the flow's order.
+level_def = $(or $(SCAN_DEF_$(1)),$(lastword $(wildcard $(SCAN_STAGES:%=$(LEVEL_DIR_$(1))/results/%.def))))
 
 scan-str_carrier scan-str_top: scan-%: $(CELL_MODELS)
 	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-run SCAN_LEVEL=$* SCAN_DEF=$(call level_def,$*) \
