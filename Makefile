@@ -7,10 +7,10 @@ BUILD := build
 LEVELS := str_carrier str_top
 
 .PHONY: all ci cases cases-check model-check unit latency bench early flow eqcheck floorplan-check \
-        picture signoff clean
+        picture signoff clean layout-metrics
 .DEFAULT_GOAL := all
 
-all: model-check unit latency bench flow eqcheck floorplan-check early picture
+all: model-check unit latency bench flow eqcheck floorplan-check early sim-checks layout-metrics picture
 
 # MODEL AND CASES
 cases:
@@ -36,15 +36,25 @@ latency:
 
 # SIGN-OFF CHECKS OF THE SOURCES
 bench:
+	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.bench \
-	    || exit 1; \
-	done
+	    || status=1; \
+	done; \
+	exit $$status
 
 # LAYOUT
 include tools/flow.mk
 
-flow: $(addsuffix -place,$(LEVELS))
+flow: str_carrier-place str_carrier-views str_top-place
+
+# OWN CHECKS OF THE LAYOUT
+# Hold buffers are judged once the clock tree and its hold repair exist, so the placed layouts are held
+# to the threshold share, utilization and channels only.
+include tools/sim_checks.mk
+include tests/metrics/metrics.mk
+
+layout-metrics: str_carrier-slvt str_carrier-utilization str_top-slvt str_top-channels
 
 eqcheck: $(addsuffix -eqcheck,$(LEVELS))
 

@@ -18,10 +18,13 @@ CHECKS = [
     ('carrier early', ['str_carrier-early'], ['carrier place']),
     ('carrier floorplan', ['str_carrier-check'], ['carrier place']),
     ('carrier eqcheck', ['str_carrier-eqcheck'], ['carrier place']),
-    ('top place', ['str_top-place'], ['carrier place']),
+    ('carrier views', ['str_carrier-views'], ['carrier place']),
+    ('top place', ['str_top-place'], ['carrier views']),
     ('top early', ['str_top-early'], ['top place']),
     ('top floorplan', ['str_top-check'], ['top place']),
     ('top eqcheck', ['str_top-eqcheck'], ['top place']),
+    ('simulation checks', ['sim-checks'], ['carrier place', 'top place']),
+    ('layout metrics', ['layout-metrics'], ['carrier place', 'top place']),
     ('pictures', ['picture'], ['carrier place', 'top place']),
 ]
 

@@ -24,12 +24,12 @@ metrics-str_carrier: str_carrier-slvt str_carrier-hold str_carrier-utilization
 metrics-str_top: str_top-slvt str_top-hold str_top-channels
 
 # LAYOUT OF A LEVEL
-# The latest stage is the stage DEF written last. Utilization is judged on the floorplan, where the outline
-# is set.
+# The latest stage is the last one of the flow's order that has a DEF. Utilization is judged on the
+# floorplan, where the outline is set.
 STAGES := 2_floorplan 3_place 4_cts 5_route 5_3_fillcell 6_final
 LEVEL_DIR_str_carrier ?= $(FLOW_BUILD)/str_carrier
 LEVEL_DIR_str_top ?= $(FLOW_BUILD)/str_top
-latest_def = $(shell ls -t $(wildcard $(STAGES:%=$(LEVEL_DIR_$(1))/results/%.def)) 2>/dev/null | head -1)
+latest_def = $(lastword $(wildcard $(STAGES:%=$(LEVEL_DIR_$(1))/results/%.def)))
 
 # The script $(1) on the DEF $(2) of level $(3), with the LEFs of that level's flow.
 define measure
