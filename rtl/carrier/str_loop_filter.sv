@@ -88,32 +88,37 @@ module str_loop_filter (
   end
 
   // RETURN REGISTER
-  // Beside the error, the return stage keeps it scaled by the integral gain and by both gains summed, and
-  // its low bits for the carries. These copies have no reset, because they are read only behind the valid
-  // flag of the return register.
-  logic [23:0]          e_ret;
+  // The return stage keeps the error scaled by the integral gain and by both gains summed, its low bits for
+  // the carries, and the saturation flags of the error less the centroid term, which the centroid as it
+  // stands at this step gives, since the filter takes it one step late. These have no reset, because they
+  // are read only behind the valid flag of the return register.
+  logic signed [31:0]   centroid_used;
+  logic signed [31:0]   centroid_term;
+  logic signed [33:0]   difference;
   logic                 e_ret_valid;
   logic signed [XW-1:0] error_i;
   logic signed [XW-1:0] error_both;
   logic [14:0]          error_low_i;
   logic [14:0]          error_low_p;
+  logic                 error_high;
+  logic                 error_low;
   logic signed [XW-1:0] error_wide;
   logic                 return_clk;
 
+  assign centroid_used = centroid_on ? $signed(centroid) : 32'sd0;
+  assign centroid_term = centroid_used >>> shift_c;
+  assign difference = 34'($signed(e_ted)) - 34'(centroid_term);
   assign error_wide = XW'($signed({e_ted, 16'h0000}));
 
   str_clock_gate u_gate_return (.clk(clk), .en(adv & e_valid), .rst_n(rst_n), .scan_en(scan_en), .gclk(return_clk));
-
-  always_ff @(posedge return_clk) begin
-    if (!rst_n) e_ret <= '0;
-    else e_ret <= e_ted;
-  end
 
   always_ff @(posedge return_clk) begin
     error_i <= error_wide >>> shift_e_i;
     error_both <= (error_wide >>> shift_e_i) + (error_wide >>> shift_e_p);
     error_low_i <= e_ted[14:0] & carry_mask_i;
     error_low_p <= e_ted[14:0] & carry_mask_p;
+    error_high <= difference > 34'sd8388607;
+    error_low <= difference < -34'sd8388608;
   end
 
   always_ff @(posedge clk) begin
@@ -123,25 +128,18 @@ module str_loop_filter (
 
   // DELAYED CENTROID TERMS
   // The filter takes the centroid as it stood one step earlier, so its shifted forms are registered from
-  // the centroid at every step: the complemented terms of the integral gain and of both gains summed, the
-  // limits of the error saturation moved by the plain term, and the plain term's low bits for the carries.
-  // They have no reset, because the clock gate opens during reset and every step writes them before the
-  // return register can be valid.
-  logic signed [31:0]   centroid_used;
-  logic signed [31:0]   centroid_term;
+  // the centroid at every step: the complemented terms of the integral gain and of both gains summed, and
+  // the plain term's low bits for the carries. They have no reset, because the clock gate opens during reset
+  // and every step writes them before the return register can be valid.
   logic signed [47:0]   centroid_wide;
   logic [XW-1:0]        centroid_shifted_i;
   logic [XW-1:0]        centroid_shifted_p;
   logic [XW-1:0]        centroid_i;
   logic [XW-1:0]        centroid_both;
-  logic signed [33:0]   limit_high;
-  logic signed [33:0]   limit_low;
   logic [14:0]          centroid_low_i;
   logic [14:0]          centroid_low_p;
   logic                 step_clk;
 
-  assign centroid_used = centroid_on ? $signed(centroid) : 32'sd0;
-  assign centroid_term = centroid_used >>> shift_c;
   assign centroid_wide = $signed({centroid_used, 16'h0000});
   assign centroid_shifted_i = ~(XW'(centroid_wide >>> shift_i) & ~XW'(clear_i));
   assign centroid_shifted_p = ~(XW'(centroid_wide >>> shift_p) & ~XW'(clear_p));
@@ -151,17 +149,13 @@ module str_loop_filter (
   always_ff @(posedge step_clk) begin
     centroid_i <= centroid_shifted_i;
     centroid_both <= centroid_shifted_i + centroid_shifted_p;
-    limit_high <= 34'(centroid_term) + 34'sd8388607;
-    limit_low <= 34'(centroid_term) - 34'sd8388608;
     centroid_low_i <= centroid_term[14:0] & carry_mask_i;
     centroid_low_p <= centroid_term[14:0] & carry_mask_p;
   end
 
   // INTEGRATOR AND OUTPUT
-  // Every case of the error saturation is summed and saturated beside the others, and the case is chosen
-  // at the end, so that the compare of the error does not precede the sums.
-  logic                 error_high;
-  logic                 error_low;
+  // Every case of the error saturation is summed and saturated beside the others, and the flags of the
+  // return stage choose the case at the end, so that no compare of the error precedes the sums.
   logic                 carry_i;
   logic                 carry_p;
   logic signed [XW-1:0] integral;
@@ -171,8 +165,6 @@ module str_loop_filter (
   logic [63:0]          chosen;
   logic                 filter_clk;
 
-  assign error_high = 34'($signed(e_ret)) > limit_high;
-  assign error_low = 34'($signed(e_ret)) < limit_low;
   assign carry_i = error_low_i >= centroid_low_i;
   assign carry_p = error_low_p >= centroid_low_p;
   assign integral = XW'($signed(loop_i));
