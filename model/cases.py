@@ -24,6 +24,7 @@ class Case:
     adapt_en: int = 1
     centroid_en: int = 1
     loop_en: int = 1
+    locks: bool = True
     taps: list = field(default_factory=lambda: [(1.0, 0.0) if i == EQ_TAPS // 2 else (0.0, 0.0)
                                                 for i in range(EQ_TAPS)])
 
@@ -79,11 +80,23 @@ CASES = {case.name: case for case in [
     Case('64apsk_1212_fixed', '64apsk', 1.212e9, seed=16, esn0_db=28.0, adapt_en=0, centroid_en=0,
          taps=FIXED_TAPS),
     Case('8psk_600_retune', '8psk', 600e6, pairs=8000, seed=17, esn0_db=20.0, ki_shift=14),
+
+    # SETTINGS AT THE ENDS OF THEIR RANGES
+    # Short cases that need not lock. They exist so that the symbols depend on settings that the
+    # cases above never use: the loop open, gain shifts above 16, an integrator driven against both
+    # limits with a large centroid term, and an LMS step that drives the tap accumulators against
+    # both limits.
+    Case('qpsk_1212_open', 'qpsk', 1.212e9, pairs=3000, seed=31, esn0_db=16.0, amplitude=0.5, loop_en=0,
+         lms_shift=0, holdoff=0, locks=False),
+    Case('32apsk_1212_narrow', '32apsk', 1.212e9, pairs=3000, seed=32, esn0_db=25.0, kp_shift=18,
+         ki_shift=24, kc_shift=20, locks=False),
+    Case('qpsk_1212_rails', 'qpsk', 1.212e9, pairs=3000, seed=33, esn0_db=16.0, kp_shift=20, ki_shift=0,
+         kc_shift=6, locks=False),
 ]}
 
 # LOCK RUNS
-# The case files above plus the rates and offsets that bound the range.
-LOCK_RUNS = dict(CASES)
+# The case files above that must lock, plus the rates and offsets that bound the range.
+LOCK_RUNS = {name: case for name, case in CASES.items() if case.locks}
 LOCK_RUNS.update({case.name: case for case in [
     Case('qpsk_1200_p200', 'qpsk', 1.2e9, ppm=200.0, seed=21, esn0_db=16.0),
     Case('qpsk_1200_m200', 'qpsk', 1.2e9, ppm=-200.0, seed=22, esn0_db=16.0),
