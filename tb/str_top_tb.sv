@@ -34,6 +34,7 @@ module str_top_tb;
   localparam int PAIR_MAX = 32768;
   localparam int SYMBOL_MAX = 32768;
   localparam int SETTING_MAX = 64;
+  localparam int END_MAX = 16;
   localparam int SLOT_MAX = 128;
   localparam int LAG = 24;              // steps from a strobe to its certain delivery
   localparam int QUIET = 64;            // cycles a disabled carrier may still finish a beat
@@ -169,13 +170,16 @@ module str_top_tb;
   logic [47:0] pair_file [0:PAIR_MAX];
   logic [63:0] symbol_file [0:SYMBOL_MAX];
   logic [39:0] setting_file [0:SETTING_MAX];
+  logic [39:0] end_file [0:END_MAX];
 
   logic [47:0] pairs [4][PAIR_MAX];
   logic [63:0] symbols [4][SYMBOL_MAX];    // {step, symbol} of each case
   logic [39:0] settings [4][SETTING_MAX];
+  logic [39:0] end_values [4][END_MAX];   // read-only registers once the last pair is consumed
   int          pair_count [4];
   int          symbol_count [4];
   int          setting_count [4];
+  int          end_count [4];
   string       case_name [4];
 
   task automatic load_case(input int lane, input string name);
@@ -184,20 +188,24 @@ module str_top_tb;
     pair_file[0] = '1;
     symbol_file[0] = '1;
     setting_file[0] = '1;
+    end_file[0] = '1;
     $readmemh({folder, "smp.hex"}, pair_file);
     $readmemh({folder, "sym.hex"}, symbol_file);
     $readmemh({folder, "cfg.hex"}, setting_file);
+    $readmemh({folder, "end.hex"}, end_file);
     if (pair_file[0] == '1 || pair_file[0] > PAIR_MAX || symbol_file[0] == '1 || symbol_file[0] > SYMBOL_MAX ||
-        setting_file[0] == '1 || setting_file[0] > SETTING_MAX) begin
+        setting_file[0] == '1 || setting_file[0] > SETTING_MAX || end_file[0] == '1 || end_file[0] > END_MAX) begin
       fail($sformatf("case %s is missing or too large", name));
       finish_bench();
     end
     pair_count[lane] = int'(pair_file[0]);
     symbol_count[lane] = int'(symbol_file[0]);
     setting_count[lane] = int'(setting_file[0]);
+    end_count[lane] = int'(end_file[0]);
     for (int i = 0; i < pair_count[lane]; i++) pairs[lane][i] = pair_file[i + 1];
     for (int i = 0; i < symbol_count[lane]; i++) symbols[lane][i] = symbol_file[i + 1];
     for (int i = 0; i < setting_count[lane]; i++) settings[lane][i] = setting_file[i + 1];
+    for (int i = 0; i < end_count[lane]; i++) end_values[lane][i] = end_file[i + 1];
     case_name[lane] = name;
     $display("NOTE carrier %0d loads %s: %0d pairs, %0d symbols, %0d register writes", lane, name,
              pair_count[lane], symbol_count[lane], setting_count[lane]);
@@ -330,6 +338,7 @@ module str_top_tb;
       pair_count[c] = 0;
       symbol_count[c] = 0;
       setting_count[c] = 0;
+      end_count[c] = 0;
       case_name[c] = "none";
       arbitration_weight[c] = 1;
       ready_pointer[c] = 0;
@@ -806,12 +815,35 @@ module str_top_tb;
                         c, case_name[c], received[c], unlisted[c], fed[c], delivered, expected_by(c, fed[c]),
                         possible_by(c, fed[c]), mismatches[c]));
         read_check(carrier_address(c, REG_STATUS), 32'h2, $sformatf("carrier %0d STATUS", c));
+        if (fed[c] == pair_count[c]) check_end_state(c);
       end
     reg_read(ADDR_MERGE_OVF, value);
     check((value & {28'h0, mask & ~prefix_lanes}) == 0, $sformatf("MERGE_OVF %08h, no overflow expected", value));
     for (int c = 0; c < 4; c++)
       if (mask[c]) read_check(ADDR_BEATS + 12'(c), beats_total[c], $sformatf("BEATS_%0d", c));
     check_credits();
+  endtask
+
+  // A carrier that has consumed the last pair of its case takes no further step, so its loop and tap
+  // registers hold what the model holds after the same pairs.
+  task automatic check_end_state(input int lane);
+    logic [31:0] value;
+    logic [7:0] offset;
+    int wrong;
+    string first;
+    wrong = 0;
+    first = "";
+    for (int i = 0; i < end_count[lane]; i++) begin
+      offset = end_values[lane][i][39:32];
+      reg_read(carrier_address(lane, offset), value);
+      if (value !== end_values[lane][i][31:0]) begin
+        wrong++;
+        if (first == "") first = $sformatf(", first offset %02h reads %08h, expected %08h", offset, value,
+                                           end_values[lane][i][31:0]);
+      end
+    end
+    check(wrong == 0, $sformatf("carrier %0d (%s): LOOP_V, LOOP_I, CENTROID and the taps after the last pair equal the model's, %0d wrong%s",
+                                lane, case_name[lane], wrong, first));
   endtask
 
   task automatic check_credits();
@@ -827,6 +859,144 @@ module str_top_tb;
     for (int c = 0; c < 4; c++)
       if (mask[c]) program_lane(c);
     set_enable(enable_mask | mask, limit);
+  endtask
+
+  // REGISTER MAP
+  // Field bits of each carrier setting. Only these bits are written, so a read must return the value.
+  function automatic logic [31:0] setting_mask(logic [7:0] offset);
+    case (offset)
+      REG_CTRL: return 32'h0000_007F;
+      REG_RECIP: return 32'h000F_FFFF;
+      REG_GAINS: return 32'h1F1F_1F1F;
+      REG_RADIUS3, REG_HOLDOFF: return 32'h0000_FFFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] setting_offset(int index);
+    return index < 8 ? 8'(index) : REG_TAP_INIT + 8'(index - 8);
+  endfunction
+
+  function automatic bit carrier_register(logic [7:0] offset);
+    return offset < 8'h08 || (offset >= REG_TAP_INIT && offset < REG_TAP_INIT + 8'(TAPS)) ||
+           (offset >= REG_STATUS && offset <= REG_CENTROID) || (offset >= REG_TAP && offset < REG_TAP + 8'(TAPS));
+  endfunction
+
+  function automatic bit is_register(logic [11:0] address);
+    if (address[11:10] == 2'b01) return carrier_register(address[7:0]);
+    return address <= ADDR_CREDITS;
+  endfunction
+
+  // Addresses one bit away from a register: from the top's registers and from CTRL and TAP_INIT_0 of each
+  // carrier in any bit, and from every register of carrier 0 in the offset bits.
+  function automatic bit next_to_register(logic [11:0] address);
+    logic [11:0] other;
+    for (int b = 0; b < 12; b++) begin
+      other = address ^ (12'h1 << b);
+      if (other <= ADDR_CREDITS) return 1'b1;
+      if (other[11:10] == 2'b01 && (other[7:0] == REG_CTRL || other[7:0] == REG_TAP_INIT)) return 1'b1;
+      if (b < 8 && other[11:8] == 4'h4 && carrier_register(other[7:0])) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] pattern(int lane, logic [7:0] offset, bit inverse);
+    logic [31:0] value;
+    value = xorshift(xorshift(32'h6A09_E667 ^ {8'(lane), 16'h0, offset}));
+    if (inverse) value = ~value;
+    return value & setting_mask(offset);
+  endfunction
+
+  // Each bit of every setting of carrier 0, of M_NOM of every carrier and of WEIGHT must read back at 1 and
+  // at 0.
+  task automatic check_setting_patterns();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [7:0] offset;
+    int lane;
+    int wrong;
+    string first;
+    string which;
+    for (int inverse = 0; inverse < 2; inverse++) begin
+      if (inverse == 0) which = "first";
+      else which = "inverse";
+      for (int i = 0; i < 16; i++)
+        reg_write(carrier_address(0, setting_offset(i)), pattern(0, setting_offset(i), inverse[0]));
+      for (int c = 1; c < 4; c++) reg_write(carrier_address(c, REG_M_NOM), pattern(c, REG_M_NOM, inverse[0]));
+      reg_write(ADDR_WEIGHT, pattern(4, ADDR_WEIGHT[7:0], inverse[0]) & 32'hFFFF);
+      wrong = 0;
+      first = "";
+      for (int i = 0; i < 19; i++) begin
+        lane = i < 16 ? 0 : i - 15;
+        offset = i < 16 ? setting_offset(i) : REG_M_NOM;
+        expected = pattern(lane, offset, inverse[0]);
+        reg_read(carrier_address(lane, offset), value);
+        if (value !== expected) begin
+          wrong++;
+          if (first == "") first = $sformatf(", first carrier %0d offset %02h reads %08h, expected %08h", lane, offset,
+                                             value, expected);
+        end
+      end
+      check(wrong == 0, $sformatf("carrier 0 settings and every M_NOM read back the %s pattern, %0d wrong%s", which,
+                                  wrong, first));
+      read_check(ADDR_WEIGHT, pattern(4, ADDR_WEIGHT[7:0], inverse[0]) & 32'hFFFF,
+                 $sformatf("WEIGHT written with the %s pattern", which));
+    end
+    reg_write(ADDR_WEIGHT, 32'h0000_1111);
+  endtask
+
+  // Every address one bit away from a register must read 0 after a write, and the writes must change no
+  // register. The carriers run, so that their read-only registers are not 0.
+  task automatic check_holes(input logic [31:0] weight);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] random_state;
+    logic [11:0] holes [$];
+    logic [7:0] offset;
+    int wrong;
+    int count;
+    string first;
+    for (int address = 0; address < 4096; address++)
+      if (!is_register(12'(address)) && next_to_register(12'(address))) holes.push_back(12'(address));
+    random_state = 32'hBB67_AE85 ^ seed;
+    foreach (holes[i]) begin
+      random_state = xorshift(random_state);
+      reg_write(holes[i], random_state);
+    end
+    wrong = 0;
+    first = "";
+    foreach (holes[i]) begin
+      reg_read(holes[i], value);
+      if (value !== 32'h0) begin
+        wrong++;
+        if (first == "") first = $sformatf(", first %03h reads %08h", holes[i], value);
+      end
+    end
+    check(wrong == 0, $sformatf("%0d addresses next to a register read 0 after a write, %0d wrong%s", holes.size(),
+                                wrong, first));
+
+    read_check(ADDR_ENABLE, {28'h0, enable_mask}, "ENABLE after the writes next to it");
+    read_check(ADDR_WEIGHT, weight, "WEIGHT after the writes next to it");
+    read_check(ADDR_MERGE_OVF, 32'h0, "MERGE_OVF after the writes next to it");
+    wrong = 0;
+    count = 0;
+    first = "";
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 16; i++) begin
+        offset = setting_offset(i);
+        if (c == 0 || offset == REG_CTRL || offset == REG_TAP_INIT) begin
+          expected = case_setting(c, offset, 32'h0);
+          reg_read(carrier_address(c, offset), value);
+          count++;
+          if (value !== expected) begin
+            wrong++;
+            if (first == "") first = $sformatf(", first carrier %0d offset %02h reads %08h, expected %08h", c, offset,
+                                               value, expected);
+          end
+        end
+      end
+    check(wrong == 0, $sformatf("%0d settings keep their values after the writes next to them, %0d wrong%s", count,
+                                wrong, first));
   endtask
 
   // RUNS
@@ -1079,7 +1249,7 @@ module str_top_tb;
     logic [31:0] value;
     logic [31:0] tuning;
     logic [31:0] gains;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     load_case(0, "qpsk_1212");
     load_case(1, "8psk_1212_p200");
     load_case(2, "16apsk_1212_m200");
@@ -1110,11 +1280,21 @@ module str_top_tb;
     wait_fed(4'h4);
     cut_streams(4'hB, 200);
     finish_lanes(4'hF, 4'h0);
+
+    // settings at the ends of their ranges
+    set_enable(4'h0, PAIR_MAX);
+    wait_cycles(QUIET + 16);
+    load_case(0, "qpsk_1212_rails");
+    load_case(1, "qpsk_1212_open");
+    load_case(2, "32apsk_1212_narrow");
+    load_case(3, "qpsk_1212_open");
+    start_lanes(4'hF, PAIR_MAX);
+    finish_lanes(4'hF, 4'h0);
   endtask
 
   task automatic run_fixed();
     logic [31:0] value;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     load_case(0, "64apsk_1212_fixed");
     load_case(1, "32apsk_1212_mp");
     load_case(2, "64apsk_1212_fixed");
@@ -1157,12 +1337,15 @@ module str_top_tb;
       end
     end
 
+    check_setting_patterns();
+
     start_lanes(4'hF, 5000);
     finish_lanes(4'hF, 4'h0);
     for (int c = 0; c < 4; c += 2)
       for (int i = 0; i < TAPS; i++)
         read_check(carrier_address(c, REG_TAP + 8'(i)), case_setting(c, REG_TAP_INIT + 8'(i), 32'h0),
                    $sformatf("carrier %0d TAP_%0d held at TAP_INIT", c, i));
+    check_holes(32'h0000_1111);
   endtask
 
   task automatic run_core_reset();
@@ -1216,6 +1399,14 @@ module str_top_tb;
       end
     join
     read_check(ADDR_WEIGHT, 32'h0000_4321, "WEIGHT written during a core reset");
+    fork
+      core_reset(32);
+      begin
+        wait_cycles(2);
+        reg_write(carrier_address(0, REG_HOLDOFF), 32'h0000_5A3C);
+      end
+    join
+    read_check(carrier_address(0, REG_HOLDOFF), 32'h0000_5A3C, "carrier 0 HOLDOFF written during a core reset");
     check(ready_fall_worst <= 9 && ready_rise_worst <= 17,
           $sformatf("dec_ready fell %0d and rose %0d cycles after rst_n at worst", ready_fall_worst, ready_rise_worst));
     for (int c = 0; c < 4; c++) junk_on[c] = 1'b0;
