@@ -7,7 +7,7 @@ BUILD := build
 LEVELS := str_carrier str_top
 
 .PHONY: all ci cases cases-check model-check unit latency bench early flow eqcheck floorplan-check \
-        picture signoff clean layout-metrics
+        picture doc-pictures signoff clean layout-metrics
 .DEFAULT_GOAL := all
 
 all: model-check unit latency bench flow eqcheck floorplan-check early sim-checks layout-metrics picture
@@ -63,6 +63,12 @@ floorplan-check: $(addsuffix -check,$(LEVELS))
 early: $(addsuffix -early,$(LEVELS))
 
 picture: $(addsuffix -picture,$(LEVELS))
+
+# The committed pictures are the flow's pictures, reduced for the documents.
+doc-pictures: picture
+	for level in $(LEVELS); do \
+	  convert $(BUILD)/$$level/$$level.png -resize 600x -colors 64 doc/pictures/$$level.png || exit 1; \
+	done
 
 signoff: flow
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done

@@ -26,16 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "str_top_tb",
-    "files": ["tb/str_top_tb.sv"],
+    "files": [
+      "tb/str_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -54,9 +76,25 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/str_carrier.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "str_carrier"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/str_top/config.mk", "sdc": ["constraints/str_top_func.sdc", "constraints/str_top_shift.sdc"]},
-  "goal": {"figure": "bench_link_msym", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/str_top/config.mk",
+    "sdc": [
+      "constraints/str_top_func.sdc",
+      "constraints/str_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_link_msym",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -44,6 +44,11 @@ output_ns = [0.0, 0.15]
 name = ["cfg_ack", "cfg_rdata*"]
 output_ns = [0.0, 0.3]
 
+# Test controls, static in either mode and held by case analysis where the mode fixes them
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+input_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]

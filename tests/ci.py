@@ -21,7 +21,6 @@ CHECKS = [
     ('carrier views', ['str_carrier-views'], ['carrier place']),
     ('top place', ['str_top-place'], ['carrier views']),
     ('top early', ['str_top-early'], ['top place']),
-    ('top floorplan', ['str_top-check'], ['top place']),
     ('top eqcheck', ['str_top-eqcheck'], ['top place']),
     ('simulation checks', ['sim-checks'], ['carrier place', 'top place']),
     ('layout metrics', ['layout-metrics'], ['carrier place', 'top place']),
