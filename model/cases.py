@@ -84,14 +84,15 @@ CASES = {case.name: case for case in [
     # SETTINGS AT THE ENDS OF THEIR RANGES
     # Short cases that need not lock. They exist so that the symbols depend on settings that the
     # cases above never use: the loop open, gain shifts above 16, an integrator driven against both
-    # limits with a large centroid term, and an LMS step that drives the tap accumulators against
-    # both limits.
+    # limits with a large centroid term, an LMS step that drives the tap accumulators against both
+    # limits, and a centroid term whose low bits reach an integrator that stays in range.
     Case('qpsk_1212_open', 'qpsk', 1.212e9, pairs=3000, seed=31, esn0_db=16.0, amplitude=0.5, loop_en=0,
          lms_shift=0, holdoff=0, locks=False),
     Case('32apsk_1212_narrow', '32apsk', 1.212e9, pairs=3000, seed=32, esn0_db=25.0, kp_shift=18,
          ki_shift=24, kc_shift=20, locks=False),
     Case('qpsk_1212_rails', 'qpsk', 1.212e9, pairs=3000, seed=33, esn0_db=16.0, kp_shift=20, ki_shift=0,
          kc_shift=6, locks=False),
+    Case('qpsk_1212_centroid', 'qpsk', 1.212e9, pairs=3000, seed=34, esn0_db=16.0, kc_shift=8, locks=False),
 ]}
 
 # LOCK RUNS
