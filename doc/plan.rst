@@ -96,6 +96,21 @@ Main sizes and margins
 - Channelizer input: 284 ps of input delay leaves 404 ps to the sample pipeline registers at the west edge.
 - Register port: 5 ns each way at 100 MHz leaves 5 ns for the port registers.
 
+Sizes after the first synthesis
+-------------------------------
+
+The partition synthesized to about 77,000 cells with ``EQ_TAPS`` of 8, and each tap costs about 7,700
+cells (its two complex multipliers, its share of the updater and its registers), so 7 taps would give
+about 69,000. Eight taps come nearest the planned 75,000, and ``EQ_TAPS`` stays 8. After the timing fixes
+the partition holds 93,552 cells (run L2 in ``runs/``). The top's own logic came to 4,937 cells against
+the planned 20,000: the merge buffers keep their symbols in the SRAMs, and the link and the register port
+are small. The planned size of the top's own logic is therefore corrected to about 5,000 cells. No logic
+was added or removed to reach either figure.
+
+The partition's outline is generated from its synthesized area at 62% utilization
+(``flow/str_carrier/outline.mk``): a core of 235.5 x 94.5 um in a die of 237.7 x 96.7 um. The top's outline
+follows from it: 300.9 x 435.8 um (1.45:1), with channels of 11.3 um.
+
 Floorplan
 ---------
 

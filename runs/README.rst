@@ -1,0 +1,98 @@
+Runs
+====
+
+One row for each run that decided something. Placement figures are at the slow corner (SS 0.63 V 100 C)
+in the ``func`` mode, with scan flops, clock gates, 5% derates and 21 ps uncertainty, before the clock tree
+(ideal clocks), so hold, overflow and DRC are not measured yet. Area is the standard-cell area after
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - cells (synthesized / placed)
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps, no tree)
+     - overflow
+     - DRC
+     - area (um2)
+   * - P1
+     - c0026e7
+     - str_carrier
+     - placement
+     - 77,027 / 98,481
+     - -420.5
+     - -1,084.0
+     - 12.0
+     - not run
+     - not run
+     - 13,040
+   * - P5
+     - fc3b179
+     - str_carrier
+     - placement
+     - 88,532 / 106,039
+     - -39.4
+     - -43.7
+     - 11.3
+     - not run
+     - not run
+     - 13,293
+   * - L1
+     - 1e57022
+     - str_carrier
+     - placement
+     - 93,554 / 110,969
+     - +7.2
+     - 0
+     - 12.5
+     - not run
+     - not run
+     - see L2
+   * - L1
+     - 1e57022
+     - str_top
+     - placement
+     - 4,937 / 8,156
+     - +71.4
+     - 0
+     - 13.7
+     - not run
+     - not run
+     - not recorded
+   * - L2
+     - c77d941
+     - str_carrier
+     - placement
+     - 93,552 / 111,209
+     - +11.7
+     - 0
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - L2
+     - c77d941
+     - str_top
+     - placement
+     - 4,937 / 8,100 (about)
+     - +76.3
+     - 0
+     - 13.8
+     - not run
+     - not run
+     - not recorded
+
+Other runs:
+
+- B1 (commit 966ba12, the landing checks' bench of both levels): all bench runs pass; ``FIGURE link_msym``
+  4849.1 and ``FIGURE carrier_msym`` 1211.9; mutants 2 of 2 items at both levels.
+- LT1 (commit 1e57022, ``make latency``): timing loop 15 steps, LMS loop 9 steps.
+- M2 (commit c77d941, ``make layout-metrics``): SLVT 8.79% of the partition's cells and 5.07% of the top's,
+  partition utilization 62.00% at the floorplan, widest channel between partitions 11.34 um.
+
+Records: ``first_placement.rst`` (the long paths and their fixes).
