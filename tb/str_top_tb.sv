@@ -1284,10 +1284,10 @@ module str_top_tb;
     // settings at the ends of their ranges
     set_enable(4'h0, PAIR_MAX);
     wait_cycles(QUIET + 16);
-    load_case(0, "qpsk_1212_rails");
+    load_case(0, "qpsk_1212_centroid");
     load_case(1, "qpsk_1212_open");
     load_case(2, "32apsk_1212_narrow");
-    load_case(3, "qpsk_1212_open");
+    load_case(3, "qpsk_1212_rails");
     start_lanes(4'hF, PAIR_MAX);
     finish_lanes(4'hF, 4'h0);
   endtask
