@@ -41,8 +41,8 @@ set_output_delay {*}$core_clock -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # TEST CONTROLS
 # Both come straight from the top's test pins and are static in either mode. Where the mode does not hold
-# them, they get the whole period, which is enough for the enable's buffer tree.
-set_input_delay {*}$core_clock 0 [get_ports {scan_en test_mode}]
+# them, a nominal 10 ps leaves nearly the whole period to the enable's buffer tree.
+set_input_delay {*}$core_clock 10 [get_ports {scan_en test_mode}]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -47,7 +47,7 @@ output_ns = [0.0, 0.3]
 # Test controls, static in either mode and held by case analysis where the mode fixes them
 [[timing.port]]
 name = ["scan_en", "test_mode"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = ["scan_in*"]
