@@ -226,9 +226,10 @@ check-bad: $(SETTINGS)
 	  echo "the floorplan check passed a bad placement"; exit 1; fi
 
 # EARLY SIGN-OFF
+# Sign-off reads the constraints as the modes define them, with the test controls held.
 .PHONY: early
 early: $(RESULTS)/3_place.odb
-	$(SIGNOFF) run signoff/$(FLOW_LEVEL).toml --early $(RESULTS)/3_place.def
+	env -u FLOW_TEST_PORTS $(SIGNOFF) run signoff/$(FLOW_LEVEL).toml --early $(RESULTS)/3_place.def
 
 .PHONY: clean
 clean:
