@@ -95,4 +95,10 @@ Other runs:
 - M2 (commit c77d941, ``make layout-metrics``): SLVT 8.79% of the partition's cells and 5.07% of the top's,
   partition utilization 62.00% at the floorplan, widest channel between partitions 11.34 um.
 
+- C3 (commit 89f88bf, ``make ci`` on a clean clone, 8 threads, about 40 minutes): 14 of 15 checks passed.
+  The partition's early sign-off failed its budget check on ``scan_en`` and ``test_mode`` (an input delay of
+  0 ps, where it needs one above zero, and the flow's free test controls leaking into the sign-off modes).
+  Both were fixed in the commits after it; the partition's early sign-off then passed on the placement of
+  run L3 (commit after 89f88bf: WNS +16.0 ps, TNS 0), and the top's on L2's placement.
+
 Records: ``first_placement.rst`` (the long paths and their fixes).
