@@ -1,7 +1,7 @@
 // Unit test of the LMS updater against a step-by-step reference of its equations.
 module str_lms_tb;
 
-  localparam int N = 8;
+  parameter int N = 8;
   localparam int CYCLES = 60000;
   localparam int RUN = 6000;
 
