@@ -14,65 +14,6 @@ proc um {value} { expr {double($value) / $::dbu} }
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# UTILIZATION AND OUTLINE
-set filled 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set filled [expr {$filled + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-set core_width [um [$core dx]]
-set core_height [um [$core dy]]
-set utilization [expr {100.0 * $filled / ($core_width * $core_height)}]
-set target $::env(FLOW_UTILIZATION)
-if {$target != 62} { miss "the flow's target utilization is $target%, not 62%" }
-if {$utilization < $target - 4 || $utilization > $target + 8} {
-    miss [format "placed utilization %.1f%% is outside %d%% less 4 to plus 8 points" $utilization $target]
-} else {
-    pass [format "placed utilization %.1f%% (target %d%%)" $utilization $target]
-}
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - $::env(FLOW_ASPECT_RATIO)) > 0.1} {
-    miss [format "core aspect ratio %.2f, not %s" $aspect $::env(FLOW_ASPECT_RATIO)]
-} else {
-    pass [format "core %.2f x %.2f um, aspect ratio %.2f" $core_width $core_height $aspect]
-}
-
-# MACROS
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
-}
-if {[llength $macros] != $::env(FLOW_MACRO_COUNT)} {
-    miss "[llength $macros] macros, not $::env(FLOW_MACRO_COUNT)"
-}
-set halo [expr {round($::env(FLOW_MACRO_HALO) * $dbu)}]
-foreach macro $macros {
-    set name [$macro getName]
-    set box [$macro getBBox]
-    if {[$macro getOrient] ne "MY"} {
-        miss "macro $name is [$macro getOrient], not mirrored (MY) with its pins to the east"
-    }
-    set inset [um [expr {[$box xMin] - [$core xMin]}]]
-    if {abs($inset - $::env(FLOW_MACRO_INSET)) > 0.5} {
-        miss [format "macro %s stands %.2f um inside the west core edge, not %s" $name $inset $::env(FLOW_MACRO_INSET)]
-    }
-    set crowding 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set cell [$inst getBBox]
-        if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
-            [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
-            incr crowding
-        }
-    }
-    if {$crowding > 0} {
-        miss "$crowding cells lie within the $::env(FLOW_MACRO_HALO) um keep-out of macro $name"
-    } else {
-        pass [format "macro %s keep-out of %s um clear" $name $::env(FLOW_MACRO_HALO)]
-    }
-}
-
-# PIN SIDES
 proc side_of {bterm} {
     set die [$::block getDieArea]
     set box [$bterm getBBox]
@@ -82,56 +23,8 @@ proc side_of {bterm} {
     if {[$box yMax] >= [$die yMax]} { return north }
     return inside
 }
-set wrong 0
-set checked 0
-foreach {side patterns} $::env(FLOW_PIN_SIDES) {
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
-        foreach pattern $patterns {
-            if {![string match $pattern [$bterm getName]]} continue
-            incr checked
-            if {[side_of $bterm] ne $side} {
-                miss "pin [$bterm getName] is on the [side_of $bterm] edge, not the $side"
-                incr wrong
-            }
-        }
-    }
-}
-set clock [$block findBTerm $::env(FLOW_CLOCK_PORT)]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
-set clock_x [expr {([[$clock getBBox] xMin] + [[$clock getBBox] xMax]) / 2.0}]
-if {[side_of $clock] ne "south" || abs($clock_x - $middle) > 2 * $dbu} {
-    miss [format "clock pin on the %s edge at %.2f um, not at the middle of the south edge (%.2f um)" \
-        [side_of $clock] [um $clock_x] [um $middle]]
-} else {
-    pass [format "clock pin at %.2f um on the south edge" [um $clock_x]]
-}
-if {$wrong == 0} { pass "$checked signal pins on their interface's edge" }
 
-# ROUTING LAYERS
-proc level {name} { [[ord::get_db_tech] findLayer $name] getRoutingLevel }
-set top [level $::env(FLOW_TOP_LAYER)]
-if {[level $::env(MAX_ROUTING_LAYER)] > $top || [level $::env(MIN_ROUTING_LAYER)] < 1} {
-    miss "signal routing $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) leaves M1 to $::env(FLOW_TOP_LAYER)"
-} else {
-    pass "signal routing $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
-}
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set layer [$box getTechLayer]
-            if {[$bterm getSigType] in {POWER GROUND}} {
-                if {[$layer getName] ne $::env(FLOW_SUPPLY_PIN_LAYER)} {
-                    miss "supply pin [$bterm getName] on [$layer getName], not $::env(FLOW_SUPPLY_PIN_LAYER)"
-                }
-            } elseif {[$layer getRoutingLevel] > $top} {
-                miss "pin [$bterm getName] on [$layer getName], above $::env(FLOW_TOP_LAYER)"
-            }
-        }
-    }
-}
-
-# SCAN CHAINS
+# SCAN PROCEDURES
 proc loads {net} {
     if {$net eq "NULL"} { return {} }
     lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
@@ -176,53 +69,109 @@ proc next_on_chain {net end} {
     return ""
 }
 
+# LEVEL
+# Outline, macros and pins are held to the plan of each level by a script of its own.
+source [file join [file dirname [info script]] $::env(DESIGN_NAME).tcl]
+
+# ROUTING LAYERS
+proc level {name} { [[ord::get_db_tech] findLayer $name] getRoutingLevel }
+set top [level $top_layer]
+if {[level $::env(MAX_ROUTING_LAYER)] > $top || [level $::env(MIN_ROUTING_LAYER)] < 1} {
+    miss "signal routing $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) leaves M1 to $top_layer"
+} else {
+    pass "signal routing $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {[$layer getName] ne $supply_pin_layer} {
+                    miss "supply pin [$bterm getName] on [$layer getName], not $supply_pin_layer"
+                }
+            } elseif {[$layer getRoutingLevel] > $top} {
+                miss "pin [$bterm getName] on [$layer getName], above $top_layer"
+            }
+        }
+    }
+}
+
+# Routed signal wires stay at or below the top layer too.
+set text [read [set channel [open $::env(FLOW_DEF)]]]
+close $channel
+set start [string first "\nNETS " $text]
+set wired {}
+if {$start >= 0} {
+    set section [string range $text $start [string first "\nEND NETS" $text $start]]
+    foreach {match name} [regexp -all -inline {(?:ROUTED|FIXED|COVER|NEW) (\S+)} $section] { dict set wired $name 1 }
+}
+unset text
+set above [lmap name [dict keys $wired] { if {[level $name] > $top} { set name } else continue }]
+if {[llength $above] > 0} {
+    miss "signal wires on [lsort $above], above $top_layer"
+} elseif {[dict size $wired] > 0} {
+    pass "signal wires on [lsort [dict keys $wired]]"
+}
+
+# SCAN CHAINS
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm $::env(FLOW_SCAN_IN_PIN)] ne "NULL"} { incr scan_flops }
 }
-lassign $::env(FLOW_SCAN_CHAINS) chain_clock first last
+# Each group of chains runs on one clock: clock, first and last chain.
 set in_chains 0
 set chains 0
-for {set chain $first} {$chain <= $last} {incr chain} {
-    set port [$block findBTerm "$::env(FLOW_SCAN_IN_PORT)\[$chain\]"]
-    set end "$::env(FLOW_SCAN_OUT_PORT)\[$chain\]"
-    if {$port eq "NULL"} {
-        miss "scan input $chain is missing"
-        continue
-    }
-    set net [$port getNet]
-    set length 0
-    set clocks {}
-    set ended 0
-    for {set step 0} {$step < 100000} {incr step} {
-        set found [next_on_chain $net $end]
-        if {$found eq "" } break
-        if {$found eq "end"} {
-            set ended 1
-            break
+set expected 0
+set chain_clocks {}
+foreach {chain_clock first last} $::env(FLOW_SCAN_CHAINS) {
+    lappend chain_clocks $chain_clock
+    incr expected [expr {$last - $first + 1}]
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        set port [$block findBTerm "$::env(FLOW_SCAN_IN_PORT)\[$chain\]"]
+        set end "$::env(FLOW_SCAN_OUT_PORT)\[$chain\]"
+        if {$port eq "NULL"} {
+            miss "scan input $chain is missing"
+            continue
         }
-        incr length
-        lappend clocks [clock_port $found]
-        set net [[$found findITerm $::env(FLOW_SCAN_OUT_PIN)] getNet]
+        set net [$port getNet]
+        set length 0
+        set clocks {}
+        set ended 0
+        for {set step 0} {$step < 100000} {incr step} {
+            set found [next_on_chain $net $end]
+            if {$found eq "" } break
+            if {$found eq "end"} {
+                set ended 1
+                break
+            }
+            incr length
+            lappend clocks [clock_port $found]
+            set net [[$found findITerm $::env(FLOW_SCAN_OUT_PIN)] getNet]
+        }
+        if {!$ended} {
+            miss "scan chain $chain does not reach $end after $length flops"
+            continue
+        }
+        if {[llength [lsort -unique $clocks]] != 1 || [lindex $clocks 0] ne $chain_clock} {
+            miss "scan chain $chain runs on clocks [lsort -unique $clocks], not $chain_clock alone"
+        }
+        incr chains
+        incr in_chains $length
     }
-    if {!$ended} {
-        miss "scan chain $chain does not reach $end after $length flops"
-        continue
-    }
-    if {[llength [lsort -unique $clocks]] != 1 || [lindex $clocks 0] ne $chain_clock} {
-        miss "scan chain $chain runs on clocks [lsort -unique $clocks], not $chain_clock alone"
-    }
-    incr chains
-    incr in_chains $length
 }
-set expected [expr {$last - $first + 1}]
 if {$chains != $expected} { miss "$chains scan chains reach their outputs, not $expected" }
 if {$in_chains != $scan_flops} {
     miss "$in_chains of $scan_flops scan flops lie on the chains"
 } else {
-    pass "$chains scan chains on $chain_clock hold all $scan_flops scan flops"
+    pass "$chains scan chains on [lsort -unique $chain_clocks] hold all $scan_flops scan flops"
 }
-# The scan enable reaches every scan flop through a tree of buffers, none of whose nets drives too many pins.
+
+# The scan enable reaches every scan flop, and the enable pin of every block that has one, through a tree
+# of buffers, none of whose nets drives too many pins.
+set enabled_blocks 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $::env(FLOW_SCAN_ENABLE)] ne "NULL"} { incr enabled_blocks }
+}
 set nets [list [[$block findBTerm $::env(FLOW_SCAN_ENABLE)] getNet]]
 set widest 0
 set depth 0
@@ -234,7 +183,9 @@ while {[llength $nets] > 0 && $depth < 32} {
         set widest [expr {max($widest, [llength $pins])}]
         foreach iterm $pins {
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq $::env(FLOW_SCAN_ENABLE_PIN)} {
+            set pin_name [[$iterm getMTerm] getName]
+            if {$pin_name eq $::env(FLOW_SCAN_ENABLE_PIN) ||
+                ([[$inst getMaster] isBlock] && $pin_name eq $::env(FLOW_SCAN_ENABLE))} {
                 incr reached
                 continue
             }
@@ -247,8 +198,8 @@ while {[llength $nets] > 0 && $depth < 32} {
 }
 if {$widest > $::env(FLOW_SCAN_ENABLE_FANOUT)} {
     miss "a net of the scan enable tree drives $widest pins, over $::env(FLOW_SCAN_ENABLE_FANOUT)"
-} elseif {$reached < $scan_flops} {
-    miss "the scan enable tree reaches $reached of $scan_flops scan flops"
+} elseif {$reached < $scan_flops + $enabled_blocks} {
+    miss "the scan enable tree reaches $reached of $scan_flops scan flops and $enabled_blocks block pins"
 } else {
     pass "the scan enable tree reaches $reached pins in $depth levels, at most $widest on a net"
 }
