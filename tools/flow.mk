@@ -14,6 +14,9 @@ SIGNOFF ?= signoff
 # get their hold repair there.
 export FLOW_TEST_PORTS = free
 
+# Settings that only the router takes, read by every layout stage.
+export FLOW_TOOL_SETTINGS = $(abspath tools/layout_settings.tcl)
+
 .PHONY: FORCE
 FORCE:
 
@@ -21,7 +24,7 @@ ifeq ($(FLOW_LEVEL),)
 
 # LEVEL TARGETS
 FLOW_LEVELS ?= $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-FLOW_STEPS := settings synth outline floorplan place report def picture views eqcheck check check-bad early clean
+FLOW_STEPS := settings synth outline floorplan place cts grt route finish report report-cts report-final def picture views eqcheck check check-bad early clean
 
 define level_targets
 .PHONY: $(addprefix $(1)-,$(FLOW_STEPS))
@@ -50,7 +53,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 IN_SETTINGS = set -a && . $(SETTINGS) && set +a &&
 
 # Each stage depends on a stamp that holds a hash of its inputs. The stamp is rewritten only when that hash
-# changes, so a stage is redone when an input changes its content and never for a newer date alone.
+# changes, so a stage is redone when an input changes its content and never for a newer date alone. The
+# layout stages hash their configuration, hooks, constraints and settings, not this file, which only
+# calls them.
 define write_stamp
 sha256sum | cut -d' ' -f1 > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -104,7 +109,7 @@ outline: $(NETLIST)
 
 # FLOORPLAN
 $(STAMPS)/floorplan: $(NETLIST) $(SETTINGS) FORCE
-	@$(IN_SETTINGS) cat $(FLOW_MK) $(CONFIG) $(NETLIST) $(SETTINGS) $$FLOW_SDC_FILES $$FLOW_FLOORPLAN_INPUTS \
+	@$(IN_SETTINGS) cat $(FLOW_TOOL_SETTINGS) $(CONFIG) $(NETLIST) $(SETTINGS) $$FLOW_SDC_FILES $$FLOW_FLOORPLAN_INPUTS \
 	  flow/common/write_def.tcl | $(write_stamp)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -121,7 +126,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb $(SETTINGS) FORCE
-	@$(IN_SETTINGS) cat $(FLOW_MK) $(CONFIG) $(RESULTS)/2_floorplan.odb $(SETTINGS) $$FLOW_SDC_FILES \
+	@$(IN_SETTINGS) cat $(FLOW_TOOL_SETTINGS) $(CONFIG) $(RESULTS)/2_floorplan.odb $(SETTINGS) $$FLOW_SDC_FILES \
 	  $$FLOW_PLACE_INPUTS flow/common/write_def.tcl | $(write_stamp)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
@@ -132,6 +137,29 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 
 .PHONY: place
 place: $(RESULTS)/3_place.odb $(REPORTS)/place_timing.txt
+
+# LATER STAGES
+# Each takes the last database of the stage before it. Arguments: stage, its input database, its
+# output database, the flow's targets, the DEFs to write.
+define later_stage
+$(STAMPS)/$(1): $(RESULTS)/$(2) $(SETTINGS) FORCE
+	@$$(IN_SETTINGS) cat $(FLOW_TOOL_SETTINGS) $(CONFIG) $(RESULTS)/$(2) $(SETTINGS) $$$$FLOW_SDC_FILES \
+	  $$$$FLOW_$(shell echo $(1) | tr a-z A-Z)_INPUTS | $$(write_stamp)
+
+$(RESULTS)/$(3): $(STAMPS)/$(1)
+	@echo "$(1) of $(FLOW_LEVEL), logs in $(LOGS)"
+	@$$(ORFS) $(4) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
+$(if $(5),	@$$(call write_defs,$(5)))
+	@grep -h "elapsed" $(LOGS)/$(1).log | sed 's/^/  /'
+
+.PHONY: $(1)
+$(1): $(RESULTS)/$(3)
+endef
+
+$(eval $(call later_stage,cts,3_place.odb,4_cts.odb,do-cts,4_cts))
+$(eval $(call later_stage,grt,4_cts.odb,5_1_grt.odb,do-grt,5_1_grt))
+$(eval $(call later_stage,route,5_1_grt.odb,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,))
+$(eval $(call later_stage,finish,5_route.odb,6_final.gds,do-finish do-gds,))
 
 # DEF OF EACH SAVED STAGE
 # Written by the stage that saved the database, three at a time.
@@ -154,6 +182,25 @@ $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb
 
 .PHONY: report
 report: $(REPORTS)/place_timing.txt
+
+# TIMING OF LATER STAGES
+# Arguments: report name, database, parasitics (empty for estimates), corner.
+define stage_report
+$(REPORTS)/$(1).txt: $(RESULTS)/$(2)
+	@$$(IN_SETTINGS) env -u FLOW_TEST_PORTS FLOW_TREE=1 FLOW_ODB=$$< FLOW_SDC=$$$$FLOW_SIGNOFF_SDC FLOW_REPORT=$$@ \
+	  FLOW_SPEF=$(3) FLOW_LIBS="$$$$FLOW_$(4)_LIB_FILES" \
+	  $(LAYPNR) -exit flow/common/report_timing.tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@head -12 $$@
+endef
+$(eval $(call stage_report,cts_timing,4_cts.odb,,SLOW))
+$(eval $(call stage_report,final_timing,6_final.odb,$(RESULTS)/6_final.spef,SLOW))
+$(eval $(call stage_report,final_timing_fast,6_final.odb,$(RESULTS)/6_final.spef,FAST))
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
+
+.PHONY: report-cts report-final
+report-cts: $(REPORTS)/cts_timing.txt
+report-final: $(REPORTS)/final_timing.txt $(REPORTS)/final_timing_fast.txt
 
 # PICTURE
 $(LEVEL_DIR)/$(FLOW_LEVEL).png: $(RESULTS)/3_place.odb
@@ -194,7 +241,8 @@ eqcheck: $(RESULTS)/3_place.odb
 # The LEF and a Liberty view for each corner, from the latest database, for the level above. The SDC is read
 # without driving cells, which would be counted into every arc.
 VIEWS := $(LEVEL_DIR)/views
-FLOW_VIEW_SOURCE ?= $(RESULTS)/3_place.odb
+FLOW_VIEW_SOURCE ?= $(RESULTS)/6_final.odb
+FLOW_VIEW_SPEF ?= $(if $(filter %/6_final.odb,$(FLOW_VIEW_SOURCE)),$(RESULTS)/6_final.spef)
 
 $(VIEWS)/$(FLOW_LEVEL).lef: $(FLOW_VIEW_SOURCE)
 	@mkdir -p $(VIEWS)
@@ -204,7 +252,7 @@ $(VIEWS)/$(FLOW_LEVEL).lef: $(FLOW_VIEW_SOURCE)
 $(VIEWS)/$(FLOW_LEVEL)_%.lib: $(FLOW_VIEW_SOURCE)
 	@mkdir -p $(VIEWS)
 	@$(IN_SETTINGS) eval libs=\"\$$FLOW_$$(echo $* | tr a-z A-Z)_LIB_FILES\" && \
-	  SDC_VIEWS=1 FLOW_VIEW=$* FLOW_LIBS="$$libs" FLOW_ODB=$< FLOW_SDC=$$SDC_FILE FLOW_OUT=$@ \
+	  SDC_VIEWS=1 FLOW_VIEW=$* FLOW_LIBS="$$libs" FLOW_ODB=$< FLOW_SPEF=$(FLOW_VIEW_SPEF) FLOW_SDC=$$SDC_FILE FLOW_OUT=$@ \
 	  $(LAYPNR) -exit flow/common/write_views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 .PHONY: views
