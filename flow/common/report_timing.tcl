@@ -1,8 +1,16 @@
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
+foreach lib [expr {[info exists ::env(FLOW_LIBS)] ? $::env(FLOW_LIBS) : $::env(LIB_FILES)}] { read_liberty $lib }
 read_db $::env(FLOW_ODB)
+# A built tree carries the port budgets from the mean clock arrival, and the clocks are propagated.
+set tree [expr {[info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE)}]
+if {$tree} { set ::clock_tree_built 1 }
 read_sdc $::env(FLOW_SDC)
+if {$tree} { set_propagated_clock [all_clocks] }
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+    read_spef $::env(FLOW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set report [open $::env(FLOW_REPORT) w]
 proc figure {name value} {
@@ -12,7 +20,7 @@ proc figure {name value} {
 # SUMMARY
 figure "setup wns (ps)" [format %.1f [sta::worst_slack -max]]
 figure "setup tns (ps)" [format %.1f [sta::total_negative_slack -max]]
-figure "hold wns (ps, no tree)" [format %.1f [sta::worst_slack -min]]
+figure [expr {$tree ? "hold wns (ps)" : "hold wns (ps, no tree)"}] [format %.1f [sta::worst_slack -min]]
 
 set counts [dict create]
 set flops 0

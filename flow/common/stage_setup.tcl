@@ -8,3 +8,8 @@ set_wire_rc -clock -layer M5
 # Sizing keeps the threshold that synthesis chose. Synthesis prices leakage so that the fast cells stay
 # within their share of the cells, and repair would otherwise turn most cells fast.
 set_opt_config -keep_sizing_vt 1
+
+# SETTINGS OF THE TOOL AT HAND
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+    source $::env(FLOW_TOOL_SETTINGS)
+}

@@ -29,6 +29,11 @@ export FLOW_SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FLOW_TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FLOW_FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Setup is repaired at the slow corner and hold at the slow and the fast one.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_SLOW_LIB_FILES)
+export FAST_LIB_FILES = $(FLOW_FAST_LIB_FILES)
+
 # The platform's list also bars the scan flops and clock gates, which the design needs, so the flow passes
 # this list in its place. DFFHQx4 and DFFLQx4 have no scan twin, and flops of the other thresholds are
 # barred so that repair keeps every flop LVT.
@@ -97,10 +102,40 @@ export LAYER_PARASITICS_FILE = flow/common/stage_setup.tcl
 export PLACE_DENSITY_LB_ADDON = 0.08
 export PRE_DETAIL_PLACE_TCL = flow/common/place_repair.tcl
 
+# CLOCK TREE
+# The tree starts at the south pin. The SRAM clock pins are detached while it is built and hung on its
+# leaves after, and the constraints are read again on the built tree before timing repair.
+export FLOW_MACRO_CLOCK_PINS = rclk wclk
+export PRE_CTS_TCL = flow/common/cts_detach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/common/cts_repair.tcl
+export FLOW_SDC_PATH = $(SDC_FILE)
+# Flat timing reads hold inside a partition a few ps worse than the partition alone, so hold is repaired
+# with that much in hand.
+export HOLD_SLACK_MARGIN = 6
+export SETUP_SLACK_MARGIN = 3
+# Repair may spend up to 10% of area on 1% of the period, since the block has room left in its rows.
+export FLOW_AREA_PER_PERIOD = 10
+# Repair may use SLVT anywhere. The SLVT cells with slack to spare then go back to LVT until SLVT is under
+# 22% of the cells, three points inside the cap of 25%.
+export FLOW_VT_TWIN = _ASAP7_75t_SL _ASAP7_75t_L
+export FLOW_VT_SHARE_AIM = 22
+export FLOW_VT_SLACK_FLOOR = $(SETUP_SLACK_MARGIN)
+
+# ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = flow/common/vt_swap.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/vt_recover.tcl
+# The register files have no layout of their own.
+export GDS_ALLOW_EMPTY = fake.*
+
 # HASHED INPUTS OF EACH STAGE
 export FLOW_FLOORPLAN_INPUTS = $(LAYER_PARASITICS_FILE) $(FLOW_OUTLINE_FILE) $(MACRO_PLACEMENT_TCL) $(IO_CONSTRAINTS) $(TAPCELL_TCL) \
                                $(PDN_TCL) $(POST_FLOORPLAN_TCL) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 export FLOW_PLACE_INPUTS = $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_DETAIL_PLACE_TCL)
+export FLOW_CTS_INPUTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/common/cts_attach.tcl flow/common/vt_swap.tcl flow/common/vt_recover.tcl
+export FLOW_GRT_INPUTS = $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+export FLOW_ROUTE_INPUTS = $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
+export FLOW_FINISH_INPUTS = $(PRE_FINAL_REPORT_TCL)
 
 # EQUIVALENCE
 export FLOW_EQCHECK_CLOCKS = clk

@@ -15,18 +15,25 @@ foreach inst [$block getInsts] {
 }
 set macros [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $macros]
 
-set stack 0
-foreach inst $macros { incr stack [[$inst getMaster] getHeight] }
+# The macros stand one halo apart, since their edge shapes on M4 would otherwise break the spacing rule.
+set gap [expr {round($::env(FLOW_MACRO_HALO) * $dbu)}]
+set stack [expr {-$gap}]
+foreach inst $macros { incr stack [expr {[[$inst getMaster] getHeight] + $gap}] }
 set core_height [expr {[$core yMax] - [$core yMin]}]
 set bottom [expr {[$core yMin] + (($core_height - $stack) / 2 / $row_height) * $row_height}]
 set left [expr {[$core xMin] + round($::env(FLOW_MACRO_INSET) * $dbu / $site_width) * $site_width}]
 
+# Each macro's origin is put on the M4 track pitch, so that its pins, on M4 at the tracks' offset inside
+# the view, lie on tracks.
+set m4_pitch [expr {round(0.048 * $dbu)}]
 set top [expr {$bottom + $stack}]
 foreach inst $macros {
     set top [expr {$top - [[$inst getMaster] getHeight]}]
+    set top [expr {($top / $m4_pitch) * $m4_pitch}]
     place_macro -macro_name [$inst getName] -location [list [expr {double($left) / $dbu}] [expr {double($top) / $dbu}]] \
         -orientation MY -exact
     $inst setPlacementStatus FIRM
+    set top [expr {$top - $gap}]
 }
 
 # HOLD BUFFER BAND
