@@ -84,9 +84,10 @@ xcheck-two-state-bad:
 	else echo "the random starts failed on the clock gate that stays shut in reset, as they must"; fi
 
 # SCAN SHIFT SIMULATION
-# The latest stage of a level's layout is written as a netlist and every chain is shifted through in the
-# shift mode. At the top each partition stands as a shell with one flop in each of its chains, so that the
-# top's wiring of the partition chains is shifted too; the partition's own chains are checked at its level.
+# Every chain of a level's latest layout is shifted through in the shift mode. A routed level is simulated
+# from the router's own netlist, a placed one from a netlist written from its latest stage DEF. At the top
+# each partition stands as a shell with one flop in each of its chains, so that the top's wiring of the
+# partition chains is shifted too; the partition's own chains are checked at its level.
 SCAN_CHAINS_str_carrier = clk:0-15
 SCAN_CHAINS_str_top = clk:0-63:1 clk:64-70 reg_clk:71
 SCAN_SHELLS_str_top = str_carrier
@@ -97,8 +98,14 @@ LEVEL_DIR_str_top ?= $(FLOW_BUILD)/str_top
 # The DEF of a level: SCAN_DEF_LEVEL where given, else that of the latest stage in the flow's order.
 level_def = $(or $(SCAN_DEF_$(1)),$(lastword $(wildcard $(SCAN_STAGES:%=$(LEVEL_DIR_$(1))/results/%.def))))
 
+# The routed netlist of a level, unless a DEF is named: SCAN_ROUTED_LEVEL where given, else 6_final.v.
+# The stage DEFs before it are passed on as well, in the flow's order.
+level_routed = $(if $(SCAN_DEF_$(1)),,$(or $(SCAN_ROUTED_$(1)),$(wildcard $(LEVEL_DIR_$(1))/results/6_final.v)))
+level_placed = $(wildcard $(patsubst %,$(LEVEL_DIR_$(1))/results/%.def,$(filter-out 6_final,$(SCAN_STAGES))))
+
 scan-str_carrier scan-str_top: scan-%: $(CELL_MODELS)
 	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-run SCAN_LEVEL=$* SCAN_DEF=$(call level_def,$*) \
+	  SCAN_ROUTED=$(call level_routed,$*) SCAN_PLACED="$(call level_placed,$*)" \
 	  SCAN_RESULTS=$(LEVEL_DIR_$*)/results SCAN_SETTINGS=$(LEVEL_DIR_$*)/settings.env \
 	  SCAN_CHAINS="$(SCAN_CHAINS_$*)" SCAN_SHELLS="$(SCAN_SHELLS_$*)" SCAN_DIR=$(CHECKS_BUILD)/scan/$*
 
@@ -108,6 +115,7 @@ CARRIER_NETLIST = $(CHECKS_BUILD)/scan/str_carrier/netlist.v
 
 scan-block: scan-str_carrier
 	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-run SCAN_LEVEL=str_top SCAN_DEF=$(call level_def,str_top) \
+	  SCAN_ROUTED=$(call level_routed,str_top) SCAN_PLACED="$(call level_placed,str_top)" \
 	  SCAN_RESULTS=$(LEVEL_DIR_str_top)/results SCAN_SETTINGS=$(LEVEL_DIR_str_top)/settings.env \
 	  SCAN_CHAINS="clk:0-63:str_carrier clk:64-70 reg_clk:71" SCAN_DIR=$(CHECKS_BUILD)/scan/block \
 	  SCAN_BLOCKS="str_carrier=$(CARRIER_NETLIST):$(LEVEL_DIR_str_carrier)/results/scan_chains.tsv" \
@@ -115,16 +123,32 @@ scan-block: scan-str_carrier
 
 SCAN_LISTING ?= $(SCAN_RESULTS)/scan_chains.tsv
 
+# A DEF written after the routed netlist is a later layout of the level, from a flow run again, so the
+# routed netlist then gives way to it.
 .PHONY: scan-run
 scan-run:
 	@test -f "$(SCAN_SETTINGS)" || { echo "SCAN SHIFT FAILED: no layout settings $(SCAN_SETTINGS)"; exit 1; }
-	@test -n "$(SCAN_DEF)" || { echo "SCAN SHIFT FAILED: no layout DEF in $(SCAN_RESULTS)"; exit 1; }
+	@test -n "$(SCAN_DEF)$(SCAN_ROUTED)" || { echo "SCAN SHIFT FAILED: no layout DEF or netlist in $(SCAN_RESULTS)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
-	@echo "scan shift of $(SCAN_LEVEL) on $(SCAN_DEF)"
-	@set -a && . $(SCAN_SETTINGS) && set +a && \
-	  SCAN_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/netlist.v \
+	@rm -f $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.svh $(SCAN_DIR)/scan_dut.sv
+	@routed="$(SCAN_ROUTED)"; def="$(SCAN_DEF)"; \
+	if [ -n "$$routed" ]; then \
+	  test -f "$$routed" || { echo "SCAN SHIFT FAILED: no routed netlist $$routed"; exit 1; }; \
+	  for stage in $(SCAN_PLACED); do \
+	    if [ "$$stage" -nt "$$routed" ]; then def=$$stage; echo "$$stage is newer than $$routed"; routed=; fi; \
+	  done; \
+	fi; \
+	if [ -n "$$routed" ]; then \
+	  echo "scan shift of $(SCAN_LEVEL) on the routed netlist $$routed"; \
+	  cp "$$routed" $(SCAN_DIR)/netlist.v; \
+	else \
+	  test -n "$$def" || { echo "SCAN SHIFT FAILED: no layout DEF in $(SCAN_RESULTS)"; exit 1; }; \
+	  echo "scan shift of $(SCAN_LEVEL) on $$def"; \
+	  set -a && . $(SCAN_SETTINGS) && set +a && \
+	  SCAN_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" SCAN_DEF=$$def SCAN_NETLIST=$(SCAN_DIR)/netlist.v \
 	  $(OPENROAD) -no_splash -exit tests/scan/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
-	  || { tail -20 $(SCAN_DIR)/netlist.log; echo "SCAN SHIFT FAILED: no netlist"; exit 1; }
+	  || { tail -20 $(SCAN_DIR)/netlist.log; echo "SCAN SHIFT FAILED: no netlist"; exit 1; }; \
+	fi
 	@set -a && . $(SCAN_SETTINGS) && set +a && \
 	  $(PYTHON) tests/scan/chains.py --netlist $(SCAN_DIR)/netlist.v --listing $(SCAN_LISTING) \
 	  $(addprefix --chains ,$(SCAN_CHAINS)) $(addprefix --shell ,$(SCAN_SHELLS)) $(addprefix --block ,$(SCAN_BLOCKS)) \
