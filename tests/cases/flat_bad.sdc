@@ -1,0 +1,6 @@
+create_clock -name clk -period 60 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+set_input_delay -clock clk 10 [get_ports in]
+set_output_delay -clock clk 10 [get_ports out]
+set_load 5 [get_ports out]

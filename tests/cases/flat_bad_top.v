@@ -1,0 +1,24 @@
+module flat_bad_top (clk, in, out);
+  input clk;
+  input in;
+  output out;
+  wire launch;
+  wire late1;
+  wire late2;
+  wire late3;
+  wire q0;
+  wire q1;
+  wire q2;
+  wire q3;
+  wire joined;
+  DFFHQNx1_ASAP7_75t_L capture_in (.CLK(clk), .D(in), .QN(launch));
+  BUFx2_ASAP7_75t_L delay1 (.A(clk), .Y(late1));
+  BUFx2_ASAP7_75t_L delay2 (.A(late1), .Y(late2));
+  BUFx2_ASAP7_75t_L delay3 (.A(late2), .Y(late3));
+  flat_bad_partition u_part0 (.clk(late3), .d(launch), .q(q0));
+  flat_bad_partition u_part1 (.clk(late3), .d(launch), .q(q1));
+  flat_bad_partition u_part2 (.clk(late3), .d(launch), .q(q2));
+  flat_bad_partition u_part3 (.clk(late3), .d(launch), .q(q3));
+  AND4x1_ASAP7_75t_L join_all (.A(q0), .B(q1), .C(q2), .D(q3), .Y(joined));
+  DFFHQNx1_ASAP7_75t_L drive_out (.CLK(clk), .D(joined), .QN(out));
+endmodule

@@ -1,0 +1,141 @@
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+-include tools/checks.mk
+
+SHELL := /bin/bash
+FLOW_BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= /usr/bin/python3
+CHECK_TIMER ?= openroad
+OPENROAD ?= openroad
+CHECK_THREADS ?= 4
+CHECK_OUT ?= $(FLOW_BUILD)/level_checks
+SIGNOFF_OUT ?= $(FLOW_BUILD)/signoff
+
+# LEVELS
+FLAT_TOP ?= str_top
+FLAT_PARTITION ?= str_carrier
+FLAT_INSTANCES ?= u_carrier0 u_carrier1 u_carrier2 u_carrier3
+FLAT_TOP_DIR ?= $(FLOW_BUILD)/$(FLAT_TOP)
+FLAT_PARTITION_DIR ?= $(FLOW_BUILD)/$(FLAT_PARTITION)
+
+# NETLISTS AND PARASITICS
+# By default the flow's final results. FLAT_FROM=signoff takes what the last sign-off run of each level
+# wrote, and each file can be named on its own too.
+ifeq ($(FLAT_FROM),signoff)
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_TOP)/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)/layout/final.v
+FLAT_TOP_SPEF_slow ?= $(SIGNOFF_OUT)/$(FLAT_TOP)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(SIGNOFF_OUT)/$(FLAT_TOP)/parasitics/FF.spef
+FLAT_PARTITION_SPEF_slow ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)/parasitics/SS.spef
+FLAT_PARTITION_SPEF_fast ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)/parasitics/FF.spef
+else
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/results/6_final.v
+FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_DIR)/results/6_final.v
+FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_DIR)/results/6_final.spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_DIR)/results/6_final.spef
+FLAT_PARTITION_SPEF_slow ?= $(FLAT_PARTITION_DIR)/results/6_final.spef
+FLAT_PARTITION_SPEF_fast ?= $(FLAT_PARTITION_DIR)/results/6_final.spef
+endif
+
+# LIBRARIES
+# The partition's Liberty files of each corner, and the top's own macros. The partition's abstract views
+# are left out, since its netlist stands in their place.
+settings_of = $(shell test -f $(1)/settings.env && set -a && . $(1)/settings.env && echo "$$$(2)")
+FLAT_LIBS_slow ?= $(call settings_of,$(FLAT_PARTITION_DIR),FLOW_SLOW_LIB_FILES) \
+                  $(filter-out %/$(FLAT_PARTITION)_slow.lib,$(call settings_of,$(FLAT_TOP_DIR),ADDITIONAL_LIBS))
+FLAT_LIBS_fast ?= $(call settings_of,$(FLAT_PARTITION_DIR),FLOW_FAST_LIB_FILES) \
+                  $(filter-out %/$(FLAT_PARTITION)_slow.lib,$(call settings_of,$(FLAT_TOP_DIR),ADDITIONAL_LIBS))
+FLAT_TYPICAL_ONLY ?= fakeregfile_64x64 fakeregfile_128x64
+
+# PORT REGISTER WINDOW
+FLAT_PORT_SKEW_PCT ?= 5
+FLAT_PORT_SKEW_PS ?= 30
+FLAT_PATHS ?= 20
+
+# One session of the timer: script $(1) in mode $(2) at corner $(3). The SDC holds the test controls as
+# the mode says, so the layout flow's setting that frees them is taken out.
+define flat_session
+	@mkdir -p $(CHECK_OUT)/flat/$(2)_$(3)
+	@env -u FLOW_TEST_PORTS FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(3)) \
+	  FLAT_SDC=constraints/$(FLAT_TOP)_$(2).sdc FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(strip $(FLAT_LIBS_$(3)))" \
+	  FLAT_TYPICAL_ONLY="$(FLAT_TYPICAL_ONLY)" FLAT_OUT=$(CHECK_OUT)/flat/$(2)_$(3) FLAT_PATHS=$(FLAT_PATHS) \
+	  FLAT_PORT_SKEW_PCT=$(FLAT_PORT_SKEW_PCT) FLAT_PORT_SKEW_PS=$(FLAT_PORT_SKEW_PS) \
+	  $(CHECK_TIMER) -no_splash -threads $(CHECK_THREADS) -exit tests/flat/$(1).tcl \
+	  > $(CHECK_OUT)/flat/$(2)_$(3)/$(1).log 2>&1; status=$$?; \
+	  grep -v '^read \|^wrote \|^\[INFO\|^\[WARNING\|^generated-by\|^OpenROAD\|^Features\|^This program\|^license' \
+	    $(CHECK_OUT)/flat/$(2)_$(3)/$(1).log; \
+	  test $$status -eq 0 && grep -q 'PASSED$$' $(CHECK_OUT)/flat/$(2)_$(3)/$(1).log
+endef
+
+FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+
+.PHONY: flat-timing clock-skew flat-bad ir-sum ir-sum-bad floorplan-routed level-checks level-checks-bad
+
+# FLAT TIMING
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+flat-timing-%:
+	$(call flat_session,timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+# CLOCK LATENCY AND SKEW
+clock-skew: $(addprefix clock-skew-,$(FLAT_SESSIONS))
+
+clock-skew-%:
+	$(call flat_session,clocks,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+# Both scripts must fail on a small hierarchy whose partitions miss setup, and hold where the top launches
+# into them, and whose clock reaches the partitions late.
+BAD_LIBS = $(foreach group,INVBUF SEQ SIMPLE AO,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
+
+flat-bad:
+	@mkdir -p $(CHECK_OUT)/flat_bad
+	@for script in timing clocks; do \
+	  if env -u FLOW_TEST_PORTS FLAT_TOP=flat_bad_top FLAT_PARTITION=flat_bad_partition \
+	      FLAT_INSTANCES="u_part0 u_part1 u_part2 u_part3" \
+	      FLAT_TOP_NETLIST=tests/cases/flat_bad_top.v FLAT_TOP_SPEF=tests/cases/flat_bad_top.spef \
+	      FLAT_PARTITION_NETLIST=tests/cases/flat_bad_partition.v FLAT_PARTITION_SPEF=tests/cases/flat_bad_partition.spef \
+	      FLAT_SDC=tests/cases/flat_bad.sdc FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(BAD_LIBS)" \
+	      FLAT_TYPICAL_ONLY= FLAT_OUT=$(CHECK_OUT)/flat_bad FLAT_PATHS=5 \
+	      FLAT_PORT_SKEW_PCT=$(FLAT_PORT_SKEW_PCT) FLAT_PORT_SKEW_PS=$(FLAT_PORT_SKEW_PS) \
+	      $(CHECK_TIMER) -no_splash -threads 1 -exit tests/flat/$$script.tcl > $(CHECK_OUT)/flat_bad/$$script.log 2>&1; then \
+	    grep '^MISS\|^FIGURE\|PASSED$$\|FAILED' $(CHECK_OUT)/flat_bad/$$script.log; \
+	    echo "$$script passed the bad hierarchy"; exit 1; \
+	  fi; \
+	  grep '^MISS\|FAILED' $(CHECK_OUT)/flat_bad/$$script.log; \
+	  if ! grep -q 'FAILED' $(CHECK_OUT)/flat_bad/$$script.log; then \
+	    echo "$$script did not run on the bad hierarchy"; exit 1; fi; \
+	  echo "$$script failed on the bad hierarchy, as it must"; \
+	done
+
+# IR DROP OF BOTH LEVELS
+IR_PARTITION_REPORT ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)/report.json
+IR_TOP_REPORT ?= $(SIGNOFF_OUT)/$(FLAT_TOP)/report.json
+IR_LIMIT_PCT ?= 3
+
+ir-sum:
+	$(PYTHON) tests/ir/ir_sum.py --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) --limit $(IR_LIMIT_PCT)
+
+ir-sum-bad:
+	@if $(PYTHON) tests/ir/ir_sum.py --partition tests/cases/ir_bad_$(FLAT_PARTITION).json \
+	    --top tests/cases/ir_bad_$(FLAT_TOP).json --limit $(IR_LIMIT_PCT); then \
+	  echo "the drop sum passed the bad reports"; exit 1; fi
+	@echo "the drop sum failed on the bad reports, as it must"
+
+# FLOORPLAN CHECK OF THE ROUTED LEVELS
+# The placed check runs with the flow; this one reads the final DEF, whose signal wires it also holds to
+# the level's top layer.
+floorplan-routed: $(addsuffix -floorplan-routed,$(FLAT_PARTITION) $(FLAT_TOP))
+
+%-floorplan-routed:
+	@test -f $(FLOW_BUILD)/$*/settings.env || { echo "no layout settings in $(FLOW_BUILD)/$*"; exit 1; }
+	@test -f $(FLOW_BUILD)/$*/results/6_final.def || { echo "no routed DEF of $*"; exit 1; }
+	@set -a && . $(FLOW_BUILD)/$*/settings.env && set +a && FLOW_DEF=$(FLOW_BUILD)/$*/results/6_final.def \
+	  FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" $(OPENROAD) -no_splash -exit tests/floorplan/check.tcl \
+	  2>&1 | grep '^ok\|^MISS\|^  \|PASSED$$\|FAILED'; test $${PIPESTATUS[0]} -eq 0
+
+# ALL
+level-checks: flat-timing clock-skew ir-sum floorplan-routed
+
+level-checks-bad: flat-bad ir-sum-bad
