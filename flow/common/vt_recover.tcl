@@ -1,7 +1,7 @@
 # THRESHOLD RECOVERY
 # Repair moves late cells to the capped threshold freely. Afterwards the capped cells with the most slack go
-# back to their uncapped twin, in rounds, until the share is under its aim. A round that would take the worst
-# slack below the floor is undone and the next round takes half as many cells.
+# back to their uncapped twin, in rounds, until the share is under its aim. A round that takes the worst
+# slack below the floor is undone, and the next round takes half as many cells.
 set block [ord::get_db_block]
 set db [ord::get_db]
 lassign $::env(FLOW_VT_TWIN) capped_suffix twin_suffix
@@ -63,34 +63,23 @@ proc flow_inst_slack {inst} {
     return $worst
 }
 
-# Cells of a round that land on a path under the floor go back, path by path. Where none of them is on such
-# a path, the whole round goes back and the next one takes half as many cells.
-proc flow_revert_on_late_paths {swapped floor} {
-    set reverted 0
-    foreach path [find_timing_paths -path_delay max -slack_max $floor -group_path_count 500 -endpoint_path_count 1] {
-        foreach point [$path path] {
-            set name [get_full_name [get_cells -of_objects [$point pin]]]
-            if {[dict exists $swapped $name]} {
-                lassign [dict get $swapped $name] inst master
-                $inst swapMaster $master
-                dict unset swapped $name
-                incr reverted
-            }
-        }
-    }
-    return [list $reverted $swapped]
-}
-
+# Some swaps move the clock of registers whose paths pass none of the swapped cells, so that a small round
+# can fail where no path shows why. The cells of such a round are left out, and rounds go on.
 set total [llength [flow_cells]]
 set batch 4000
-while {$batch >= 50} {
+set excluded {}
+for {set round_count 0} {$round_count < 200} {incr round_count} {
+    if {$batch < 50} {
+        foreach entry $round { dict set excluded [[lindex $entry 1] getName] 1 }
+        set batch 500
+    }
     set capped [flow_capped $capped_suffix]
     set share [expr {100.0 * [llength $capped] / $total}]
     if {$share <= $aim} break
     set ranked {}
     foreach inst $capped {
         set twin [$db findMaster [string map [list $capped_suffix $twin_suffix] [[$inst getMaster] getName]]]
-        if {$twin eq "NULL"} continue
+        if {$twin eq "NULL" || [dict exists $excluded [$inst getName]]} continue
         set slack [flow_inst_slack $inst]
         if {$slack > $floor + 2} { lappend ranked [list $slack $inst $twin] }
     }
@@ -103,10 +92,6 @@ while {$batch >= 50} {
         lassign $entry slack inst twin
         dict set swapped [$inst getName] [list $inst [$inst getMaster]]
         $inst swapMaster $twin
-    }
-    for {set pass 0} {$pass < 20 && [sta::worst_slack -max] < $floor} {incr pass} {
-        lassign [flow_revert_on_late_paths $swapped $floor] reverted swapped
-        if {!$reverted} break
     }
     if {[sta::worst_slack -max] < $floor} {
         dict for {name entry} $swapped { lassign $entry inst master; $inst swapMaster $master }
