@@ -3,10 +3,13 @@
 
 PYTHON ?= /usr/bin/python3
 THREADS ?= 4
+FLOW_THREADS ?= $(THREADS)
 BUILD := build
 LEVELS := str_carrier str_top
 
-.PHONY: all ci cases cases-check model-check unit latency bench early flow eqcheck floorplan-check \
+export FLOW_THREADS
+
+.PHONY: route-check route-check-bad all ci cases cases-check model-check unit latency bench early flow eqcheck floorplan-check \
         picture doc-pictures signoff clean layout-metrics
 .DEFAULT_GOAL := all
 
@@ -46,7 +49,18 @@ bench:
 # LAYOUT
 include tools/flow.mk
 
-flow: str_carrier-place str_carrier-views str_top-place
+flow: str_carrier-finish str_carrier-report-final str_carrier-views str_top-finish str_top-report-final
+
+# The router's DRC report and the routed timing at SS and FF, against what signoff/pending lists.
+route-check: $(addprefix route-check-,$(LEVELS)) route-check-bad
+
+$(addprefix route-check-,$(LEVELS)): route-check-%:
+	$(PYTHON) tests/layout/route_check.py $* $(BUILD)/$*/reports signoff/pending
+
+route-check-bad:
+	@if $(PYTHON) tests/layout/route_check.py bad_level tests/cases/route_bad/reports tests/cases/route_bad/pending \
+	  > $(BUILD)/route_check_bad.log; then echo "the route check passed a bad layout"; exit 1; fi
+	@echo "the route check fails a bad layout"
 
 # OWN CHECKS OF THE LAYOUT
 # Hold buffers are judged once the clock tree and its hold repair exist, so the placed layouts are held

@@ -3,7 +3,8 @@ design = "designs/str_carrier.json"
 
 [files]
 synth = "build/str_carrier/synth/str_carrier.v"
-def = "build/str_carrier/results/3_place.def"
+def = "build/str_carrier/results/6_final.def"
+gds = "build/str_carrier/results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/str_top/synth/str_top.v"
-def = "build/str_top/results/3_place.def"
+def = "build/str_top/results/6_final.def"
+gds = "build/str_top/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +26,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "str_carrier"
 lef = "build/str_carrier/views/str_carrier.lef"
+gds = "build/str_carrier/results/6_final.gds"
 lib = { slow = "build/str_carrier/views/str_carrier_slow.lib", typical = "build/str_carrier/views/str_carrier_typical.lib", fast = "build/str_carrier/views/str_carrier_fast.lib" }
 
 # CLOCK CROSSINGS
