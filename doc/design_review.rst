@@ -26,7 +26,7 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - high
      - mu = (2^32 - a_m) R / 2^32 from the value before the wrap.
      - model check of mu against exact strobe times; locked-loop bench runs
-     - passes (model check_mu; bench workload, commit 966ba12)
+     - passes (model check_mu, mu 0.5875 at 1.2 Gbaud and a_m = 2^31; bench ``workload``)
    * - R2
      - The error for y(k) rests on taps read six cycles before y(k), so tap write to tap write was 13
        cycles against the limit of 10.
@@ -34,7 +34,7 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - Count from the tap register; carry-save sum with one final add (3), slicer 2, error 1, slot 1,
        update 2: 9 steps.
      - latency test on the RTL, tap write to tap write
-     - passes (latency test, 9 steps, run LT1)
+     - passes (latency test, 9 steps)
    * - R3
      - Offered exactly 1,200 Msym/s a carrier, a short run measures about 1,195 after fill and partial
        beats.
@@ -42,7 +42,7 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - The workload offers 1% above 1.2 Gbaud and measures between two marks after lock, at least 16,000
        cycles apart.
      - bench run ``workload`` and its FIGURE lines
-     - passes (4,849.1 and 1,211.9 Msym/s, run B1)
+     - passes (4,849.1 and 1,211.9 Msym/s)
    * - R4
      - A 64APSK carrier gets decisions on at most 32 points, so most errors are decision errors and the
        taps walk.
@@ -50,19 +50,20 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - Adaptation only for QPSK, 8PSK, 16APSK and 32APSK; other modulations hold the loaded taps, a stated
        limit.
      - bench run ``fixed`` (64APSK, adaptation off)
-     - passes (bench run fixed, run B1)
+     - passes (bench run ``fixed``)
    * - R5
      - (75,000 x 0.13 + 468) / (210 x 84) is 58%, below the 62% target.
      - medium
      - Partition about 203 x 81 um, top about 266 x 372 um, set again from the first synthesis.
      - floorplan check in CI
-     - passes (62.00% at the floorplan, run M2)
+     - passes (61.99% at the floorplan, floorplan check passes on the placement)
    * - R6
      - A register behind a clock gate whose enable is low in reset keeps X under a synchronous reset.
      - high
      - The clock-gate wrapper opens while its leaf reset is active.
      - four-state simulation after reset; reset in mid-traffic
-     - passes (random two-state starts of the four-state check)
+     - passes (four-state check and three random two-state starts give one signature; the bad clock gate
+       fails them)
    * - R7
      - An acknowledge cleared 1.4 ns after it rises is caught by ``reg_clk`` only sometimes, and after a
        short core reset an access can repeat and raise a stale acknowledge.
@@ -70,14 +71,14 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - Core-side handshake flops on ``reg_rst_n`` synchronized into ``clk``; no access starts in a core
        reset, and a pending request completes after it.
      - core reset in each cycle of a register transfer; first access after each reset
-     - passes (bench runs core_sweep and core_reset, run B1)
+     - passes (bench runs ``core_sweep`` and ``core_reset``)
    * - R8
      - After a core reset alone the credit counters are zero and the decoders return nothing, so the
        carriers stop and the merge buffers overflow.
      - high
      - Registered ``dec_ready``, low in reset; decoders resend their allowance after it rises.
      - core reset alone in mid-traffic with the decoder model
-     - passes (bench runs core_reset and credits, run B1)
+     - passes (bench runs ``core_reset`` and ``credits``)
    * - R9
      - M_nom and R are written one transfer apart, so about 90 symbols pass with a wrong mu; a stopped
        carrier leaves up to 3 symbols in its merge buffer.
@@ -85,32 +86,32 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - Per-carrier enable that holds the carrier and its merge buffer in reset; settings shadowed and
        taken when the enable rises.
      - bench run ``retune``
-     - passes (bench run retune, run B1)
+     - passes (bench run ``retune``)
    * - R10
      - R is about 2^32 / M_nom and M can exceed M_nom, so mu reaches 1 + offset and wraps to 0.
      - medium
      - R rounded down, mu saturated just below 1.
      - runs at +200 and -200 ppm
-     - passes (cases at +200 and -200 ppm in the workload, run B1)
+     - passes (cases at +200 and -200 ppm in ``workload``)
    * - R11
      - At about 2 W/mm2 with one source point a bump, the top reads about 3.4% of drop.
      - high
      - Sources where the M9 straps cross each 16 um pad; 0.5% in a partition, 2.5% at the top.
      - sign-off IR drop at both levels
-     - open: no routed grid yet, sign-off IR not run
+     - open: sign-off IR drop not run on a routed level yet
    * - R12
      - The mu multiply needs two stages and register-set loop gains two more, which takes the timing loop
        past 20 cycles.
      - medium
      - mu as 2 stages with the window select in parallel; power-of-two loop gains; 15 steps.
      - latency test on the RTL, NCO step to NCO step
-     - passes (latency test, 15 steps, run LT1)
+     - passes (latency test, 15 steps)
    * - R13
      - With 7 taps, 3 updaters on alternate cycles serve 6 taps.
      - medium
      - ceil(``EQ_TAPS`` / 2) updaters, the last idle on alternate cycles when the count is odd.
      - model and bench at the chosen ``EQ_TAPS``
-     - not reached at 8 taps; the updater count follows the parameter
+     - passes at 8 taps (bench ``workload``); 7 taps pass in the updater's unit test ``str_lms_odd``
    * - S1
      - The NCO kept advancing while underflow stalled the interpolators: a one-cycle gap in
        ``chn_valid`` at 1.2 Gbaud moved the timing by 0.85 symbol.
@@ -118,7 +119,7 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - The whole carrier datapath advances only on steps, one step for each pair consumed, so a gap only
        delays symbols.
      - bench run ``gaps`` (random valid gaps, exact symbols)
-     - passes (bench run gaps, run B1)
+     - passes (bench run ``gaps``)
    * - S2
      - After a core reset the decoders granted a full allowance while old beats still filled their slots,
        so beats could be lost and excess credits stay for ever.
@@ -126,7 +127,8 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - The decoders' rule in the interface: after ``dec_ready`` rises, one credit per free slot, then one
        per slot as it is freed.
      - bench run ``credits`` (core reset with partly full decoder slots)
-     - passes (bench run credits, run B1)
+     - passes (bench run ``credits``, also over 6,290 seeds and start states); a failure seen once in a
+       trial is not reproduced and stays open in the test plan
    * - S3
      - A register-port reset between the core's capture of a request and its write could change address
        and data under a live core, writing a mixed word.
@@ -134,7 +136,7 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - Address, write enable and data captured in ``reg_clk`` registers without reset when a request is
        accepted; the request is launched to the core after that capture.
      - sign-off crossings (qualified scheme); reset sweep over a register transfer
-     - passes (bench run port_sweep, run B1); crossings check not yet run on a routed netlist
+     - passes (bench run ``port_sweep``); crossings check not yet run on a routed netlist
    * - S4
      - The 227 ps decoder output budget was taken to include the clock insertion delay from the ``clk``
        pin.
