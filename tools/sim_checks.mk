@@ -132,11 +132,12 @@ scan-run:
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.svh $(SCAN_DIR)/scan_dut.sv
 	@routed="$(SCAN_ROUTED)"; def="$(SCAN_DEF)"; \
-	if [ -n "$$routed" ]; then \
-	  test -f "$$routed" || { echo "SCAN SHIFT FAILED: no routed netlist $$routed"; exit 1; }; \
+	if [ -n "$(SCAN_ROUTED)" ]; then \
+	  test -f "$(SCAN_ROUTED)" || { echo "SCAN SHIFT FAILED: no routed netlist $(SCAN_ROUTED)"; exit 1; }; \
 	  for stage in $(SCAN_PLACED); do \
-	    if [ "$$stage" -nt "$$routed" ]; then def=$$stage; echo "$$stage is newer than $$routed"; routed=; fi; \
+	    if [ "$$stage" -nt "$(SCAN_ROUTED)" ]; then def=$$stage; routed=; fi; \
 	  done; \
+	  test -n "$$routed" || echo "$$def is newer than $(SCAN_ROUTED)"; \
 	fi; \
 	if [ -n "$$routed" ]; then \
 	  echo "scan shift of $(SCAN_LEVEL) on the routed netlist $$routed"; \
