@@ -1,6 +1,8 @@
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of the nearest tree buffer that clocks free-running registers, so
-# that the SRAM and its flops see the same edge. A net behind a clock gate is never taken.
+# Each SRAM gets a clock buffer of its own beside its pins, driven from the net that feeds the nearest leaf
+# buffer of free-running registers, so that the SRAM and those flops see the same edge. The clock pins load
+# a leaf too heavily to join it (161 ps of slew at SS on its flops). A net behind a clock gate is never
+# taken.
 set block [ord::get_db_block]
 
 proc flow_driver {net} {
@@ -37,22 +39,49 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set leaves [$net getName] [lrange [$driver getAvgXY] 1 2]
 }
 
+proc flow_input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(FLOW_MACRO_CLOCK_BUFFER)]
+set sram_buffers {}
 foreach entry $::flow_sram_clock_pins {
     lassign $entry inst_name pin_name old_net
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 1e30
-    dict for {net_name place} $leaves {
-        lassign $place bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$distance < $best_distance} {
-            set best $net_name
-            set best_distance $distance
+    if {![dict exists $sram_buffers $inst_name]} {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set best_distance 1e30
+        dict for {net_name place} $leaves {
+            lassign $place bx by
+            set distance [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$distance < $best_distance} {
+                set best $net_name
+                set best_distance $distance
+            }
         }
+        if {$best eq ""} { error "no free-running leaf clock net for $inst_name" }
+        set leaf_driver [[flow_driver [$block findNet $best]] getInst]
+        set parent [flow_input_net $leaf_driver]
+
+        set index [dict size $sram_buffers]
+        set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
+        set net [odb::dbNet_create $block sram_clknet_$index]
+        $net setSigType CLOCK
+        foreach buffer_pin [$buffer getITerms] {
+            if {[$buffer_pin isInputSignal]} { $buffer_pin connect $parent }
+            if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set sram_buffers $inst_name $net
+        puts [format "%s clocked by %s from %s, beside leaf %s" $inst_name [$buffer getName] [$parent getName] $best]
     }
-    if {$best eq ""} { error "no free-running leaf clock net for $inst_name/$pin_name" }
-    $iterm connect [$block findNet $best]
-    puts [format "%s/%s joins %s, %.1f um from its driver" $inst_name $pin_name $best \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    $iterm connect [dict get $sram_buffers $inst_name]
 }
+
+# The new buffers stand on the macros' edges until they are legalized.
+detailed_placement

@@ -106,6 +106,7 @@ export PRE_DETAIL_PLACE_TCL = flow/common/place_repair.tcl
 # The tree starts at the south pin. The SRAM clock pins are detached while it is built and hung on its
 # leaves after, and the constraints are read again on the built tree before timing repair.
 export FLOW_MACRO_CLOCK_PINS = rclk wclk
+export FLOW_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = flow/common/cts_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/cts_repair.tcl
