@@ -184,19 +184,17 @@ $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb
 report: $(REPORTS)/place_timing.txt
 
 # TIMING OF LATER STAGES
-# Arguments: report name, database, parasitics (empty for estimates), corner.
+# Arguments: report name, database, parasitics (empty for estimates), corner, the stage's last result.
 define stage_report
-$(REPORTS)/$(1).txt: $(RESULTS)/$(2)
-	@$$(IN_SETTINGS) env -u FLOW_TEST_PORTS FLOW_TREE=1 FLOW_ODB=$$< FLOW_SDC=$$$$FLOW_SIGNOFF_SDC FLOW_REPORT=$$@ \
+$(REPORTS)/$(1).txt: $(RESULTS)/$(5)
+	@$$(IN_SETTINGS) env -u FLOW_TEST_PORTS FLOW_TREE=1 FLOW_ODB=$(RESULTS)/$(2) FLOW_SDC=$$$$FLOW_SIGNOFF_SDC FLOW_REPORT=$$@ \
 	  FLOW_SPEF=$(3) FLOW_LIBS="$$$$FLOW_$(4)_LIB_FILES" \
 	  $(LAYPNR) -exit flow/common/report_timing.tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 	@head -12 $$@
 endef
-$(eval $(call stage_report,cts_timing,4_cts.odb,,SLOW))
-$(eval $(call stage_report,final_timing,6_final.odb,$(RESULTS)/6_final.spef,SLOW))
-$(eval $(call stage_report,final_timing_fast,6_final.odb,$(RESULTS)/6_final.spef,FAST))
-
-$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds
+$(eval $(call stage_report,cts_timing,4_cts.odb,,SLOW,4_cts.odb))
+$(eval $(call stage_report,final_timing,6_final.odb,$(RESULTS)/6_final.spef,SLOW,6_final.gds))
+$(eval $(call stage_report,final_timing_fast,6_final.odb,$(RESULTS)/6_final.spef,FAST,6_final.gds))
 
 .PHONY: report-cts report-final
 report-cts: $(REPORTS)/cts_timing.txt
@@ -244,15 +242,17 @@ VIEWS := $(LEVEL_DIR)/views
 FLOW_VIEW_SOURCE ?= $(RESULTS)/6_final.odb
 FLOW_VIEW_SPEF ?= $(if $(filter %/6_final.odb,$(FLOW_VIEW_SOURCE)),$(RESULTS)/6_final.spef)
 
-$(VIEWS)/$(FLOW_LEVEL).lef: $(FLOW_VIEW_SOURCE)
+FLOW_VIEW_STAGE ?= $(if $(filter %/6_final.odb,$(FLOW_VIEW_SOURCE)),$(RESULTS)/6_final.gds,$(FLOW_VIEW_SOURCE))
+
+$(VIEWS)/$(FLOW_LEVEL).lef: $(FLOW_VIEW_STAGE)
 	@mkdir -p $(VIEWS)
-	@FLOW_VIEW=lef FLOW_ODB=$< FLOW_OUT=$@ $(LAYPNR) -exit flow/common/write_views.tcl > $(VIEWS)/lef.log 2>&1 \
+	@FLOW_VIEW=lef FLOW_ODB=$(FLOW_VIEW_SOURCE) FLOW_OUT=$@ $(LAYPNR) -exit flow/common/write_views.tcl > $(VIEWS)/lef.log 2>&1 \
 	  || { tail -20 $(VIEWS)/lef.log; exit 1; }
 
-$(VIEWS)/$(FLOW_LEVEL)_%.lib: $(FLOW_VIEW_SOURCE)
+$(VIEWS)/$(FLOW_LEVEL)_%.lib: $(FLOW_VIEW_STAGE)
 	@mkdir -p $(VIEWS)
 	@$(IN_SETTINGS) eval libs=\"\$$FLOW_$$(echo $* | tr a-z A-Z)_LIB_FILES\" && \
-	  SDC_VIEWS=1 FLOW_VIEW=$* FLOW_LIBS="$$libs" FLOW_ODB=$< FLOW_SPEF=$(FLOW_VIEW_SPEF) FLOW_SDC=$$SDC_FILE FLOW_OUT=$@ \
+	  SDC_VIEWS=1 FLOW_VIEW=$* FLOW_LIBS="$$libs" FLOW_ODB=$(FLOW_VIEW_SOURCE) FLOW_SPEF=$(FLOW_VIEW_SPEF) FLOW_SDC=$$SDC_FILE FLOW_OUT=$@ \
 	  $(LAYPNR) -exit flow/common/write_views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 .PHONY: views
