@@ -41,7 +41,7 @@ latency:
 bench:
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.bench \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$$level.bench \
 	    || status=1; \
 	done; \
 	exit $$status
