@@ -176,7 +176,7 @@ set nets [list [[$block findBTerm $::env(FLOW_SCAN_ENABLE)] getNet]]
 set widest 0
 set depth 0
 set reached 0
-while {[llength $nets] > 0 && $depth < 32} {
+while {[llength $nets] > 0 && $depth < 128} {
     set further {}
     foreach net $nets {
         set pins [loads $net]

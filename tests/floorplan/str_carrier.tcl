@@ -1,7 +1,9 @@
 # UTILIZATION AND OUTLINE
+# Fill and decap cells that routing adds are left out, so that a routed layout reads as placed.
 set filled 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set filled [expr {$filled + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_width [um [$core dx]]
