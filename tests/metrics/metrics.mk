@@ -26,7 +26,7 @@ metrics-str_top: str_top-slvt str_top-hold str_top-channels
 # LAYOUT OF A LEVEL
 # The latest stage is the last one of the flow's order that has a DEF. Utilization is judged on the
 # floorplan, where the outline is set.
-STAGES := 2_floorplan 3_place 4_cts 5_route 5_3_fillcell 6_final
+STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 5_3_fillcell 6_final
 LEVEL_DIR_str_carrier ?= $(FLOW_BUILD)/str_carrier
 LEVEL_DIR_str_top ?= $(FLOW_BUILD)/str_top
 latest_def = $(lastword $(wildcard $(STAGES:%=$(LEVEL_DIR_$(1))/results/%.def)))
