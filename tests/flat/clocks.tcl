@@ -122,12 +122,14 @@ foreach clock [all_clocks] {
     set worst 0.0
     set outside 0
     set counted [dict create]
+    set offsets [dict create]
     set report [open $out/port_registers_$name.txt w]
     foreach pin [dict keys $ports] {
         if {![dict exists $registers $pin]} continue
         lassign [dict get $registers $pin] level time
         set offset [expr {$time - $mean}]
         dict incr counted $level
+        dict lappend offsets $level $offset
         puts $report [format "%-11s %8.1f %8.1f %s" $level $time $offset [get_full_name $pin]]
         if {abs($offset) > abs($worst)} { set worst $offset }
         if {abs($offset) > $window} {
@@ -138,6 +140,12 @@ foreach clock [all_clocks] {
         }
     }
     close $report
+    dict for {level values} $offsets {
+        set values [lsort -real $values]
+        puts [format "  %-8s port registers %-11s %5d, %+7.1f to %+7.1f ps from the mean" $name $level \
+            [llength $values] [lindex $values 0] [lindex $values end]]
+        figure port_offset_${level}_${name}_${tag}_ps [format "%.1f %.1f" [lindex $values 0] [lindex $values end]]
+    }
     figure port_skew_${name}_${tag}_ps [format %.1f $worst]
     held [expr {[dict size $counted] > 0}] "clock $name: port registers at [lmap {level count} $counted { format %s:%d $level $count }]"
     held [expr {$outside == 0}] [format "clock %s: %d port registers outside %.1f ps of the mean of %.1f ps, worst %+.1f ps" \
