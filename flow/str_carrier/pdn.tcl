@@ -17,6 +17,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The buffer macros have their supply pins on M4, under the M5 straps.
+# The buffer macros have their supply pins on M4, across their width. The core's M5 straps cross a macro
+# only once or twice, which left 1.7% of static drop at the macros, so the macro grid adds its own M5
+# straps at a fine pitch, joined to the M4 pins below and the M6 straps above.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $::env(FLOW_MACRO_HALO)
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
