@@ -63,12 +63,12 @@ route-check-bad:
 	@echo "the route check fails a bad layout"
 
 # OWN CHECKS OF THE LAYOUT
-# Hold buffers are judged once the clock tree and its hold repair exist, so the placed layouts are held
-# to the threshold share, utilization and channels only.
+# Each level's latest layout is held to the threshold share and the hold-buffer area, the partition's
+# floorplan to its utilization and the top's to its channel widths.
 include tools/sim_checks.mk
 include tests/metrics/metrics.mk
 
-layout-metrics: str_carrier-slvt str_carrier-utilization str_top-slvt str_top-channels
+layout-metrics: str_carrier-slvt str_carrier-hold str_carrier-utilization str_top-slvt str_top-hold str_top-channels
 
 eqcheck: $(addsuffix -eqcheck,$(LEVELS))
 
