@@ -111,6 +111,24 @@ The partition's outline is generated from its synthesized area at 62% utilizatio
 (``flow/str_carrier/outline.mk``): a core of 235.5 x 94.5 um in a die of 237.7 x 96.7 um. The top's outline
 follows from it: 300.9 x 435.8 um (1.45:1), with channels of 11.3 um.
 
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass through routing and sign-off at both levels (``runs/``). From
+here on an RTL change needs a reason from a report, a review finding or a failing test, and the outlines
+below are held as goals on die area in each level's sign-off configuration.
+
+===============  =================  ===============  =================  ===============
+level            die (um)           die area (um2)   core (um)          core area (um2)
+===============  =================  ===============  =================  ===============
+``str_carrier``  237.708 x 96.660   22,977           235.548 x 94.500   22,259
+``str_top``      300.888 x 435.780  131,121          296.784 x 431.460  128,050
+===============  =================  ===============  =================  ===============
+
+The partition's core is its synthesized cell area with scan, taps and macros at 62% utilization, at 2.5:1.
+The top's outline follows from four partitions stacked with their channels and the two strips, which gives
+1.45:1 against the planned 1.4:1.
+
 Floorplan
 ---------
 

@@ -74,3 +74,16 @@ output_ns = [0.0, 5.5]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# Outline held at RTL freeze (doc/plan.rst)
+[[goal]]
+figure = "die_area_um2"
+max = 22977.0
+
+[[goal]]
+figure = "die_width_um"
+max = 237.708
+
+[[goal]]
+figure = "die_height_um"
+max = 96.66

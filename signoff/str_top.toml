@@ -55,3 +55,16 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "the scan inputs hold still in the functional mode, where scan enable is low, and reach the partitions only at their flops' scan inputs"
+
+# Outline held at RTL freeze (doc/plan.rst)
+[[goal]]
+figure = "die_area_um2"
+max = 131121.0
+
+[[goal]]
+figure = "die_width_um"
+max = 300.888
+
+[[goal]]
+figure = "die_height_um"
+max = 435.78
