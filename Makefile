@@ -67,6 +67,7 @@ route-check-bad:
 # floorplan to its utilization and the top's to its channel widths.
 include tools/sim_checks.mk
 include tests/metrics/metrics.mk
+include tests/checks.mk
 
 layout-metrics: str_carrier-slvt str_carrier-hold str_carrier-utilization str_top-slvt str_top-hold str_top-channels
 

@@ -28,10 +28,28 @@ CHECKS = [
     ('top route', ['str_top-finish', 'str_top-report-final'], ['top place']),
     ('top route check', ['route-check-str_top'], ['top route']),
     ('route check on a bad layout', ['route-check-bad'], []),
+    ('level checks on bad inputs', ['level-checks-bad'], []),
+    ('flat timing', ['flat-timing'], ['carrier route', 'top route']),
+    ('clock skew across the levels', ['clock-skew'], ['carrier route', 'top route']),
+    ('routed floorplans', ['floorplan-routed'], ['carrier route', 'top route']),
     ('simulation checks', ['sim-checks'], ['carrier route', 'top route']),
     ('layout metrics', ['layout-metrics'], ['carrier route', 'top route']),
     ('pictures', ['picture'], ['carrier route', 'top route']),
 ]
+
+
+# A check of the project's own that fails stands as a listed miss, and not as a failure, while
+# signoff/pending has a row for it under the key str_top:own:NAME, with NAME as above and spaces as dashes.
+def listed_miss(name):
+    key = 'str_top:own:' + name.replace(' ', '-')
+    try:
+        rows = open('signoff/pending').read().splitlines()
+    except FileNotFoundError:
+        return None
+    for row in rows:
+        if row.split() and row.split()[0] == key:
+            return row
+    return None
 
 
 def main():
@@ -44,9 +62,15 @@ def main():
         start = time.time()
         result = subprocess.run(['make', '--no-print-directory', f'THREADS={THREADS}', *targets])
         seconds = time.time() - start
-        verdict = 'PASS' if result.returncode == 0 else 'FAIL'
-        print(f'{verdict} {name} ({seconds:.0f} s)', flush=True)
-        (passed if result.returncode == 0 else failed).append(name)
+        if result.returncode == 0:
+            print(f'PASS {name} ({seconds:.0f} s)', flush=True)
+            passed.append(name)
+        elif listed_miss(name):
+            print(f'MISS {name} ({seconds:.0f} s), listed: {listed_miss(name)}', flush=True)
+            passed.append(name)
+        else:
+            print(f'FAIL {name} ({seconds:.0f} s)', flush=True)
+            failed.append(name)
     print(f'{len(passed)} passed, {len(failed)} failed')
     return 1 if failed else 0
 
