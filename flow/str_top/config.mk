@@ -4,11 +4,13 @@ export PLATFORM = asap7
 
 # SOURCES
 # The partitions are hardened, so their RTL stays out of the top's synthesis and the abstract stands in.
+# They are read once, since the flow expands its variables for every command.
 export DESIGN_JSON ?= design.json
-TOP_SOURCES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 flow/common/design_files.py $(DESIGN_JSON) files),\
-              $(wildcard rtl/common/*.sv rtl/top/*.sv))
+TOP_SOURCES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 flow/common/design_files.py $(DESIGN_JSON) files),\
+               $(wildcard rtl/common/*.sv rtl/top/*.sv))
+TOP_INCLUDES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 flow/common/design_files.py $(DESIGN_JSON) inc))
 export VERILOG_FILES ?= $(filter-out rtl/carrier/% rtl/models/%,$(TOP_SOURCES))
-export VERILOG_INCLUDE_DIRS ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 flow/common/design_files.py $(DESIGN_JSON) inc))
+export VERILOG_INCLUDE_DIRS ?= $(TOP_INCLUDES)
 export SDC_FILE = constraints/str_top_func.sdc
 export FLOW_SIGNOFF_SDC = constraints/str_top_func.sdc
 export FLOW_SDC_FILES = constraints/str_top_func.sdc constraints/str_top_shift.sdc /opt/signoff/sdc.tcl
@@ -19,6 +21,9 @@ export SYNTH_SDC_DIR = /opt/signoff
 export CARRIER_VIEWS ?= build/str_carrier/views
 export CARRIER_LEF ?= $(abspath $(CARRIER_VIEWS)/str_carrier.lef)
 export CARRIER_LIB ?= $(abspath $(CARRIER_VIEWS)/str_carrier_slow.lib)
+export CARRIER_FAST_LIB ?= $(abspath $(CARRIER_VIEWS)/str_carrier_fast.lib)
+export CARRIER_TYPICAL_LIB ?= $(abspath $(CARRIER_VIEWS)/str_carrier_typical.lib)
+export CARRIER_GDS ?= $(abspath build/str_carrier/results/6_final.gds)
 
 # LIBRARIES
 # Flops, clock gates and clock buffers are LVT, the first threshold named. RVT and SLVT serve logic, SLVT
@@ -29,12 +34,24 @@ export SYNTH_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export ADDITIONAL_LEFS = $(CARRIER_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(CARRIER_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SYNTH_LEAK_PRICE = 1.0
+MERGE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export FLOW_SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CARRIER_LIB) $(MERGE_LIB)
+export FLOW_TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(CARRIER_TYPICAL_LIB) $(MERGE_LIB)
+export FLOW_FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CARRIER_FAST_LIB) $(MERGE_LIB)
+
+# Setup is repaired at the slow corner and hold at the slow and the fast one.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_SLOW_LIB_FILES)
+export FAST_LIB_FILES = $(FLOW_FAST_LIB_FILES)
 
 # The platform's list also bars the scan flops and clock gates, which the design needs, so the flow passes
 # this list in its place. DFFHQx4 and DFFLQx4 have no scan twin, and flops of the other thresholds are
-# barred so that repair keeps every flop LVT.
+# barred so that repair keeps every flop LVT. Of the weak cells that the platform bars, the hold buffers
+# (HB*) are let through: the port registers need about 40 ps of hold each, and an HB cell gives it in less
+# area than a chain of plain buffers.
 LVT_ONLY = DFF* SDF* ICG* DHL* DLL*
-export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* \
+WEAK_CELLS = $(addsuffix *xp*_ASAP7*,A F HA I M N O X)
+export FLOW_DONT_USE = *x1p*_ASAP7* $(WEAK_CELLS) DFFHQx4_* DFFLQx4_* \
                        $(foreach vt,R SL,$(addsuffix _ASAP7_75t_$(vt),$(LVT_ONLY)))
 
 # SYNTHESIS
@@ -56,7 +73,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = flow/str_top/taps.tcl
 export PDN_TCL = flow/str_top/pdn.tcl
-export POST_PDN_TCL = flow/str_top/power_sources.tcl
+export POST_PDN_TCL = flow/str_top/strap_gaps.tcl
 
 # Pins are placed after the first global placement. Their regions are set in the same step, because
 # regions on one edge that are saved with the floorplan come back merged into one.
@@ -99,12 +116,59 @@ export PRE_FINAL_REPORT_TCL = flow/str_top/final_report.tcl
 export PLACE_DENSITY_LB_ADDON = 0.08
 export POST_DETAIL_PLACE_TCL = flow/str_top/place_repair.tcl
 
+# CLOCK TREE
+# The trunks and the taps are placed by hand (clock_trunk.tcl), and the tree builder grows the trees below
+# the taps. The taps are then delayed to the partitions' insertion delay (clock_balance.tcl), and the
+# constraints are read again on the built tree before timing repair. The SRAM clock pins are detached by
+# the common hook and hung on taps of their own, so the common hook's leaf buffer is never placed here.
+# The partition offset moves the top's registers against the partitions' registers.
+export FLOW_CLOCK_PORT = clk
+export FLOW_REGISTER_CLOCK_PORT = reg_clk
+export FLOW_CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export FLOW_CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
+export FLOW_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export FLOW_CLOCK_GATE_CELLS = ICG*
+export FLOW_CLOCK_STRIP_INSET = 4
+export FLOW_CLOCK_SEGMENT = 130
+export FLOW_CLOCK_PARTITION_OFFSET = 0
+# The merge buffers take 50 ps of hold on every input at every corner from a typical-only view, so their
+# taps are clocked ahead of the registers that write them. Their read data comes 218 ps after the clock
+# and still reaches its registers late enough.
+export FLOW_CLOCK_SRAM_ADVANCE = 80
+export FLOW_MACRO_CLOCK_PINS = rclk wclk
+export FLOW_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = flow/str_top/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/str_top/clock_balance.tcl
+export FLOW_SDC_PATH = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 3
+export SETUP_SLACK_MARGIN = 3
+
+# Repair may use SLVT anywhere. The SLVT cells with slack to spare then go back to LVT until SLVT is under
+# its aim.
+export FLOW_VT_TWIN = _ASAP7_75t_SL _ASAP7_75t_L
+export FLOW_VT_SHARE_AIM = 22
+export FLOW_VT_SLACK_FLOOR = $(SETUP_SLACK_MARGIN)
+export PRE_GLOBAL_ROUTE_TCL = flow/str_top/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/vt_recover.tcl
+
+# ROUTING AND FINISH
+# The partition's layout is streamed in with the top. The merge buffers have no layout of their own.
+export ADDITIONAL_GDS = $(CARRIER_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
 # HASHED INPUTS OF EACH STAGE
 export FLOW_FLOORPLAN_INPUTS = $(LAYER_PARASITICS_FILE) flow/str_top/plan.tcl flow/str_top/outline.tcl flow/str_top/bumps.tcl \
                                $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL) $(TAPCELL_TCL) $(PDN_TCL) $(POST_PDN_TCL) \
+                               flow/str_top/power_sources.tcl \
                                $(POST_FLOORPLAN_TCL) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 export FLOW_PLACE_INPUTS = $(PRE_IO_PLACEMENT_TCL) $(POST_GLOBAL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) \
                            flow/common/scan_stitch.tcl
+export FLOW_CTS_INPUTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/common/cts_detach.tcl flow/common/cts_attach.tcl \
+                         flow/common/cts_repair.tcl flow/common/vt_swap.tcl flow/common/vt_recover.tcl
+export FLOW_GRT_INPUTS = $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/common/vt_swap.tcl
+export FLOW_ROUTE_INPUTS = $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
+export FLOW_FINISH_INPUTS = $(PRE_FINAL_REPORT_TCL) $(CARRIER_GDS)
 
 # EQUIVALENCE
 export FLOW_EQCHECK_CLOCKS = clk reg_clk
