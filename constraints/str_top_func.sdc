@@ -50,8 +50,18 @@ set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$core_clock 10 [get_ports {scan_en test_mode}]
 set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] $shift_period
 set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] $shift_period
-set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
+# The layout flow repairs here the hold that the shift mode checks on the scan inputs, from each chain's
+# clock with no delay: the top's own chains start at a flop near their pins.
+if {[info exists ::env(FLOW_TEST_PORTS)] && $::env(FLOW_TEST_PORTS) eq "free"} {
+    set register_chain 71
+    for {set chain 0} {$chain < $register_chain} {incr chain} {
+        set_input_delay {*}$core_clock -min 0 [get_ports "scan_in\[$chain\]"]
+    }
+    set_input_delay {*}$register_clock -min 0 [get_ports "scan_in\[$register_chain\]"]
+} else {
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+}
 
 # RESETS
 # Both resets assert asynchronously into their synchronizers and are released through them, so they carry
