@@ -7,9 +7,9 @@ source flow/common/cts_detach.tcl
 # partition's clock pin through a buffer of its own. The top's registers have two trunks from the same
 # root: one east along the south channel and north through the east strip, one west and north through the
 # west strip, with taps at nodes level with the channels. The tree builder grows only the trees below the
-# taps and behind the clock gates. The register trunks are then delayed at their common root, and each tap
-# a little more, to meet the partitions' insertion delay (clock_balance.tcl). No wire between two trunk
-# buffers is longer than FLOW_CLOCK_SEGMENT.
+# taps and behind the clock gates. Each tap is then delayed to meet the partitions' insertion delay
+# (clock_balance.tcl), at the register trunks' common root for what every tap lacks. No wire between two
+# trunk buffers is longer than FLOW_CLOCK_SEGMENT.
 #
 # The partitions' trunk takes the shortest way because every port budget counts from the registers' mean
 # clock arrival, and the derates, which no common path takes back between a port and its register, grow
