@@ -168,11 +168,21 @@ clock         source                      func     shift
 The two clocks are asynchronous. Setup uncertainty is 21 ps and hold uncertainty 5 ps in every mode, with
 5% OCV, at SS 0.63 V 100 C for setup and at SS and FF for hold. Max transition on data nets is 150 ps.
 
-The top's ``clk`` enters at the middle of the south edge and runs north in the east strip, with a branch
-along each partition's south channel to its clock pin. The partition's tree starts at its south-edge pin.
-The top's tree is balanced against the partition's insertion delay as its timing views give it. The SRAM
-clock pins are taken off the tree builder's macro tree and joined to the register tree, so that they are
-clocked with their flops.
+The top's ``clk`` enters at the middle of the south edge. The partitions' trunk runs straight north from
+the pin up the column of partition clock pins, with one buffer in each channel and its wires over the
+partitions on M7. A trunk through the east strip with a branch along each channel, as first planned, gave
+565 ps of register latency. Because the port budgets count from the mean register arrival and no common
+clock path takes the derates back between a port and its register, about 14% of that latency was lost on
+both setup and hold, and hold repair at the top did not converge. The straight trunk gives 419 ps at SS.
+The top's own registers have two trunks from the same root, north through the east strip and through the
+west strip, with a tap at each channel level, one for each clock gate and one for each band's merge
+buffers. The four partition pins are brought to one arrival, and each tap is then delayed until its
+registers' mean arrival equals that plus the partition's own insertion delay as its timing views give it.
+
+The partition's tree starts at its south-edge pin. Its SRAM clock pins are taken off the tree builder's
+macro tree, and each SRAM gets a clock buffer of its own fed from the level above the nearest leaf, so that
+it is clocked with its flops. At the top the merge SRAMs have taps of their own, 80 ps ahead of the
+registers that write them, because their views ask 50 ps of hold on every input at every corner.
 
 Crossings between the clocks exist only in the register port: a four-phase request and acknowledge with
 two-flop synchronizers, with address, write enable and data held in ``reg_clk`` registers and read data

@@ -27,7 +27,8 @@ def listed(rows, level, check, item):
         parts = key.split(':')
         if not fnmatch.fnmatch(level, parts[0]):
             continue
-        if len(parts) < 2 or not fnmatch.fnmatch(check, parts[1]):
+        # The row names sign-off's check, or this check's own name, route.
+        if len(parts) < 2 or not (fnmatch.fnmatch(check, parts[1]) or parts[1] == 'route'):
             continue
         if len(parts) < 3:
             return key
