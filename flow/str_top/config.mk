@@ -130,7 +130,11 @@ export FLOW_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export FLOW_CLOCK_GATE_CELLS = ICG*
 export FLOW_CLOCK_STRIP_INSET = 4
 export FLOW_CLOCK_SEGMENT = 130
-export FLOW_CLOCK_PARTITION_OFFSET = 0
+# The view's insertion delay is its shortest clock path. The partitions' registers sit about 35 ps later on
+# average, so the top's registers are aimed that much later too: with 0, flat timing put 365 of the top's
+# port registers outside the skew window about the mean of both levels (worst -51 ps) and missed setup at
+# the decoder credit inputs by 13.8 ps.
+export FLOW_CLOCK_PARTITION_OFFSET = 35
 # The merge buffers take 50 ps of hold on every input at every corner from a typical-only view, so their
 # taps are clocked ahead of the registers that write them. Their read data comes 218 ps after the clock
 # and still reaches its registers late enough.
