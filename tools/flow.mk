@@ -201,8 +201,8 @@ report-cts: $(REPORTS)/cts_timing.txt
 report-final: $(REPORTS)/final_timing.txt $(REPORTS)/final_timing_fast.txt
 
 # PICTURE
-$(LEVEL_DIR)/$(FLOW_LEVEL).png: $(RESULTS)/3_place.odb
-	@$(IN_SETTINGS) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(RESULTS)/3_place.def FLOW_IMAGE=$@ \
+$(LEVEL_DIR)/$(FLOW_LEVEL).png: $(RESULTS)/6_final.gds
+	@$(IN_SETTINGS) QT_QPA_PLATFORM=offscreen FLOW_DEF=$(RESULTS)/6_final.def FLOW_IMAGE=$@ \
 	  FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
 	  $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
