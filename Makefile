@@ -51,11 +51,12 @@ include tools/flow.mk
 
 flow: str_carrier-finish str_carrier-report-final str_carrier-views str_top-finish str_top-report-final
 
-# The router's DRC report and the routed timing at SS and FF, against what signoff/pending lists.
+# The router's DRC report and the routed timing at SS and FF, against what signoff/pending and the own
+# checks' tests/pending list.
 route-check: $(addprefix route-check-,$(LEVELS)) route-check-bad
 
 $(addprefix route-check-,$(LEVELS)): route-check-%:
-	$(PYTHON) tests/layout/route_check.py $* $(BUILD)/$*/reports signoff/pending
+	$(PYTHON) tests/layout/route_check.py $* $(BUILD)/$*/reports signoff/pending tests/pending
 
 route-check-bad:
 	@if $(PYTHON) tests/layout/route_check.py bad_level tests/cases/route_bad/reports tests/cases/route_bad/pending \

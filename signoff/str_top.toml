@@ -6,6 +6,12 @@ synth = "build/str_top/synth/str_top.v"
 def = "build/str_top/results/6_final.def"
 gds = "build/str_top/results/6_final.gds"
 
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in the scan flops and stitches the top's own chains by location"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/str_top_func.sdc"]

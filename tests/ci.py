@@ -39,11 +39,11 @@ CHECKS = [
 
 
 # A check of the project's own that fails stands as a listed miss, and not as a failure, while
-# signoff/pending has a row for it under the key str_top:own:NAME, with NAME as above and spaces as dashes.
+# tests/pending has a row for it under its name above, with dashes for spaces, and the reason.
 def listed_miss(name):
-    key = 'str_top:own:' + name.replace(' ', '-')
+    key = name.replace(' ', '-')
     try:
-        rows = open('signoff/pending').read().splitlines()
+        rows = open('tests/pending').read().splitlines()
     except FileNotFoundError:
         return None
     for row in rows:

@@ -46,8 +46,8 @@ def figure(text, name, path):
     return float(match.group(1))
 
 
-def main(level, reports, pending):
-    reports, rows = Path(reports), pending_rows(Path(pending))
+def main(level, reports, *pending):
+    reports, rows = Path(reports), [row for path in pending for row in pending_rows(Path(path))]
     misses = 0
 
     drc = reports / '5_route_drc.rpt'
@@ -76,6 +76,6 @@ def main(level, reports, pending):
 
 
 if __name__ == '__main__':
-    if len(sys.argv) != 4:
-        raise SystemExit('usage: route_check.py LEVEL REPORTS_DIR PENDING_FILE')
+    if len(sys.argv) < 4:
+        raise SystemExit('usage: route_check.py LEVEL REPORTS_DIR PENDING_FILE...')
     sys.exit(main(*sys.argv[1:]))
