@@ -1,0 +1,17 @@
+name,figure,value
+str_carrier,bench_carrier_msym,1211.9
+str_carrier,bench_link_msym,4849.1
+str_carrier,bench_window_end_ns,22890.1
+str_carrier,bench_window_start_ns,11546.1
+str_carrier,cell_area_um2,14797.2
+str_carrier,core_area_um2,22259.3
+str_carrier,die_area_um2,22976.9
+str_carrier,excepted_endpoints,0
+str_carrier,exceptions,2
+str_carrier,hold_slack_ns,0.007712
+str_carrier,period_ns,0.709
+str_carrier,power_mw,78.0204
+str_carrier,setup_slack_ns,0.017891
+str_carrier,synth_cells,93552
+str_carrier,timed_endpoints,38094
+str_carrier,wire_length_um,664923
