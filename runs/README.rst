@@ -101,4 +101,20 @@ Other runs:
   Both were fixed in the commits after it; the partition's early sign-off then passed on the placement of
   run L3 (commit after 89f88bf: WNS +16.0 ps, TNS 0), and the top's on L2's placement.
 
-Records: ``first_placement.rst`` (the long paths and their fixes).
+- R1 (commit 9faeedf, partition through routing at 8 threads): clock tree WNS -19.2 ps without threshold
+  swaps, +16 ps with them at 30% SLVT; routed with the SLVT recovery, +6.1 ps setup at SS, +6.8 ps hold at
+  FF, SLVT 24.4%, no router violation.
+- S1 (layout of 9faeedf, full ``signoff run`` of the partition): setup +14.2 ps, hold +5.4 ps; failed on
+  clock slew at the SRAM's leaf (104.2 ps at TT, 161 ps at SS) and IR drop (1.71%).
+- S2 (layout of ecf23a9, full ``signoff run --record`` of the partition): only IR drop fails (0.571%
+  against 0.5%); setup +17.9 ps at SS, hold +7.7 ps at FF, 0 router, DRC and LVS faults.
+- T1 (commit d403948, top through routing): setup +34.1 ps, hold +1.9 ps at FF in ``--only
+  slack,electrical,clocks``; 4.87% hold buffers, 12.6% SLVT, no router violation.
+- F1 (layouts of ecf23a9 and 69c1be0, ``make level-checks``): flat setup met in both modes at SS and FF,
+  flat hold -2.39 ps at FF on the decoder credit inputs, clock skew and routed floorplans passed.
+- S4 (layout of 69c1be0, full ``signoff run --record`` of the top): setup +33.6 ps; hold -2.9 ps at FF on
+  four credit inputs; IR drop 3.32% against 2.5%; equivalence failed for the unlisted scan ports and
+  passed once listed (E1).
+
+Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
+routing and the first full sign-off of both levels).
