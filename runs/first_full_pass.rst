@@ -95,7 +95,7 @@ setup, func SS          +33.6 ps; shift +4.01 ns
 hold                    +5.5 ps at SS; -2.9 ps at FF on four credit inputs
 electrical, clocks      passed
 static IR drop          3.32% VDD, 3.02% VSS (at most 2.5), failed
-router, LVS             0 violations, clean
+router, DRC, LVS        0 violations, 0 judged markers, clean
 equivalence, RTL        failed in S4 on the inserted scan ports, which the
                         configuration did not list; passed once it did (E1)
 ======================  =====================================================
@@ -107,6 +107,10 @@ Excerpt of S4::
     FAIL  ir           0 of 2 items passed, 839 s
             fail drop/VDD: 3.3189 % (at most 2.5), 23.2 mV at u_carrier3 (130.95, 60.837)
             fail drop/VSS: 3.016 % (at most 2.5), 21.1 mV at u_carrier0 (130.95, 384.453)
+
+The verdict of S4 was ``SIGNOFF FAIL str_top (not signed off): 24 passed; failed: equiv, rtl, ir, slack,
+levels``. The level check reads the partition's S2, which fails on its IR drop. ``make ir-sum`` on S2 and
+S4 gives 3.890% on VDD and 3.586% on VSS over both levels, against 3%.
 
 Excerpt of E1 (``--only equiv,rtl`` after the configuration fix)::
 
