@@ -34,3 +34,8 @@ macro_mw.fakeregfile_64x64 = 3.0
 [[goal]]
 figure = "bench_carrier_msym"
 min = 1200
+
+# Die outline at RTL freeze, 237.708 x 96.660 um, from 62% utilization of the synthesized partition
+[[goal]]
+figure = "die_area_um2"
+max = 22977.0

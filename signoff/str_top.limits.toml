@@ -77,3 +77,8 @@ min = 4800
 [[goal]]
 figure = "bench_carrier_msym"
 min = 1200
+
+# Die outline at RTL freeze, 300.888 x 435.780 um, the stacked partitions with their channels and the east strip
+[[goal]]
+figure = "die_area_um2"
+max = 131121.0
