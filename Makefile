@@ -9,11 +9,11 @@ LEVELS := str_carrier str_top
 
 export FLOW_THREADS
 
-.PHONY: route-check route-check-bad all ci cases cases-check model-check unit latency bench early flow eqcheck floorplan-check \
+.PHONY: route-check route-check-bad all ci cases cases-check model-check unit latency formal bench early flow eqcheck floorplan-check \
         picture doc-pictures signoff clean layout-metrics
 .DEFAULT_GOAL := all
 
-all: model-check unit latency bench flow eqcheck floorplan-check early sim-checks layout-metrics picture
+all: model-check unit latency formal bench flow eqcheck floorplan-check early sim-checks layout-metrics picture
 
 # MODEL AND CASES
 cases:
@@ -36,6 +36,12 @@ unit-%:
 
 latency:
 	$(MAKE) -f tests/latency/latency.mk BUILD=$(BUILD) THREADS=$(THREADS)
+
+# PROOFS
+# The elastic buffer's fetch rule, by induction over any inputs after reset.
+formal:
+	@mkdir -p $(BUILD)/formal
+	sby -f -d $(BUILD)/formal/str_elastic tests/unit/str_elastic/str_elastic_formal.sby
 
 # SIGN-OFF CHECKS OF THE SOURCES
 bench:

@@ -263,5 +263,14 @@ waiting (accepted and not yet consumed by a step). A pair that finds 128 waiting
 sticky ``overflow`` flag. Pairs are consumed in the order accepted. While ``hold`` is set no step is taken
 and the buffer fills. The read side must sustain one step in every cycle while pairs arrive in every cycle.
 
+The read side fetches one pair a cycle from the memories into a window of four places, counting the pair
+in flight. After RTL freeze we removed its fetch of two pairs in one cycle, together with the read address
+increment and the second arrival path that only it used, because that fetch can't occur. A write adds at
+most one pair a cycle to those waiting in the memories, and a second one can only build up in a cycle in
+which the window has no free place. From reset the window and the pair in flight therefore never hold more
+than four pairs, and they hold at least three whenever two or more pairs wait in the memories, which leaves
+room for one fetch. The unit test checks both rules in every cycle, and they are proved for any inputs by
+induction with ``sby -f -d build/str_elastic_formal tests/unit/str_elastic/str_elastic_formal.sby``.
+
 The tail of a stream stays in the pipeline until more pairs arrive. The expected symbols of a test case are
 therefore those whose on-time strobe came from an NCO step at least 24 steps before the last pair.

@@ -13,6 +13,7 @@ CHECKS = [
     ('model', ['model-check'], []),
     ('unit', ['unit'], []),
     ('latency', ['latency'], []),
+    ('elastic fetch proof', ['formal'], []),
     ('bench and coverage', ['bench'], []),
     ('carrier place', ['str_carrier-place'], []),
     ('carrier early', ['str_carrier-early'], ['carrier place']),

@@ -52,27 +52,26 @@ module str_elastic (
   logic [7:0] stored;            // written and not yet fetched
   logic [6:0] fetch_slot;
   logic [2:0] window_count;
-  logic [1:0] flight_count;
+  logic       flight_valid;      // pair read in the last cycle
   logic       flight_odd;
   logic [2:0] total;
   logic [2:0] space;
-  logic [1:0] issue;
+  logic       issue;
 
-  assign total = window_count + 3'(flight_count);
+  assign total = window_count + 3'(flight_valid);
   assign space = 3'(WINDOW) - total;
-  assign issue = (stored >= 8'd2 && space >= 3'd2) ? 2'd2 :
-                 (stored != 8'd0 && space != 3'd0) ? 2'd1 : 2'd0;
+  assign issue = (stored != 8'd0) && (space != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored       <= '0;
       fetch_slot   <= '0;
-      flight_count <= '0;
+      flight_valid <= 1'b0;
       flight_odd   <= 1'b0;
     end else begin
       stored       <= stored + 8'(write_valid) - 8'(issue);
       fetch_slot   <= fetch_slot + 7'(issue);
-      flight_count <= issue;
+      flight_valid <= issue;
       flight_odd   <= fetch_slot[0];
     end
   end
@@ -80,17 +79,15 @@ module str_elastic (
   // MEMORIES
   logic        read_even;
   logic        read_odd;
-  logic [5:0]  read_address_even;
-  logic [5:0]  read_address_odd;
+  logic [5:0]  read_address;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] read_data_even;   // 48 of 64 bits hold a pair
   logic [63:0] read_data_odd;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign read_even         = (issue == 2'd2) || (issue == 2'd1 && !fetch_slot[0]);
-  assign read_odd          = (issue == 2'd2) || (issue == 2'd1 && fetch_slot[0]);
-  assign read_address_even = fetch_slot[6:1] + 6'(fetch_slot[0]);
-  assign read_address_odd  = fetch_slot[6:1];
+  assign read_even    = issue && !fetch_slot[0];
+  assign read_odd     = issue && fetch_slot[0];
+  assign read_address = fetch_slot[6:1];
 
   str_ram_64x64 u_ram_even (
     .clk   (clk),
@@ -98,7 +95,7 @@ module str_elastic (
     .waddr (write_slot[6:1]),
     .wdata ({16'd0, write_data}),
     .ren   (read_even),
-    .raddr (read_address_even),
+    .raddr (read_address),
     .rdata (read_data_even)
   );
 
@@ -108,30 +105,26 @@ module str_elastic (
     .waddr (write_slot[6:1]),
     .wdata ({16'd0, write_data}),
     .ren   (read_odd),
-    .raddr (read_address_odd),
+    .raddr (read_address),
     .rdata (read_data_odd)
   );
 
   // WINDOW
-  // Pairs read in the last cycle join the window behind the pairs already held, oldest first.
+  // The pair read in the last cycle joins the window behind the pairs already held.
   logic [47:0] window [WINDOW];
-  logic [47:0] arrival_first;
-  logic [47:0] arrival_second;
+  logic [47:0] arrival;
   logic [47:0] candidate [WINDOW + 1];
   logic        take;
 
-  assign arrival_first  = flight_odd ? read_data_odd[47:0] : read_data_even[47:0];
-  assign arrival_second = flight_odd ? read_data_even[47:0] : read_data_odd[47:0];
-  assign take           = !hold && (total != 3'd0);
+  assign arrival = flight_odd ? read_data_odd[47:0] : read_data_even[47:0];
+  assign take    = !hold && (total != 3'd0);
 
   always_comb begin
     for (int index = 0; index <= WINDOW; index++) begin
       if (index < WINDOW && 3'(index) < window_count) begin
         candidate[index] = window[index];
-      end else if (3'(index) == window_count) begin
-        candidate[index] = arrival_first;
       end else begin
-        candidate[index] = arrival_second;
+        candidate[index] = arrival;
       end
     end
   end

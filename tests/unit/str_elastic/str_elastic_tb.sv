@@ -66,6 +66,20 @@ module str_elastic_tb;
     end
   end
 
+  // FETCH RULE
+  // The fetch reads one pair a cycle. It keeps up because two waiting pairs never meet room for two in the window.
+  int backlog_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (u_dut.total > 3'd4) fail($sformatf("window and flight hold %0d pairs", u_dut.total));
+      if (u_dut.stored >= 8'd2) begin
+        backlog_cycles++;
+        if (u_dut.space >= 3'd2) fail($sformatf("%0d pairs stored with room for %0d in the window", u_dut.stored, u_dut.space));
+      end
+    end
+  end
+
   // STIMULUS
   task automatic drive(input int cycles, input int valid_percent, input int hold_percent);
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -118,6 +132,7 @@ module str_elastic_tb;
 
     $display("steps %0d drops %0d", steps, drops);
     if (drops == 0) fail("overflow never exercised");
+    if (backlog_cycles == 0) fail("fetch rule never exercised with two pairs stored");
     if (errors == 0) $display("PASS str_elastic_tb");
     else $fatal(1, "FAIL str_elastic_tb: %0d errors", errors);
     $finish;
