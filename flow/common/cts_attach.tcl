@@ -47,6 +47,19 @@ proc flow_input_net {inst} {
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(FLOW_MACRO_CLOCK_BUFFER)]
+
+# SUPPLY STRAPS
+# An SRAM clock buffer draws more current than any other cell beside the macros. Placed at the end of a row,
+# it fed a 1 um run of rail and read 3.3 mV of static drop, so it stands over the nearest full-height M5
+# strap of the supply instead.
+set core_height [[$block getCoreArea] dy]
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < $core_height / 2} continue
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
 set sram_buffers {}
 foreach entry $::flow_sram_clock_pins {
     lassign $entry inst_name pin_name old_net
@@ -75,7 +88,11 @@ foreach entry $::flow_sram_clock_pins {
             if {[$buffer_pin isInputSignal]} { $buffer_pin connect $parent }
             if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
         }
-        $buffer setLocation $x $y
+        set strap_x $x
+        foreach strap $straps {
+            if {abs($strap - $x) < abs($strap_x - $x) || $strap_x == $x} { set strap_x $strap }
+        }
+        $buffer setLocation [expr {$strap_x - [$buffer_master getWidth] / 2}] $y
         $buffer setPlacementStatus PLACED
         dict set sram_buffers $inst_name $net
         puts [format "%s clocked by %s from %s, beside leaf %s" $inst_name [$buffer getName] [$parent getName] $best]
@@ -83,5 +100,5 @@ foreach entry $::flow_sram_clock_pins {
     $iterm connect [dict get $sram_buffers $inst_name]
 }
 
-# The new buffers stand on the macros' edges until they are legalized.
+# The new buffers are legalized next to their straps.
 detailed_placement
