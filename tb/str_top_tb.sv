@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module str_top_tb;
 
@@ -101,18 +101,36 @@ module str_top_tb;
   longint      watchdog_cycles = 100000;
   int          errors = 0;
   string       first_failure = "";
+  string       repeat_arguments = "";
+  logic [31:0] signature = 32'h6A09_E667;    // every beat, credit pulse and register answer of the run
   bit          started = 1'b0;        // the first core reset has ended
   bit          port_started = 1'b0;   // the first port reset has ended
 
   // CLOCK GENERATORS
-  initial begin : clock_generator
+  // The clk edges fall on whole picoseconds and the reg_clk edges half a picosecond off them, so no edge of
+  // one clock meets an edge of the other. Coincident edges would leave the order of the two domains to the
+  // simulator's scheduling, and a run could then differ from its repeat.
+  function automatic real period_setting();
     real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 0.709;
+    return period;
+  endfunction
+
+  function automatic int unsigned seed_setting();
+    int unsigned value;
+    if (!$value$plusargs("seed=%d", value)) value = 1;
+    return value;
+  endfunction
+
+  function automatic realtime register_clock_phase(int unsigned run_seed);
+    return 1.0 + ((run_seed * 37) % 8000) / 1000.0 + 0.0005;
+  endfunction
+
+  initial begin : clock_generator
     int  period_ps;
     realtime high_time;
     realtime low_time;
-    if (!$value$plusargs("period_ns=%f", period)) period = 0.709;
-    period_ns = period;
-    period_ps = $rtoi(period * 1000.0 + 0.5);
+    period_ps = $rtoi(period_setting() * 1000.0 + 0.5);
     high_time = (period_ps / 2) / 1000.0;
     low_time = (period_ps - period_ps / 2) / 1000.0;
     forever begin
@@ -122,11 +140,7 @@ module str_top_tb;
   end
 
   initial begin : register_clock_generator
-    int unsigned phase_seed;
-    realtime phase;
-    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
-    phase = 1.0 + ((phase_seed * 37) % 8000) / 1000.0;
-    #(phase);
+    #(register_clock_phase(seed_setting()));
     forever begin
       reg_clk = 1'b1;
       #5.0;
@@ -151,7 +165,8 @@ module str_top_tb;
   endfunction
 
   function automatic void finish_bench();
-    $display("SUMMARY %s: %0d cycles, %0d errors", test_name, cycle, errors);
+    $display("SUMMARY %s: %0d cycles, %0d errors, signature %08h", test_name, cycle, errors, signature);
+    if (errors != 0) $display("NOTE repeat with %s", repeat_arguments);
     if (errors == 0) $display("BENCH PASS");
     else $error("BENCH FAIL %s: %s (%0d errors)", test_name, first_failure, errors);
     $finish;
@@ -272,6 +287,7 @@ module str_top_tb;
   bit          credit_hold [4];
   int          occupied [4];
   int          outstanding [4];
+  int          uncredited [4];           // free slots for which no credit has been sent
   int          inject [4];
   longint      slot_free_at [4][SLOT_MAX];
   int          slot_head [4];
@@ -288,6 +304,14 @@ module str_top_tb;
   longint      quiet_from [4];
   int          beats_total [4];
   longint      credit_errors = 0;
+
+  // CREDIT CONSERVATION
+  // The link's share is counted at the ports alone: credits that it took, less beats that came back.
+  int          link_held [4];
+  bit          ready_last = 1'b0;        // dec_ready in the cycle of the pulses now on the port
+  int          drop_lane = -1;           // bad input: this decoder loses one credit pulse
+  longint      drop_after = 0;
+  bit          drop_done = 1'b0;
 
   // ARBITRATION CHECK
   bit          arbitration_on = 1'b0;
@@ -324,6 +348,8 @@ module str_top_tb;
       credit_hold[c] = 1'b0;
       occupied[c] = 0;
       outstanding[c] = 0;
+      uncredited[c] = 32;
+      link_held[c] = 0;
       inject[c] = 0;
       slot_head[c] = 0;
       slot_tail[c] = 0;
@@ -390,13 +416,17 @@ module str_top_tb;
   function automatic void take_beat(int lane, logic [127:0] data);
     int delay;
     longint free_time;
+    bit credited;
     beats_total[lane]++;
-    if (outstanding[lane] <= 0) begin
+    link_held[lane]--;
+    credited = outstanding[lane] > 0;
+    if (!credited) begin
       credit_errors++;
       fail($sformatf("beat for carrier %0d without a credit (dec_ready %0b)", lane, dec_ready));
     end
     else outstanding[lane]--;
     if (occupied[lane] < SLOT_MAX - 1) begin
+      if (!credited) uncredited[lane]--;
       decoder_random[lane] = xorshift(decoder_random[lane]);
       delay = free_min[lane];
       if (free_max[lane] > free_min[lane])
@@ -466,9 +496,30 @@ module str_top_tb;
     end
   endfunction
 
+  // Every credit of a decoder's slots is in one place while dec_ready is high: held by the link or spent
+  // on a beat still on its way, in a slot with its beat, or not yet sent for a free slot. A slot count
+  // lowered by a run shows as free slots below zero until the decoder's credits come back.
+  function automatic void check_conservation(int lane);
+    int total;
+    total = link_held[lane] + occupied[lane] + uncredited[lane];
+    if (total != slots[lane]) begin
+      fail($sformatf("credits of carrier %0d not conserved at cycle %0d: link %0d (counter and beats on their way), slots holding beats %0d, free slots without a credit %0d, together %0d against %0d slots",
+                     lane, cycle, link_held[lane], occupied[lane], uncredited[lane], total, slots[lane]));
+      finish_bench();
+    end
+  endfunction
+
+  function automatic logic [31:0] fold(logic [31:0] state, logic [31:0] value);
+    return xorshift(state ^ value) + 32'h9E37_79B9;
+  endfunction
+
   // BENCH CYCLE
   // Outputs are sampled and inputs driven at the falling edge, half a period away from every flop, so
-  // the bench sees exactly the values of the cycle in every simulator.
+  // the bench sees exactly the values of the cycle in every simulator. The steps of a run wait for
+  // cycle_end rather than for the edge itself, so that what they change is always seen in the next cycle
+  // and never raced against this block.
+  event cycle_end;
+
   always @(negedge clk) begin
     cycle = cycle + 1;
     if (cycle >= watchdog_cycles) begin
@@ -508,20 +559,38 @@ module str_top_tb;
       if ($isunknown({dec_valid, dec_ready}) || (dec_valid && $isunknown(dec_carrier)))
         fail("dec_valid, dec_ready or dec_carrier unknown");
 
+      // pulses of the cycle that ended, as the link takes them
+      for (int c = 0; c < 4; c++) begin
+        if (dec_ready !== 1'b1) link_held[c] = 0;
+        else if (ready_last && dec_credit[c] === 1'b1 && link_held[c] < 127) link_held[c]++;
+        if (dec_credit[c] === 1'b1) signature = fold(signature, {cycle[27:0], 2'(c), 2'b01});
+      end
+
       // credits taken back
       for (int c = 0; c < 4; c++)
-        if (dec_ready !== 1'b1) outstanding[c] = 0;
+        if (dec_ready !== 1'b1) begin
+          uncredited[c] += outstanding[c];
+          outstanding[c] = 0;
+        end
 
       if (arbitration_on) check_arbitration();
 
-      if (dec_valid === 1'b1) take_beat(int'(dec_carrier), dec_data);
+      if (dec_valid === 1'b1) begin
+        signature = fold(signature, {cycle[29:0], dec_carrier});
+        for (int i = 0; i < 4; i++) signature = fold(signature, dec_data[32 * i +: 32]);
+        take_beat(int'(dec_carrier), dec_data);
+      end
 
       // slots freed in order
       for (int c = 0; c < 4; c++)
         while (occupied[c] > 0 && !slot_hold[c] && slot_free_at[c][slot_head[c]] <= cycle) begin
           slot_head[c] = (slot_head[c] + 1) % SLOT_MAX;
           occupied[c]--;
+          uncredited[c]++;
         end
+
+      if (dec_ready === 1'b1)
+        for (int c = 0; c < 4; c++) check_conservation(c);
 
       // credit pulses of this cycle
       for (int c = 0; c < 4; c++) begin
@@ -531,11 +600,19 @@ module str_top_tb;
         end
         else if (dec_ready === 1'b1 && !credit_hold[c] && slots[c] - occupied[c] - outstanding[c] > 0) begin
           outstanding[c]++;
-          dec_credit[c] <= 1'b1;
+          uncredited[c]--;
+          // The bad input: the decoder books the credit but the pulse never reaches the port.
+          if (c == drop_lane && !drop_done && cycle >= drop_after) begin
+            drop_done = 1'b1;
+            $display("NOTE cycle %0d: credit pulse of carrier %0d dropped on purpose", cycle, c);
+            dec_credit[c] <= 1'b0;
+          end
+          else dec_credit[c] <= 1'b1;
         end
         else dec_credit[c] <= 1'b0;
       end
     end
+    ready_last = dec_ready === 1'b1;
 
     // sample pairs
     for (int c = 0; c < 4; c++) begin
@@ -553,6 +630,7 @@ module str_top_tb;
         chn_data[48 * c +: 48] <= {feed_random[c][27:12], feed_random[c]};
       end
     end
+    -> cycle_end;
   end
 
   // REGISTER PORT MONITOR
@@ -619,6 +697,7 @@ module str_top_tb;
     end
     rdata = reg_rdata;
     answer_cycle = cycle;
+    signature = fold(signature, rdata ^ cycle[31:0]);
     answer_in_reset = !reg_rst_n;
     reg_req <= 1'b0;
     waited = 0;
@@ -656,10 +735,11 @@ module str_top_tb;
 
   // STEPS
   task automatic wait_cycles(input int count);
-    repeat (count) @(negedge clk);
+    repeat (count) @(cycle_end);
   endtask
 
   task automatic set_decoder(input int lane, input int slot_count, input int low, input int high);
+    uncredited[lane] += slot_count - slots[lane];
     slots[lane] = slot_count;
     free_min[lane] = low;
     free_max[lane] = high;
@@ -718,7 +798,7 @@ module str_top_tb;
   endtask
 
   task automatic core_reset(input int length);
-    @(negedge clk);
+    @(cycle_end);
     rst_n <= 1'b0;
     reset_cycle = cycle;
     enable_mask = '0;
@@ -727,30 +807,32 @@ module str_top_tb;
       if (lane_mode[c] != MODE_IDLE) quiet_from[c] = cycle + QUIET;
       lane_mode[c] = MODE_IDLE;
     end
-    repeat (length) @(negedge clk);
+    repeat (length) @(cycle_end);
     rst_n <= 1'b1;
     for (int c = 0; c < 4; c++) beats_total[c] = 0;
   endtask
 
+  // The reset is driven like a flop output, so that a clock edge in the same instant still sees the value
+  // from before it.
   task automatic port_reset();
     reset_cycle = cycle;
-    reg_rst_n = 1'b0;
+    reg_rst_n <= 1'b0;
     #80.0;
     if (reg_ack !== 1'b0) fail("reg_ack not low at the end of a port reset");
-    reg_rst_n = 1'b1;
+    reg_rst_n <= 1'b1;
   endtask
 
   task automatic first_reset();
     fork
       begin
-        repeat (33) @(negedge clk);
+        repeat (33) @(cycle_end);
         rst_n <= 1'b1;
-        @(negedge clk);
+        @(cycle_end);
         started = 1'b1;
       end
       begin
         #80.0;
-        reg_rst_n = 1'b1;
+        reg_rst_n <= 1'b1;
         repeat (5) @(negedge reg_clk);
         port_started = 1'b1;
       end
@@ -761,7 +843,7 @@ module str_top_tb;
   task automatic wait_fed(input logic [3:0] mask);
     bit busy;
     do begin
-      @(negedge clk);
+      @(cycle_end);
       busy = 1'b0;
       for (int c = 0; c < 4; c++)
         if (mask[c] && feed_on[c] && fed[c] < feed_limit[c]) busy = 1'b1;
@@ -773,7 +855,7 @@ module str_top_tb;
     longint start;
     start = cycle;
     do begin
-      @(negedge clk);
+      @(cycle_end);
       busy = 1'b0;
       for (int c = 0; c < 4; c++)
         if (occupied[c] > 0 || slot_hold[c] || credit_hold[c] || slots[c] - outstanding[c] > 0) busy = 1'b1;
@@ -798,7 +880,7 @@ module str_top_tb;
     for (int c = 0; c < 4; c++) target[c] = 4 * (expected_by(c, fed[c]) / 4);
     start = cycle;
     do begin
-      @(negedge clk);
+      @(cycle_end);
       short = 1'b0;
       for (int c = 0; c < 4; c++)
         if (mask[c] && !prefix_lanes[c] && received[c] < target[c]) short = 1'b1;
@@ -1024,10 +1106,10 @@ module str_top_tb;
     mark_second = cycle + shortest - 300;
     mark_first = mark_second - 16000;
     check(mark_first - cycle > 7000, $sformatf("measuring window starts %0d cycles after the streams", mark_first - cycle));
-    while (cycle < mark_first) @(negedge clk);
+    while (cycle < mark_first) @(cycle_end);
     for (int c = 0; c < 4; c++) counted_first[c] = received[c];
     $display("FIGURE window_start_ns %.1f", $realtime);
-    while (cycle < mark_second) @(negedge clk);
+    while (cycle < mark_second) @(cycle_end);
     for (int c = 0; c < 4; c++) counted_second[c] = received[c];
     $display("FIGURE window_end_ns %.1f", $realtime);
 
@@ -1645,16 +1727,36 @@ module str_top_tb;
   endtask
 
   // MAIN
+  int start_kind;
+  int start_seed;
+
   initial begin : main
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed = seed_setting();
+    period_ns = period_setting();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    repeat_arguments = $sformatf("+test=%s +seed=%0d +period_ns=%0.4f", test_name, seed, period_ns);
+
+    // Random start values follow the simulator's own seed, which the bench cannot set. It prints what it
+    // can see of them, so that a run can be repeated with the same start.
+    if ($value$plusargs("verilator+rand+reset+%d", start_kind)) begin
+      if (!$value$plusargs("verilator+seed+%d", start_seed)) start_seed = 0;
+      repeat_arguments = {repeat_arguments, $sformatf(" +verilator+rand+reset+%0d +verilator+seed+%0d", start_kind, start_seed)};
+      if (start_kind == 2 && start_seed != int'(seed))
+        $display("NOTE start values drawn from seed %0d, not from the bench seed %0d", start_seed, seed);
+    end
+    if ($value$plusargs("drop_credit=%d", drop_lane)) begin
+      if (!$value$plusargs("drop_after=%d", drop_after)) drop_after = 1000;
+      repeat_arguments = {repeat_arguments, $sformatf(" +drop_credit=%0d +drop_after=%0d", drop_lane, drop_after)};
+    end
     for (int c = 0; c < 4; c++) begin
       feed_random[c] = 32'h9E37_79B9 * (c + 1) ^ seed;
       decoder_random[c] = 32'h85EB_CA6B * (c + 1) ^ (seed << 8);
       if (feed_random[c] == 0) feed_random[c] = 1;
       if (decoder_random[c] == 0) decoder_random[c] = 1;
     end
-    $display("NOTE run %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+    $display("NOTE run %s, seed %0d, clk period %.4f ns, first reg_clk edge at %.4f ns", test_name, seed, period_ns,
+             register_clock_phase(seed));
+    $display("NOTE repeat with %s", repeat_arguments);
     first_reset();
     case (test_name)
       "workload": run_workload();
