@@ -68,7 +68,14 @@ if {[info exists ::env(FLOW_TEST_PORTS)] && $::env(FLOW_TEST_PORTS) eq "free"} {
 # no hold check. The bound of one core clock period keeps the assertion within a cycle of every
 # synchronizer, the core clock being the faster domain that either reset enters.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] $clk_period
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# The shift mode times both resets as data of their clocks, since the synchronizer bypass takes them to every
+# flop. The layout flow, which reads this file with the test controls free, repairs their removal here.
+if {[info exists ::env(FLOW_TEST_PORTS)] && $::env(FLOW_TEST_PORTS) eq "free"} {
+    set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+    set_input_delay {*}$register_clock -min 0 [get_ports reg_rst_n]
+} else {
+    set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+}
 
 # CLOCK CROSSINGS
 # The register port crosses between the two asynchronous clocks only through synchronizers, with address,
