@@ -2,6 +2,7 @@ FLOW_MK := $(lastword $(MAKEFILE_LIST))
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build
+export FLOW_BUILD
 FLOW_THREADS ?= 4
 PYTHON ?= python3
 GATESYN ?= gatesyn
@@ -24,7 +25,7 @@ ifeq ($(FLOW_LEVEL),)
 
 # LEVEL TARGETS
 FLOW_LEVELS ?= $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-FLOW_STEPS := settings synth outline floorplan place cts grt route finish report report-cts report-final def picture views eqcheck check check-bad early clean
+FLOW_STEPS := settings synth outline floorplan place cts grt route eco finish report report-cts report-final def picture views eqcheck check check-bad early clean
 
 define level_targets
 .PHONY: $(addprefix $(1)-,$(FLOW_STEPS))
@@ -38,6 +39,9 @@ else
 # ONE LEVEL
 LEVEL_DIR := $(FLOW_BUILD)/$(FLOW_LEVEL)
 CONFIG := $(or $(FLOW_CONFIG),flow/$(FLOW_LEVEL)/config.mk)
+# A revision's configuration includes its base level's and names the routed database that its ECO starts from.
+FLOW_BASE_CONFIG := $(shell sed -n 's/^include *//p' $(CONFIG))
+FLOW_ECO_SOURCE := $(subst $$(FLOW_BUILD),$(FLOW_BUILD),$(shell sed -n 's/^export FLOW_ECO_SOURCE *[:?]*= *//p' $(CONFIG)))
 SETTINGS := $(LEVEL_DIR)/settings.env
 SYNTH_DIR := $(LEVEL_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(FLOW_LEVEL).v
@@ -66,9 +70,9 @@ endef
 SETTING_NAMES := DESIGN_NAME PLATFORM PLATFORM_DIR VERILOG_FILES VERILOG_INCLUDE_DIRS SYNTH_BLACKBOXES \
                  SDC_FILE LIB_FILES ADDITIONAL_LIBS TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL \
                  LAYER_PARASITICS_FILE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT TAP_CELL_NAME \
-                 MAX_ROUTING_LAYER MIN_ROUTING_LAYER \
+                 MAX_ROUTING_LAYER MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FASTROUTE_TCL RCX_RULES FILL_CELLS \
                  $(sort $(shell sed -n 's/^export \(\(FLOW\|SYNTH\)_[A-Z0-9_]*\).*/\1/p' $(CONFIG) \
-                   flow/$(FLOW_LEVEL)/config.mk))
+                   flow/$(FLOW_LEVEL)/config.mk $(FLOW_BASE_CONFIG)))
 
 $(SETTINGS): FORCE
 	@mkdir -p $(dir $@)
@@ -158,7 +162,30 @@ endef
 
 $(eval $(call later_stage,cts,3_place.odb,4_cts.odb,do-cts,4_cts))
 $(eval $(call later_stage,grt,4_cts.odb,5_1_grt.odb,do-grt,5_1_grt))
+ifeq ($(FLOW_ECO_SOURCE),)
 $(eval $(call later_stage,route,5_1_grt.odb,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,))
+else
+
+# ECO
+# A revision that starts from another layout's routed database takes it through the ECO script in place of
+# placement and routing, and then through the same finish.
+$(STAMPS)/eco: $(FLOW_ECO_SOURCE) $(SETTINGS) FORCE
+	@mkdir -p $(dir $@)
+	@$(IN_SETTINGS) cat $(FLOW_TOOL_SETTINGS) $(CONFIG) $(FLOW_ECO_SOURCE) $(SETTINGS) $$FLOW_SDC_FILES \
+	  flow/common/eco.tcl $$FLOW_SLOW_LIB_FILES $$FLOW_FAST_LIB_FILES | $(write_stamp)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco
+	@mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	@echo "eco of $(FLOW_LEVEL) from $(FLOW_ECO_SOURCE), log in $(LOGS)/eco.log"
+	@$(IN_SETTINGS) FLOW_ECO_RESULTS=$(RESULTS) FLOW_ECO_REPORTS=$(REPORTS) FLOW_ECO_REPORT=$(REPORTS)/eco.txt \
+	  /usr/bin/time -f 'elapsed %e s, %M kB' $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/common/eco.tcl \
+	  > $(LOGS)/eco.log 2>&1 || { tail -40 $(LOGS)/eco.log; exit 1; }
+	@cat $(REPORTS)/eco.txt
+	@grep -h "elapsed" $(LOGS)/eco.log | sed 's/^/  /'
+
+.PHONY: eco
+eco: $(RESULTS)/5_route.odb
+endif
 $(eval $(call later_stage,finish,5_route.odb,6_final.gds,do-finish do-gds,))
 
 # DEF OF EACH SAVED STAGE
