@@ -118,9 +118,9 @@ export SETUP_SLACK_MARGIN = 3
 # Repair may spend up to 10% of area on 1% of the period, since the block has room left in its rows.
 export FLOW_AREA_PER_PERIOD = 10
 # Repair may use SLVT anywhere. The SLVT cells with slack to spare then go back to LVT until SLVT is under
-# 22% of the cells, three points inside the cap of 25%.
+# 12% of the cells or as far as slack allows, which leaves room under the cap of 25% for later swaps.
 export FLOW_VT_TWIN = _ASAP7_75t_SL _ASAP7_75t_L
-export FLOW_VT_SHARE_AIM = 22
+export FLOW_VT_SHARE_AIM = 12
 export FLOW_VT_SLACK_FLOOR = $(SETUP_SLACK_MARGIN)
 
 # ROUTING AND FINISH
