@@ -27,14 +27,24 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 
+# PORT MARGIN OF THE LAYOUT FLOW
+# The budgets count from the mean clock arrival of both levels' registers. Flat timing takes that mean
+# from a partition register, which shares only the clock root with the link and sample registers, so a
+# port path earns up to 35 ps less pessimism removal there than against a top register. The layout flow
+# keeps that much more setup at these ports.
+set port_margin 0
+if {[info exists ::env(FLOW_TEST_PORTS)] && $::env(FLOW_TEST_PORTS) eq "free"} {
+    set port_margin 35
+}
+
 # CHANNELIZER SAMPLES
-set_input_delay {*}$core_clock -max 284 [get_ports {chn_valid[*] chn_data[*]}]
+set_input_delay {*}$core_clock -max [expr {284 + $port_margin}] [get_ports {chn_valid[*] chn_data[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {chn_valid[*] chn_data[*]}]
 
 # DECODER LINK
-set_input_delay {*}$core_clock -max 461 [get_ports {dec_credit[*]}]
+set_input_delay {*}$core_clock -max [expr {461 + $port_margin}] [get_ports {dec_credit[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {dec_credit[*]}]
-set_output_delay {*}$core_clock -max 461 [get_ports {dec_valid dec_carrier[*] dec_data[*] dec_ready}]
+set_output_delay {*}$core_clock -max [expr {461 + $port_margin}] [get_ports {dec_valid dec_carrier[*] dec_data[*] dec_ready}]
 set_output_delay {*}$core_clock -min 0 [get_ports {dec_valid dec_carrier[*] dec_data[*] dec_ready}]
 
 # REGISTER PORT
