@@ -188,6 +188,16 @@ eco: $(RESULTS)/5_route.odb
 endif
 $(eval $(call later_stage,finish,5_route.odb,6_final.gds,do-finish do-gds,))
 
+# A level that streams in a partition's GDS gets the shared cells drawn once, as in the partition.
+$(RESULTS)/6_final.gds.unique: $(RESULTS)/6_final.gds
+	@$(IN_SETTINGS) if [ -n "$$FLOW_PARTITION_GDS" ]; then \
+	  klayout -zz -rd gds=$< -rd partitions="$$FLOW_PARTITION_GDS" -r flow/common/gds_unique.py > $(LOGS)/gds_unique.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds_unique.log; exit 1; }; cat $(LOGS)/gds_unique.log; fi
+	@touch $@
+
+.PHONY: finish
+finish: $(RESULTS)/6_final.gds.unique
+
 # DEF OF EACH SAVED STAGE
 # Written by the stage that saved the database, three at a time.
 define write_defs
