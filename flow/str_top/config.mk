@@ -156,9 +156,16 @@ export FLOW_VT_SLACK_FLOOR = $(SETUP_SLACK_MARGIN)
 export PRE_GLOBAL_ROUTE_TCL = flow/str_top/grt_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/vt_recover.tcl
 
+# HOLD AT THE CREDIT INPUTS AFTER ROUTING
+export POST_DETAIL_ROUTE_TCL = flow/str_top/route_hold.tcl
+export FLOW_PORT_HOLD_PORTS = dec_credit*
+export FLOW_PORT_HOLD_TARGET = 3
+export FLOW_PORT_HOLD_CELL = BUFx2_ASAP7_75t_R
+
 # ROUTING AND FINISH
 # The partition's layout is streamed in with the top. The merge buffers have no layout of their own.
 export ADDITIONAL_GDS = $(CARRIER_GDS)
+export FLOW_PARTITION_GDS = $(CARRIER_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # HASHED INPUTS OF EACH STAGE
@@ -172,7 +179,7 @@ export FLOW_CTS_INPUTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/common/cts_detach.t
                          flow/common/cts_repair.tcl flow/common/vt_swap.tcl flow/common/vt_recover.tcl
 export FLOW_GRT_INPUTS = $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/common/vt_swap.tcl
 export FLOW_ROUTE_INPUTS = $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
-export FLOW_FINISH_INPUTS = $(PRE_FINAL_REPORT_TCL) $(CARRIER_GDS)
+export FLOW_FINISH_INPUTS = $(PRE_FINAL_REPORT_TCL) $(CARRIER_GDS) flow/common/gds_unique.py
 
 # EQUIVALENCE
 export FLOW_EQCHECK_CLOCKS = clk reg_clk

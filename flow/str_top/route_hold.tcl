@@ -1,0 +1,82 @@
+# HOLD AT THE DECODER CREDIT INPUTS
+# The credit inputs come out of routing 6 to 8 ps short of hold at FF, since the repair at global route
+# mends only ends that fail there (grt_repair.tcl) and routing then takes a few ps. Sign-off read -4.9 ps
+# on such a layout (run S8). On the routed layout each register behind a credit input gets delay cells at
+# its data pin until its hold slack here reaches the target. Only these pins change, so the route is
+# repaired incrementally.
+set block [ord::get_db_block]
+set target $::env(FLOW_PORT_HOLD_TARGET)
+set delay_master [[ord::get_db] findMaster $::env(FLOW_PORT_HOLD_CELL)]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+
+# The data pins of the registers that the credit inputs reach through logic.
+set pins {}
+set nets {}
+foreach bterm [$block getBTerms] {
+    if {[string match $::env(FLOW_PORT_HOLD_PORTS) [$bterm getName]]} { lappend nets [$bterm getNet] }
+}
+set seen {}
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} { lappend pins $iterm; continue }
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
+            }
+        }
+    }
+    set nets $next
+}
+
+global_route -start_incremental -allow_congestion
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+foreach iterm $pins {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    for {set count 0} {$count < 4} {incr count} {
+        set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
+        utl::info FLW 82 [format "%s: hold %.1f ps with %d delay cells" $name $slack $count]
+        if {$slack >= $target} break
+        lassign [$iterm getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell [$delay_master getName] -load_pins [list [sta::db_to_sta_pin $iterm]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name port_hold -net_name port_hold_net
+    }
+    utl::info FLW 80 [format "%s: hold %.1f ps after %d delay cells" $name \
+        [get_property [sta::db_to_sta_pin $iterm] slack_min] $count]
+}
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }
+}
+utl::info FLW 81 "[llength $added] delay cells added at the credit inputs"
+
+# Only the new cells move into legal sites.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+global_route -end_incremental
+detailed_route {*}$::all_args
