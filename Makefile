@@ -10,7 +10,7 @@ LEVELS := str_carrier str_top
 export FLOW_THREADS
 
 .PHONY: route-check route-check-bad all ci cases cases-check model-check unit latency formal bench early flow eqcheck floorplan-check \
-        picture doc-pictures signoff clean layout-metrics
+        picture doc-pictures doc-drop-maps signoff clean layout-metrics
 .DEFAULT_GOAL := all
 
 all: model-check unit latency formal bench flow eqcheck floorplan-check early sim-checks layout-metrics picture
@@ -91,6 +91,11 @@ doc-pictures: picture
 	for level in $(LEVELS); do \
 	  convert $(BUILD)/$$level/$$level.png -resize 600x -colors 64 doc/pictures/$$level.png || exit 1; \
 	done
+
+# Drop maps of the VDD rail from the last sign-off run of each level, against each level's share.
+doc-drop-maps:
+	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_carrier/ir/VDD.voltage.csv 0.7 0.5 1.0 doc/pictures/str_carrier_drop.png
+	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_top/ir/VDD.voltage.csv 0.7 2.5 2.0 doc/pictures/str_top_drop.png
 
 signoff: flow
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
