@@ -3,7 +3,9 @@
 
 PYTHON ?= /usr/bin/python3
 THREADS ?= 4
-FLOW_THREADS ?= $(THREADS)
+# The layout runs at a fixed thread count, at which its results repeat exactly: the signed-off layouts were
+# built at 6.
+FLOW_THREADS ?= 6
 BUILD := build
 LEVELS := str_carrier str_top
 

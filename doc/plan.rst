@@ -220,3 +220,59 @@ about 2 W/mm2 the top grid carries the whole block's current from the bumps. Eac
 counts 3 mW and each ``fakeregfile_128x64`` 4 mW.
 
 Signal routing is M1 to M6 in the partitions and up to M7 at the top. M8 and M9 carry only power.
+
+Power grid budget
+~~~~~~~~~~~~~~~~~
+
+At 0.7 V the 3% per rail is 21 mV, of which the partition takes 3.5 mV and the top 17.5 mV. Each partition
+draws about 111 mA (78 mW in the workload), 5.0 uA/um2 on average, and the whole block about 590 mA. The
+kit's sheet resistances are 1.27 ohm/sq on M1, 0.83 on M2, 0.46 on M5, 0.38 on M6 and 0.40 on M7 to M9.
+A V2 or V3 cut has 17.2 ohm, V4 and V5 11.8, V6 and V7 8.2, V8 6.3. We split each share over the segments
+that the current crosses and sized each segment from its width, pitch and via count. The estimates below
+are for the average current density, taken by hand. A local load above the average (a clock buffer, an
+SRAM, a dense cluster of flops) multiplies the local terms, so each level keeps about a third of its
+share in reserve.
+
+Partition, fed at its M6 pins (VDD, per rail):
+
+=====================  ===========================================  ==========  =========  ========
+segment                 geometry                                    resistance  estimate   budget
+=====================  ===========================================  ==========  =========  ========
+M1 and M2 rails         0.018 um each, tapped every 2.7 um          27.9 ohm/um 0.07 mV    0.3 mV
+M2 to M5 via stack      3, 2 and 2 cuts at each strap crossing      20.2 ohm    0.15 mV    0.5 mV
+M5 straps               0.12 um at 2.7 um, M6 crossings every 2.7   3.86 ohm/um 0.05 mV    0.3 mV
+M5 to M6 vias           2 cuts at each crossing, 36 uA each         5.9 ohm     0.21 mV    0.6 mV
+SRAM supply pins        M4 pins into 0.312 um M5 straps at 1.08 um  (local)     about 1.5  1.5 mV
+reserve                                                                                    0.3 mV
+=====================  ===========================================  ==========  =========  ========
+
+The first grid had M5 and M6 at 5.4 um, where the same four segments come to 1.8 mV at the average
+density, dominated by the M5 to M6 vias (0.86 mV). With local loads it read 0.571% (4 mV) in run S2. The
+SRAMs' current leaves their thin M4 pins at the pins' east end, so the macro grid's straps were widened
+from 0.12 to 0.312 um for three cuts on each pin, and the SRAM clock buffers, the largest single loads
+beside the macros, now stand over an M5 strap instead of at a row end.
+
+Top, fed at the bump points (VDD, per rail):
+
+=====================  ===========================================  ==========  =========  ========
+segment                 geometry                                    resistance  estimate   budget
+=====================  ===========================================  ==========  =========  ========
+bump feed, M9/M8 mesh   1.6 um at 5.56 um on each layer, three      1.39        2 mV       6 mV
+                        points a pad, 11 mA a bump                  ohm/sq
+M8 to M7 vias           arrays at each crossing                     small       0.2 mV     0.5 mV
+M7 over partitions      0.544 um at 2.7 um, M8 crossings every       0.74 ohm/um 0.04 mV    1 mV
+                        5.56 um
+M7 to M6 vias           arrays at each partition pin crossing       about 0.5   0.8 mV     1.5 mV
+                                                                    ohm
+partition M6 pins       0.288 um at 2.7 um, 36 pins a rail          1.32 ohm/um 2 mV       3 mV
+strips: M5 to M7        0.12, 0.288 and 0.544 um at 2.7 um          as above    1.5 mV     2.5 mV
+reserve                                                                                    3 mV
+=====================  ===========================================  ==========  =========  ========
+
+Sign-off feeds a partition's current into the middle of each of its supply pins, so the partition pins'
+segment carries 3.1 mA a pin over about 1 um of M6 to the nearest M7 straps. With 18 pins a rail and M7 at
+5.4 um that segment and the M7 straps above it read 17 mV over the partitions' middles, and the merge
+buffers, whose M4 pins met only two M5 straps each, read 18.7 mV. The grid now has 36 partition pins a
+rail, M7 at 2.7 um over the partitions, the top's own M5 to M7 at 2.7 um in the strips, and a macro grid
+of 0.312 um M5 straps over each merge buffer. The clock trunk keeps its M7 track between two straps above
+the partitions' clock pins. The figures that sign-off gives for both levels are in ``runs/``.
