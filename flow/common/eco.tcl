@@ -1,0 +1,201 @@
+# LIBRARIES AND CORNERS
+define_corners slow fast
+foreach lib $::env(FLOW_SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FLOW_FAST_LIB_FILES) { read_liberty -corner fast $lib }
+set_dont_use $::env(FLOW_DONT_USE)
+
+# DESIGN
+# The routed database of the layout that the ECO starts from, timed with the constraints of the revision.
+read_db $::env(FLOW_ECO_SOURCE)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+
+# PARASITICS
+# Both corners take the routed layout's extraction. The kit has one set of RC rules.
+define_process_corner -ext_model_index 0 X
+proc ::eco_extract {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(FLOW_ECO_RESULTS) $name.spef]
+    write_spef $spef
+    read_spef $spef
+}
+eco_extract eco_before
+
+proc ::eco_report {title} {
+    utl::info FLW 60 [format "%s: setup %.1f ps, hold %.1f ps, slew violations %d" $title \
+        [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+}
+eco_report "before the ECO"
+
+# STARTING POINT
+# Place, orientation and cell of every instance, to count what the ECO moves and changes.
+set before [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# HELD INSTANCES
+# The clock network, the macros and the port registers keep their cell and place. The port registers are
+# the registers next to the data ports. Reset and test controls reach every register and are left out.
+set held {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend held [$inst getName] }
+}
+set clock_cells {}
+set nets {}
+foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} { dict set nets [$net getName] $net }
+}
+while {[dict size $nets]} {
+    set next {}
+    dict for {name net} $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[dict exists $clock_cells [$inst getName]]} continue
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+            dict set clock_cells [$inst getName] 1
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                if {[string match ICG* [$master getName]] && [[$input getMTerm] getName] ne "CLK"} continue
+                dict set next [[$input getNet] getName] [$input getNet]
+            }
+        }
+    }
+    set nets $next
+}
+lappend held {*}[dict keys $clock_cells]
+# The walk goes from each data port through logic, forward from inputs and back from outputs, and stops at
+# registers and macros.
+proc ::eco_port_registers {direction nets} {
+    set found {}
+    set seen {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$direction eq "forward" && ![$iterm isInputSignal]} continue
+                if {$direction eq "back" && ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isSequential]} { dict set found [$inst getName] 1; continue }
+                if {[$master isBlock]} continue
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] eq "NULL" || [[$other getNet] isSpecial]} continue
+                    if {$direction eq "forward" && [$other isOutputSignal]} { lappend next [$other getNet] }
+                    if {$direction eq "back" && [$other isInputSignal]} { lappend next [$other getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+set inputs {}
+set outputs {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set skip 0
+    foreach pattern $::env(FLOW_ECO_CONTROL_PORTS) {
+        if {[string match $pattern [$bterm getName]]} { set skip 1 }
+    }
+    if {$skip} continue
+    if {[$bterm getIoType] eq "INPUT"} { lappend inputs $net } else { lappend outputs $net }
+}
+set port_registers [dict merge [eco_port_registers forward $inputs] [eco_port_registers back $outputs]]
+lappend held {*}[dict keys $port_registers]
+foreach name $held { [$block findInst $name] setDoNotTouch 1 }
+utl::info FLW 61 "held: [llength $held] instances ([dict size $clock_cells] clock cells, [dict size $port_registers] port registers)"
+
+# REPAIR
+# Fillers come out first, so that new and resized cells find room. Global routing is opened incrementally,
+# so that the repair sees routed wire on nets that it changes.
+remove_fillers
+global_route -start_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_design
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) \
+    -allow_setup_violations
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
+eco_report "after repair, global-route estimate"
+
+# PLACEMENT
+# Only new and resized cells may move. The rest are locked through legalization and released after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ni {PLACED}} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# ROUTING
+# Nets whose pins changed or moved lose their wires, and are routed again from the incremental global route.
+set changed_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] x y orient master
+        if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] eq [list $x $y $orient $master]} continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
+    }
+}
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(FLOW_ECO_REPORTS)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# RESULT
+eco_extract eco_after
+eco_report "after the ECO, routed"
+set moved 0
+set resized 0
+set swapped 0
+set added 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    if {![dict exists $before $name]} { incr added; continue }
+    lassign [dict get $before $name] x y orient master
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
+    set now [[$inst getMaster] getName]
+    if {$now eq $master} continue
+    regsub {_ASAP7_75t_[A-Z]+$} $now {} now_function
+    regsub {_ASAP7_75t_[A-Z]+$} $master {} old_function
+    if {$now_function eq $old_function} { incr swapped } else { incr resized }
+}
+set out [open $::env(FLOW_ECO_REPORT) w]
+puts $out [format "%-28s %d" "instances before" [dict size $before]]
+puts $out [format "%-28s %d" "instances moved" $moved]
+puts $out [format "%-28s %.3f" "moved share (%)" [expr {100.0 * $moved / [dict size $before]}]]
+puts $out [format "%-28s %d" "cells added" $added]
+puts $out [format "%-28s %d" "cells resized" $resized]
+puts $out [format "%-28s %d" "thresholds swapped" $swapped]
+puts $out [format "%-28s %d" "nets routed again" [dict size $changed_nets]]
+puts $out [format "%-28s %.1f" "setup wns (ps)" [sta::worst_slack -max]]
+puts $out [format "%-28s %.1f" "hold wns (ps)" [sta::worst_slack -min]]
+close $out
+write_db $::env(FLOW_ECO_RESULTS)/5_route.odb
+write_sdc $::env(FLOW_ECO_RESULTS)/5_route.sdc

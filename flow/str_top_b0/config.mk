@@ -1,0 +1,25 @@
+# REVISION B0 PARTITION
+# The top of B0 takes the B0 partition's views and layout.
+export CARRIER_VIEWS = $(FLOW_BUILD)/str_carrier_b0/views
+export CARRIER_LEF = $(abspath $(CARRIER_VIEWS)/str_carrier_b0.lef)
+export CARRIER_LIB = $(abspath $(CARRIER_VIEWS)/str_carrier_b0_slow.lib)
+export CARRIER_FAST_LIB = $(abspath $(CARRIER_VIEWS)/str_carrier_b0_fast.lib)
+export CARRIER_TYPICAL_LIB = $(abspath $(CARRIER_VIEWS)/str_carrier_b0_typical.lib)
+export CARRIER_GDS = $(abspath $(FLOW_BUILD)/str_carrier_b0/results/6_final.gds)
+
+include flow/str_top/config.mk
+
+# REVISION B0
+# A timing ECO on the routed A0 top, timed with B0's hold uncertainty and data-net transition limit.
+export SDC_FILE = constraints/str_top_func_b0.sdc
+export FLOW_SIGNOFF_SDC = constraints/str_top_func_b0.sdc
+export FLOW_SDC_PATH = $(SDC_FILE)
+export FLOW_SDC_FILES = constraints/str_top_func.sdc constraints/str_top_shift.sdc constraints/str_top_func_b0.sdc \
+                        constraints/str_top_shift_b0.sdc /opt/signoff/sdc.tcl
+
+# ECO
+export FLOW_ECO_SOURCE = $(FLOW_BUILD)/str_top/results/6_final.odb
+export FLOW_ECO_SDC = $(SDC_FILE)
+export FLOW_ECO_CONTROL_PORTS = rst_n reg_rst_n scan_en test_mode scan_in*
+export FLOW_ECO_HOLD_MARGIN = 3
+export FLOW_ECO_SETUP_MARGIN = 3

@@ -1,0 +1,96 @@
+include = "signoff/str_carrier.limits.toml"
+design = "designs/str_carrier.json"
+
+# The B0 netlist is A0's with the timing ECO on top, so equivalence compares it with A0's synthesis.
+[files]
+synth = "build/str_carrier/synth/str_carrier.v"
+def = "build/str_carrier_b0/results/6_final.def"
+gds = "build/str_carrier_b0/results/6_final.gds"
+
+# The locked limits bind hold uncertainty at 5 ps and max transition at 150 ps, and an entry here can't
+# tighten them, so the B0 SDCs alone carry the 10 ps and the 100 ps.
+[[mode]]
+name = "func"
+sdc = ["constraints/str_carrier_func_b0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/str_carrier_shift_b0.sdc"]
+
+# ECO BASE
+# Placement is not frozen because the ECO may move up to 2% of the instances. The SRAMs and port registers
+# are sinks of the frozen clock tree, which holds their clock connections but not their places.
+[frozen]
+start = "build/str_carrier/results/6_final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "outline"]
+
+[[goal]]
+figure = "moved_cells_pct"
+value = "100 * cells_moved / placed_cells"
+max = 2.0
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Simulated in the top's bench beside the partition
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in the scan flops and stitches the chains by location"
+
+# PORT BUDGETS
+# As in A0, from the top's floorplan (constraints/str_carrier.sdc)
+[[timing.port]]
+name = ["smp_*", "rst_n"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["enable", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["sym_*"]
+output_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata*"]
+output_ns = [0.0, 0.3]
+
+# Test controls, static in either mode and held by case analysis where the mode fixes them
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+input_ns = [0.0, 0.01]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.01]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.01]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
