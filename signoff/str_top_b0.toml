@@ -50,9 +50,9 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 # The B0 partition, with its own views
 [[macro]]
 name = "str_carrier"
-lef = "build/str_carrier_b0/views/str_carrier.lef"
+lef = "build/str_carrier_b0/views/str_carrier_b0.lef"
 gds = "build/str_carrier_b0/results/6_final.gds"
-lib = { slow = "build/str_carrier_b0/views/str_carrier_slow.lib", typical = "build/str_carrier_b0/views/str_carrier_typical.lib", fast = "build/str_carrier_b0/views/str_carrier_fast.lib" }
+lib = { slow = "build/str_carrier_b0/views/str_carrier_b0_slow.lib", typical = "build/str_carrier_b0/views/str_carrier_b0_typical.lib", fast = "build/str_carrier_b0/views/str_carrier_b0_fast.lib" }
 
 # CLOCK CROSSINGS
 [[crossing]]
