@@ -97,8 +97,9 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - At about 2 W/mm2 with one source point a bump, the top reads about 3.4% of drop.
      - high
      - Sources where the M9 straps cross each 16 um pad; 0.5% in a partition, 2.5% at the top.
-     - sign-off IR drop at both levels
-     - open: sign-off IR drop not run on a routed level yet
+     - sign-off IR drop at both levels, and ``make ir-sum`` over both
+     - passes (S7: 0.27% VDD, 0.31% VSS at the partition; S9: 2.24% VDD, 1.34% VSS at the top;
+       sum 2.51% and 1.65% against 3%)
    * - R12
      - The mu multiply needs two stages and register-set loop gains two more, which takes the timing loop
        past 20 cycles.
@@ -127,8 +128,9 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - The decoders' rule in the interface: after ``dec_ready`` rises, one credit per free slot, then one
        per slot as it is freed.
      - bench run ``credits`` (core reset with partly full decoder slots)
-     - passes (bench run ``credits``, also over 6,290 seeds and start states); a failure seen once in a
-       trial is not reproduced and stays open in the test plan
+     - passes (bench run ``credits``, with credit conservation checked in every cycle, 400 seeds in
+       Verilator and 300 in the simulator); a failure seen once in an earlier trial, whose seed was not
+       recorded, is not reproduced and stays open in the test plan
    * - S3
      - A register-port reset between the core's capture of a request and its write could change address
        and data under a live core, writing a mixed word.
@@ -136,7 +138,7 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
      - Address, write enable and data captured in ``reg_clk`` registers without reset when a request is
        accepted; the request is launched to the core after that capture.
      - sign-off crossings (qualified scheme); reset sweep over a register transfer
-     - passes (bench run ``port_sweep``); crossings check not yet run on a routed netlist
+     - passes (bench run ``port_sweep``; sign-off crossings on the routed netlists, S7 and S9)
    * - S4
      - The 227 ps decoder output budget was taken to include the clock insertion delay from the ``clk``
        pin.
@@ -145,4 +147,5 @@ the port registers. Findings S1 to S3 were fixed in the specification before the
        registers, so insertion delay is not part of them. The link registers stay at the east edge
        and are held within the skew window of that mean.
      - sign-off slack on the ``dec_`` ports and port-register skew
-     - open: port slack after the clock tree not measured yet
+     - holds as stated (S9: every port budget met at SS and FF in both modes, port registers within
+       the skew window; flat timing F6 met across both levels)

@@ -129,6 +129,10 @@ The partition's core is its synthesized cell area with scan, taps and macros at 
 The top's outline follows from four partitions stacked with their channels and the two strips, which gives
 1.45:1 against the planned 1.4:1.
 
+One change was made after freeze. The elastic buffer's fetch of two pairs in one cycle was proved
+unreachable and removed, with the read address increment and the second arrival path that only it used
+(``doc/datapath.rst``). The partition then synthesized to 92,168 cells, from 93,552.
+
 Floorplan
 ---------
 
@@ -177,11 +181,19 @@ both setup and hold, and hold repair at the top did not converge. The straight t
 The top's own registers have two trunks from the same root, north through the east strip and through the
 west strip, with a tap at each channel level, one for each clock gate and one for each band's merge
 buffers. The four partition pins are brought to one arrival, and each tap is then delayed until its
-registers' mean arrival equals that plus the partition's own insertion delay as its timing views give it.
+registers' mean arrival equals that plus the partition's own insertion delay as its timing views give it,
+and 35 ps more, since the partitions' registers sit that much after their views' shortest clock path.
+
+Flat timing counts the port budgets from the mean arrival of both levels' registers, whose nearest register
+is a partition register that shares only the clock root with the top's port registers. Against it a port
+path earns up to 35 ps less pessimism removal than in the top's own timing, so the layout flow keeps 35 ps
+more setup at the decoder link and sample ports. The credit inputs are then left with a narrow window
+between setup and hold, and they get their last hold by delay cells placed after routing.
 
 The partition's tree starts at its south-edge pin. Its SRAM clock pins are taken off the tree builder's
 macro tree, and each SRAM gets a clock buffer of its own fed from the level above the nearest leaf, so that
-it is clocked with its flops. At the top the merge SRAMs have taps of their own, 80 ps ahead of the
+it is clocked with its flops. The buffer stands over the nearest M5 supply strap, since at a row end beside
+the macros it read the partition's worst static drop. At the top the merge SRAMs have taps of their own, 80 ps ahead of the
 registers that write them, because their views ask 50 ps of hold on every input at every corner.
 
 Crossings between the clocks exist only in the register port: a four-phase request and acknowledge with

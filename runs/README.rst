@@ -116,5 +116,40 @@ Other runs:
   four credit inputs; IR drop 3.32% against 2.5%; equivalence failed for the unlisted scan ports and
   passed once listed (E1).
 
+Closure of A0 (``closure_a0.rst``):
+
+- S5 (layout of f98cfde with the M5 straps at 2.7 um, full ``signoff run`` of the partition): IR drop
+  0.546% VDD, 0.570% VSS, worst at the odd input SRAM; rtl and equiv failed, since the elastic buffer's RTL
+  had changed after that layout was built.
+- I1 (top of the S4 grid on S5's partition, ``signoff run --only ir``): 2.67% VDD at the merge buffers,
+  with no partition power, since the partition's run had not ended.
+- S6 (layout of 6f6709b, partition): every check passed up to gatesim but the pending row of the old IR
+  miss; IR 0.27% VDD, 0.31% VSS; stopped before mutants.
+- T2, T3 (top layouts of 6f6709b's partition, ``--only slack``): T2 failed removal in shift by 67.8 ps at
+  ``u_core_reset_sync``; T3, after 67fa1ed, passed every slack item (setup +19.2 ps, hold +4.5 ps).
+- F2 to F5 (``make flat-timing clock-skew`` on trial tops): F2 setup -13.1 ps at ``dec_ready``; F3 (4228efd)
+  setup +8.2 ps, hold -6.7 ps at FF on ``dec_credit``; F4 hold -7.7 ps; F5 hold +5.7 ps and setup -14.7 ps.
+- S8 (layout of 4228efd, full ``signoff run --record`` of the top, stopped after gatesim): hold -4.9 ps at
+  FF on the credit inputs, LVS failed on library cells drawn twice inside the partition; its IR figures had
+  no partition power and are not used.
+- S7 (layout of a384d86, full ``signoff run --record`` of the partition): SIGNOFF PASS, 28 checks passed;
+  setup +14.7 ps at SS, hold +5.3 ps at FF, IR drop 0.27% VDD and 0.31% VSS, clock latency 266.2 ps and
+  skew 28.7 ps, port skew 15.6 ps, power 78.6 mW with 0.53 mW of leakage at TT, 117,541 placed cells, SLVT
+  18.6% and hold buffers 2.06% (``make layout-metrics``).
+- S9 (layout of db48d49, full ``signoff run --record`` of the top): SIGNOFF PASS, 29 checks passed; setup
+  +19.1 ps at SS, hold +2.3 ps at FF, IR drop 2.24% VDD and 1.34% VSS with each partition at 78.6 mW,
+  clock latency 452.0 ps, LVS clean, DRC 0 judged markers, level check passed on S7; SLVT 12.5% and hold
+  buffers 5.40% (``make layout-metrics``), 415.6 mW in all with 1.06 mW of leakage at TT in its report.
+- F6 (layouts of S7 and S9, ``make flat-timing clock-skew ir-sum``): flat setup +8.2 ps at SS and hold
+  +3.1 ps at FF in both modes, every port register inside the window; IR sum 2.509% VDD, 1.647% VSS
+  (``make ir-sum`` on S7 and S9).
+- E2 (the B0 ECO stage on S7's layout, ``make str_carrier_b0-finish``): 17 of 120,182 instances moved
+  (0.014%), 1,359 cells added and 44 resized, no threshold swapped, setup +4.7 ps and hold +4.5 ps in the
+  flow's timing with B0's constraints, a clean route; the B0 sign-off has not run.
+- E3 (the B0 ECO stage on the top of S9 with E2's partition views, ``make str_top_b0-finish``): 121 of
+  21,343 instances moved (0.57%), 1,517 cells added and 298 resized, hold +6.3 ps in the flow's timing;
+  setup reads -11.4 ps there against the flow's 35 ps port margin, and the B0 sign-off has not run.
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
-routing and the first full sign-off of both levels).
+routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
+credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts).

@@ -3,32 +3,32 @@ str_carrier,bench_carrier_msym,1211.9
 str_carrier,bench_link_msym,4849.1
 str_carrier,bench_window_end_ns,22890.1
 str_carrier,bench_window_start_ns,11546.1
-str_carrier,cell_area_um2,14797.2
+str_carrier,cell_area_um2,14825.3
 str_carrier,core_area_um2,22259.3
 str_carrier,die_area_um2,22976.9
 str_carrier,excepted_endpoints,0
 str_carrier,exceptions,2
-str_carrier,hold_slack_ns,0.007712
+str_carrier,hold_slack_ns,0.005312
 str_carrier,period_ns,0.709
-str_carrier,power_mw,78.0204
-str_carrier,setup_slack_ns,0.017891
-str_carrier,synth_cells,93552
-str_carrier,timed_endpoints,38094
-str_carrier,wire_length_um,664923
+str_carrier,power_mw,78.5881
+str_carrier,setup_slack_ns,0.014741
+str_carrier,synth_cells,92168
+str_carrier,timed_endpoints,38090
+str_carrier,wire_length_um,663423
 str_top,bench_carrier_msym,1211.9
 str_top,bench_link_msym,4849.1
 str_top,bench_window_end_ns,22890.1
 str_top,bench_window_start_ns,11546.1
-str_top,cell_area_um2,1484.91
+str_top,cell_area_um2,1502.92
 str_top,core_area_um2,128050
 str_top,die_area_um2,131121
 str_top,excepted_endpoints,882
 str_top,exceptions,16
-str_top,hold_slack_ns,-0.002888
+str_top,hold_slack_ns,0.002279
 str_top,max_delays_ns,10.709
 str_top,period_ns,0.709
-str_top,power_mw,413.336
-str_top,setup_slack_ns,0.033621
-str_top,synth_cells,4934
+str_top,power_mw,415.613
+str_top,setup_slack_ns,0.019141
+str_top,synth_cells,4935
 str_top,timed_endpoints,10543
-str_top,wire_length_um,192323
+str_top,wire_length_um,194842

@@ -1,0 +1,572 @@
+Integration notes
+=================
+
+Herbertia-STR is handed over as one hard block, ``str_top``, built in ASAP7 for a 709 ps core clock. It
+holds the carrier partition ``str_carrier`` placed four times (``u_carrier0`` to ``u_carrier3``), the sample
+pipelines, the register port, the merge buffers with their eight 128x64 SRAMs, and the decoder link. The
+chip connects to the top alone. Its signal pins lie on the west, east and south edges, its supply enters
+through bumps onto its M9 mesh, and it uses every metal layer over its outline. The partition's figures are
+given as well, for flat timing and for checks that look inside the block.
+
+Revision A0 is signed off (runs S7, S9 and F6). Revision B0 is a timing ECO on the routed A0 layouts and is
+not signed off. Runs are named as in ``runs/README.rst``, and the last section gives the layout and command
+behind each one that these notes quote.
+
+Outline
+-------
+
+Both outlines are those of RTL freeze in the plan, and each level's sign-off configuration holds them as
+goals on die area, width and height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - core lower left (um)
+   * - ``str_top``
+     - 300.888 x 435.780
+     - 296.784 x 431.460
+     - (2.052, 2.160)
+   * - ``str_carrier``
+     - 237.708 x 96.660
+     - 235.548 x 94.500
+     - (1.080, 1.080)
+
+The partitions stack north to south in carrier order, every one R0, with the west strip to their west and
+the east strip to their east. Each carrier's two merge SRAMs stand level with its partition in one column
+about 8 um inside the east core edge, R0, with the link registers between that column and the edge.
+Positions below are read from the routed top of commit db48d49 (DEF SHA-256 ``cca8289a``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - carrier
+     - partition origin (um)
+     - merge SRAM origins, low and high (um)
+   * - 0
+     - (12.096, 336.960)
+     - (282.110, 349.920), (282.110, 386.640)
+   * - 1
+     - (12.096, 228.960)
+     - (282.110, 241.920), (282.110, 278.640)
+   * - 2
+     - (12.096, 120.960)
+     - (282.110, 133.920), (282.110, 170.640)
+   * - 3
+     - (12.096, 12.960)
+     - (282.110, 25.920), (282.110, 62.640)
+
+This leaves 11.34 um between partitions (run M2), a west strip of 10.04 um, an east strip of 49.03 um and a
+south channel of 10.80 um. Inside each partition the two 64x64 input SRAMs stand MY at (11.070, 19.152) and
+(11.070, 49.152), in the S7 layout (DEF SHA-256 ``f04fd4d5``).
+
+Signal pins
+-----------
+
+Every signal pin is a 0.084 x 0.024 um shape on the die edge, at a pitch of 0.096 um within its group. West
+and east pins are on M4, south pins on M5, and the north edge has none. Within a group the pins keep the
+order given, from south to north or from west to east, and every bus starts at its low bit. Centres are read
+from the routed top of commit db48d49 and from the partition abstract of the S7 layout (LEF SHA-256
+``bd815fa6``).
+
+Top (``str_top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order
+     - centres along the edge (um)
+   * - west
+     - M4
+     - carrier 0: ``chn_valid[0]``, ``chn_data[0]`` to ``chn_data[47]``
+     - y 392.268 to 396.876
+   * - west
+     - M4
+     - carrier 1: ``chn_valid[1]``, ``chn_data[48]`` to ``chn_data[95]``
+     - y 281.964 to 286.572
+   * - west
+     - M4
+     - carrier 2: ``chn_valid[2]``, ``chn_data[96]`` to ``chn_data[143]``
+     - y 180.012 to 184.620
+   * - west
+     - M4
+     - carrier 3: ``chn_valid[3]``, ``chn_data[144]`` to ``chn_data[191]``
+     - y 70.188 to 74.796
+   * - east
+     - M4
+     - ``dec_ready``, ``dec_credit[3:0]``, ``dec_valid``, ``dec_carrier[1:0]``, ``dec_data[127:0]``
+     - y 202.284 to 215.244
+   * - south
+     - M5
+     - ``scan_in[c]`` and ``scan_out[c]`` alternately for chains 0 to 63, then ``scan_en``,
+       ``test_mode``, ``rst_n``
+     - x 6.156 to 18.636
+   * - south
+     - M5
+     - ``clk``
+     - x 150.444
+   * - south
+     - M5
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``, then ``scan_in[c]`` and ``scan_out[c]`` for chains 64 to 71
+     - x 270.924 to 280.140
+
+Each carrier's sample group is centred on its partition's sample pins, and the decoder group lies in a
+region centred on the die's half height. The scan ports of the partition chains take the west half of the
+south edge, because those chains come down the west strip.
+
+Partition (``str_carrier``), in its own coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - centres along the edge (um)
+   * - west
+     - M4
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - y 6.732 to 91.020
+   * - west
+     - M4
+     - ``test_mode``, ``rst_n``, ``scan_en``
+     - y 32.844, 33.516, 42.924
+   * - west
+     - M4
+     - ``smp_data[47:0]``, ``smp_valid``
+     - y 55.980 to 64.044
+   * - east
+     - M4
+     - ``sym_valid``, ``sym_data[31:0]``, ``enable``, ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``,
+       ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
+     - y 13.644 to 78.156
+   * - south
+     - M5
+     - ``clk``
+     - x 117.900
+
+The B0 partition abstract that the flow wrote after the ECO (``build/str_carrier_b0/views``) is the same
+file byte for byte (``bd815fa6``), so B0 keeps every pin and the outline.
+
+Supply
+------
+
+The top has no supply pins on its edges. VDD and VSS enter through bumps directly above the block, on two
+square lattices of 50 um pitch with 16 um pads, the VSS lattice offset by 25 um both ways from the VDD
+lattice and the whole centred on the core (``flow/str_top/bumps.tcl``). On the RTL-freeze core this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - pads
+     - first pad centre (um)
+     - last pad centre (um)
+     - feed points
+   * - VDD
+     - 54 (6 columns x 9 rows)
+     - (12.944, 17.890)
+     - (262.944, 417.890)
+     - 162
+   * - VSS
+     - 48 (6 columns x 8 rows)
+     - (37.944, 42.890)
+     - (287.944, 392.890)
+     - 144
+
+Under every pad three M9 straps of its rail pass, and the points where they cross the pad's centre line are
+the feed points that sign-off's drop model takes as ideal sources. ``flow/str_top/power_sources.toml`` lists
+them, and the floorplan stage warns when that copy no longer matches the outline. The M8 and M9 mesh is 1.6
+um wide at 5.556 um (a ninth of the bump pitch) over the whole die, and M7 straps of 0.544 um at 2.7 um
+carry the current down to the partitions and the strips.
+
+Each partition has 36 supply pins a rail on M6, 0.288 um wide, running the core width (x 1.080 to 236.628)
+at 2.7 um. The top's M7 straps cross them and are joined at every crossing.
+
+Static IR drop
+--------------
+
+The 3% per rail is split between the levels, because their drops add. The partition takes 0.5% from its M6
+pins, and the top 2.5% from the bump feed points. Sign-off takes the feed points as ideal sources, so the
+drop in the bumps, the package and the board is not part of these figures. Both models take 3 mW for each
+64x64 and 4 mW for each 128x64 SRAM, and the top takes each partition at the 78.6 mW that run S7 gives for
+it at TT in the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - partition (S7), share 0.5%
+     - top (S9), share 2.5%
+     - both levels (F6), limit 3%
+   * - VDD
+     - 0.27%
+     - 2.24% (15.7 mV)
+     - 2.51%
+   * - VSS
+     - 0.31%
+     - 1.34%
+     - 1.65%
+
+The top's worst VDD drop lies over the middle of the partitions, where the model feeds each partition's
+current into its pins. The SRAM figures rest on a typical-only view and are estimates.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - supply
+     - blocked to the level above
+   * - ``str_carrier``
+     - M2 to M6 (M1 holds cell pins and rails)
+     - M1 and M2 rails, M5 and M6 straps at 2.7 um, M5 macro straps at 1.08 um, pins on M6
+     - M1 to M6 over the whole outline
+   * - ``str_top``
+     - M2 to M7, and only M7 over the partitions
+     - M1 and M2 rails, M5 to M7 straps at 2.7 um in the strips, M7 over the partitions, M8 and M9
+       mesh, M5 macro straps over the merge SRAMs
+     - M1 to M9 over the whole outline
+
+M8 and M9 carry no signal. The clock trunk to the partitions runs on M7 over them, in a track kept free
+between two supply straps above the partitions' clock pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge, layer, centre (um)
+     - ``func``
+     - ``shift``
+     - reaches
+   * - ``clk``
+     - south, M5, x 150.444
+     - 709 ps
+     - 10 ns
+     - partitions, sample pipelines, merge, link, core side of the register port, all 16 SRAMs
+   * - ``reg_clk``
+     - south, M5, x 270.924
+     - 10 ns
+     - 10 ns
+     - the port side of the register port
+
+The two clocks are asynchronous. Setup uncertainty is 21 ps and hold uncertainty 5 ps in A0, and every path
+carries 5% OCV, with 10% on the SRAM cells. The only crossings are in the register port, each bounded to one
+``clk`` period with no hold check.
+
+From ``clk`` a trunk runs straight north up the column of partition clock pins (x 129.996 in the top), with
+a buffer in every channel. The top's own registers hang on two trunks from the same root, through the east
+and the west strip, with taps in each partition's band for the free-running registers, for each clock gate
+and for the merge SRAMs. Their taps are delayed until the top's registers arrive, on average, 35 ps after
+the partitions' view insertion delay, since the partitions' registers sit that much later than their views'
+shortest clock path. The merge SRAMs are clocked 80 ps ahead of the registers that write them, because their
+views ask 50 ps of hold on every input.
+
+Recorded clock figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - corner
+     - run
+   * - partition register latency and skew
+     - 266.2 ps, 28.7 ps
+     - not stated in the record
+     - S7
+   * - partition register latency and skew on the previous grid
+     - 262.6 ps, 19.1 ps
+     - SS
+     - S2
+   * - top register latency, before the 35 ps offset
+     - 419 ps
+     - SS
+     - T1
+   * - mean ``clk`` arrival at the top's registers, min to max
+     - 452.6 ps (439.0 to 465.6) at SS, 263.3 ps (244.9 to 283.6) at FF
+     - SS and FF
+     - F6
+   * - mean ``clk`` arrival at all registers of both levels
+     - 457.0 ps at SS, 263.6 ps at FF
+     - SS and FF
+     - F6
+   * - partition port registers, furthest from their mean
+     - 15.6 ps
+     - not stated in the record
+     - S7
+   * - port registers of both levels, furthest from their mean
+     - 26.5 ps, window 35.5 ps
+     - SS and FF, both modes checked
+     - F6
+   * - ``reg_clk`` skew across its two clock gates
+     - 106 ps, window 500 ps
+     - not stated in the record
+     - F6
+
+Insertion delay at TT is not recorded. The F6 figures are from the layouts of S7 and S9.
+
+Where the budgets count from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port delay of either level is counted from the mean clock arrival of that clock's registers. The
+constraints place it against the register whose clock pin lies nearest that mean at every corner. Sign-off
+of the top takes the mean over the top's own registers, and flat timing (F6) over the registers of both
+levels. Each port register must lie within 5% of the period or 30 ps of the mean, whichever is larger, which
+is 35.5 ps for ``clk`` and 500 ps for ``reg_clk``.
+
+The chip must therefore clock the registers at the far end of each port at the block's mean register
+arrival, that is, its clock arrival at the ``clk`` pin plus the block's insertion delay at the same corner.
+F6 gives it as 457.0 ps at SS and 263.6 ps at FF over the registers of both levels.
+
+Port budgets
+------------
+
+The figures are the delays left to the chip outside the block, against the mean arrival above. Every input
+is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, min and max
+     - output delay, min and max
+     - modes
+   * - ``chn_valid``, ``chn_data``
+     - ``clk``
+     - 0, 284 ps
+     -
+     - ``func``
+   * - ``dec_credit``
+     - ``clk``
+     - 0, 461 ps
+     -
+     - ``func``
+   * - ``dec_valid``, ``dec_carrier``, ``dec_data``, ``dec_ready``
+     - ``clk``
+     -
+     - 0, 461 ps
+     - ``func``
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 0, 5 ns
+     -
+     - both
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     -
+     - 0, 5 ns
+     - both
+   * - every port, scan ports and resets included
+     - ``clk``, but ``reg_clk`` for the register port, ``reg_rst_n`` and chain 71
+     - 0, 5 ns
+     - 0, 5 ns
+     - ``shift``
+
+The decoder link's 461 ps leaves 227 ps after setup uncertainty for clock to output, wire and port buffer,
+so there is no logic between the link registers and the pins. In ``func`` the scan ports keep only a bound
+of one shift period and no hold check, and ``scan_en`` and ``test_mode`` are held at 0.
+
+The layout flow keeps 35 ps more setup than these budgets at the sample and decoder ports, because flat
+timing gets up to 35 ps less pessimism removal there than the top's own timing. This margin is internal and
+asks nothing of the chip.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - minimum length
+     - assertion
+     - release
+   * - ``rst_n``
+     - ``clk``
+     - 32 ``clk`` cycles
+     - asynchronous, bounded to 709 ps from the pin to every synchronizer
+     - through the block's own reset synchronizer
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 8 ``reg_clk`` cycles (80 ns)
+     - asynchronous, same bound
+     - through its synchronizer, and a second one into ``clk`` for the core side of the port
+
+Both resets are active low, and both clocks must run during either reset. What each reset does alone, and
+what the ports do during and right after it, is specified in ``doc/interface.rst`` (Resets). In
+``shift`` with ``test_mode`` at 1 each reset pin drives its flops directly past the synchronizer, so it is
+then timed as data of its clock with the 5 ns budget.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 709 ps, ``reg_clk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both at 10 ns
+
+Both controls are static within a mode. Full scan uses flops that shift from their inverted output, so a
+chain inverts its data at every flop, and a chain of odd length returns its input inverted. The flops of the
+reset synchronizers are the only ones outside the chains, and every clock gate takes ``scan_en`` on its scan
+enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - where
+   * - 16c to 16c + 14, carrier c
+     - ``clk``
+     - 589
+     - through the partition of carrier c
+   * - 16c + 15, carrier c
+     - ``clk``
+     - 580
+     - through the partition of carrier c
+   * - 64 to 70
+     - ``clk``
+     - 269
+     - the top's own registers
+   * - 71
+     - ``reg_clk``
+     - 83
+     - the top's ``reg_clk`` registers
+
+Lengths are taken from the chain listings (``results/scan_chains.tsv``) of the S7 partition layout and of
+the routed top of commit db48d49. Loading every chain takes 589 shift cycles. The scan shift simulation of
+both levels and of the whole block checks these lengths against the layouts (``tests/scan/README.rst``).
+
+Registers
+---------
+
+The register map, its access rules and the configuration bus to the partitions are specified in
+``doc/interface.rst`` (Register port, Top registers, Carrier registers). The map is the same in A0 and B0.
+
+Revisions
+---------
+
+B0 follows the reliability review of the B0 stepping. It is built as a timing ECO on A0's routed partition
+and top, with the clock tree, SRAMs and port registers frozen and at most 2% of the instances moved. Ports,
+pins, outline and logic are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - hold uncertainty, ``clk`` and ``reg_clk``
+     - 5 ps
+     - 10 ps
+   * - setup uncertainty
+     - 21 ps
+     - 21 ps
+   * - max transition, set on the design so that it binds the clock trees too
+     - 150 ps
+     - 100 ps
+   * - constraints
+     - ``constraints/str_*_func.sdc``, ``*_shift.sdc``
+     - ``constraints/str_*_b0.sdc``, which read A0's and change the two limits
+   * - sign-off configuration
+     - ``signoff/str_carrier.toml``, ``signoff/str_top.toml``
+     - ``signoff/str_carrier_b0.toml``, ``signoff/str_top_b0.toml``
+   * - layout
+     - full flow (S7, S9)
+     - ECO on the A0 databases (``flow/str_carrier_b0``, ``flow/str_top_b0``)
+   * - moved instances, limit 2%
+     -
+     - partition 17 of 120,182 (0.014%, E2), top 121 of 21,343 (0.57%, E3)
+   * - state
+     - signed off
+     - not signed off
+
+Before the ECO, A0's layouts were timed with B0's constraints (BP10, BP11). The partition had 7 data nets
+over 100 ps at SS (120.2 ps at worst) and no hold miss, and the top one hold miss at FF (-2.72 ps, on
+``reg_addr[0]``). After the ECO the flow's own timing reads setup +4.7 ps and hold +4.5 ps at the partition
+(E2), and hold +6.3 ps but setup -11.4 ps at the top (E3), the latter against the flow's 35 ps port margin.
+No B0 sign-off and no flat timing with B0's constraints have run.
+
+Open items
+----------
+
+- B0 is not signed off. Its sign-off, flat timing and clock checks have not run, and the top's setup after
+  the ECO reads -11.4 ps in the flow's timing (E3).
+- The window between setup and hold at the decoder credit inputs is narrow across the levels, with flat
+  hold +3.1 ps at FF and flat setup +8.2 ps at SS (F6). Those inputs get their last hold from delay cells
+  placed after routing, because the flow's timing before that step reads them several ps apart from
+  sign-off.
+- The ``reg_clk`` tree has 106 ps of skew across its two clock gates (F6), inside its 500 ps window.
+- The centroid is measured about the span's centre (tap 3.5) while the main tap resets at tap 4, which
+  holds the strobes about 0.03 symbol early in the model.
+- A failure of the testbench's credits run was seen once in an earlier trial. It has not been reproduced
+  and its cause is not known (``tb/README.rst``).
+- The elastic buffer's two-pair fetch was proved unreachable and removed after RTL freeze
+  (``doc/datapath.rst``).
+- Timing and drop through all 16 SRAMs rest on typical-only views with a 10% derate and are estimates.
+- Clock insertion delay at TT is not recorded; SS and FF are given by F6.
+
+Runs quoted
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - command
+   * - S2
+     - partition, commit ecf23a9
+     - ``signoff run signoff/str_carrier.toml --record``
+   * - S7
+     - partition, commit a384d86
+     - ``signoff run signoff/str_carrier.toml --record``
+   * - S9
+     - top, commit not yet recorded
+     - ``signoff run signoff/str_top.toml --record``
+   * - F6
+     - S7 and S9
+     - ``make flat-timing clock-skew ir-sum``
+   * - T1
+     - top, commit d403948
+     - ``signoff run signoff/str_top.toml --only slack,electrical,clocks``
+   * - M2
+     - both levels, commit c77d941
+     - ``make layout-metrics``
+   * - BP10, BP11
+     - S7 and S9 with B0's constraints
+     - ``signoff run PREVIEW.toml --only slack,electrical -j 1`` (``runs/b0_preview.rst``)
+   * - E2
+     - ECO on S7's partition
+     - ``make str_carrier_b0-finish``
+   * - E3
+     - ECO on S9's top with E2's views
+     - ``make str_top_b0-finish``
+   * - layout reads
+     - routed top of commit db48d49 (DEF ``cca8289a``), S7 partition (DEF ``f04fd4d5``, LEF ``bd815fa6``)
+     - pin, instance and chain positions read from the DEF, LEF and chain listings in ``build/``
