@@ -38,7 +38,7 @@ fetch was proved unreachable and removed after RTL freeze (`doc/datapath.rst`).
 
 Revision B0 (hold uncertainty 10 ps, data-net transition 100 ps) is in progress: its constraints, sign-off
 configurations and ECO stages exist, and the ECO has run on both A0 levels (E2, E3). The B0 partition
-passed every sign-off check but the record of its figures (S10, run without ``--record``); the B0 top is
+passed every sign-off check but the record of its figures (S10, run without `--record`); the B0 top is
 not signed off (`runs/b0_preview.rst`).
 
 | target | specification | measured | run |
