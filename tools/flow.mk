@@ -25,7 +25,7 @@ ifeq ($(FLOW_LEVEL),)
 
 # LEVEL TARGETS
 FLOW_LEVELS ?= $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-FLOW_STEPS := settings synth outline floorplan place cts grt route eco finish report report-cts report-final def picture views eqcheck check check-bad early clean
+FLOW_STEPS := settings synth outline floorplan place cts grt route eco finish report report-cts report-final def picture views handoff handoff-check-bad eqcheck check check-bad early clean
 
 define level_targets
 .PHONY: $(addprefix $(1)-,$(FLOW_STEPS))
@@ -295,6 +295,62 @@ $(VIEWS)/$(FLOW_LEVEL)_%.lib: $(FLOW_VIEW_STAGE)
 .PHONY: views
 views: $(VIEWS)/$(FLOW_LEVEL).lef $(patsubst %,$(VIEWS)/$(FLOW_LEVEL)_%.lib,slow typical fast)
 	@ls $(VIEWS)/*.lef $(VIEWS)/*.lib
+
+# HAND-OFF VIEWS
+# The level's layout, netlist, extraction, abstract and timing views, and standalone constraints of each mode
+# at each corner, each read back against its source. The kit has one set of extraction rules, so the
+# extraction stands for every corner.
+# A revision's level is named after its base with the revision as suffix, and so are its constraints.
+HANDOFF := $(FLOW_BUILD)/handoff/$(FLOW_LEVEL)
+HANDOFF_CORNERS := slow:SS typical:TT fast:FF
+HANDOFF_BASE := $(patsubst %_b0,%,$(FLOW_LEVEL))
+HANDOFF_SUFFIX := $(patsubst $(HANDOFF_BASE)%,%,$(FLOW_LEVEL))
+HANDOFF_MODES := $(foreach mode,func shift,$(mode):constraints/$(HANDOFF_BASE)_$(mode)$(HANDOFF_SUFFIX).sdc)
+HANDOFF_REVISION := $(if $(HANDOFF_SUFFIX),B0,A0)
+HANDOFF_SDC_RUN = $(IN_SETTINGS) eval libs=\"\$$FLOW_$$(echo $(1) | tr a-z A-Z)_LIB_FILES\" && \
+  env -u FLOW_TEST_PORTS FLOW_REVISION=$(HANDOFF_REVISION) FLOW_HANDOFF_STEP=$(2) FLOW_MODE=$(3) FLOW_CORNER_NAME=$(4) FLOW_LIBS="$$libs" \
+  FLOW_ODB=$(RESULTS)/6_final.odb FLOW_SPEF=$(RESULTS)/6_final.spef FLOW_SDC=$(5) FLOW_OUT=$(6) \
+  $(LAYPNR) -exit flow/common/handoff_sdc.tcl
+
+.PHONY: handoff
+handoff: views
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
+	@$(IN_SETTINGS) cp $(RESULTS)/6_final.gds $(HANDOFF)/$$DESIGN_NAME.gds && \
+	  cp $(RESULTS)/6_final.v $(HANDOFF)/$$DESIGN_NAME.v && \
+	  cp $(RESULTS)/6_final.odb $(HANDOFF)/$$DESIGN_NAME.odb && \
+	  cp $(VIEWS)/$(FLOW_LEVEL).lef $(HANDOFF)/$$DESIGN_NAME.lef && \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(VIEWS)/$(FLOW_LEVEL)_$${corner%%:*}.lib $(HANDOFF)/$${DESIGN_NAME}_$${corner##*:}.lib && \
+	    cp $(RESULTS)/6_final.spef $(HANDOFF)/$${DESIGN_NAME}_$${corner##*:}.spef || exit 1; \
+	  done
+	@$(IN_SETTINGS) if [ -n "$(FLOW_ECO_SOURCE)" ]; then \
+	  mkdir -p $(HANDOFF)/eco && cp flow/common/eco.tcl $(CONFIG) $(REPORTS)/eco.txt $(HANDOFF)/eco/; fi
+	@$(IN_SETTINGS) for entry in $(HANDOFF_MODES); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    out=$(HANDOFF)/sdc/$${DESIGN_NAME}_$${mode}_$${corner##*:}.sdc; log=$(HANDOFF)/logs/$${mode}_$${corner##*:}; \
+	    { $(call HANDOFF_SDC_RUN,$${corner%%:*},write,$$mode,$${corner##*:},$$sdc,$$out) > $$log.write.log 2>&1 \
+	      && $(call HANDOFF_SDC_RUN,$${corner%%:*},check,$$mode,$${corner##*:},$$sdc,$$out) > $$log.check.log 2>&1 \
+	      && grep -q '^PASSED' $$log.check.log; } || { tail -20 $$log.*.log; exit 1; }; \
+	    ! grep -n '^ *source\|reference_pin' $$out || { echo "$$out is not standalone"; exit 1; }; \
+	    echo "$$out: $$(grep 'port path endpoints compared' $$log.check.log)"; \
+	  done; \
+	done
+	@find $(HANDOFF) -name '*.slacks' -delete
+	@echo "hand-off views of $(FLOW_LEVEL) in $(HANDOFF)"
+
+# The read-back must fail on constraints whose port budget moved by a picosecond.
+.PHONY: handoff-check-bad
+handoff-check-bad: $(RESULTS)/6_final.odb
+	@mkdir -p $(HANDOFF)_bad
+	@$(IN_SETTINGS) entry=$(firstword $(HANDOFF_MODES)); mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  out=$(HANDOFF)_bad/$${mode}_SS.sdc; \
+	  $(call HANDOFF_SDC_RUN,slow,write,$$mode,SS,$$sdc,$$out) > $(HANDOFF)_bad/write.log 2>&1 || { tail $(HANDOFF)_bad/write.log; exit 1; }; \
+	  awk '!done && /^set_input_delay .* -max /{ $$2 = sprintf("%.4f", $$2 + 1); done = 1 } { print }' $$out > $$out.new && mv $$out.new $$out; \
+	  if $(call HANDOFF_SDC_RUN,slow,check,$$mode,SS,$$sdc,$$out) > $(HANDOFF)_bad/check.log 2>&1; then \
+	    echo "the read-back passed constraints with a changed budget"; exit 1; fi; \
+	  grep -q '^MISS' $(HANDOFF)_bad/check.log || { tail $(HANDOFF)_bad/check.log; exit 1; }; \
+	  grep '^MISS\|FAILED' $(HANDOFF)_bad/check.log; echo "the read-back fails on a changed budget, as it must"
 
 # FLOORPLAN AND SCAN CHECK
 check_on = $(IN_SETTINGS) FLOW_DEF=$(1) FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
