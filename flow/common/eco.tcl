@@ -126,7 +126,79 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) \
     -allow_setup_violations
+# A hold buffer can land far from the pin that it delays, where a weak cell then breaks the transition limit
+# (a 60 um wire after a merge buffer's output read 226 ps at SS on the top).
+if {[sta::max_slew_violation_count] > 0} {
+    repair_design
+}
+
 repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
+
+# HOLD AT LISTED PORTS
+# This session takes its reference register for the port budgets at both corners, and sign-off at one, so
+# that the two read hold at some inputs apart by more than the margin: the decoder credit inputs came out
+# 10 ps worse at sign-off than here (+8.4 ps here, -1.3 ps there). Their setup window is narrow, and delay
+# cells trade differently between FF and SS: from the RVT hold buffer on such a path, a BUFx2 took 32 ps
+# of setup for 12 ps of hold and two threshold steps on the cells before it 24 ps for 6, while the SLVT
+# HB4 took 9 ps for 9. So the delay cell nearest the register becomes the hold buffer, of any size and
+# threshold, that reaches the listed hold target here with the most setup slack. This comes after the
+# setup repair, which would undo it.
+if {[info exists ::env(FLOW_ECO_PORT_HOLD_PORTS)]} {
+    set choices {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[string match HB*xp67_ASAP7_75t_* [$master getName]]} { lappend choices $master }
+        }
+    }
+    set pins {}
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[string match $::env(FLOW_ECO_PORT_HOLD_PORTS) [$bterm getName]]} { lappend nets [$bterm getNet] }
+    }
+    set seen {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential]} { lappend pins $iterm; continue }
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    foreach iterm $pins {
+        set pin [sta::db_to_sta_pin $iterm]
+        set delay ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [string match HB* [[[$other getInst] getMaster] getName]]} {
+                set delay [$other getInst]
+            }
+        }
+        if {$delay eq ""} {
+            utl::warn FLW 63 "[get_full_name $pin]: no hold buffer drives it, left as it is"
+            continue
+        }
+        set best ""
+        foreach master $choices {
+            $delay swapMaster $master
+            set hold [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            set meets [expr {$hold >= $::env(FLOW_ECO_PORT_HOLD_TARGET)}]
+            set score [expr {$meets ? $setup : $hold - 1e6}]
+            if {$best eq "" || $score > [lindex $best 0]} { set best [list $score $master] }
+        }
+        $delay swapMaster [lindex $best 1]
+        $delay setDoNotTouch 1
+        utl::info FLW 62 [format "%s: %s as %s, hold %.1f ps, setup %.1f ps" [get_full_name $pin] [$delay getName] \
+            [[lindex $best 1] getName] [get_property $pin slack_min] [get_property $pin slack_max]]
+    }
+}
 eco_report "after repair, global-route estimate"
 
 # PLACEMENT
