@@ -47,12 +47,13 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# The B0 partition, with its own views
+# The B0 partition, with its own views and its own sign-off run
 [[macro]]
 name = "str_carrier"
 lef = "build/str_carrier_b0/views/str_carrier_b0.lef"
 gds = "build/str_carrier_b0/results/6_final.gds"
 lib = { slow = "build/str_carrier_b0/views/str_carrier_b0_slow.lib", typical = "build/str_carrier_b0/views/str_carrier_b0_typical.lib", fast = "build/str_carrier_b0/views/str_carrier_b0_fast.lib" }
+report = "build/signoff/str_carrier_b0/report.json"
 
 # CLOCK CROSSINGS
 [[crossing]]

@@ -12,22 +12,25 @@ CHECK_OUT ?= $(FLOW_BUILD)/level_checks
 SIGNOFF_OUT ?= $(FLOW_BUILD)/signoff
 
 # LEVELS
+# FLAT_REVISION=b0 takes revision B0's layouts, constraints and sign-off runs, and writes beside A0's.
 FLAT_TOP ?= str_top
 FLAT_PARTITION ?= str_carrier
 FLAT_INSTANCES ?= u_carrier0 u_carrier1 u_carrier2 u_carrier3
-FLAT_TOP_DIR ?= $(FLOW_BUILD)/$(FLAT_TOP)
-FLAT_PARTITION_DIR ?= $(FLOW_BUILD)/$(FLAT_PARTITION)
+FLAT_SUFFIX := $(if $(FLAT_REVISION),_$(FLAT_REVISION))
+FLAT_TOP_DIR ?= $(FLOW_BUILD)/$(FLAT_TOP)$(FLAT_SUFFIX)
+FLAT_PARTITION_DIR ?= $(FLOW_BUILD)/$(FLAT_PARTITION)$(FLAT_SUFFIX)
+CHECK_OUT := $(CHECK_OUT)$(FLAT_SUFFIX)
 
 # NETLISTS AND PARASITICS
 # By default the flow's final results. FLAT_FROM=signoff takes what the last sign-off run of each level
 # wrote, and each file can be named on its own too.
 ifeq ($(FLAT_FROM),signoff)
-FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_TOP)/layout/final.v
-FLAT_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)/layout/final.v
-FLAT_TOP_SPEF_slow ?= $(SIGNOFF_OUT)/$(FLAT_TOP)/parasitics/SS.spef
-FLAT_TOP_SPEF_fast ?= $(SIGNOFF_OUT)/$(FLAT_TOP)/parasitics/FF.spef
-FLAT_PARTITION_SPEF_slow ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)/parasitics/SS.spef
-FLAT_PARTITION_SPEF_fast ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)/parasitics/FF.spef
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_TOP)$(FLAT_SUFFIX)/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)$(FLAT_SUFFIX)/layout/final.v
+FLAT_TOP_SPEF_slow ?= $(SIGNOFF_OUT)/$(FLAT_TOP)$(FLAT_SUFFIX)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(SIGNOFF_OUT)/$(FLAT_TOP)$(FLAT_SUFFIX)/parasitics/FF.spef
+FLAT_PARTITION_SPEF_slow ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)$(FLAT_SUFFIX)/parasitics/SS.spef
+FLAT_PARTITION_SPEF_fast ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)$(FLAT_SUFFIX)/parasitics/FF.spef
 else
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/results/6_final.v
 FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_DIR)/results/6_final.v
@@ -42,9 +45,9 @@ endif
 # are left out, since its netlist stands in their place.
 settings_of = $(shell test -f $(1)/settings.env && set -a && . $(1)/settings.env && echo "$$$(2)")
 FLAT_LIBS_slow ?= $(call settings_of,$(FLAT_PARTITION_DIR),FLOW_SLOW_LIB_FILES) \
-                  $(filter-out %/$(FLAT_PARTITION)_slow.lib,$(call settings_of,$(FLAT_TOP_DIR),ADDITIONAL_LIBS))
+                  $(filter-out %/$(FLAT_PARTITION)$(FLAT_SUFFIX)_slow.lib,$(call settings_of,$(FLAT_TOP_DIR),ADDITIONAL_LIBS))
 FLAT_LIBS_fast ?= $(call settings_of,$(FLAT_PARTITION_DIR),FLOW_FAST_LIB_FILES) \
-                  $(filter-out %/$(FLAT_PARTITION)_slow.lib,$(call settings_of,$(FLAT_TOP_DIR),ADDITIONAL_LIBS))
+                  $(filter-out %/$(FLAT_PARTITION)$(FLAT_SUFFIX)_slow.lib,$(call settings_of,$(FLAT_TOP_DIR),ADDITIONAL_LIBS))
 FLAT_TYPICAL_ONLY ?= fakeregfile_64x64 fakeregfile_128x64
 
 # PORT REGISTER WINDOW
@@ -59,7 +62,7 @@ define flat_session
 	@env -u FLOW_TEST_PORTS FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) FLAT_INSTANCES="$(FLAT_INSTANCES)" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
 	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(3)) \
-	  FLAT_SDC=constraints/$(FLAT_TOP)_$(2).sdc FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(strip $(FLAT_LIBS_$(3)))" \
+	  FLAT_SDC=constraints/$(FLAT_TOP)_$(2)$(FLAT_SUFFIX).sdc FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(strip $(FLAT_LIBS_$(3)))" \
 	  FLAT_TYPICAL_ONLY="$(FLAT_TYPICAL_ONLY)" FLAT_OUT=$(CHECK_OUT)/flat/$(2)_$(3) FLAT_PATHS=$(FLAT_PATHS) \
 	  FLAT_PORT_SKEW_PCT=$(FLAT_PORT_SKEW_PCT) FLAT_PORT_SKEW_PS=$(FLAT_PORT_SKEW_PS) \
 	  $(CHECK_TIMER) -no_splash -threads $(CHECK_THREADS) -exit tests/flat/$(1).tcl \
@@ -110,8 +113,8 @@ flat-bad:
 	done
 
 # IR DROP OF BOTH LEVELS
-IR_PARTITION_REPORT ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)/report.json
-IR_TOP_REPORT ?= $(SIGNOFF_OUT)/$(FLAT_TOP)/report.json
+IR_PARTITION_REPORT ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)$(FLAT_SUFFIX)/report.json
+IR_TOP_REPORT ?= $(SIGNOFF_OUT)/$(FLAT_TOP)$(FLAT_SUFFIX)/report.json
 IR_LIMIT_PCT ?= 3
 
 ir-sum:
@@ -135,7 +138,44 @@ floorplan-routed: $(addsuffix -floorplan-routed,$(FLAT_PARTITION) $(FLAT_TOP))
 	  FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" $(OPENROAD) -no_splash -exit tests/floorplan/check.tcl \
 	  2>&1 | grep '^ok\|^MISS\|^  \|PASSED$$\|FAILED'; test $${PIPESTATUS[0]} -eq 0
 
+# FROZEN PLACEMENT OF THE ECO
+# Each level's B0 layout against A0's: macros, partitions and port registers keep their master, place and
+# orientation, and at most FROZEN_MOVED_PCT of A0's instances move.
+FROZEN_CONTROL_PORTS ?= rst_n reg_rst_n scan_en test_mode scan_in*
+FROZEN_MOVED_PCT ?= 2.0
+
+.PHONY: frozen-check frozen-check-bad
+
+frozen-check: $(addprefix frozen-check-,$(FLAT_PARTITION) $(FLAT_TOP))
+
+frozen-check-%:
+	@test -f $(FLOW_BUILD)/$*/settings.env || { echo "no layout settings in $(FLOW_BUILD)/$*"; exit 1; }
+	@set -a && . $(FLOW_BUILD)/$*/settings.env && set +a && \
+	  $(PYTHON) tests/layout/frozen_check.py --start $(FLOW_BUILD)/$*/results/6_final.def \
+	    --final $(FLOW_BUILD)/$*_b0/results/6_final.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	    --control-port $(foreach port,$(FROZEN_CONTROL_PORTS),'$(port)') --max-moved-pct $(FROZEN_MOVED_PCT)
+
+# The bad case moves the SRAM, resizes the input port register and moves 4 of its 12 instances. It must
+# pass against itself and fail with a miss for each change.
+FROZEN_BAD = tests/cases/frozen_bad
+FROZEN_BAD_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+                  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef)
+
+frozen-check-bad:
+	@mkdir -p $(CHECK_OUT)/frozen_bad
+	@$(PYTHON) tests/layout/frozen_check.py --start $(FROZEN_BAD)/start.def --final $(FROZEN_BAD)/start.def \
+	  --lef $(FROZEN_BAD_LEFS) --control-port rst_n > $(CHECK_OUT)/frozen_bad/same.log || \
+	  { cat $(CHECK_OUT)/frozen_bad/same.log; echo "the frozen check failed the bad case against itself"; exit 1; }
+	@$(PYTHON) tests/layout/frozen_check.py --start $(FROZEN_BAD)/start.def --final $(FROZEN_BAD)/final.def \
+	  --lef $(FROZEN_BAD_LEFS) --control-port rst_n > $(CHECK_OUT)/frozen_bad/final.log; status=$$?; \
+	  grep '^MISS\|^ERROR\|PASSED$$\|FAILED$$' $(CHECK_OUT)/frozen_bad/final.log; \
+	  if [ $$status -ne 1 ]; then echo "the frozen check did not fail on the bad case with a miss"; exit 1; fi; \
+	  for miss in 'macro u_ram:' 'port register in_reg ' 'moved share'; do \
+	    grep -q "^MISS $$miss" $(CHECK_OUT)/frozen_bad/final.log || { echo "no miss for $$miss"; exit 1; }; \
+	  done
+	@echo "the frozen check failed on the bad case, as it must"
+
 # ALL
 level-checks: flat-timing clock-skew ir-sum floorplan-routed
 
-level-checks-bad: flat-bad ir-sum-bad
+level-checks-bad: flat-bad ir-sum-bad frozen-check-bad
