@@ -8,14 +8,18 @@ THREADS ?= 4
 FLOW_THREADS ?= 6
 BUILD := build
 LEVELS := str_carrier str_top
+REVISIONS := a0 b0
 
 export FLOW_THREADS
 
-.PHONY: route-check route-check-bad all ci cases cases-check model-check unit latency formal bench early flow eqcheck floorplan-check \
+.PHONY: route-check route-check-bad all ci cases flow-b0 handoff cases-check model-check unit latency formal bench early flow eqcheck floorplan-check \
         picture doc-pictures doc-drop-maps signoff clean layout-metrics
 .DEFAULT_GOAL := all
+# The level steps of one layout must not run at once, so the targets here run one after another.
+.NOTPARALLEL:
 
-all: model-check unit latency formal bench flow eqcheck floorplan-check early sim-checks layout-metrics picture
+all: model-check unit latency formal bench flow flow-b0 eqcheck floorplan-check early sim-checks layout-metrics \
+     frozen-check picture handoff
 
 # MODEL AND CASES
 cases:
@@ -59,6 +63,22 @@ include tools/flow.mk
 
 flow: str_carrier-finish str_carrier-report-final str_carrier-views str_top-finish str_top-report-final
 
+# Revision B0: the timing ECO of each level on A0's routed database, the top with B0's partition.
+flow-b0: flow
+	$(MAKE) str_carrier_b0-finish str_carrier_b0-report-final str_carrier_b0-views str_top_b0-finish \
+	  str_top_b0-report-final
+
+# HAND-OFF VIEWS
+# Each level of each revision, with a checksum manifest of the whole set. The release run's manifest is
+# kept in runs/.
+HANDOFF_LEVELS := $(foreach level,$(LEVELS),$(level) $(level)_b0)
+
+handoff: flow flow-b0
+	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory $$level-handoff || exit 1; done
+	$(MAKE) --no-print-directory str_carrier-handoff-check-bad
+	cd $(BUILD)/handoff && find $(HANDOFF_LEVELS) -type f ! -path '*/logs/*' | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
+	@echo "$$(wc -l < $(BUILD)/handoff/MANIFEST.sha256) files in $(BUILD)/handoff/MANIFEST.sha256"
+
 # The router's DRC report and the routed timing at SS and FF, against what signoff/pending and the own
 # checks' tests/pending list.
 route-check: $(addprefix route-check-,$(LEVELS)) route-check-bad
@@ -99,8 +119,20 @@ doc-drop-maps:
 	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_carrier/ir/VDD.voltage.csv 0.7 0.5 1.0 doc/pictures/str_carrier_drop.png
 	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_top/ir/VDD.voltage.csv 0.7 2.5 2.0 doc/pictures/str_top_drop.png
 
-signoff: flow
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || exit 1; done
+# Both revisions, each partition ahead of its top and the two revisions side by side, each run's output in
+# $(BUILD)/signoff_LEVEL.log; then flat timing and the IR sum of each revision on what sign-off extracted.
+SIGNOFF_CORES ?= 7
+signoff_chain = for level in $(1); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1; status=$$?; \
+	  tail -1 $(BUILD)/signoff_$$level.log; test $$status -eq 0 || exit 1; \
+	done
+
+signoff: flow flow-b0
+	( $(call signoff_chain,$(LEVELS)) ) & a0=$$!; \
+	( $(call signoff_chain,$(addsuffix _b0,$(LEVELS))) ) & b0=$$!; \
+	wait $$a0; a0_status=$$?; wait $$b0; b0_status=$$?; test $$a0_status -eq 0 -a $$b0_status -eq 0
+	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff
+	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=b0
 
 # CONTINUOUS INTEGRATION
 ci:
