@@ -15,6 +15,23 @@ str_carrier,setup_slack_ns,0.014741
 str_carrier,synth_cells,92168
 str_carrier,timed_endpoints,38090
 str_carrier,wire_length_um,663423
+str_carrier_b0,bench_carrier_msym,1211.9
+str_carrier_b0,bench_link_msym,4849.1
+str_carrier_b0,bench_window_end_ns,22890.1
+str_carrier_b0,bench_window_start_ns,11546.1
+str_carrier_b0,cell_area_um2,14925.2
+str_carrier_b0,core_area_um2,22259.3
+str_carrier_b0,die_area_um2,22976.9
+str_carrier_b0,excepted_endpoints,0
+str_carrier_b0,exceptions,2
+str_carrier_b0,hold_slack_ns,0.004227
+str_carrier_b0,moved_cells_pct,0.0142977
+str_carrier_b0,period_ns,0.709
+str_carrier_b0,power_mw,78.8342
+str_carrier_b0,setup_slack_ns,0.012885
+str_carrier_b0,synth_cells,92168
+str_carrier_b0,timed_endpoints,38090
+str_carrier_b0,wire_length_um,664680
 str_top,bench_carrier_msym,1211.9
 str_top,bench_link_msym,4849.1
 str_top,bench_window_end_ns,22890.1
