@@ -119,30 +119,102 @@ utl::info FLW 61 "held: [llength $held] instances ([dict size $clock_cells] cloc
 
 # REPAIR
 # Fillers come out first, so that new and resized cells find room. Global routing is opened incrementally,
-# so that the repair sees routed wire on nets that it changes.
+# so that the routing stage sees the nets that the repair changes.
 remove_fillers
 global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
-repair_design
-repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) \
-    -allow_setup_violations
-# A hold buffer can land far from the pin that it delays, where a weak cell then breaks the transition limit
-# (a 60 um wire after a merge buffer's output read 226 ps at SS on the top).
-if {[sta::max_slew_violation_count] > 0} {
-    repair_design
-}
 
-repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
+if {![info exists ::env(FLOW_ECO_HOLD_TARGETED)]} {
+    # The repair sees routed wire as global routing estimates it.
+    estimate_parasitics -global_routing
+    repair_design
+    repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) \
+        -allow_setup_violations
+    # A hold buffer can land far from the pin that it delays, where a weak cell then breaks the transition
+    # limit (a 60 um wire after a merge buffer's output read 226 ps at SS on the top).
+    if {[sta::max_slew_violation_count] > 0} {
+        repair_design
+    }
+    repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
+} else {
+    # TARGETED HOLD REPAIR
+    # On the top, the repair above added about 1,400 hold buffers, 10.4% of the top's cell area, where the
+    # extracted layout had 9 endpoints under the margin: it buffers far more pins than fail. The top has no
+    # transition miss at 100 ps and meets setup as A0 does, so it stays on its extraction, and each endpoint
+    # under the margin is mended on its own. A hold buffer already on its path steps to the next slower one
+    # (HB1xp67 to HB4xp67, 0.015 um2 for about 9 ps at FF); where none is left to step, an HB1xp67 goes in
+    # at the endpoint and steps up the same way, while setup through it keeps its margin.
+    repair_design
+    set sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+    proc ::eco_step_up {inst pin} {
+        upvar sizes sizes
+        if {![regexp {^(HB[1-4]xp67)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> size vt]} { return 0 }
+        set index [lsearch $sizes $size]
+        if {$index == [llength $sizes] - 1} { return 0 }
+        set previous [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index+1]_ASAP7_75t_$vt]
+        if {[get_property $pin slack_max] < $::env(FLOW_ECO_SETUP_MARGIN)} {
+            $inst swapMaster $previous
+            return 0
+        }
+        return 1
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set stepped 0
+    set added 0
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin slack_min] >= $::env(FLOW_ECO_HOLD_MARGIN)} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        # Hold buffers on the path, nearest first
+        set path {}
+        set net [$iterm getNet]
+        while {$net ne "NULL" && [llength $path] < 8} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {$driver eq "" || ![string match HB* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} break
+            lappend path $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        foreach inst $path {
+            while {[get_property $pin slack_min] < $::env(FLOW_ECO_HOLD_MARGIN) && [::eco_step_up $inst $pin]} {
+                incr stepped
+            }
+        }
+        # The register may be held, which would refuse a cell on its data net. It keeps its cell and place.
+        set register [$iterm getInst]
+        set held [$register isDoNotTouch]
+        $register setDoNotTouch 0
+        for {set count 0} {$count < 4 && [get_property $pin slack_min] < $::env(FLOW_ECO_HOLD_MARGIN)} {incr count} {
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name hold -net_name hold_net
+            incr added
+            set inst ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} { set inst [$other getInst] }
+            }
+            while {[get_property $pin slack_min] < $::env(FLOW_ECO_HOLD_MARGIN) && [::eco_step_up $inst $pin]} {
+                incr stepped
+            }
+        }
+        $register setDoNotTouch $held
+        utl::info FLW 64 [format "%s: hold %.1f ps, setup %.1f ps" [get_full_name $pin] \
+            [get_property $pin slack_min] [get_property $pin slack_max]]
+    }
+    utl::info FLW 65 "targeted hold repair: $added hold buffers added, $stepped size steps"
+}
 
 # HOLD AT LISTED PORTS
 # This session takes its reference register for the port budgets at both corners, and sign-off at one, so
 # that the two read hold at some inputs apart by more than the margin: the decoder credit inputs came out
 # 10 ps worse at sign-off than here (+8.4 ps here, -1.3 ps there). Their setup window is narrow, and delay
 # cells trade differently between FF and SS: from the RVT hold buffer on such a path, a BUFx2 took 32 ps
-# of setup for 12 ps of hold and two threshold steps on the cells before it 24 ps for 6, while the SLVT
-# HB4 took 9 ps for 9. So the delay cell nearest the register becomes the hold buffer, of any size and
-# threshold, that reaches the listed hold target here with the most setup slack. This comes after the
-# setup repair, which would undo it.
+# of setup for 12 ps of hold and threshold steps on the cells before it 24 ps for 6, while the SLVT HB4
+# took 9 ps for 9. So the delay cell nearest the register (A0's BUFx2 from flow/str_top/route_hold.tcl)
+# becomes the hold buffer, of any size and threshold, that reaches the listed hold target here with the
+# most setup slack. This comes after any setup repair, which would undo it.
 if {[info exists ::env(FLOW_ECO_PORT_HOLD_PORTS)]} {
     set choices {}
     foreach library [[ord::get_db] getLibs] {
@@ -176,12 +248,12 @@ if {[info exists ::env(FLOW_ECO_PORT_HOLD_PORTS)]} {
         set pin [sta::db_to_sta_pin $iterm]
         set delay ""
         foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal] && [string match HB* [[[$other getInst] getMaster] getName]]} {
+            if {[$other isOutputSignal] && [regexp {^(HB|BUF)} [[[$other getInst] getMaster] getName]]} {
                 set delay [$other getInst]
             }
         }
         if {$delay eq ""} {
-            utl::warn FLW 63 "[get_full_name $pin]: no hold buffer drives it, left as it is"
+            utl::warn FLW 63 "[get_full_name $pin]: no buffer drives it, left as it is"
             continue
         }
         set best ""

@@ -24,6 +24,9 @@ export FLOW_ECO_CONTROL_PORTS = rst_n reg_rst_n scan_en test_mode scan_in*
 export FLOW_ECO_HOLD_MARGIN = 3
 export FLOW_ECO_SETUP_MARGIN = 3
 
+# Hold is mended endpoint by endpoint on the extracted layout (flow/common/eco.tcl)
+export FLOW_ECO_HOLD_TARGETED = 1
+
 # The decoder credit inputs read about 10 ps worse at sign-off than in the ECO's own timing (flow/common/eco.tcl)
 export FLOW_ECO_PORT_HOLD_PORTS = dec_credit*
 export FLOW_ECO_PORT_HOLD_TARGET = 13
