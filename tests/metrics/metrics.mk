@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export METRIC_SLVT_LIMIT = 25
 export METRIC_SLVT_CELLS = *_ASAP7_75t_SL
 export METRIC_HOLD_LIMIT = 7
-export METRIC_HOLD_NAMES = ^hold[0-9]+$$
+export METRIC_HOLD_NAMES = ^(port_)?hold[0-9]+$$
 export METRIC_UTILIZATION = 62
 export METRIC_UTILIZATION_TOLERANCE = 1.5
 export METRIC_CHANNEL_LIMIT = 12
@@ -29,6 +29,8 @@ metrics-str_top: str_top-slvt str_top-hold str_top-channels
 STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 5_3_fillcell 6_final
 LEVEL_DIR_str_carrier ?= $(FLOW_BUILD)/str_carrier
 LEVEL_DIR_str_top ?= $(FLOW_BUILD)/str_top
+LEVEL_DIR_str_carrier_b0 ?= $(FLOW_BUILD)/str_carrier_b0
+LEVEL_DIR_str_top_b0 ?= $(FLOW_BUILD)/str_top_b0
 latest_def = $(lastword $(wildcard $(STAGES:%=$(LEVEL_DIR_$(1))/results/%.def)))
 
 # The script $(1) on the DEF $(2) of level $(3), with the LEFs of that level's flow.
@@ -43,12 +45,14 @@ endef
 
 SHELL := /bin/bash
 
-.PHONY: str_carrier-slvt str_top-slvt str_carrier-hold str_top-hold str_carrier-utilization str_top-channels
+METRIC_LEVELS := str_carrier str_top str_carrier_b0 str_top_b0
 
-str_carrier-slvt str_top-slvt: %-slvt:
+.PHONY: $(addsuffix -slvt,$(METRIC_LEVELS)) $(addsuffix -hold,$(METRIC_LEVELS)) str_carrier-utilization str_top-channels
+
+$(addsuffix -slvt,$(METRIC_LEVELS)): %-slvt:
 	$(call measure,slvt_share,$(call latest_def,$*),$*)
 
-str_carrier-hold str_top-hold: %-hold:
+$(addsuffix -hold,$(METRIC_LEVELS)): %-hold:
 	$(call measure,hold_buffers,$(call latest_def,$*),$*)
 
 str_carrier-utilization:
