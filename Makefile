@@ -12,14 +12,14 @@ REVISIONS := a0 b0
 
 export FLOW_THREADS
 
-.PHONY: route-check route-check-bad all ci cases flow-b0 handoff cases-check model-check unit latency formal bench early flow eqcheck floorplan-check \
+.PHONY: route-check route-check-bad all ci cases flow-b0 handoff layout-metrics-b0 cases-check model-check unit latency formal bench early flow eqcheck floorplan-check \
         picture doc-pictures doc-drop-maps signoff clean layout-metrics
 .DEFAULT_GOAL := all
 # The level steps of one layout must not run at once, so the targets here run one after another.
 .NOTPARALLEL:
 
 all: model-check unit latency formal bench flow flow-b0 eqcheck floorplan-check early sim-checks layout-metrics \
-     frozen-check picture handoff
+     frozen-check layout-metrics-b0 picture handoff
 
 # MODEL AND CASES
 cases:
@@ -99,6 +99,8 @@ include tests/metrics/metrics.mk
 include tests/checks.mk
 
 layout-metrics: str_carrier-slvt str_carrier-hold str_carrier-utilization str_top-slvt str_top-hold str_top-channels
+
+layout-metrics-b0: str_carrier_b0-slvt str_carrier_b0-hold str_top_b0-slvt str_top_b0-hold
 
 eqcheck: $(addsuffix -eqcheck,$(LEVELS))
 

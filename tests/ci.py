@@ -39,7 +39,8 @@ CHECKS = [
     ('b0 carrier eco', ['str_carrier_b0-finish', 'str_carrier_b0-report-final', 'str_carrier_b0-views'],
      ['carrier route']),
     ('b0 top eco', ['str_top_b0-finish', 'str_top_b0-report-final'], ['b0 carrier eco', 'top route']),
-    ('b0 frozen placement', ['frozen-check'], ['b0 carrier eco', 'b0 top eco']),
+    ('b0 frozen placement and metrics', ['frozen-check', 'layout-metrics-b0'],
+     ['b0 carrier eco', 'b0 top eco']),
     ('b0 flat timing', ['flat-timing', 'clock-skew', 'FLAT_REVISION=b0'], ['b0 carrier eco', 'b0 top eco']),
     ('hand-off views', ['handoff'], ['b0 carrier eco', 'b0 top eco']),
 ]
