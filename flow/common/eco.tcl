@@ -206,6 +206,25 @@ if {![info exists ::env(FLOW_ECO_HOLD_TARGETED)]} {
     utl::info FLW 65 "targeted hold repair: $added hold buffers added, $stepped size steps"
 }
 
+# DELAY AT LISTED OUTPUTS
+# The functional constraints put no hold check on the scan outputs, and the shift mode counts theirs from
+# each chain's clock with no delay. Flat timing counts it from the mean clock arrival of both levels,
+# which left the top's own chain ends a few ps from failing at FF once hold uncertainty rose to 10 ps
+# (scan_out[67] at -0.68 ps). These outputs have the whole shift period for setup, so each gets a BUFx2
+# after its port buffer, placed at the pin. An HB1xp67 there broke the transition limit on the 5 fF load.
+if {[info exists ::env(FLOW_ECO_OUTPUT_DELAY_PORTS)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach port [get_ports $::env(FLOW_ECO_OUTPUT_DELAY_PORTS)] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -location [list $x $y] \
+            -buffer_name hold -net_name hold_net
+    }
+    utl::info FLW 66 "[llength [get_ports $::env(FLOW_ECO_OUTPUT_DELAY_PORTS)]] outputs delayed"
+}
+
 # HOLD AT LISTED PORTS
 # This session takes its reference register for the port budgets at both corners, and sign-off at one, so
 # that the two read hold at some inputs apart by more than the margin: the decoder credit inputs came out

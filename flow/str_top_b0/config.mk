@@ -30,3 +30,7 @@ export FLOW_ECO_HOLD_TARGETED = 1
 # The decoder credit inputs read about 10 ps worse at sign-off than in the ECO's own timing (flow/common/eco.tcl)
 export FLOW_ECO_PORT_HOLD_PORTS = dec_credit*
 export FLOW_ECO_PORT_HOLD_TARGET = 13
+
+# The top's own scan chain ends take a hold buffer for flat timing in shift mode (flow/common/eco.tcl)
+export FLOW_ECO_OUTPUT_DELAY_PORTS = scan_out[64] scan_out[65] scan_out[66] scan_out[67] scan_out[68] \
+                                     scan_out[69] scan_out[70] scan_out[71]
