@@ -73,9 +73,28 @@ The ECO now sizes the delay cell nearest each credit register (A0's BUFx2 from t
 the hold buffer that reaches 13 ps of hold in its own timing with the most setup slack, and holds it there.
 All four took the HB2xp67 SLVT (+15.3 to +16.3 ps there).
 
-Result (E4, ``make flow-b0``): 4 hold buffers added, 9 cells resized, no instance moved, hold buffers 5.44%
-and SLVT 12.55% of the top's cells. Sign-off timing on it read setup +17.2 ps at SS and hold +2.1 ps at FF
-(T5, ``--only slack,electrical,clocks,frozen``), and the full sign-off is run S12.
+Result (E4, ``make flow-b0`` at 1e821f0): 4 hold buffers added, 9 cells resized, no instance moved, hold
+buffers 5.44% and SLVT 12.55% of the top's cells. Sign-off timing on it read setup +17.2 ps at SS and hold
++2.1 ps at FF (T5), and the full sign-off passed (S12).
+
+Scan chain ends. Flat timing on S11 and S12 (F7a) then failed in shift mode at FF:
+
+.. code-block:: text
+
+   FIGURE hold_wns_shift_fast_ps -0.68
+   MISS: hold: worst slack -0.68 ps, 1 failing endpoints, TNS -0.68 ps
+     hold  top          to port             173 endpoints, worst     -0.68 ps, TNS       -0.68 ps
+
+The path runs from ``u_merge3.hold_q[18]`` to ``scan_out[67]``, the end of one of the top's own chains.
+The functional constraints put no hold check on scan outputs, so no repair sees it, and flat timing counts
+the output's budget from a partition register (the mean of both levels), a few ps later than the top's own
+reference that sign-off takes. The scan outputs have the whole shift period for setup. The ECO now puts a
+BUFx2 at the pin of each of the top's eight chain ends (an HB1xp67 there broke the 100 ps limit on the 5 fF
+load, at 122 ps).
+
+Final (E5, ``make flow-b0`` at da46384): 12 cells added (the eight chain-end buffers and four hold
+buffers), 9 resized, no instance moved. Flat timing on a scratch sign-off extraction of it read hold
++2.16 ps at FF in shift. The full sign-off is S13 and flat timing F7 (``README.rst``).
 
 Not covered
 -----------
