@@ -123,9 +123,11 @@ doc-drop-maps:
 
 # Both revisions, each partition ahead of its top and the two revisions side by side, each run's output in
 # $(BUILD)/signoff_LEVEL.log; then flat timing and the IR sum of each revision on what sign-off extracted.
+# Sign-off reads the constraints as the modes define them, so the layout flow's free test controls are
+# taken out of its environment.
 SIGNOFF_CORES ?= 7
 signoff_chain = for level in $(1); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1; status=$$?; \
+	  env -u FLOW_TEST_PORTS signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1; status=$$?; \
 	  tail -1 $(BUILD)/signoff_$$level.log; test $$status -eq 0 || exit 1; \
 	done
 
