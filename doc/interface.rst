@@ -8,31 +8,31 @@ that is seen at its ports and registers. The arithmetic of a carrier is in the c
 Ports of ``str_top``
 --------------------
 
-===================  =====  ===========  ======================================================
-port                 dir    clock        meaning
-===================  =====  ===========  ======================================================
-``clk``              in                  core clock, 1.41 GHz
-``rst_n``            in     async        core reset, active low
-``reg_clk``          in                  register port clock, 100 MHz, asynchronous to ``clk``
-``reg_rst_n``        in     async        register port reset, active low
-``chn_valid[3:0]``   in     ``clk``      sample pair valid, one bit per carrier
-``chn_data[191:0]``  in     ``clk``      carrier ``c`` in bits ``48c+47:48c``
-``dec_valid``        out    ``clk``      a beat is on ``dec_data``
-``dec_carrier[1:0]`` out    ``clk``      carrier of the beat
-``dec_data[127:0]``  out    ``clk``      four symbols, oldest in bits 31:0
-``dec_ready``        out    ``clk``      the link counts credits
-``dec_credit[3:0]``  in     ``clk``      one credit pulse per beat slot, one bit per carrier
-``reg_req``          in     ``reg_clk``  access request (four-phase)
-``reg_we``           in     ``reg_clk``  1 for a write
-``reg_addr[11:0]``   in     ``reg_clk``  word address
-``reg_wdata[31:0]``  in     ``reg_clk``  write data
-``reg_ack``          out    ``reg_clk``  access acknowledge (four-phase)
-``reg_rdata[31:0]``  out    ``reg_clk``  read data, valid while ``reg_ack`` is high
-``scan_en``          in                  scan shift enable, 0 in functional mode
-``test_mode``        in                  test mode, 0 in functional mode
-``scan_in[71:0]``    in                  scan chain inputs
-``scan_out[71:0]``   out                 scan chain outputs
-===================  =====  ===========  ======================================================
+=====================  =====  ===========  ======================================================
+port                   dir    clock        meaning
+=====================  =====  ===========  ======================================================
+``clk``                in                  core clock, 1.41 GHz
+``rst_n``              in     async        core reset, active low
+``reg_clk``            in                  register port clock, 100 MHz, asynchronous to ``clk``
+``reg_rst_n``          in     async        register port reset, active low
+``chn_valid[3:0]``     in     ``clk``      sample pair valid, one bit per carrier
+``chn_data[191:0]``    in     ``clk``      carrier ``c`` in bits ``48c+47:48c``
+``dec_valid``          out    ``clk``      a beat is on ``dec_data``
+``dec_carrier[1:0]``   out    ``clk``      carrier of the beat
+``dec_data[127:0]``    out    ``clk``      four symbols, oldest in bits 31:0
+``dec_ready``          out    ``clk``      the link counts credits
+``dec_credit[3:0]``    in     ``clk``      one credit pulse per beat slot, one bit per carrier
+``reg_req``            in     ``reg_clk``  access request (four-phase)
+``reg_we``             in     ``reg_clk``  1 for a write
+``reg_addr[11:0]``     in     ``reg_clk``  word address
+``reg_wdata[31:0]``    in     ``reg_clk``  write data
+``reg_ack``            out    ``reg_clk``  access acknowledge (four-phase)
+``reg_rdata[31:0]``    out    ``reg_clk``  read data, valid while ``reg_ack`` is high
+``scan_en``            in                  scan shift enable, 0 in functional mode
+``test_mode``          in                  test mode, 0 in functional mode
+``scan_in[71:0]``      in                  scan chain inputs
+``scan_out[71:0]``     out                 scan chain outputs
+=====================  =====  ===========  ======================================================
 
 A sample is complex, with 12-bit signed I in its lower and 12-bit signed Q in its upper half. A pair
 carries sample 0 (the earlier) in bits 23:0 and sample 1 in bits 47:24 of the carrier's field. A symbol
