@@ -171,6 +171,8 @@ clock         source                      func     shift
 
 The two clocks are asynchronous. Setup uncertainty is 21 ps and hold uncertainty 5 ps in every mode, with
 5% OCV, at SS 0.63 V 100 C for setup and at SS and FF for hold. Max transition on data nets is 150 ps.
+Revision B0 raises hold uncertainty to 10 ps and cuts max transition to 100 ps, and is built as a timing ECO
+on A0's routed layouts (``doc/release.rst``, ``runs/closure_b0.rst``).
 
 The top's ``clk`` enters at the middle of the south edge. The partitions' trunk runs straight north from
 the pin up the column of partition clock pins, with one buffer in each channel and its wires over the
@@ -247,16 +249,16 @@ share in reserve.
 
 Partition, fed at its M6 pins (VDD, per rail):
 
-=====================  ===========================================  ==========  =========  ========
-segment                 geometry                                    resistance  estimate   budget
-=====================  ===========================================  ==========  =========  ========
-M1 and M2 rails         0.018 um each, tapped every 2.7 um          27.9 ohm/um 0.07 mV    0.3 mV
-M2 to M5 via stack      3, 2 and 2 cuts at each strap crossing      20.2 ohm    0.15 mV    0.5 mV
-M5 straps               0.12 um at 2.7 um, M6 crossings every 2.7   3.86 ohm/um 0.05 mV    0.3 mV
-M5 to M6 vias           2 cuts at each crossing, 36 uA each         5.9 ohm     0.21 mV    0.6 mV
-SRAM supply pins        M4 pins into 0.312 um M5 straps at 1.08 um  (local)     about 1.5  1.5 mV
-reserve                                                                                    0.3 mV
-=====================  ===========================================  ==========  =========  ========
+=====================  ===========================================  ===========  =========  ========
+segment                geometry                                     resistance   estimate   budget
+=====================  ===========================================  ===========  =========  ========
+M1 and M2 rails        0.018 um each, tapped every 2.7 um           27.9 ohm/um  0.07 mV    0.3 mV
+M2 to M5 via stack     3, 2 and 2 cuts at each strap crossing       20.2 ohm     0.15 mV    0.5 mV
+M5 straps              0.12 um at 2.7 um, M6 crossings every 2.7    3.86 ohm/um  0.05 mV    0.3 mV
+M5 to M6 vias          2 cuts at each crossing, 36 uA each          5.9 ohm      0.21 mV    0.6 mV
+SRAM supply pins       M4 pins into 0.312 um M5 straps at 1.08 um   (local)      about 1.5  1.5 mV
+reserve                                                                                     0.3 mV
+=====================  ===========================================  ===========  =========  ========
 
 The first grid had M5 and M6 at 5.4 um, where the same four segments come to 1.8 mV at the average
 density, dominated by the M5 to M6 vias (0.86 mV). With local loads it read 0.571% (4 mV) in run S2. The
@@ -266,20 +268,19 @@ beside the macros, now stand over an M5 strap instead of at a row end.
 
 Top, fed at the bump points (VDD, per rail):
 
-=====================  ===========================================  ==========  =========  ========
-segment                 geometry                                    resistance  estimate   budget
-=====================  ===========================================  ==========  =========  ========
-bump feed, M9/M8 mesh   1.6 um at 5.56 um on each layer, three      1.39        2 mV       6 mV
-                        points a pad, 11 mA a bump                  ohm/sq
-M8 to M7 vias           arrays at each crossing                     small       0.2 mV     0.5 mV
-M7 over partitions      0.544 um at 2.7 um, M8 crossings every       0.74 ohm/um 0.04 mV    1 mV
-                        5.56 um
-M7 to M6 vias           arrays at each partition pin crossing       about 0.5   0.8 mV     1.5 mV
-                                                                    ohm
-partition M6 pins       0.288 um at 2.7 um, 36 pins a rail          1.32 ohm/um 2 mV       3 mV
-strips: M5 to M7        0.12, 0.288 and 0.544 um at 2.7 um          as above    1.5 mV     2.5 mV
-reserve                                                                                    3 mV
-=====================  ===========================================  ==========  =========  ========
+=====================  ===========================================  =============  =========  ========
+segment                geometry                                     resistance     estimate   budget
+=====================  ===========================================  =============  =========  ========
+bump feed, M9/M8 mesh  1.6 um at 5.56 um on each layer, three       1.39 ohm/sq    2 mV       6 mV
+                       points a pad, 11 mA a bump
+M8 to M7 vias          arrays at each crossing                      small          0.2 mV     0.5 mV
+M7 over partitions     0.544 um at 2.7 um, M8 crossings every       0.74 ohm/um    0.04 mV    1 mV
+                       5.56 um
+M7 to M6 vias          arrays at each partition pin crossing        about 0.5 ohm  0.8 mV     1.5 mV
+partition M6 pins      0.288 um at 2.7 um, 36 pins a rail           1.32 ohm/um    2 mV       3 mV
+strips: M5 to M7       0.12, 0.288 and 0.544 um at 2.7 um           as above       1.5 mV     2.5 mV
+reserve                                                                                       3 mV
+=====================  ===========================================  =============  =========  ========
 
 Sign-off feeds a partition's current into the middle of each of its supply pins, so the partition pins'
 segment carries 3.1 mA a pin over about 1 um of M6 to the nearest M7 straps. With 18 pins a rail and M7 at
