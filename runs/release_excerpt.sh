@@ -1,0 +1,27 @@
+#!/bin/bash
+# Excerpt of a release run's logs: CLONE is the release clone, LOGS the folder with the CI check's, make
+# signoff's and make handoff's output (ci.log, signoff.log, handoff.log).
+set -e
+clone=$1
+logs=$2
+echo "Excerpt of the release run's logs, written by runs/release_excerpt.sh."
+echo
+echo "== CI check"
+grep "^PASS\|^FAIL\|^MISS\|passed, " $logs/ci.log
+echo
+echo "== layouts (SHA-256 of results/6_final.def, first 16 digits)"
+for level in str_carrier str_top str_carrier_b0 str_top_b0; do
+    echo "$(sha256sum $clone/build/$level/results/6_final.def | cut -c1-16)  $level"
+done
+for level in str_carrier str_top str_carrier_b0 str_top_b0; do
+    echo
+    echo "== signoff run signoff/$level.toml"
+    grep "^FAIL\|^ERROR\|^figures:\|^SIGNOFF" $clone/build/signoff_$level.log | fold -w 110
+done
+echo
+echo "== flat timing, clock skew and IR sum"
+grep "^FLAT TIMING\|^CLOCK SKEW\|^IR DROP\|^FIGURE setup_wns\|^FIGURE hold_wns\|^FIGURE ir_drop_sum\|port registers outside" \
+    $logs/signoff.log
+echo
+echo "== hand-off"
+grep "port path endpoints compared\|as it must\|files in" $logs/handoff.log
