@@ -140,20 +140,73 @@ Closure of A0 (``closure_a0.rst``):
   +19.1 ps at SS, hold +2.3 ps at FF, IR drop 2.24% VDD and 1.34% VSS with each partition at 78.6 mW,
   clock latency 452.0 ps, LVS clean, DRC 0 judged markers, level check passed on S7; SLVT 12.5% and hold
   buffers 5.40% (``make layout-metrics``), 415.6 mW in all with 1.06 mW of leakage at TT in its report.
-- F6 (layouts of S7 and S9, ``make flat-timing clock-skew ir-sum``): flat setup +8.2 ps at SS and hold
-  +3.1 ps at FF in both modes, every port register inside the window; IR sum 2.509% VDD, 1.647% VSS
-  (``make ir-sum`` on S7 and S9).
+- F6 (layouts of S7 and S9, ``make flat-timing clock-skew ir-sum``, on the layout flow's extraction; REL3
+  repeats it on sign-off's): flat setup +8.2 ps at SS and hold +3.1 ps at FF in both modes, every port
+  register inside the window; IR sum 2.509% VDD, 1.647% VSS (``make ir-sum`` on S7 and S9).
 - E2 (the B0 ECO stage on S7's layout, ``make str_carrier_b0-finish``): 17 of 120,182 instances moved
   (0.014%), 1,359 cells added and 44 resized, no threshold swapped, setup +4.7 ps and hold +4.5 ps in the
   flow's timing with B0's constraints, a clean route; signed off in S10.
-- E3 (the B0 ECO stage on the top of S9 with E2's partition views, ``make str_top_b0-finish``): 121 of
-  21,343 instances moved (0.57%), 1,517 cells added and 298 resized, hold +6.3 ps in the flow's timing;
-  setup reads -11.4 ps there against the flow's 35 ps port margin, and the B0 sign-off has not run.
+- E3 (the B0 ECO stage on the top of S9 with E2's partition views, ``make str_top_b0-finish``, general
+  repair): 121 of 21,343 instances moved (0.57%), 1,517 cells added and 298 resized, hold +6.3 ps in the
+  flow's timing; setup reads -11.4 ps there against the flow's 35 ps port margin. Superseded by E4.
 - S10 (E2's layout, full ``signoff run signoff/str_carrier_b0.toml``): every check passed, the frozen
   table against A0 and the moved-cell goal included, except record, since the run was made without
   ``--record`` and ``runs/signoff.csv`` has no row for ``str_carrier_b0``: SIGNOFF FAIL on that alone. The
   B0 top has not been signed off.
+- S11 (E2's layout, ``signoff run signoff/str_carrier_b0.toml --record``): SIGNOFF PASS,
+  29 checks passed; setup +12.9 ps at SS, hold +4.2 ps at FF, IR drop 0.27% VDD and 0.31% VSS, 78.8 mW,
+  17 of 118,900 placed cells moved (0.0143%), 1,359 added, 44 resized, none removed.
+- T4 (E3's top, ``signoff run signoff/str_top_b0.toml --only`` every check but drc, levels and the source
+  checks): hold -1.28 ps at FF on ``dec_credit[0]``, two pins over 100 ps at SS (215.7 ps after a hold
+  buffer); ``make str_top_b0-hold`` then read 10.37% hold buffers (``closure_b0.rst``).
+- T5 (a scratch build of the targeted hold repair, commit 1e821f0, ``--only
+  slack,electrical,clocks,frozen,goals``): setup +17.2 ps, hold +2.1 ps, no transition miss, frozen
+  table passed, no cell moved.
+- E4 (the B0 ECO on S9's top with targeted hold repair, ``make flow-b0`` at 1e821f0, the same DEF as T5's):
+  4 hold buffers added, 9 cells resized (the four credit delay cells to HB2xp67 SLVT and five hold-buffer
+  steps), no instance moved, 26 nets routed again. Superseded by E5.
+- S12 (E4's layout, ``signoff run signoff/str_top_b0.toml --record``): SIGNOFF PASS, 30 checks passed;
+  setup +17.2 ps at SS, hold +2.1 ps at FF. Superseded by S13.
+- F7a (layouts of S11 and S12, ``make flat-timing FLAT_FROM=signoff FLAT_REVISION=b0``): FAILED in shift
+  at FF, hold -0.68 ps at ``scan_out[67]``; every other session passed (``closure_b0.rst``).
+- E5 (E4 with a BUFx2 at the pin of each of the top's eight chain ends, ``make flow-b0`` at da46384): 12
+  cells added, 9 resized, no instance moved, no transition miss in the ECO's timing.
+- S13 (E5's layout, ``signoff run signoff/str_top_b0.toml --record``): SIGNOFF PASS, 30 checks passed; setup
+  +17.2 ps at SS, hold +2.1 ps at FF, IR drop 2.25% VDD and 1.35% VSS with each partition at S11's 78.8 mW,
+  DRC 0 judged markers, LVS clean, level check passed on S11; 0 of 11,565 placed cells moved, 12 added, 9
+  resized; 416.6 mW with 1.06 mW of leakage at TT.
+- F7 (layouts of S11 and S13, ``make flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=b0``):
+  flat setup +11.8 ps at SS and hold +2.2 ps at FF in both modes, every ``clk`` port register within
+  26.6 ps of the mean of both levels; IR sum 2.516% VDD, 1.651% VSS.
+- M6 (A0 layouts of S7 and S9, B0 layouts of E2 and E5, ``make layout-metrics layout-metrics-b0`` with the
+  hold buffers counted with the credit delay cells from commit 22955d3): SLVT 18.64% and 12.52% in A0,
+  18.43% and 12.54% in B0; hold buffers 2.06% and 5.42% in A0, 2.67% and 5.48% in B0 (partition, top).
+- H1 (``make handoff`` in the working tree at 59e1562 on the layouts of S7, S9, S11 and an intermediate
+  B0 top): 70 files, every standalone SDC read back with 0 misses (400 port-path endpoints at the
+  partition, 980 in ``func`` and 1,129 in ``shift`` at the top), and the read-back failed on a budget
+  moved by 1 ps.
+- REL1 (a clean clone of c883a64, ``make signoff``): stopped during its first sign-off runs, when F7a's
+  miss called for E5.
+- REL2 (a clean clone of 663bbf3, ``make signoff``): built all four layouts, byte for byte the DEFs of
+  S7, S9, S11 and S13 (the flow and both ECOs took 18 min). The two partition sign-offs then failed
+  ``sdc`` (test controls timed free) and ``record`` (38,090 endpoints recorded, 47,594 timed), because the
+  make include exports the layout flow's ``FLOW_TEST_PORTS=free``. After the Makefile fix (d78965d),
+  ``make signoff`` then ``make handoff`` in the same clone, no layout stage redone: the partitions were
+  passing every check when the machine was shut down, and the run was lost with its build folder.
+- REL3 (a clean clone of the release commit d78965d): ``.ci/run``, then ``make signoff`` and ``make handoff``
+  in the same clone, on the layouts that the CI check built there. CI: 31 passed, 0 failed (38 min). A0 DEFs
+  byte for byte those of S7 and S9; SIGNOFF PASS at all four levels with S7's, S9's, S11's and S13's recorded
+  slacks; flat timing on sign-off's extraction A0 setup +14.16 ps at SS and hold +2.29 ps at FF, B0 +11.77 and
+  +2.16 ps; ``clk`` port registers within 26.7 ps (A0) and 26.6 ps (B0) of the mean of both levels; IR sum
+  2.509% and 1.647% (A0), 2.516% and 1.651% (B0); hand-off 70 files, 0 read-back misses. Excerpt in
+  ``release_1.0.txt``, manifest in ``handoff_manifest.sha256``.
 
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
-credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts).
+credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
+``closure_b0.rst`` (the B0 ECO to sign-off).
+
+Generated files: ``release_1.0.txt`` is written by ``release_excerpt.sh`` from the release run's logs, and
+``handoff_manifest.sha256`` is the ``MANIFEST.sha256`` that the Makefile's ``handoff`` target wrote in the
+release run (``sha256sum -c`` checks it in ``build/handoff``). ``signoff.csv`` is written by ``signoff run
+--record``.

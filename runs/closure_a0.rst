@@ -117,9 +117,11 @@ SLVT share, hold buffers        18.6%, 2.06%          12.5%, 5.40%
 power, leakage at TT            78.6, 0.53 mW         415.6, 1.06 mW
 ==============================  ====================  ====================
 
-Across the levels (F6, ``make flat-timing clock-skew ir-sum``): setup +8.2 ps at SS and hold +3.1 ps at FF
-in both modes, every ``clk`` port register within 26.5 ps of the mean of both levels' registers, and the
-drop adds to 2.509% on VDD and 1.647% on VSS against 3%. Excerpt of S9::
+Across the levels (F6, ``make flat-timing clock-skew ir-sum``): setup +8.2 ps at SS and hold +3.1 ps at FF in
+both modes, every ``clk`` port register within 26.5 ps of the mean of both levels' registers, and the drop
+adds to 2.509% on VDD and 1.647% on VSS against 3%. F6 read the layout flow's extraction; on sign-off's
+extraction the release run REL3 gives setup +14.2 ps and hold +2.3 ps, with the port registers within 26.7 ps.
+Excerpt of S9::
 
     PASS  slack        45 of 45 items passed, 79 s
     PASS  lvs          7 of 7 items passed, 776 s
