@@ -8,9 +8,11 @@ chip connects to the top alone. Its signal pins lie on the west, east and south 
 through bumps onto its M9 mesh, and it uses every metal layer over its outline. The partition's figures are
 given as well, for flat timing and for checks that look inside the block.
 
-Revision A0 is signed off (runs S7, S9 and F6). Revision B0 is a timing ECO on the routed A0 layouts and is
-not signed off. Runs are named as in ``runs/README.rst``, and the last section gives the layout and command
-behind each one that these notes quote.
+Release 1.0 holds two revisions. A0 is signed off (runs S7, S9 and F6), and B0, a timing ECO on A0's
+routed layouts for the B0 stepping's hold uncertainty and transition limit, is signed off in runs S11, S13
+and F7. Runs are named as in ``runs/README.rst``, and the last section gives the layout and command behind
+each one that these notes quote. The views for integration are built by ``make handoff`` (Hand-off views
+below).
 
 Outline
 -------
@@ -195,7 +197,7 @@ The 3% per rail is split between the levels, because their drops add. The partit
 pins, and the top 2.5% from the bump feed points. Sign-off takes the feed points as ideal sources, so the
 drop in the bumps, the package and the board is not part of these figures. Both models take 3 mW for each
 64x64 and 4 mW for each 128x64 SRAM, and the top takes each partition at the 78.6 mW that run S7 gives for
-it at TT in the workload.
+it at TT in the workload (78.8 mW for B0, from S11).
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +214,14 @@ it at TT in the workload.
      - 0.31%
      - 1.34%
      - 1.65%
+   * - VDD, B0
+     - 0.27% (S11)
+     - 2.25% (S13)
+     - 2.52% (F7)
+   * - VSS, B0
+     - 0.31% (S11)
+     - 1.35% (S13)
+     - 1.65% (F7)
 
 The top's worst VDD drop lies over the middle of the partitions, where the model feeds each partition's
 current into its pins. The SRAM figures rest on a typical-only view and are estimates.
@@ -282,10 +292,22 @@ Recorded clock figures:
      - figure
      - corner
      - run
-   * - partition register latency and skew
-     - 266.2 ps, 28.7 ps
+   * - partition mean register arrival (insertion delay)
+     - 266.2 ps at SS, 190.0 ps at TT, 146.9 ps at FF
+     - SS, TT and FF
+     - S7
+   * - partition register skew
+     - 28.7 ps
      - not stated in the record
      - S7
+   * - top mean ``clk`` arrival at its own registers
+     - 452.0 ps at SS, 332.7 ps at TT, 264.0 ps at FF
+     - SS, TT and FF
+     - S9
+   * - top mean ``reg_clk`` arrival at its own registers
+     - 149.2 ps at SS, 104.8 ps at TT, 79.7 ps at FF
+     - SS, TT and FF
+     - S9
    * - partition register latency and skew on the previous grid
      - 262.6 ps, 19.1 ps
      - SS
@@ -299,36 +321,39 @@ Recorded clock figures:
      - SS and FF
      - F6
    * - mean ``clk`` arrival at all registers of both levels
-     - 457.0 ps at SS, 263.6 ps at FF
+     - 454.9 ps at SS, 263.0 ps at FF (457.0 and 263.6 ps on the flow's extraction, F6)
      - SS and FF
-     - F6
+     - REL3
    * - partition port registers, furthest from their mean
      - 15.6 ps
      - not stated in the record
      - S7
    * - port registers of both levels, furthest from their mean
-     - 26.5 ps, window 35.5 ps
+     - 26.7 ps, window 35.5 ps (26.5 ps on the flow's extraction, F6)
      - SS and FF, both modes checked
-     - F6
+     - REL3
    * - ``reg_clk`` skew across its two clock gates
      - 106 ps, window 500 ps
      - not stated in the record
      - F6
 
-Insertion delay at TT is not recorded. The F6 figures are from the layouts of S7 and S9.
+The F6 and REL3 figures are from the layouts of S7 and S9, F6 on the layout flow's extraction and REL3 on
+sign-off's. B0 keeps the clock trees of A0: the B0 partition's arrivals (S11) are within 0.1 ps of S7's, and
+the B0 top's are given under Revisions.
 
 Where the budgets count from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every port delay of either level is counted from the mean clock arrival of that clock's registers. The
-constraints place it against the register whose clock pin lies nearest that mean at every corner. Sign-off
-of the top takes the mean over the top's own registers, and flat timing (F6) over the registers of both
+constraints place it against the register whose clock pin lies nearest that mean at every corner. Sign-off of
+the top takes the mean over the top's own registers, and flat timing (F6, REL3) over the registers of both
 levels. Each port register must lie within 5% of the period or 30 ps of the mean, whichever is larger, which
 is 35.5 ps for ``clk`` and 500 ps for ``reg_clk``.
 
 The chip must therefore clock the registers at the far end of each port at the block's mean register
 arrival, that is, its clock arrival at the ``clk`` pin plus the block's insertion delay at the same corner.
-F6 gives it as 457.0 ps at SS and 263.6 ps at FF over the registers of both levels.
+REL3 gives it as 454.9 ps at SS and 263.0 ps at FF over the registers of both levels, on sign-off's
+extraction.
 
 Port budgets
 ------------
@@ -472,8 +497,9 @@ Revisions
 ---------
 
 B0 follows the reliability review of the B0 stepping. It is built as a timing ECO on A0's routed partition
-and top, with the clock tree, SRAMs and port registers frozen and at most 2% of the instances moved. Ports,
-pins, outline and logic are unchanged.
+and top (``flow/common/eco.tcl``), with the clock trees, SRAMs, partitions and port registers held in place
+and cell, and the touched nets routed again. Ports, pins, outlines, logic and the register map are
+unchanged, so the block drops into the same floorplan in either revision.
 
 .. list-table::
    :header-rows: 1
@@ -499,28 +525,53 @@ pins, outline and logic are unchanged.
    * - layout
      - full flow (S7, S9)
      - ECO on the A0 databases (``flow/str_carrier_b0``, ``flow/str_top_b0``)
-   * - moved instances, limit 2%
+   * - partition ECO (E2)
      -
-     - partition 17 of 120,182 (0.014%, E2), top 121 of 21,343 (0.57%, E3)
-   * - state
-     - signed off
-     - not signed off
+     - 1,359 cells added, 44 resized, 17 of 118,900 instances moved (0.014%)
+   * - top ECO (E5)
+     -
+     - 12 cells added (4 hold buffers, a BUFx2 at each of the top's 8 scan chain ends), 9 resized, no
+       instance moved
+   * - hold buffers, share of cell area
+     - 2.06% partition, 5.42% top
+     - 2.67% partition, 5.48% top
+   * - sign-off
+     - S7, S9, F6
+     - S11, S13, F7
 
-Before the ECO, A0's layouts were timed with B0's constraints (BP10, BP11). The partition had 7 data nets
-over 100 ps at SS (120.2 ps at worst) and no hold miss, and the top one hold miss at FF (-2.72 ps, on
-``reg_addr[0]``). After the ECO the flow's own timing reads setup +4.7 ps and hold +4.5 ps at the partition
-(E2), and hold +6.3 ps but setup -11.4 ps at the top (E3), the latter against the flow's 35 ps port margin.
-No B0 sign-off and no flat timing with B0's constraints have run.
+The B0 top's mean ``clk`` arrival at its own registers is 452.0 ps at SS, 332.7 ps at TT and 264.0 ps at FF,
+and its ``reg_clk`` arrival 149.2, 104.8 and 79.7 ps (S13), so B0 needs the same clock arrival at the block as
+A0. The four delay cells at the credit registers are hold buffers in B0 (HB2xp67, SLVT) where A0 has BUFx2,
+which moves the credit inputs' hold and setup window by a few ps inside the same budgets.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level and revision to ``build/handoff/LEVEL/`` (``str_top``,
+``str_top_b0``, ``str_carrier``, ``str_carrier_b0``). The file list is in ``doc/release.rst``, and
+``runs/handoff_manifest.sha256`` holds the checksums of the release build.
+
+The standalone constraints, ``sdc/DESIGN_MODE_CORNER.sdc``, are the sign-off constraints of the mode as the
+router's timer resolves them on the routed layout at one corner. Each header states the clock's mean
+arrival at its registers and the reference register that the port budgets count from, with its early and
+late arrival. That arrival is added to every input delay (late for ``-max``, early for ``-min``) and taken
+from every output delay (early for ``-max``, late for ``-min``). A chip-level timer then needs no clock
+tree inside the block to honour the budgets. Pessimism removal between the block's clock pin and its
+outputs cannot be carried by the figures, so the output budgets read tighter by the shared clock path's
+credit. The reference register at FF can differ from the one that sign-off's timer takes: for the B0 top
+the files count from an early arrival of 255.6 ps where sign-off took 245.9 ps.
+
+The top's Liberty views count the ``BUFx2_ASAP7_75t_L`` that the specification puts on every input,
+including ``clk``, into their arcs. The partition's views leave it out, since the top's own buffers drive
+the partition pins.
 
 Open items
 ----------
 
-- B0 is not signed off. Its sign-off, flat timing and clock checks have not run, and the top's setup after
-  the ECO reads -11.4 ps in the flow's timing (E3).
-- The window between setup and hold at the decoder credit inputs is narrow across the levels, with flat
-  hold +3.1 ps at FF and flat setup +8.2 ps at SS (F6). Those inputs get their last hold from delay cells
-  placed after routing, because the flow's timing before that step reads them several ps apart from
-  sign-off.
+- The window between setup and hold at the decoder credit inputs is narrow across the levels (A0 flat hold
+  +2.3 ps at FF and flat setup +14.2 ps at SS in REL3, B0 +2.2 and +11.8 ps in F7). In both revisions the
+  delay cell at each credit register is set by a rule of the flow's own, because the layout flow's timing
+  reads hold there up to 10 ps apart from sign-off's (``runs/closure_b0.rst``).
 - The ``reg_clk`` tree has 106 ps of skew across its two clock gates (F6), inside its 500 ps window.
 - The centroid is measured about the span's centre (tap 3.5) while the main tap resets at tap 4, which
   holds the strobes about 0.03 symbol early in the model.
@@ -529,7 +580,7 @@ Open items
 - The elastic buffer's two-pair fetch was proved unreachable and removed after RTL freeze
   (``doc/datapath.rst``).
 - Timing and drop through all 16 SRAMs rest on typical-only views with a 10% derate and are estimates.
-- Clock insertion delay at TT is not recorded; SS and FF are given by F6.
+- The hand-off constraints' reference register is the router's choice, as described under Hand-off views.
 
 Runs quoted
 -----------
@@ -547,10 +598,10 @@ Runs quoted
      - partition, commit a384d86
      - ``signoff run signoff/str_carrier.toml --record``
    * - S9
-     - top, commit not yet recorded
+     - top, commit db48d49
      - ``signoff run signoff/str_top.toml --record``
    * - F6
-     - S7 and S9
+     - S7 and S9, on the layout flow's extraction
      - ``make flat-timing clock-skew ir-sum``
    * - T1
      - top, commit d403948
@@ -565,8 +616,26 @@ Runs quoted
      - ECO on S7's partition
      - ``make str_carrier_b0-finish``
    * - E3
-     - ECO on S9's top with E2's views
+     - ECO on S9's top with E2's views, general repair (superseded)
      - ``make str_top_b0-finish``
+   * - E5
+     - ECO on S9's top with E2's views, targeted hold repair and chain-end buffers, commit da46384
+     - ``make flow-b0``
+   * - S11
+     - B0 partition (E2)
+     - ``signoff run signoff/str_carrier_b0.toml --record``
+   * - S13
+     - B0 top (E5)
+     - ``signoff run signoff/str_top_b0.toml --record``
+   * - F7
+     - S11 and S13
+     - ``make flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=b0``
+   * - M6
+     - A0 and B0 layouts of both levels
+     - ``make layout-metrics layout-metrics-b0``
+   * - REL3
+     - both revisions rebuilt from a clean clone of the release commit
+     - ``.ci/run``, then ``make signoff`` and ``make handoff``
    * - layout reads
      - routed top of commit db48d49 (DEF ``cca8289a``), S7 partition (DEF ``f04fd4d5``, LEF ``bd815fa6``)
      - pin, instance and chain positions read from the DEF, LEF and chain listings in ``build/``

@@ -18,52 +18,65 @@ runs S7 and S9 (`make doc-drop-maps`).
 
 ## Status
 
-Revision A0 is **signed off**: `signoff run` gives SIGNOFF PASS for `str_carrier` (run S7) and `str_top`
-(run S9) in `func` and `shift` at SS, TT and FF, and flat timing across the levels and the IR sum of both
-levels pass (F6). The partition's layout was built at a384d86 and the top's at db48d49. The layout runs
-at a fixed thread count, and the landing checks' rebuild from a clean clone of 2d1e551 gave the same DEF
-at both levels. Later commits change only the GDS redraw of shared cells (db48d49), not the DEF.
+Release 1.0 is commit `d78965d` (`doc/release.rst`). It holds two revisions, and both are
+**signed off**: `signoff run` gives SIGNOFF PASS at both levels in `func` and `shift` at SS, TT and FF,
+and flat timing across the levels and the IR sum of both levels pass.
+
+- **A0** closes the base specification: `str_carrier` in run S7, `str_top` in run S9, flat timing and IR
+  sum in F6, flat timing on sign-off's extraction in REL3 (`runs/closure_a0.rst`).
+- **B0** is the B0 stepping's timing ECO on A0's routed layouts (hold uncertainty 10 ps, max transition
+  100 ps): `str_carrier_b0` in S11, `str_top_b0` in S13, flat timing and IR sum in F7
+  (`runs/closure_b0.rst`). The clock trees, SRAMs, partitions and port registers are A0's.
+
+The release run REL3 cloned the release commit afresh, ran the CI check in it, and then `make signoff` and
+`make handoff`: the CI check passed (31 checks), the A0 layouts came out byte for byte the DEFs of S7 and S9,
+all four sign-offs gave SIGNOFF PASS with the setup and hold slacks recorded in `runs/signoff.csv` to the last
+digit, flat timing, clock skew and the IR sum passed for both revisions, and every hand-off constraint file
+read back with no miss (`runs/release_1.0.txt`). `make handoff` builds the views for chip integration
+(`doc/integration.rst`), and `runs/handoff_manifest.sha256` lists the checksums of REL3's views.
 `signoff/pending` and `tests/pending` are empty.
-The record of the closure is `runs/closure_a0.rst`.
+
+| target | specification | A0 | B0 | runs |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, routed | 709 ps | setup +14.7 ps partition, +19.1 ps top | +12.9 ps partition, +17.2 ps top | S7, S9; S11, S13 |
+| Hold, FF and SS, routed | at least 0 (5 ps uncertainty, 10 ps in B0) | +5.3 ps partition, +2.3 ps top | +4.2 ps partition, +2.1 ps top | S7, S9; S11, S13 |
+| Max transition | 150 ps, 100 ps in B0 | met | met | S7, S9; S11, S13 |
+| Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | REL3; F7, REL3 |
+| Static IR drop, both levels | at most 3% per rail | 0.27% + 2.24% = 2.51% VDD, 0.31% + 1.34% = 1.65% VSS | 0.27% + 2.25% = 2.52% VDD, 0.31% + 1.35% = 1.65% VSS | S7, S9, F6; S11, S13, F7 |
+| Link throughput (sustained workload) | at least 4,800 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | S7; S11 |
+| Slowest carrier | at least 1,200 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | S7; S11 |
+| Timing loop, NCO to NCO | at most 20 cycles | 15 | 15 (same RTL) | LT1 |
+| LMS loop, tap write to tap write | at most 10 cycles | 9 | 9 (same RTL) | LT1 |
+| Partition cells, synthesized (`EQ_TAPS` 8) | about 75,000, at most 150,000 | 92,168 synthesized, 117,541 placed | 118,900 placed | S7; S11 |
+| Top's own cells, synthesized | about 20,000, at most 40,000 | 4,935 | 4,935 | S9; S13 |
+| Instances moved by the ECO | at most 2% | (base) | 17 of 118,900 (0.014%) partition, 0 of 11,565 (0%) top | S11, S13 |
+| Cells added / resized / thresholds swapped by the ECO | not specified | (base) | 1,359 / 44 / 0 partition, 12 / 9 / 0 top | E2, E5 |
+| SLVT share | at most 25% of cells | 18.64% partition, 12.52% top | 18.43% partition, 12.54% top | M6 |
+| Hold buffers | under 7% of cell area | 2.06% partition, 5.42% top | 2.67% partition, 5.48% top | M6 |
+| Leakage at TT | not specified | 0.53 mW partition, 1.06 mW top | 0.53 mW partition, 1.06 mW top | S7, S9; S11, S13 |
+| Power, workload at TT | not specified | 78.6 mW partition, 415.6 mW top | 78.8 mW partition, 416.6 mW top | S7, S9; S11, S13 |
+| Partition utilization | 62% | 61.99% at the floorplan, 69.1% routed (cells and macros) | 69.5% routed | S7; S11 |
+| Channels between partitions | at most 12 um | 11.34 um | 11.34 um (same floorplan) | M2 |
+| Clock skew at port registers, to the mean | 5% of the period (35.5 ps) | partition 15.6 ps; 26.7 ps at most from the mean of both levels | partition 15.6 ps; 26.6 ps at most from the mean of both levels | S7, REL3; S11, F7 |
+| Router violations, DRC, LVS | none | 0, 0, clean at both levels | 0, 0, clean at both levels | S7, S9; S11, S13 |
+| Line and branch coverage | at least 90% | 99.9% and 97.8% (top bench) | same RTL and bench | S9 |
+
+Commits of the runs' layouts: S7 a384d86, S9 db48d49, S11 on E2 (the same DEF rebuilt at 1e821f0), S13 on E5
+(da46384); F7 and REL3 read the sign-off extractions of those runs and F6 the flow's, and M6 ran at 22955d3.
+REL3 rebuilt all four layouts from a clean clone of the release commit d78965d and signed them off there. The
+runs are listed in `runs/README.rst`. The partition measures 237.7 x 96.7 um and the top 300.9 x 435.8 um
+(1.45:1), in both revisions.
 
 Known weaknesses: the centroid is measured about the span's centre (tap 3.5) while the reset main tap is
 tap 4, which holds the strobes about 0.03 symbol early in the model; a credits-run failure seen once in an
-earlier trial is not reproduced and its cause is not known (`tb/README.rst`), although the bench now checks
+early trial is not reproduced and its cause is not known (`tb/README.rst`), although the bench now checks
 credit conservation in every cycle and repeats a run from its printed seed; the register port's `reg_clk`
 tree has 106 ps of skew across its two clock gates (F6), inside its 500 ps window. The window between setup
-and hold at the decoder credit inputs is narrow across the levels (flat hold +3.1 ps at FF, flat setup
-+8.2 ps at SS). The top's credit inputs get their last hold by a step after routing, since the layout
-flow's timing before that step reads them several ps apart from sign-off. The elastic buffer's two-pair
-fetch was proved unreachable and removed after RTL freeze (`doc/datapath.rst`).
-
-Revision B0 (hold uncertainty 10 ps, data-net transition 100 ps) is in progress: its constraints, sign-off
-configurations and ECO stages exist, and the ECO has run on both A0 levels (E2, E3). The B0 partition
-passed every sign-off check but the record of its figures (S10, run without `--record`); the B0 top is
-not signed off (`runs/b0_preview.rst`).
-
-| target | specification | measured | run |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, routed | 709 ps | setup slack +14.7 ps partition, +19.1 ps top | S7, S9 |
-| Hold, FF and SS, routed | at least 0 | +5.3 ps partition, +2.3 ps top | S7, S9 |
-| Flat timing across the levels, SS and FF | met | setup +8.2 ps, hold +3.1 ps | F6 |
-| Static IR drop, both levels | at most 3% per rail | 0.27% + 2.24% = 2.51% VDD, 0.31% + 1.34% = 1.65% VSS | S7, S9, F6 |
-| Link throughput (sustained workload) | at least 4,800 Msym/s | 4,849.1 Msym/s | S7 |
-| Slowest carrier | at least 1,200 Msym/s | 1,211.9 Msym/s | S7 |
-| Timing loop, NCO to NCO | at most 20 cycles | 15 | LT1 |
-| LMS loop, tap write to tap write | at most 10 cycles | 9 | LT1 |
-| Partition cells, synthesized (`EQ_TAPS` 8) | about 75,000, at most 150,000 | 92,168 synthesized, 117,541 placed | S7 |
-| Top's own cells, synthesized | about 20,000, at most 40,000 | 4,935 | S9 |
-| SLVT share | at most 25% of cells | 18.6% partition, 12.5% top | S7, S9 |
-| Leakage at TT | not specified | 0.53 mW partition, 1.06 mW top | S7, S9 |
-| Hold buffers | under 7% of cell area | 2.06% partition, 5.40% top | S7, S9 |
-| Partition utilization | 62% | 61.99% at the floorplan, 68.7% routed (cells and macros) | S7 |
-| Channels between partitions | at most 12 um | 11.34 um | M2 |
-| Clock skew at port registers, to the mean | 5% of the period (35.5 ps) | partition 15.6 ps; top within the window (clocks check passed, 89.2 ps on the `reg_clk` port registers against 500 ps); 26.5 ps at most from the mean of both levels | S7, S9, F6 |
-| Router violations, DRC, LVS | none | 0, 0, clean at both levels | S7, S9 |
-| Line and branch coverage | at least 90% | 99.9% and 97.8% (top bench) | S9 |
-
-The runs are listed in `runs/README.rst`. The partition measures 237.7 x 96.7 um and the top
-300.9 x 435.8 um (1.45:1).
+and hold at the decoder credit inputs is narrow across the levels, and in both revisions a delay cell at
+each credit register is sized by a rule of the flow's own, because the layout flow's timing reads hold
+there up to 10 ps apart from sign-off's. The elastic buffer's two-pair fetch was proved unreachable and
+removed after RTL freeze (`doc/datapath.rst`). The hand-off constraints choose their reference register with
+the router's timer, which can differ from sign-off's by several ps (`doc/release.rst`).
 
 ## Using it
 
@@ -76,9 +89,17 @@ It runs the model checks, the unit and latency tests, the sign-off command's sou
 routing and GDS at both levels, the early sign-off of each placed layout, the equivalence check of each
 placed netlist against the RTL, the floorplan and scan checks, the route check (router DRC and routed slack
 against the pending lists), flat timing and clock skew across the levels, the scan shift and four-state
-simulations and the layout metrics. An own check that fails is a listed miss only where `tests/pending`
-names it. `make` rebuilds every result from the committed files, and `make signoff` runs the whole
-sign-off of both levels, after which `make ir-sum` adds the two levels' drop.
+simulations and the layout metrics, and then revision B0: the ECO of both levels, the frozen-placement
+check against A0, B0's layout metrics, flat timing and clock skew, and the hand-off views of both
+revisions. An own check that fails is a listed miss only where `tests/pending` names it.
+
+| command | what it does |
+|---|---|
+| `make` | rebuilds every result from the committed files, the hand-off views of both revisions included |
+| `make flow`, `make flow-b0` | the layout of revision A0, and B0's ECO on it |
+| `make signoff` | builds both revisions and signs off all four level runs, A0 and B0 side by side, then flat timing, clock skew and the IR sum of each revision |
+| `make handoff` | the hand-off views of each level and revision in `build/handoff/`, with `MANIFEST.sha256` |
+| `make frozen-check` | B0's SRAMs, partitions and port registers unchanged against A0, and at most 2% of instances moved |
 
 The project needs the machine's tools: synthesis, the router, the simulator, the equivalence checker and
 the `signoff` command, with OpenROAD-flow-scripts and the ASAP7 platform. `tools/README.rst` names them,
@@ -89,7 +110,7 @@ scratch folder.
 
 | folder | what it holds |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface (`interface.rst`), the carrier datapath (`datapath.rst`), the model note and the design review table |
+| `doc/` | the plan (`plan.rst`), the interface (`interface.rst`), the carrier datapath (`datapath.rst`), the integration notes (`integration.rst`), the release note (`release.rst`), the model note and the design review table |
 | `rtl/` | the SystemVerilog RTL: `common/` wrappers, `carrier/` the partition, `top/` the top level, `models/` our SRAM models |
 | `model/` | the bit-exact reference model and the case generator |
 | `tb/` | the self-checking top-level testbench and its test plan |
