@@ -10,7 +10,7 @@ def listing(items):
 
 
 libraries = words("SYNTH_LIB_FILES") + words("ADDITIONAL_LIBS")
-pairs = words("FLOW_EQCHECK_CONSTANTS")
+pairs = words("FLOW_EQUIV_CONSTANTS")
 constants = ", ".join(f"{pairs[i]}: {pairs[i + 1]}" for i in range(0, len(pairs), 2))
 top = os.environ["DESIGN_NAME"]
 
@@ -23,8 +23,8 @@ print(f"liberty_files: {listing(libraries)}")
 print("mode: replace")
 print("golden_x: free")
 print("coarse_cells: true")
-print(f"clock: {listing(words('FLOW_EQCHECK_CLOCKS'))}")
-if len(words("FLOW_EQCHECK_CLOCKS")) > 1:
+print(f"clock: {listing(words('FLOW_EQUIV_CLOCKS'))}")
+if len(words("FLOW_EQUIV_CLOCKS")) > 1:
     print("control_rule: off")
 if constants:
     print(f"constants: {{{constants}}}")

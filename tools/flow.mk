@@ -25,7 +25,7 @@ ifeq ($(FLOW_LEVEL),)
 
 # LEVEL TARGETS
 FLOW_LEVELS ?= $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-FLOW_STEPS := settings synth outline floorplan place cts grt route eco finish report report-cts report-final def picture views handoff handoff-check-bad eqcheck check check-bad early clean
+FLOW_STEPS := settings synth outline floorplan place cts grt route eco finish report report-cts report-final def picture views handoff handoff-check-bad equivalence check check-bad early clean
 
 define level_targets
 .PHONY: $(addprefix $(1)-,$(FLOW_STEPS))
@@ -253,15 +253,15 @@ picture: $(LEVEL_DIR)/$(FLOW_LEVEL).png
 # folder with its inputs one level below.
 EQ_DIR = $(realpath $(LEVEL_DIR))/eqcheck
 
-.PHONY: eqcheck
-eqcheck: $(RESULTS)/3_place.odb
+.PHONY: equivalence
+equivalence: $(RESULTS)/3_place.odb
 	@mkdir -p $(LEVEL_DIR)/eqcheck/in
 	@$(IN_SETTINGS) FLOW_ODB=$(RESULTS)/3_place.odb FLOW_NETLIST=$(EQ_DIR)/in/netlist.v \
-	  FLOW_REMOVE_PORTS="$$FLOW_EQCHECK_REMOVE_PORTS" \
+	  FLOW_REMOVE_PORTS="$$FLOW_EQUIV_REMOVE_PORTS" \
 	  $(LAYPNR) -exit flow/common/write_check_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	@$(IN_SETTINGS) $(GATESYN) ref --top $$DESIGN_NAME $$(for lib in $$SYNTH_LIB_FILES $$ADDITIONAL_LIBS; do echo --lib $$lib; done) \
-	  $$(for port in $$FLOW_EQCHECK_REMOVE_PORTS; do echo --remove-port $$port; done) \
+	  $$(for port in $$FLOW_EQUIV_REMOVE_PORTS; do echo --remove-port $$port; done) \
 	  $$(for dir in $$VERILOG_INCLUDE_DIRS; do echo -I $$dir; done) \
 	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $$VERILOG_FILES > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
