@@ -12,13 +12,13 @@ REVISIONS := a0 b0
 
 export FLOW_THREADS
 
-.PHONY: route-check route-check-bad all ci cases flow-b0 handoff layout-metrics-b0 cases-check model-check unit latency formal bench early flow eqcheck floorplan-check \
+.PHONY: route-check route-check-bad all ci cases flow-b0 handoff layout-metrics-b0 cases-check model-check unit latency formal bench early flow equivalence floorplan-check \
         picture doc-pictures doc-drop-maps signoff clean layout-metrics
 .DEFAULT_GOAL := all
 # The level steps of one layout must not run at once, so the targets here run one after another.
 .NOTPARALLEL:
 
-all: model-check unit latency formal bench flow flow-b0 eqcheck floorplan-check early sim-checks layout-metrics \
+all: model-check unit latency formal bench flow flow-b0 equivalence floorplan-check early sim-checks layout-metrics \
      frozen-check layout-metrics-b0 picture handoff
 
 # MODEL AND CASES
@@ -102,7 +102,7 @@ layout-metrics: str_carrier-slvt str_carrier-hold str_carrier-utilization str_to
 
 layout-metrics-b0: str_carrier_b0-slvt str_carrier_b0-hold str_top_b0-slvt str_top_b0-hold
 
-eqcheck: $(addsuffix -eqcheck,$(LEVELS))
+equivalence: $(addsuffix -equivalence,$(LEVELS))
 
 floorplan-check: $(addsuffix -check,$(LEVELS))
 

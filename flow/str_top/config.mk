@@ -182,6 +182,6 @@ export FLOW_ROUTE_INPUTS = $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
 export FLOW_FINISH_INPUTS = $(PRE_FINAL_REPORT_TCL) $(CARRIER_GDS) flow/common/gds_unique.py
 
 # EQUIVALENCE
-export FLOW_EQCHECK_CLOCKS = clk reg_clk
-export FLOW_EQCHECK_CONSTANTS = scan_en 0 test_mode 0
-export FLOW_EQCHECK_REMOVE_PORTS = scan_out
+export FLOW_EQUIV_CLOCKS = clk reg_clk
+export FLOW_EQUIV_CONSTANTS = scan_en 0 test_mode 0
+export FLOW_EQUIV_REMOVE_PORTS = scan_out
