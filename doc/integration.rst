@@ -581,6 +581,8 @@ Open items
   (``doc/datapath.rst``).
 - Timing and drop through all 16 SRAMs rest on typical-only views with a 10% derate and are estimates.
 - The hand-off constraints' reference register is the router's choice, as described under Hand-off views.
+- The GDS files carry their write time in their headers, so a rebuild matches the manifest in every file
+  but the GDS.
 
 Runs quoted
 -----------

@@ -67,6 +67,10 @@ passed for both revisions, and ``make handoff`` built 70 files, each standalone 
 no miss and the read-back failing on a budget moved by 1 ps. ``runs/release_1.0.txt`` is the excerpt of its
 logs, written by ``runs/release_excerpt.sh``.
 
+Two later commits, ef66dc5 and 6665a6d, rename the equivalence step's make target and settings and change
+no layout input. Run CI2, the CI check on a clean clone of 6665a6d, passed all 31 checks and built the same
+four DEFs, byte for byte, as REL3.
+
 Hand-off views
 --------------
 
@@ -94,7 +98,9 @@ figures in its header and adds it into every port delay. Each is read back again
 constraints, and every port path must keep its slack within 0.05 ps (pessimism removal left out, which the
 written figures cannot carry). The top's timing models count the driving cell that the specification puts
 on every input, the partition's do not. The manifest ``runs/handoff_manifest.sha256`` lists the checksum
-of every file that REL3 built.
+of every file that REL3 built. A GDS file carries the time at which it was written in its library and
+structure headers, so the four GDS checksums hold for REL3's files only: CI2's hand-off matched the other 66
+entries of the manifest and differed in the four GDS files.
 
 Open and listed items
 ---------------------
@@ -112,3 +118,4 @@ Open and listed items
 - The hand-off constraints pick their reference register with the router's timer, which at FF took a
   register 9.7 ps later than sign-off's at the top. Integrators should time the block with the figures
   written in each file.
+- The GDS files carry their write time, so a rebuild matches the manifest in every file but the GDS.

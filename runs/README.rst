@@ -200,6 +200,9 @@ Closure of A0 (``closure_a0.rst``):
   +2.16 ps; ``clk`` port registers within 26.7 ps (A0) and 26.6 ps (B0) of the mean of both levels; IR sum
   2.509% and 1.647% (A0), 2.516% and 1.651% (B0); hand-off 70 files, 0 read-back misses. Excerpt in
   ``release_1.0.txt``, manifest in ``handoff_manifest.sha256``.
+- CI2 (a clean clone of 6665a6d, after the equivalence step's renaming): ``.ci/run`` 31 passed, 0 failed
+  (43 min); the four DEFs byte for byte REL3's; its hand-off matched 66 of the manifest's 70 checksums, and
+  the four GDS files differed by the write time in their headers.
 
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the

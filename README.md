@@ -63,9 +63,10 @@ read back with no miss (`runs/release_1.0.txt`). `make handoff` builds the views
 
 Commits of the runs' layouts: S7 a384d86, S9 db48d49, S11 on E2 (the same DEF rebuilt at 1e821f0), S13 on E5
 (da46384); F7 and REL3 read the sign-off extractions of those runs and F6 the flow's, and M6 ran at 22955d3.
-REL3 rebuilt all four layouts from a clean clone of the release commit d78965d and signed them off there. The
-runs are listed in `runs/README.rst`. The partition measures 237.7 x 96.7 um and the top 300.9 x 435.8 um
-(1.45:1), in both revisions.
+REL3 rebuilt all four layouts from a clean clone of the release commit d78965d and signed them off there.
+Commits after it rename the equivalence step and change the documents only; CI2 on a clean clone of 6665a6d
+built the same four DEFs, byte for byte. The runs are listed in `runs/README.rst`. The partition measures
+237.7 x 96.7 um and the top 300.9 x 435.8 um (1.45:1), in both revisions.
 
 Known weaknesses: the centroid is measured about the span's centre (tap 3.5) while the reset main tap is
 tap 4, which holds the strobes about 0.03 symbol early in the model; a credits-run failure seen once in an
