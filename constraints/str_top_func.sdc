@@ -20,7 +20,11 @@ if {![info exists ::env(FLOW_TEST_PORTS)] || $::env(FLOW_TEST_PORTS) ne "free"} 
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Abstract views are written with SDC_VIEWS=1, because a driving cell on the clock port would otherwise be
+# counted into every arc of the view.
+if {![info exists ::env(SDC_VIEWS)] || $::env(SDC_VIEWS) ne "1"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -13,7 +13,11 @@ set_clock_uncertainty -hold 5 [get_clocks {clk reg_clk}]
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Abstract views are written with SDC_VIEWS=1, because a driving cell on the clock port would otherwise be
+# counted into every arc of the view.
+if {![info exists ::env(SDC_VIEWS)] || $::env(SDC_VIEWS) ne "1"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
