@@ -249,14 +249,17 @@ $(LEVEL_DIR)/$(FLOW_LEVEL).png: $(RESULTS)/6_final.gds
 picture: $(LEVEL_DIR)/$(FLOW_LEVEL).png
 
 # EQUIVALENCE
-# The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real
-# folder with its inputs one level below.
+# The final netlist against the RTL, clock tree, repairs and any ECO included. A revision's level is
+# proved against the same RTL, with its base level's synthesis stages as hints. The checker refuses paths
+# through symbolic links and inputs in its own folder, so it runs in the real folder with its inputs one
+# level below.
 EQ_DIR = $(realpath $(LEVEL_DIR))/eqcheck
+EQ_SYNTH_DIR := $(FLOW_BUILD)/$(patsubst %_b0,%,$(FLOW_LEVEL))/synth
 
 .PHONY: equivalence
-equivalence: $(RESULTS)/3_place.odb
-	@mkdir -p $(LEVEL_DIR)/eqcheck/in
-	@$(IN_SETTINGS) FLOW_ODB=$(RESULTS)/3_place.odb FLOW_NETLIST=$(EQ_DIR)/in/netlist.v \
+equivalence: $(RESULTS)/6_final.gds
+	@rm -rf $(LEVEL_DIR)/eqcheck && mkdir -p $(LEVEL_DIR)/eqcheck/in
+	@$(IN_SETTINGS) FLOW_ODB=$(RESULTS)/6_final.odb FLOW_NETLIST=$(EQ_DIR)/in/netlist.v \
 	  FLOW_REMOVE_PORTS="$$FLOW_EQUIV_REMOVE_PORTS" \
 	  $(LAYPNR) -exit flow/common/write_check_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
@@ -265,7 +268,8 @@ equivalence: $(RESULTS)/3_place.odb
 	  $$(for dir in $$VERILOG_INCLUDE_DIRS; do echo -I $$dir; done) \
 	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $$VERILOG_FILES > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	@rm -rf $(EQ_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@test -d $(EQ_SYNTH_DIR)/stages || { echo "no synthesis stages in $(EQ_SYNTH_DIR)"; exit 1; }
+	@cp -r $(EQ_SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	@$(IN_SETTINGS) FLOW_EQ_DIR=$(EQ_DIR) FLOW_THREADS=$(FLOW_THREADS) $(PYTHON) tools/eqcheck_job.py \
 	  > $(EQ_DIR)/job.yaml
 	@echo "equivalence of $(FLOW_LEVEL), log in $(EQ_DIR)/eqcheck.log"
@@ -298,31 +302,71 @@ views: $(VIEWS)/$(FLOW_LEVEL).lef $(patsubst %,$(VIEWS)/$(FLOW_LEVEL)_%.lib,slow
 
 # HAND-OFF VIEWS
 # The level's layout, netlist, extraction, abstract and timing views, and standalone constraints of each mode
-# at each corner, each read back against its source. The kit has one set of extraction rules, so the
-# extraction stands for every corner.
+# at each corner, each read back against its source. The extraction is sign-off's own, made by its
+# parasitics check from the routed database, and the Liberty views and constraints are timed on it. Where a
+# sign-off run of the level is there, its extraction must be the same. The kit has one set of extraction
+# rules, so the extraction stands for every corner. A top's views take its partition's hand-off views.
+# GDS and SPEF carry a fixed write time, so that a rebuild matches the manifest.
 # A revision's level is named after its base with the revision as suffix, and so are its constraints.
 HANDOFF := $(FLOW_BUILD)/handoff/$(FLOW_LEVEL)
+HANDOFF_EXTRACTION := $(FLOW_BUILD)/handoff_extraction/$(FLOW_LEVEL)
+SIGNOFF_OUT ?= $(FLOW_BUILD)/signoff
 HANDOFF_CORNERS := slow:SS typical:TT fast:FF
 HANDOFF_BASE := $(patsubst %_b0,%,$(FLOW_LEVEL))
 HANDOFF_SUFFIX := $(patsubst $(HANDOFF_BASE)%,%,$(FLOW_LEVEL))
 HANDOFF_MODES := $(foreach mode,func shift,$(mode):constraints/$(HANDOFF_BASE)_$(mode)$(HANDOFF_SUFFIX).sdc)
 HANDOFF_REVISION := $(if $(HANDOFF_SUFFIX),B0,A0)
-HANDOFF_SDC_RUN = $(IN_SETTINGS) eval libs=\"\$$FLOW_$$(echo $(1) | tr a-z A-Z)_LIB_FILES\" && \
+
+# The corner's Liberty files, with the partition's flow views swapped for its hand-off views.
+HANDOFF_LIBS = eval libs=\"\$$FLOW_$$(echo $(1) | tr a-z A-Z)_LIB_FILES\" && \
+  if [ -n "$$FLOW_PARTITION_GDS" ]; then \
+    partition=$$(basename $$(dirname $$(dirname $$FLOW_PARTITION_GDS))); \
+    libs=$$(echo $$libs | sed "s|[^ ]*/$${partition}_$(1)\.lib|$(abspath $(FLOW_BUILD))/handoff/$${partition}/str_carrier_$(2).lib|"); \
+    test -f $(abspath $(FLOW_BUILD))/handoff/$${partition}/str_carrier_$(2).lib && echo "$$libs" | grep -q "/handoff/$${partition}/" \
+      || { echo "no hand-off view of $$partition at $(2) in place of its flow view"; exit 1; }; \
+  fi
+HANDOFF_SPEF = $(HANDOFF)/$${DESIGN_NAME}_$(1).spef
+HANDOFF_SDC_RUN = $(IN_SETTINGS) $(call HANDOFF_LIBS,$(1),$(4)) && \
   env -u FLOW_TEST_PORTS FLOW_REVISION=$(HANDOFF_REVISION) FLOW_HANDOFF_STEP=$(2) FLOW_MODE=$(3) FLOW_CORNER_NAME=$(4) FLOW_LIBS="$$libs" \
-  FLOW_ODB=$(RESULTS)/6_final.odb FLOW_SPEF=$(RESULTS)/6_final.spef FLOW_SDC=$(5) FLOW_OUT=$(6) \
+  FLOW_ODB=$(RESULTS)/6_final.odb FLOW_SPEF=$(call HANDOFF_SPEF,$(4)) FLOW_SDC=$(5) FLOW_OUT=$(6) \
   $(LAYPNR) -exit flow/common/handoff_sdc.tcl
 
+# Sign-off's extraction of the routed level, by its parasitics check alone.
+.PHONY: handoff-extraction
+handoff-extraction: $(RESULTS)/6_final.gds
+	@mkdir -p $(dir $(HANDOFF_EXTRACTION))
+	@echo "extraction of $(FLOW_LEVEL) by sign-off, in $(HANDOFF_EXTRACTION)"
+	@env -u FLOW_TEST_PORTS $(SIGNOFF) run signoff/$(FLOW_LEVEL).toml --only parasitics --out $(HANDOFF_EXTRACTION) \
+	  > $(HANDOFF_EXTRACTION).log 2>&1; grep -q '^PASS  parasitics' $(HANDOFF_EXTRACTION).log \
+	  || { tail -20 $(HANDOFF_EXTRACTION).log; exit 1; }
+
 .PHONY: handoff
-handoff: views
+handoff: views handoff-extraction
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc $(HANDOFF)/logs
-	@$(IN_SETTINGS) cp $(RESULTS)/6_final.gds $(HANDOFF)/$$DESIGN_NAME.gds && \
+	@$(IN_SETTINGS) python3 flow/common/handoff_stamp.py gds $(RESULTS)/6_final.gds $(HANDOFF)/$$DESIGN_NAME.gds && \
 	  cp $(RESULTS)/6_final.v $(HANDOFF)/$$DESIGN_NAME.v && \
 	  cp $(RESULTS)/6_final.odb $(HANDOFF)/$$DESIGN_NAME.odb && \
 	  cp $(VIEWS)/$(FLOW_LEVEL).lef $(HANDOFF)/$$DESIGN_NAME.lef && \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(VIEWS)/$(FLOW_LEVEL)_$${corner%%:*}.lib $(HANDOFF)/$${DESIGN_NAME}_$${corner##*:}.lib && \
-	    cp $(RESULTS)/6_final.spef $(HANDOFF)/$${DESIGN_NAME}_$${corner##*:}.spef || exit 1; \
+	    python3 flow/common/handoff_stamp.py spef $(HANDOFF_EXTRACTION)/parasitics/$${corner##*:}.spef \
+	      $(call HANDOFF_SPEF,$${corner##*:}) || exit 1; \
+	    signed=$(SIGNOFF_OUT)/$(FLOW_LEVEL)/parasitics/$${corner##*:}.spef; \
+	    if [ -f $$signed ]; then \
+	      python3 flow/common/handoff_stamp.py spef $$signed $(HANDOFF)/logs/signed.spef > /dev/null && \
+	      cmp -s $(HANDOFF)/logs/signed.spef $(call HANDOFF_SPEF,$${corner##*:}) \
+	      || { echo "the extraction differs from the sign-off run's $$signed"; exit 1; }; \
+	      rm $(HANDOFF)/logs/signed.spef; echo "$${corner##*:} extraction: the same as the sign-off run's"; \
+	    else echo "$${corner##*:} extraction: no sign-off run of $(FLOW_LEVEL) to compare with"; fi; \
 	  done
+	@$(IN_SETTINGS) for corner in $(HANDOFF_CORNERS); do \
+	  $(call HANDOFF_LIBS,$${corner%%:*},$${corner##*:}) && \
+	  SDC_VIEWS=1 FLOW_VIEW=$${corner%%:*} FLOW_LIBS="$$libs" FLOW_ODB=$(RESULTS)/6_final.odb \
+	    FLOW_SPEF=$(call HANDOFF_SPEF,$${corner##*:}) FLOW_SDC=$$SDC_FILE FLOW_OUT=$(HANDOFF)/$${DESIGN_NAME}_$${corner##*:}.lib \
+	    $(LAYPNR) -exit flow/common/write_views.tcl > $(HANDOFF)/logs/lib_$${corner##*:}.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/logs/lib_$${corner##*:}.log; exit 1; }; \
+	  ! grep '^\[WARNING' $(HANDOFF)/logs/lib_$${corner##*:}.log | grep -v 'LPN-0006' | grep . \
+	    || { echo "warnings in $(HANDOFF)/logs/lib_$${corner##*:}.log"; exit 1; }; \
+	done
 	@$(IN_SETTINGS) if [ -n "$(FLOW_ECO_SOURCE)" ]; then \
 	  mkdir -p $(HANDOFF)/eco && cp flow/common/eco.tcl $(CONFIG) $(REPORTS)/eco.txt $(HANDOFF)/eco/; fi
 	@$(IN_SETTINGS) for entry in $(HANDOFF_MODES); do \
@@ -339,10 +383,12 @@ handoff: views
 	@find $(HANDOFF) -name '*.slacks' -delete
 	@echo "hand-off views of $(FLOW_LEVEL) in $(HANDOFF)"
 
-# The read-back must fail on constraints whose port budget moved by a picosecond.
+# The read-back must fail on constraints whose port budget moved by a picosecond. It takes the hand-off
+# extraction, so it runs after the level's hand-off.
 .PHONY: handoff-check-bad
 handoff-check-bad: $(RESULTS)/6_final.odb
-	@mkdir -p $(HANDOFF)_bad
+	@rm -rf $(HANDOFF)_bad && mkdir -p $(HANDOFF)_bad
+	@$(IN_SETTINGS) test -f $(call HANDOFF_SPEF,SS) || { echo "no hand-off extraction of $(FLOW_LEVEL)"; exit 1; }
 	@$(IN_SETTINGS) entry=$(firstword $(HANDOFF_MODES)); mode=$${entry%%:*}; sdc=$${entry#*:}; \
 	  out=$(HANDOFF)_bad/$${mode}_SS.sdc; \
 	  $(call HANDOFF_SDC_RUN,slow,write,$$mode,SS,$$sdc,$$out) > $(HANDOFF)_bad/write.log 2>&1 || { tail $(HANDOFF)_bad/write.log; exit 1; }; \
