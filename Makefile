@@ -9,6 +9,7 @@ FLOW_THREADS ?= 6
 BUILD := build
 LEVELS := str_carrier str_top
 REVISIONS := a0 b0
+SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _b0,$(LEVELS))
 
 export FLOW_THREADS
 
@@ -102,7 +103,7 @@ layout-metrics: str_carrier-slvt str_carrier-hold str_carrier-utilization str_to
 
 layout-metrics-b0: str_carrier_b0-slvt str_carrier_b0-hold str_top_b0-slvt str_top_b0-hold
 
-equivalence: $(addsuffix -equivalence,$(LEVELS))
+equivalence: $(addsuffix -equivalence,$(SIGNOFF_LEVELS))
 
 floorplan-check: $(addsuffix -check,$(LEVELS))
 
@@ -121,20 +122,21 @@ doc-drop-maps:
 	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_carrier/ir/VDD.voltage.csv 0.7 0.5 1.0 doc/pictures/str_carrier_drop.png
 	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_top/ir/VDD.voltage.csv 0.7 2.5 2.0 doc/pictures/str_top_drop.png
 
-# Both revisions, each partition ahead of its top and the two revisions side by side, each run's output in
-# $(BUILD)/signoff_LEVEL.log; then flat timing and the IR sum of each revision on what sign-off extracted.
-# Sign-off reads the constraints as the modes define them, so the layout flow's free test controls are
-# taken out of its environment.
+# Both revisions, each partition ahead of its top, one level at a time: a partition's run holds up to 24 GB
+# of resident memory at 7 jobs (runs/resources.rst), so two side by side leave too little of a 48 GB machine.
+# Each run's output goes to $(BUILD)/signoff_LEVEL.log, and its time and peak memory to
+# $(BUILD)/signoff_LEVEL.memory. Flat timing and the IR sum of each revision follow, on what sign-off
+# extracted. Sign-off reads the constraints as the modes define them, so the layout flow's free test controls
+# are taken out of its environment.
 SIGNOFF_CORES ?= 7
-signoff_chain = for level in $(1); do \
-	  env -u FLOW_TEST_PORTS signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1; status=$$?; \
-	  tail -1 $(BUILD)/signoff_$$level.log; test $$status -eq 0 || exit 1; \
-	done
 
 signoff: flow flow-b0
-	( $(call signoff_chain,$(LEVELS)) ) & a0=$$!; \
-	( $(call signoff_chain,$(addsuffix _b0,$(LEVELS))) ) & b0=$$!; \
-	wait $$a0; a0_status=$$?; wait $$b0; b0_status=$$?; test $$a0_status -eq 0 -a $$b0_status -eq 0
+	for level in $(SIGNOFF_LEVELS); do \
+	  env -u FLOW_TEST_PORTS $(PYTHON) tests/resources/peak_memory.py --out $(BUILD)/signoff_$$level.memory -- \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1; status=$$?; \
+	  echo "$$level: $$(tail -1 $(BUILD)/signoff_$$level.log)"; echo "  $$(cat $(BUILD)/signoff_$$level.memory)"; \
+	  test $$status -eq 0 || exit 1; \
+	done
 	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff
 	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=b0
 
