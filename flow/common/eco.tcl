@@ -333,16 +333,29 @@ check_placement
 # RESULT
 eco_extract eco_after
 eco_report "after the ECO, routed"
+# The moved share counts the start's instances that lie elsewhere or turned, over all of the start's
+# instances, fill, decap and tap cells aside.
+proc ::physical_only {master} { regexp {^(FILLER|DECAP|TAPCELL)} $master }
+set counted 0
+dict for {name place} $before {
+    if {![physical_only [lindex $place 3]]} { incr counted }
+}
 set moved 0
 set resized 0
 set swapped 0
 set added 0
+set removed 0
+dict for {name place} $before {
+    if {[$block findInst $name] eq "NULL" && ![physical_only [lindex $place 3]]} { incr removed }
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} continue
     set name [$inst getName]
     if {![dict exists $before $name]} { incr added; continue }
     lassign [dict get $before $name] x y orient master
-    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient] && ![physical_only $master]} {
+        incr moved
+    }
     set now [[$inst getMaster] getName]
     if {$now eq $master} continue
     regsub {_ASAP7_75t_[A-Z]+$} $now {} now_function
@@ -350,10 +363,11 @@ foreach inst [$block getInsts] {
     if {$now_function eq $old_function} { incr swapped } else { incr resized }
 }
 set out [open $::env(FLOW_ECO_REPORT) w]
-puts $out [format "%-28s %d" "instances before" [dict size $before]]
+puts $out [format "%-28s %d" "instances before" $counted]
 puts $out [format "%-28s %d" "instances moved" $moved]
-puts $out [format "%-28s %.3f" "moved share (%)" [expr {100.0 * $moved / [dict size $before]}]]
+puts $out [format "%-28s %.3f" "moved share (%)" [expr {100.0 * $moved / $counted}]]
 puts $out [format "%-28s %d" "cells added" $added]
+puts $out [format "%-28s %d" "cells removed" $removed]
 puts $out [format "%-28s %d" "cells resized" $resized]
 puts $out [format "%-28s %d" "thresholds swapped" $swapped]
 puts $out [format "%-28s %d" "nets routed again" [dict size $changed_nets]]

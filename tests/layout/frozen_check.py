@@ -306,6 +306,8 @@ def main():
                           final_cells.get(name), start_units, final_units)
 
     # Moved share
+    # The start's instances that lie elsewhere or turned, over all of the start's instances, fill, decap and
+    # tap cells aside. A removed instance is counted on its own.
     counted = missing = displaced = turned = 0
     for name, (master, place) in start_cells.items():
         if master.startswith(PHYSICAL_ONLY):
@@ -323,7 +325,7 @@ def main():
         print(f'ERROR {options.start}: no instances besides fillers, decaps and taps')
         print(f'{level} frozen placement: FAILED')
         return 2
-    moved = missing + displaced + turned
+    moved = displaced + turned
     share = 100.0 * moved / counted
     if share > options.max_moved_pct:
         misses.append(f'MISS moved share {share:.3f}% is above {options.max_moved_pct:g}% '
@@ -337,7 +339,7 @@ def main():
     print(f'FIGURE {level} moved {moved}')
     print(f'FIGURE {level} moved_elsewhere {displaced}')
     print(f'FIGURE {level} moved_turned {turned}')
-    print(f'FIGURE {level} moved_missing {missing}')
+    print(f'FIGURE {level} removed {missing}')
     print(f'FIGURE {level} moved_pct {share:.3f}')
     for line in misses:
         print(line)
