@@ -24,8 +24,8 @@ sdc = ["constraints/str_carrier_shift_b0.sdc"]
 start = "build/str_carrier/results/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "outline"]
 
-# Moved instances over the start's instances, fill, decap and tap cells aside. The start's count is the
-# final placed count less the cells added, with the cells removed.
+# Moved instances over the start's instances, fill, decap, tap cells and macros aside, as placed_cells
+# counts them. The start's count is the final placed count less the cells added, with the cells removed.
 [[goal]]
 figure = "moved_cells_pct"
 value = "100 * cells_moved / (placed_cells - cells_added + cells_removed)"

@@ -140,7 +140,7 @@ floorplan-routed: $(addsuffix -floorplan-routed,$(FLAT_PARTITION) $(FLAT_TOP))
 
 # FROZEN PLACEMENT OF THE ECO
 # Each level's B0 layout against A0's: macros, partitions and port registers keep their master, place and
-# orientation, and at most FROZEN_MOVED_PCT of A0's instances move, fill, decap and tap cells aside.
+# orientation, and at most FROZEN_MOVED_PCT of A0's instances move (fill, decap, tap cells and macros aside).
 FROZEN_CONTROL_PORTS ?= rst_n reg_rst_n scan_en test_mode scan_in*
 FROZEN_MOVED_PCT ?= 2.0
 
@@ -155,8 +155,8 @@ frozen-check-%:
 	    --final $(FLOW_BUILD)/$*_b0/results/6_final.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
 	    --control-port $(foreach port,$(FROZEN_CONTROL_PORTS),'$(port)') --max-moved-pct $(FROZEN_MOVED_PCT)
 
-# The bad case moves the SRAM, resizes the input port register, moves 3 of its 12 instances and removes a
-# spare buffer. It must pass against itself and fail with a miss for each change.
+# The bad case moves the SRAM, resizes the input port register, moves 2 of its 11 cells and removes a spare
+# buffer. It must pass against itself and fail with a miss for each change.
 FROZEN_BAD = tests/cases/frozen_bad
 FROZEN_BAD_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
                   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_64x64.lef)

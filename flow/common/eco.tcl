@@ -334,8 +334,11 @@ check_placement
 eco_extract eco_after
 eco_report "after the ECO, routed"
 # The moved share counts the start's instances that lie elsewhere or turned, over all of the start's
-# instances, fill, decap and tap cells aside.
-proc ::physical_only {master} { regexp {^(FILLER|DECAP|TAPCELL)} $master }
+# instances. Fill, decap and tap cells are left out, and so are macros and partitions, which are held in
+# place above.
+proc ::physical_only {master} {
+    expr {[regexp {^(FILLER|DECAP|TAPCELL)} $master] || [[[ord::get_db] findMaster $master] getType] eq "BLOCK"}
+}
 set counted 0
 dict for {name place} $before {
     if {![physical_only [lindex $place 3]]} { incr counted }

@@ -306,11 +306,12 @@ def main():
                           final_cells.get(name), start_units, final_units)
 
     # Moved share
-    # The start's instances that lie elsewhere or turned, over all of the start's instances, fill, decap and
-    # tap cells aside. A removed instance is counted on its own.
+    # The start's instances that lie elsewhere or turned, over all of the start's instances. Fill, decap and
+    # tap cells are left out, and so are macros, which are compared above. A removed instance is counted on
+    # its own.
     counted = missing = displaced = turned = 0
     for name, (master, place) in start_cells.items():
-        if master.startswith(PHYSICAL_ONLY):
+        if master.startswith(PHYSICAL_ONLY) or masters[master]['class'] == 'BLOCK':
             continue
         counted += 1
         other = final_cells.get(name)
@@ -322,7 +323,7 @@ def main():
             else:
                 displaced += 1
     if counted == 0:
-        print(f'ERROR {options.start}: no instances besides fillers, decaps and taps')
+        print(f'ERROR {options.start}: no instances besides fillers, decaps, taps and macros')
         print(f'{level} frozen placement: FAILED')
         return 2
     moved = displaced + turned
