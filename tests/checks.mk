@@ -175,6 +175,90 @@ frozen-check-bad:
 	  done
 	@echo "the frozen check failed on the bad case, as it must"
 
+# B0 TARGETS
+# Revision B0 holds its tighter hold uncertainty and transition limit only as overrides in its own
+# constraints, while the sign-off limits keep A0's, so each B0 constraint file is read back as the timer
+# holds it, for each level, mode and corner.
+# The reliability review of the B0 stepping raises hold uncertainty from 5 ps to this
+B0_HOLD_UNCERTAINTY_PS ?= 10
+# The same review cuts max transition on data nets from 150 ps to this
+B0_MAX_TRANSITION_PS ?= 100
+B0_MODES ?= func shift
+B0_CLOCKS_$(FLAT_PARTITION) ?= clk
+B0_CLOCKS_$(FLAT_TOP) ?= clk reg_clk
+B0_OUT = $(CHECK_OUT)/b0_targets
+B0_VIEWS = $(FLOW_BUILD)/$(FLAT_PARTITION)_b0/views
+
+# The top's settings name the partition's views by the path of the build that wrote them, so the views are
+# taken from this build folder.
+B0_LIBRARIES_slow = FLOW_SLOW_LIB_FILES
+B0_LIBRARIES_fast = FLOW_FAST_LIB_FILES
+b0_is_top = $(filter $(FLAT_TOP),$(1))
+b0_libs = $(filter-out %/$(FLAT_PARTITION)_b0_$(2).lib,$(call settings_of,$(FLOW_BUILD)/$(1)_b0,$(B0_LIBRARIES_$(2)))) \
+          $(if $(call b0_is_top,$(1)),$(B0_VIEWS)/$(FLAT_PARTITION)_b0_$(2).lib)
+b0_lefs = $(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS, \
+            $(filter-out %/$(FLAT_PARTITION)_b0.lef,$(call settings_of,$(FLOW_BUILD)/$(1)_b0,$(name)))) \
+          $(if $(call b0_is_top,$(1)),$(B0_VIEWS)/$(FLAT_PARTITION)_b0.lef)
+
+# One session: level $(1), mode $(2), corner $(3), constraints $(4), output name $(5). A shell command that
+# fails when the session does not pass.
+b0_session = { env -u FLOW_TEST_PORTS B0_LEVEL=$(1)_b0 B0_TOP=$(1) B0_MODE=$(2) B0_CORNER=$(3) B0_SDC=$(4) \
+	  B0_NETLIST=$(FLOW_BUILD)/$(1)_b0/results/6_final.v B0_LIBS="$(strip $(call b0_libs,$(1),$(3)))" \
+	  B0_LEFS="$(strip $(call b0_lefs,$(1)))" B0_CLOCKS="$(B0_CLOCKS_$(1))" B0_WRITTEN=$(B0_OUT)/$(5)_written.sdc \
+	  B0_HOLD_UNCERTAINTY_PS=$(B0_HOLD_UNCERTAINTY_PS) B0_MAX_TRANSITION_PS=$(B0_MAX_TRANSITION_PS) \
+	  $(OPENROAD) -no_splash -exit tests/constraints/b0_targets.tcl > $(B0_OUT)/$(5).log 2>&1; status=$$?; \
+	  grep '^ok\|^MISS\|^note' $(B0_OUT)/$(5).log; \
+	  if [ $$status -ne 0 ] && ! grep -q 'FAILED: ' $(B0_OUT)/$(5).log; then \
+	    tail -3 $(B0_OUT)/$(5).log; echo "$(1)_b0 $(2) $(3): the session stopped with status $$status"; fi; \
+	  test $$status -eq 0 && grep -q 'B0 TARGETS PASSED$$' $(B0_OUT)/$(5).log; }
+
+.PHONY: b0-targets b0-targets-bad
+
+# The four sessions of a level run side by side, in about 0.7 GB each.
+B0_SESSIONS = $(foreach mode,$(B0_MODES),$(foreach corner,slow fast,$(1)_b0_$(mode)_$(corner)))
+
+b0-targets:
+	@mkdir -p $(B0_OUT) && rm -f $(B0_OUT)/*.out $(B0_OUT)/*.status
+	@$(foreach level,$(FLAT_PARTITION) $(FLAT_TOP),$(foreach mode,$(B0_MODES),$(foreach corner,slow fast, \
+	  { $(call b0_session,$(level),$(mode),$(corner),constraints/$(level)_$(mode)_b0.sdc,$(level)_b0_$(mode)_$(corner)) \
+	    > $(B0_OUT)/$(level)_b0_$(mode)_$(corner).out; echo $$? > $(B0_OUT)/$(level)_b0_$(mode)_$(corner).status; } &)) \
+	  wait;)
+	@failed=0; sessions=0; \
+	for name in $(foreach level,$(FLAT_PARTITION) $(FLAT_TOP),$(call B0_SESSIONS,$(level))); do \
+	  sessions=$$((sessions + 1)); cat $(B0_OUT)/$$name.out; \
+	  test "$$(cat $(B0_OUT)/$$name.status)" = 0 || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "B0 TARGETS FAILED: $$failed of $$sessions sessions"; exit 1; fi; \
+	echo "B0 TARGETS PASSED: $$sessions sessions"
+
+# Two bad copies of the top's functional B0 constraints, made here at run time: one without the hold
+# uncertainty override, and one with the transition override moved ahead of the A0 file, which then sets
+# it back. The check must fail each on that item alone.
+B0_BAD_SDC = constraints/$(FLAT_TOP)_func_b0.sdc
+B0_BAD = $(B0_OUT)/bad
+
+b0-targets-bad:
+	@mkdir -p $(B0_BAD)
+	@grep -v '^set_clock_uncertainty -hold' $(B0_BAD_SDC) > $(B0_BAD)/removed.sdc
+	@{ grep '^set_max_transition' $(B0_BAD_SDC); grep -v '^set_max_transition' $(B0_BAD_SDC); } > $(B0_BAD)/moved.sdc
+	@test $$(diff $(B0_BAD_SDC) $(B0_BAD)/removed.sdc | grep -c '^<') -eq 1 || \
+	  { echo "the hold uncertainty override of $(B0_BAD_SDC) was not found once"; exit 1; }
+	@test $$(grep -c '^set_max_transition' $(B0_BAD)/moved.sdc) -eq 1 && head -1 $(B0_BAD)/moved.sdc | grep -q '^set_max_transition' || \
+	  { echo "the transition override of $(B0_BAD_SDC) was not moved ahead of the source line"; exit 1; }
+	@for copy in removed moved; do \
+	  if [ $$copy = removed ]; then missed='clock clk hold\|clock reg_clk hold'; kept='max transition'; \
+	  else missed='design max transition'; kept='hold uncertainty'; fi; \
+	  if $(call b0_session,$(FLAT_TOP),func,slow,$(B0_BAD)/$${copy}.sdc,bad/$${copy}); then \
+	    echo "the check passed the copy with the override $$copy"; exit 1; fi; \
+	  grep -q 'B0 TARGETS FAILED' $(B0_OUT)/bad/$$copy.log || { echo "the check did not run on the copy $$copy"; exit 1; }; \
+	  test $$(grep -c "^MISS: .*\($$missed\)" $(B0_OUT)/bad/$$copy.log) -eq $$(echo "$$missed" | tr '|' '\n' | wc -l) || \
+	    { echo "the copy with the override $$copy did not miss on $$missed"; exit 1; }; \
+	  ! grep -q "^MISS: .*$$kept" $(B0_OUT)/bad/$$copy.log || { echo "the copy $$copy also missed on $$kept"; exit 1; }; \
+	  test $$(grep -c '^MISS' $(B0_OUT)/bad/$$copy.log) -eq $$(grep -c "^MISS: .*\($$missed\)" $(B0_OUT)/bad/$$copy.log) || \
+	    { echo "the copy $$copy missed on other items too"; exit 1; }; \
+	  echo "the check failed on the copy with the override $$copy, as it must"; \
+	done
+
 # ALL
 level-checks: flat-timing clock-skew ir-sum floorplan-routed
 

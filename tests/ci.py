@@ -44,6 +44,7 @@ CHECKS = [
     ('b0 frozen placement and metrics', ['frozen-check', 'layout-metrics-b0'],
      ['b0 carrier eco', 'b0 top eco']),
     ('b0 flat timing', ['flat-timing', 'clock-skew', 'FLAT_REVISION=b0'], ['b0 carrier eco', 'b0 top eco']),
+    ('b0 constraint targets', ['b0-targets', 'b0-targets-bad'], ['b0 carrier eco', 'b0 top eco']),
     ('hand-off views', ['handoff'], ['b0 carrier eco', 'b0 top eco']),
 ]
 
