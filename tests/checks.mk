@@ -88,6 +88,44 @@ clock-skew: $(addprefix clock-skew-,$(FLAT_SESSIONS))
 clock-skew-%:
 	$(call flat_session,clocks,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
 
+# SRAM RISK
+# The register file macros have a typical view only. Their paths are timed once more with the macros' delays
+# and checks scaled by the kit's spread from its typical corner to SS (setup) and FF (hold), in place of the
+# 10% derate of the constraints. The factors are derived in runs/sram_risk.rst. The figures are estimates,
+# so a negative slack does not fail the target, but a session that gives no figure does.
+SRAM_RISK_LATE ?= 1.45
+SRAM_RISK_EARLY ?= 0.75
+SRAM_RISK_MODES ?= func shift
+
+.PHONY: sram-risk sram-risk-bad
+
+sram-risk: $(foreach mode,$(SRAM_RISK_MODES),sram-risk-$(mode)-slow sram-risk-$(mode)-fast)
+
+sram-risk-%-slow: export FLAT_SRAM_LATE = $(SRAM_RISK_LATE)
+sram-risk-%-fast: export FLAT_SRAM_EARLY = $(SRAM_RISK_EARLY)
+sram-risk-%: FLAT_PATHS = 5
+
+sram-risk-%:
+	$(call flat_session,srams,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+# The small hierarchy of flat-bad holds no macro, so the script can give no figure there and must fail.
+sram-risk-bad:
+	@mkdir -p $(CHECK_OUT)/flat_bad
+	@if env -u FLOW_TEST_PORTS FLAT_TOP=flat_bad_top FLAT_PARTITION=flat_bad_partition \
+	    FLAT_INSTANCES="u_part0 u_part1 u_part2 u_part3" \
+	    FLAT_TOP_NETLIST=tests/cases/flat_bad_top.v FLAT_TOP_SPEF=tests/cases/flat_bad_top.spef \
+	    FLAT_PARTITION_NETLIST=tests/cases/flat_bad_partition.v FLAT_PARTITION_SPEF=tests/cases/flat_bad_partition.spef \
+	    FLAT_SDC=tests/cases/flat_bad.sdc FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(BAD_LIBS)" \
+	    FLAT_TYPICAL_ONLY="$(FLAT_TYPICAL_ONLY)" FLAT_OUT=$(CHECK_OUT)/flat_bad FLAT_PATHS=5 \
+	    $(CHECK_TIMER) -no_splash -threads 1 -exit tests/flat/srams.tcl > $(CHECK_OUT)/flat_bad/srams.log 2>&1; then \
+	  grep '^MISS\|^FIGURE\|PASSED$$\|FAILED' $(CHECK_OUT)/flat_bad/srams.log; \
+	  echo "the SRAM timing passed a hierarchy without macros"; exit 1; \
+	fi
+	@grep '^MISS\|FAILED' $(CHECK_OUT)/flat_bad/srams.log
+	@grep -q '^MISS: 0 macros at the partition level' $(CHECK_OUT)/flat_bad/srams.log || \
+	  { echo "the SRAM timing did not run on the bad hierarchy"; exit 1; }
+	@echo "the SRAM timing failed on a hierarchy without macros, as it must"
+
 # Both scripts must fail on a small hierarchy whose partitions miss setup, and hold where the top launches
 # into them, and whose clock reaches the partitions late.
 BAD_LIBS = $(foreach group,INVBUF SEQ SIMPLE AO,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
@@ -262,4 +300,4 @@ b0-targets-bad:
 # ALL
 level-checks: flat-timing clock-skew ir-sum floorplan-routed
 
-level-checks-bad: flat-bad ir-sum-bad frozen-check-bad
+level-checks-bad: flat-bad sram-risk-bad ir-sum-bad frozen-check-bad

@@ -93,6 +93,20 @@ foreach master $::env(FLAT_TYPICAL_ONLY) {
     set_timing_derate -late 1.10 -cell_delay $cells
 }
 
+# FLAT_SRAM_LATE and FLAT_SRAM_EARLY replace that derate, on the macros' checks as well as their delays, by
+# the spread of the kit's logic from its typical corner. Timing then estimates what slow and fast views of
+# the macros would give.
+foreach {side name} {late FLAT_SRAM_LATE early FLAT_SRAM_EARLY} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} continue
+    set factor $::env($name)
+    if {![string is double -strict $factor] || $factor <= 0} { stop "$name is $factor, not a factor" }
+    set cells [get_lib_cells -quiet [lmap master $::env(FLAT_TYPICAL_ONLY) { string cat */ $master }]]
+    if {[llength $cells] == 0} { stop "$name given, but no typical-only macro is linked" }
+    set_timing_derate -$side $factor -cell_delay $cells
+    set_timing_derate -$side $factor -cell_check $cells
+    puts "macros [lmap cell $cells { get_name $cell }] derated $side by $factor on delays and checks"
+}
+
 # The timer keeps the reduced wire models that the SDC's arrival queries built, which a later set_load
 # does not reach, so the parasitics are read again on the final constraints.
 read_parasitics
