@@ -203,11 +203,18 @@ Closure of A0 (``closure_a0.rst``):
 - CI2 (a clean clone of 6665a6d, after the equivalence step's renaming): ``.ci/run`` 31 passed, 0 failed
   (43 min); the four DEFs byte for byte REL3's; its hand-off matched 66 of the manifest's 70 checksums, and
   the four GDS files differed by the write time in their headers.
+- K1 (the kit's cells at SS, TT and FF in openroad, for the macro factors): BUFx2 1.44, 1.50, 1.40 and
+  1.57 times its TT delay at SS and 0.75, 0.72, 0.78 and 0.69 at FF (LVT, RVT, SLVT, SRAM threshold);
+  SDFHx1 clock to QN 1.43 and 0.75 (``sram_risk.rst``).
+- SR1 to SR3 (``make sram-risk``, macro delays and checks times 1.45 at SS and 0.75 at FF): no negative
+  slack; closest setup +98.6 ps out of the partition macros, closest hold +23.5 ps into them in B0 (SR2),
+  +25.5 ps in A0 (SR1, flow's extraction) and +24.2 ps on sign-off's extraction (SR3).
 
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
-``closure_b0.rst`` (the B0 ECO to sign-off).
+``closure_b0.rst`` (the B0 ECO to sign-off), ``sram_risk.rst`` (macro paths with the macros' timing
+scaled to SS and FF).
 
 Generated files: ``release_1.0.txt`` is written by ``release_excerpt.sh`` from the release run's logs, and
 ``handoff_manifest.sha256`` is the ``MANIFEST.sha256`` that the Makefile's ``handoff`` target wrote in the
