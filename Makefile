@@ -125,9 +125,10 @@ doc-drop-maps:
 # Both revisions, each partition ahead of its top, one level at a time: a partition's run holds up to 24 GB
 # of resident memory at 7 jobs (runs/resources.rst), so two side by side leave too little of a 48 GB machine.
 # Each run's output goes to $(BUILD)/signoff_LEVEL.log, and its time and peak memory to
-# $(BUILD)/signoff_LEVEL.memory. Flat timing and the IR sum of each revision follow, on what sign-off
-# extracted. Sign-off reads the constraints as the modes define them, so the layout flow's free test controls
-# are taken out of its environment.
+# $(BUILD)/signoff_LEVEL.memory. B0's own constraint targets, then flat timing and the IR sum of each revision
+# on what sign-off extracted, and the SRAM risk figures, which fail only when they can't be made. Sign-off
+# reads the constraints as the modes define them, so the layout flow's free test controls are taken out of
+# its environment.
 SIGNOFF_CORES ?= 7
 
 signoff: flow flow-b0
@@ -137,8 +138,11 @@ signoff: flow flow-b0
 	  echo "$$level: $$(tail -1 $(BUILD)/signoff_$$level.log)"; echo "  $$(cat $(BUILD)/signoff_$$level.memory)"; \
 	  test $$status -eq 0 || exit 1; \
 	done
+	$(MAKE) --no-print-directory b0-targets
 	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff
 	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=b0
+	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff
+	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff FLAT_REVISION=b0
 
 # CONTINUOUS INTEGRATION
 ci:
