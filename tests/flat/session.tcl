@@ -1,26 +1,4 @@
-set misses 0
-proc figure {name value} { puts "FIGURE $name $value" }
-proc held {ok text} {
-    if {$ok} {
-        puts "ok:   $text"
-    } else {
-        puts "MISS: $text"
-        incr ::misses
-    }
-}
-proc verdict {name} {
-    if {$::misses > 0} {
-        puts "[string toupper $name] FAILED: $::misses misses"
-        exit 1
-    }
-    puts "[string toupper $name] PASSED"
-    exit 0
-}
-proc stop {text} {
-    held 0 $text
-    verdict $::check
-}
-proc ps {seconds} { format %.2f [expr {$seconds * 1e12}] }
+source [file join [file dirname [info script]] report.tcl]
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -120,7 +98,7 @@ foreach line [lrange [split $annotation \n] 1 end] {
     if {$name eq ""} continue
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} continue
-    if {[get_property [get_property $pin liberty_port] function] in {0 1}} continue
+    if {[[$pin liberty_port] function] in {0 1}} continue
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] == 0} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
