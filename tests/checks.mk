@@ -23,8 +23,16 @@ CHECK_OUT := $(CHECK_OUT)$(FLAT_SUFFIX)
 
 # NETLISTS AND PARASITICS
 # By default the flow's final results. FLAT_FROM=signoff takes what the last sign-off run of each level
-# wrote, and each file can be named on its own too.
-ifeq ($(FLAT_FROM),signoff)
+# wrote, FLAT_FROM=handoff the hand-off views, and each file can be named on its own too.
+HANDOFF_OUT ?= $(FLOW_BUILD)/handoff
+ifeq ($(FLAT_FROM),handoff)
+FLAT_TOP_NETLIST ?= $(HANDOFF_OUT)/$(FLAT_TOP)$(FLAT_SUFFIX)/$(FLAT_TOP).v
+FLAT_PARTITION_NETLIST ?= $(HANDOFF_OUT)/$(FLAT_PARTITION)$(FLAT_SUFFIX)/$(FLAT_PARTITION).v
+FLAT_TOP_SPEF_slow ?= $(HANDOFF_OUT)/$(FLAT_TOP)$(FLAT_SUFFIX)/$(FLAT_TOP)_SS.spef
+FLAT_TOP_SPEF_fast ?= $(HANDOFF_OUT)/$(FLAT_TOP)$(FLAT_SUFFIX)/$(FLAT_TOP)_FF.spef
+FLAT_PARTITION_SPEF_slow ?= $(HANDOFF_OUT)/$(FLAT_PARTITION)$(FLAT_SUFFIX)/$(FLAT_PARTITION)_SS.spef
+FLAT_PARTITION_SPEF_fast ?= $(HANDOFF_OUT)/$(FLAT_PARTITION)$(FLAT_SUFFIX)/$(FLAT_PARTITION)_FF.spef
+else ifeq ($(FLAT_FROM),signoff)
 FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_TOP)$(FLAT_SUFFIX)/layout/final.v
 FLAT_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/$(FLAT_PARTITION)$(FLAT_SUFFIX)/layout/final.v
 FLAT_TOP_SPEF_slow ?= $(SIGNOFF_OUT)/$(FLAT_TOP)$(FLAT_SUFFIX)/parasitics/SS.spef
@@ -296,6 +304,89 @@ b0-targets-bad:
 	    { echo "the copy $$copy missed on other items too"; exit 1; }; \
 	  echo "the check failed on the copy with the override $$copy, as it must"; \
 	done
+
+# TOP VIEW AGAINST FLAT TIMING
+# The top's Liberty view of each corner, timed in a wrapper, against flat timing of the routed levels on the
+# port paths. Each session loads one corner, the flat one first, since the model session compares.
+# The hand-off's views with FLAT_FROM=handoff, the flow's otherwise.
+ifeq ($(FLAT_FROM),handoff)
+FLAT_TOP_VIEW_slow ?= $(HANDOFF_OUT)/$(FLAT_TOP)$(FLAT_SUFFIX)/$(FLAT_TOP)_SS.lib
+FLAT_TOP_VIEW_fast ?= $(HANDOFF_OUT)/$(FLAT_TOP)$(FLAT_SUFFIX)/$(FLAT_TOP)_FF.lib
+else
+FLAT_TOP_VIEW_slow ?= $(FLAT_TOP_DIR)/views/$(FLAT_TOP)$(FLAT_SUFFIX)_slow.lib
+FLAT_TOP_VIEW_fast ?= $(FLAT_TOP_DIR)/views/$(FLAT_TOP)$(FLAT_SUFFIX)_fast.lib
+endif
+VIEW_TECH_LEF ?= $(call settings_of,$(FLAT_TOP_DIR),TECH_LEF)
+VIEW_CLOCK_DRIVER ?= BUFx2_ASAP7_75t_L
+VIEW_SETUP_UNCERTAINTY ?= 21
+VIEW_HOLD_UNCERTAINTY ?= $(if $(FLAT_REVISION),10,5)
+# The model differs from flat timing only by the view's rounding to 0.01 ps and its interpolation between
+# load and transition points, about half a picosecond on this top. 2 ps keeps room for that and still
+# catches a driving cell on a clock port, which adds 12 ps or more at SS.
+VIEW_TOLERANCE_PS ?= 2
+
+# One session: $(1) flat or model, $(2) the corner, $(3) the view, $(4) the folder of both sessions.
+define view_session
+	@mkdir -p $(4)
+	@env -u FLOW_TEST_PORTS VIEW_SESSION=$(1) VIEW_LIBRARY=$(3) VIEW_FLAT_SLACKS=$(4)/flat.slacks \
+	  VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_CLOCK_DRIVER=$(VIEW_CLOCK_DRIVER) \
+	  VIEW_SETUP_UNCERTAINTY=$(VIEW_SETUP_UNCERTAINTY) VIEW_HOLD_UNCERTAINTY=$(VIEW_HOLD_UNCERTAINTY) \
+	  VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) \
+	  FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) \
+	  FLAT_MODE=ports FLAT_CORNER=$(2) FLAT_LIBS="$(strip $(FLAT_LIBS_$(2)))" FLAT_TYPICAL_ONLY="$(FLAT_TYPICAL_ONLY)" \
+	  FLAT_OUT=$(4) /usr/bin/time -f '$(1) session: %e s, %M kB' \
+	  $(CHECK_TIMER) -no_splash -threads $(CHECK_THREADS) -exit tests/flat/views.tcl > $(4)/$(1).log 2>&1; status=$$?; \
+	  grep -v '^read \|^wrote \|^\[INFO\|^\[WARNING\|^generated-by\|^OpenROAD\|^Features\|^This program\|^license' \
+	    $(4)/$(1).log; \
+	  test $$status -eq 0 && grep -q 'PASSED$$' $(4)/$(1).log
+endef
+
+.PHONY: view-check view-check-bad view-bad-model
+
+view-check: view-check-slow view-check-fast
+
+view-check-%:
+	$(call view_session,flat,$*,,$(CHECK_OUT)/views/$*)
+	$(call view_session,model,$*,$(FLAT_TOP_VIEW_$*),$(CHECK_OUT)/views/$*)
+
+$(CHECK_OUT)/views/slow/flat.slacks:
+	$(call view_session,flat,slow,,$(CHECK_OUT)/views/slow)
+
+# A copy of the slow view whose setup tables of dec_credit[0] are raised by 10 ps must fail with a miss for
+# that port and for no other. It is compared with the flat slacks of the last slow run.
+VIEW_BAD_PORT = dec_credit[0]
+
+view-check-bad: $(CHECK_OUT)/views/slow/flat.slacks
+	@mkdir -p $(CHECK_OUT)/views_bad
+	@cp $(CHECK_OUT)/views/slow/flat.slacks $(CHECK_OUT)/views_bad/flat.slacks
+	@awk -v port='$(VIEW_BAD_PORT)' -v shift=10 ' \
+	  index($$0, "pin(\"" port "\")") { inside = 1; print; next } \
+	  inside && /^ *pin\(/ { inside = 0 } \
+	  inside && /timing\(\)/ { setup = 0 } \
+	  inside && /timing_type : setup_rising;/ { setup = 1 } \
+	  inside && setup && /^ *(values\()?"[-0-9.,]+"/ { \
+	    rest = $$0; line = ""; \
+	    while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
+	      line = line substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) + shift); \
+	      rest = substr(rest, RSTART + RLENGTH); \
+	    } \
+	    $$0 = line rest; changed++ \
+	  } \
+	  { print } \
+	  END { if (changed == 0) exit 1 }' $(FLAT_TOP_VIEW_slow) > $(CHECK_OUT)/views_bad/$(FLAT_TOP)_bad_slow.lib \
+	  || { echo "no setup table of $(VIEW_BAD_PORT) in $(FLAT_TOP_VIEW_slow)"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(CHECKS_MK) view-bad-model > /dev/null 2>&1; then \
+	  echo "the view check passed the doctored view"; exit 1; fi
+	@grep '^MISS\|FAILED' $(CHECK_OUT)/views_bad/model.log
+	@grep -qF 'MISS: link $(VIEW_BAD_PORT) setup' $(CHECK_OUT)/views_bad/model.log \
+	  || { echo "the view check did not miss $(VIEW_BAD_PORT)"; exit 1; }
+	@if grep -E '^MISS: (link|samples|register) ' $(CHECK_OUT)/views_bad/model.log | grep -vqF '$(VIEW_BAD_PORT)'; then \
+	  echo "the view check missed other ports than $(VIEW_BAD_PORT)"; exit 1; fi
+	@echo "the view check failed on the doctored view, as it must"
+
+view-bad-model:
+	$(call view_session,model,slow,$(CHECK_OUT)/views_bad/$(FLAT_TOP)_bad_slow.lib,$(CHECK_OUT)/views_bad)
 
 # ALL
 level-checks: flat-timing clock-skew ir-sum floorplan-routed
