@@ -209,6 +209,17 @@ Closure of A0 (``closure_a0.rst``):
 - SR1 to SR3 (``make sram-risk``, macro delays and checks times 1.45 at SS and 0.75 at FF): no negative
   slack; closest setup +98.6 ps out of the partition macros, closest hold +23.5 ps into them in B0 (SR2),
   +25.5 ps in A0 (SR1, flow's extraction) and +24.2 ps on sign-off's extraction (SR3).
+- V1 (the build's layouts of both revisions, ``make view-check``, also with ``FLAT_REVISION=b0``, and
+  ``make view-check-bad``): the top's views written again with the clock ports undriven (65e568c) equal the
+  earlier ones byte for byte at every corner of both revisions, so the view writer had not counted the
+  driving cell. The model agrees with flat timing within 0.53 ps on every port bit, A0 and B0, SS and FF.
+  Insertion delay of ``clk`` at SS, mean early and late arrival: 407.4 and 470.3 ps at the top's registers,
+  408.8 and 477.7 ps at both levels' (419.4 and 485.8, 420.8 and 493.2 ps with a BUFx2 on the port); at FF
+  239.1 and 273.9, 238.0 and 275.7 ps (245.2 and 281.4, 244.1 and 283.2 ps). ``reg_clk``: 112.3 and
+  132.5 ps at SS, 62.9 and 73.6 ps at FF (139.2 and 164.8, 74.4 and 87.2 ps driven). On sign-off's
+  extraction (A0) the hand-off views, written from the flow's, miss by up to 10.4 ps of setup at
+  ``reg_rdata[15]`` and 7.1 ps of hold at ``chn_data[1]`` (SS), 5.8 ps at FF; views written from sign-off's
+  extraction agree within 0.54 ps there. The doctored view failed with a miss at ``dec_credit[0]`` alone.
 
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
