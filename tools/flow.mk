@@ -305,7 +305,8 @@ views: $(VIEWS)/$(FLOW_LEVEL).lef $(patsubst %,$(VIEWS)/$(FLOW_LEVEL)_%.lib,slow
 # at each corner, each read back against its source. The extraction is sign-off's own, made by its
 # parasitics check from the routed database, and the Liberty views and constraints are timed on it. Where a
 # sign-off run of the level is there, its extraction must be the same. The kit has one set of extraction
-# rules, so the extraction stands for every corner. A top's views take its partition's hand-off views.
+# rules, so the extraction stands for every corner. A top's views take its partition's hand-off views. The
+# Liberty views are of the functional mode, with the test controls held as it holds them.
 # GDS and SPEF carry a fixed write time, so that a rebuild matches the manifest.
 # A revision's level is named after its base with the revision as suffix, and so are its constraints.
 HANDOFF := $(FLOW_BUILD)/handoff/$(FLOW_LEVEL)
@@ -360,7 +361,7 @@ handoff: views handoff-extraction
 	  done
 	@$(IN_SETTINGS) for corner in $(HANDOFF_CORNERS); do \
 	  $(call HANDOFF_LIBS,$${corner%%:*},$${corner##*:}) && \
-	  SDC_VIEWS=1 FLOW_VIEW=$${corner%%:*} FLOW_LIBS="$$libs" FLOW_ODB=$(RESULTS)/6_final.odb \
+	  env -u FLOW_TEST_PORTS SDC_VIEWS=1 FLOW_VIEW=$${corner%%:*} FLOW_LIBS="$$libs" FLOW_ODB=$(RESULTS)/6_final.odb \
 	    FLOW_SPEF=$(call HANDOFF_SPEF,$${corner##*:}) FLOW_SDC=$$SDC_FILE FLOW_OUT=$(HANDOFF)/$${DESIGN_NAME}_$${corner##*:}.lib \
 	    $(LAYPNR) -exit flow/common/write_views.tcl > $(HANDOFF)/logs/lib_$${corner##*:}.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/logs/lib_$${corner##*:}.log; exit 1; }; \
