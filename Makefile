@@ -70,13 +70,17 @@ flow-b0: flow
 	  str_top_b0-report-final
 
 # HAND-OFF VIEWS
-# Each level of each revision, with a checksum manifest of the whole set. The release run's manifest is
-# kept in runs/.
+# Each level of each revision, with a checksum manifest of the whole set, and the top's Liberty views of
+# both revisions timed against flat timing of the handed-off netlists and extraction. The release run's
+# manifest is kept in runs/.
 HANDOFF_LEVELS := $(foreach level,$(LEVELS),$(level) $(level)_b0)
 
 handoff: flow flow-b0
 	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory $$level-handoff || exit 1; done
 	$(MAKE) --no-print-directory str_carrier-handoff-check-bad
+	$(MAKE) --no-print-directory view-check FLAT_FROM=handoff
+	$(MAKE) --no-print-directory view-check FLAT_FROM=handoff FLAT_REVISION=b0
+	$(MAKE) --no-print-directory view-check-bad FLAT_FROM=handoff
 	cd $(BUILD)/handoff && find $(HANDOFF_LEVELS) -type f ! -path '*/logs/*' | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
 	@echo "$$(wc -l < $(BUILD)/handoff/MANIFEST.sha256) files in $(BUILD)/handoff/MANIFEST.sha256"
 
