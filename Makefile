@@ -13,7 +13,7 @@ SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _b0,$(LEVELS))
 
 export FLOW_THREADS
 
-.PHONY: route-check route-check-bad all ci cases flow-b0 handoff layout-metrics-b0 cases-check model-check unit latency formal bench early flow equivalence floorplan-check \
+.PHONY: route-check route-check-bad all ci cases flow-b0 handoff handoff-manifest layout-metrics-b0 cases-check model-check unit latency formal bench early flow equivalence floorplan-check \
         picture doc-pictures doc-drop-maps signoff clean layout-metrics
 .DEFAULT_GOAL := all
 # The level steps of one layout must not run at once, so the targets here run one after another.
@@ -83,6 +83,14 @@ handoff: flow flow-b0
 	$(MAKE) --no-print-directory view-check-bad FLAT_FROM=handoff
 	cd $(BUILD)/handoff && find $(HANDOFF_LEVELS) -type f ! -path '*/logs/*' | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
 	@echo "$$(wc -l < $(BUILD)/handoff/MANIFEST.sha256) files in $(BUILD)/handoff/MANIFEST.sha256"
+
+# A rebuild's hand-off must match the release run's manifest in every file, and hold no file that it lacks.
+handoff-manifest:
+	cd $(BUILD)/handoff && sha256sum --strict -c $(CURDIR)/runs/handoff_manifest.sha256 > manifest_check.log 2>&1; \
+	  status=$$?; grep -v ': OK$$' manifest_check.log; echo "$$(grep -c ': OK$$' manifest_check.log) files match"; \
+	  test $$status -eq 0
+	cmp -s <(cut -c67- $(BUILD)/handoff/MANIFEST.sha256) <(cut -c67- runs/handoff_manifest.sha256) \
+	  || { echo "the hand-off and the manifest list different files"; exit 1; }
 
 # The router's DRC report and the routed timing at SS and FF, against what signoff/pending and the own
 # checks' tests/pending list.

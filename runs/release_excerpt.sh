@@ -17,11 +17,17 @@ for level in str_carrier str_top str_carrier_b0 str_top_b0; do
     echo
     echo "== signoff run signoff/$level.toml"
     grep "^FAIL\|^ERROR\|^figures:\|^SIGNOFF" $clone/build/signoff_$level.log | fold -w 110
+    echo "time and memory: $(head -1 $clone/build/signoff_$level.memory)"
 done
 echo
-echo "== flat timing, clock skew and IR sum"
-grep "^FLAT TIMING\|^CLOCK SKEW\|^IR DROP\|^FIGURE setup_wns\|^FIGURE hold_wns\|^FIGURE ir_drop_sum\|port registers outside" \
+echo "== B0 constraint targets, flat timing, clock skew, IR sum and SRAM risk"
+grep "TARGETS PASSED\|TARGETS FAILED\|^FLAT TIMING\|^CLOCK SKEW\|^IR DROP\|^FIGURE setup_wns\|^FIGURE hold_wns\|^FIGURE ir_drop_sum\|port registers outside\|^FIGURE sram_" \
     $logs/signoff.log
 echo
 echo "== hand-off"
-grep "port path endpoints compared\|as it must\|files in" $logs/handoff.log
+grep "extraction: \|port path endpoints compared\|as it must\|files in\|^VIEW CHECK\|^FIGURE view_difference\|^FIGURE insertion_clk\|^FIGURE insertion_reg_clk" $logs/handoff.log
+if [ -f $logs/manifest.log ]; then
+    echo
+    echo "== committed manifest against the hand-off"
+    tail -3 $logs/manifest.log
+fi

@@ -46,6 +46,7 @@ CHECKS = [
     ('b0 flat timing', ['flat-timing', 'clock-skew', 'FLAT_REVISION=b0'], ['b0 carrier eco', 'b0 top eco']),
     ('b0 constraint targets', ['b0-targets', 'b0-targets-bad'], ['b0 carrier eco', 'b0 top eco']),
     ('hand-off views', ['handoff'], ['b0 carrier eco', 'b0 top eco']),
+    ('hand-off manifest', ['handoff-manifest'], ['hand-off views']),
 ]
 
 
