@@ -221,6 +221,12 @@ Closure of A0 (``closure_a0.rst``):
   ``reg_rdata[15]`` and 7.1 ps of hold at ``chn_data[1]`` (SS), 5.8 ps at FF; views written from sign-off's
   extraction agree within 0.54 ps there. The doctored view failed with a miss at ``dec_credit[0]`` alone.
 
+- H2 (``make handoff`` at 534f9a5 on a copy of CI2's build, the same four DEFs): every level's extraction by
+  sign-off's parasitics check, its Liberty views and standalone constraints on it (0 read-back misses), the
+  top's views of both revisions against flat timing of the handed-off netlists and extraction within 0.48 ps
+  at SS, and the doctored view failing; 70 files. Its ``MANIFEST.sha256`` is the committed
+  ``handoff_manifest.sha256``, which REL4 and CI rebuild against.
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
@@ -228,6 +234,6 @@ credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on
 scaled to SS and FF).
 
 Generated files: ``release_1.0.txt`` is written by ``release_excerpt.sh`` from the release run's logs, and
-``handoff_manifest.sha256`` is the ``MANIFEST.sha256`` that the Makefile's ``handoff`` target wrote in the
-release run (``sha256sum -c`` checks it in ``build/handoff``). ``signoff.csv`` is written by ``signoff run
+``handoff_manifest.sha256`` is the ``MANIFEST.sha256`` that the Makefile's ``handoff`` target wrote in run
+H2 (``make handoff-manifest`` checks a rebuild against it). ``signoff.csv`` is written by ``signoff run
 --record``.
