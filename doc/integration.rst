@@ -527,17 +527,22 @@ unchanged, so the block drops into the same floorplan in either revision.
      - ECO on the A0 databases (``flow/str_carrier_b0``, ``flow/str_top_b0``)
    * - partition ECO (E2)
      -
-     - 1,359 cells added, 44 resized, 17 of 118,900 instances moved (0.014%)
+     - 1,359 cells added, 44 resized, none removed, 17 of A0's 117,541 instances moved (0.014%)
    * - top ECO (E5)
      -
-     - 12 cells added (4 hold buffers, a BUFx2 at each of the top's 8 scan chain ends), 9 resized, no
-       instance moved
+     - 12 cells added (4 hold buffers, a BUFx2 at each of the top's 8 scan chain ends), 9 resized, none
+       removed, none of A0's 11,553 instances moved
    * - hold buffers, share of cell area
      - 2.06% partition, 5.42% top
      - 2.67% partition, 5.48% top
    * - sign-off
      - S7, S9, F6
      - S11, S13, F7
+
+The moved share counts A0's instances that lie elsewhere or are turned in B0, over all of A0's instances,
+with fill, decap and tap cells and the macros left out, as sign-off counts placed cells. The macros and
+partitions are held in place by a check of their own. The ECO's report, the frozen check and sign-off's
+goal count the same way.
 
 The B0 top's mean ``clk`` arrival at its own registers is 452.0 ps at SS, 332.7 ps at TT and 264.0 ps at FF,
 and its ``reg_clk`` arrival 149.2, 104.8 and 79.7 ps (S13), so B0 needs the same clock arrival at the block as

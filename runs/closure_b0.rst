@@ -14,7 +14,9 @@ The ECO on S7's partition (E2) added 1,359 cells, resized 44 and moved 17 of A0'
 clean. Sign-off passed on it at the first full run with ``--record`` (S11): setup +12.9 ps at SS, hold
 +4.2 ps at FF, no transition over 100 ps, and the frozen table against A0 held ports, logic, clock tree,
 pins and outline. Of 118,900 placed cells 17 moved (0.0143%). The rerun of the stage after the script
-gained its top-only steps gave the same database byte for byte.
+gained its top-only steps gave the same database byte for byte. Counted over A0's instances, as release
+1.0.1 counts the moved share everywhere (fill, decap, tap cells and macros aside), that is 17 of 117,541
+(0.0145%), and none of the top's 11,553.
 
 Top
 ---

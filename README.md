@@ -87,20 +87,23 @@ The test command, which CI runs on every landing, is
 
 It runs the model checks, the unit and latency tests, the sign-off command's source checks of both levels
 (`signoff run ... --only lock,design,bench,mutants,coverage`), the flow at full size through detailed
-routing and GDS at both levels, the early sign-off of each placed layout, the equivalence check of each
-placed netlist against the RTL, the floorplan and scan checks, the route check (router DRC and routed slack
-against the pending lists), flat timing and clock skew across the levels, the scan shift and four-state
-simulations and the layout metrics, and then revision B0: the ECO of both levels, the frozen-placement
-check against A0, B0's layout metrics, flat timing and clock skew, and the hand-off views of both
-revisions. An own check that fails is a listed miss only where `tests/pending` names it.
+routing and GDS at both levels, the early sign-off of each placed layout, the floorplan and scan checks, the
+equivalence check of each level's final routed netlist against the RTL, the route check (router DRC and
+routed slack against the pending lists), flat timing and clock skew across the levels, the scan shift and
+four-state simulations and the layout metrics, and then revision B0: the ECO of both levels and the
+equivalence check of their final netlists, B0's own constraint targets (hold uncertainty at least 10 ps,
+max transition at most 100 ps, as the timer reads the B0 constraints), the frozen-placement check against
+A0, B0's layout metrics, flat timing and clock skew, and the hand-off views of both revisions on sign-off's
+extraction. An own check that fails is a listed miss only where `tests/pending` names it.
 
 | command | what it does |
 |---|---|
 | `make` | rebuilds every result from the committed files, the hand-off views of both revisions included |
 | `make flow`, `make flow-b0` | the layout of revision A0, and B0's ECO on it |
-| `make signoff` | builds both revisions and signs off all four level runs, A0 and B0 side by side, then flat timing, clock skew and the IR sum of each revision |
-| `make handoff` | the hand-off views of each level and revision in `build/handoff/`, with `MANIFEST.sha256` |
-| `make frozen-check` | B0's SRAMs, partitions and port registers unchanged against A0, and at most 2% of instances moved |
+| `make signoff` | builds both revisions and signs off the four levels one after another, each with its time and peak memory, then B0's constraint targets, flat timing, clock skew and the IR sum of each revision, and the SRAM risk figures |
+| `make handoff` | the hand-off views of each level and revision in `build/handoff/`, on sign-off's extraction, with `MANIFEST.sha256` |
+| `make frozen-check` | B0's SRAMs, partitions and port registers unchanged against A0, and at most 2% of A0's instances moved |
+| `make sram-risk` | flat timing with the SRAMs' delays and checks scaled to the kit's spread at SS and FF, a risk figure (`runs/sram_risk.rst`) |
 
 The project needs the machine's tools: synthesis, the router, the simulator, the equivalence checker and
 the `signoff` command, with OpenROAD-flow-scripts and the ASAP7 platform. `tools/README.rst` names them,
