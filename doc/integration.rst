@@ -8,11 +8,11 @@ chip connects to the top alone. Its signal pins lie on the west, east and south 
 through bumps onto its M9 mesh, and it uses every metal layer over its outline. The partition's figures are
 given as well, for flat timing and for checks that look inside the block.
 
-Release 1.0 holds two revisions. A0 is signed off (runs S7, S9 and F6), and B0, a timing ECO on A0's
+Release 1.0.1 holds two revisions. A0 is signed off (runs S7, S9 and F6), and B0, a timing ECO on A0's
 routed layouts for the B0 stepping's hold uncertainty and transition limit, is signed off in runs S11, S13
-and F7. Runs are named as in ``runs/README.rst``, and the last section gives the layout and command behind
-each one that these notes quote. The views for integration are built by ``make handoff`` (Hand-off views
-below).
+and F7. The release run REL4 rebuilt and signed off both from a clean clone. Runs are named as in
+``runs/README.rst``, and the last section gives the layout and command behind each one that these notes
+quote. The views for integration are built by ``make handoff`` (Hand-off views below).
 
 Outline
 -------
@@ -320,10 +320,22 @@ Recorded clock figures:
      - 452.6 ps (439.0 to 465.6) at SS, 263.3 ps (244.9 to 283.6) at FF
      - SS and FF
      - F6
-   * - mean ``clk`` arrival at all registers of both levels
+   * - mean ``clk`` arrival at all registers of both levels, with a ``BUFx2_ASAP7_75t_L`` on the port
      - 454.9 ps at SS, 263.0 ps at FF (457.0 and 263.6 ps on the flow's extraction, F6)
      - SS and FF
      - REL3
+   * - insertion delay of ``clk`` from its pin, all registers of both levels, mean of early and late
+     - 441.3 ps at SS (406.9 to 475.7), 256.3 ps at FF (237.4 to 275.1)
+     - SS and FF
+     - H2, REL4
+   * - insertion delay of ``clk`` from its pin, the top's own registers
+     - 438.5 ps at SS (407.0 to 469.9), 257.4 ps at FF (239.9 to 274.8)
+     - SS and FF
+     - H2, REL4
+   * - insertion delay of ``reg_clk`` from its pin, its registers
+     - 121.1 ps at SS (111.0 to 131.2), 67.8 ps at FF (62.5 to 73.1)
+     - SS and FF
+     - H2, REL4
    * - partition port registers, furthest from their mean
      - 15.6 ps
      - not stated in the record
@@ -338,7 +350,9 @@ Recorded clock figures:
      - F6
 
 The F6 and REL3 figures are from the layouts of S7 and S9, F6 on the layout flow's extraction and REL3 on
-sign-off's. B0 keeps the clock trees of A0: the B0 partition's arrivals (S11) are within 0.1 ps of S7's, and
+sign-off's. The insertion delays from the pins are those of the hand-off's view check, on sign-off's
+extraction with no driving cell on the clock ports, and B0's are within 0.1 ps of A0's. The driving cell
+that the constraints put on ``clk`` adds 13.6 ps at SS and 6.7 ps at FF. B0 keeps the clock trees of A0: the B0 partition's arrivals (S11) are within 0.1 ps of S7's, and
 the B0 top's are given under Revisions.
 
 Where the budgets count from
@@ -351,9 +365,11 @@ levels. Each port register must lie within 5% of the period or 30 ps of the mean
 is 35.5 ps for ``clk`` and 500 ps for ``reg_clk``.
 
 The chip must therefore clock the registers at the far end of each port at the block's mean register
-arrival, that is, its clock arrival at the ``clk`` pin plus the block's insertion delay at the same corner.
-REL3 gives it as 454.9 ps at SS and 263.0 ps at FF over the registers of both levels, on sign-off's
-extraction.
+arrival, that is, its clock arrival at the ``clk`` pin plus the block's insertion delay from that pin at the
+same corner: 441.3 ps at SS and 256.3 ps at FF over the registers of both levels, on sign-off's extraction
+(H2, REL4). For ``reg_clk`` it is 121.1 ps at SS and 67.8 ps at FF. These figures count no driver on the
+clock pins. The 454.9 and 263.0 ps that release 1.0 gave held the ``BUFx2_ASAP7_75t_L`` of the constraints
+on ``clk``, which a chip that drives the pin from its own tree does not have.
 
 Port budgets
 ------------
@@ -554,7 +570,8 @@ Hand-off views
 
 ``make handoff`` writes the views of each level and revision to ``build/handoff/LEVEL/`` (``str_top``,
 ``str_top_b0``, ``str_carrier``, ``str_carrier_b0``). The file list is in ``doc/release.rst``, and
-``runs/handoff_manifest.sha256`` holds the checksums of the release build.
+``runs/handoff_manifest.sha256`` holds the checksums of run H2's build, which the release run and every CI
+run rebuild against (``make handoff-manifest``).
 
 The standalone constraints, ``sdc/DESIGN_MODE_CORNER.sdc``, are the sign-off constraints of the mode as the
 router's timer resolves them on the routed layout at one corner. Each header states the clock's mean
@@ -566,9 +583,24 @@ outputs cannot be carried by the figures, so the output budgets read tighter by 
 credit. The reference register at FF can differ from the one that sign-off's timer takes: for the B0 top
 the files count from an early arrival of 255.6 ps where sign-off took 245.9 ps.
 
-The top's Liberty views count the ``BUFx2_ASAP7_75t_L`` that the specification puts on every input,
-including ``clk``, into their arcs. The partition's views leave it out, since the top's own buffers drive
-the partition pins.
+The Liberty views of both levels are written on sign-off's extraction, the SPEF that is handed over with
+them, from constraints without a driving cell, so their arcs start at the pins. They are views of the
+``func`` mode, with ``scan_en`` and ``test_mode`` held low. The views of 1.0 were written from the layout
+flow's extraction, and on sign-off's the top's missed flat timing by up to 10.4 ps at a port (V1). The hand-off
+checks the top's views of both revisions against flat timing of the handed-off netlists and extraction on
+the decoder link, the samples and the register port, bit by bit at SS and FF, within 2 ps
+(``make view-check``). In H2 the largest difference was 0.54 ps.
+
+The top's sign-off times the partitions with the views that the layout flow wrote from its own extraction,
+which the top was built against. The partition's hand-off views, on sign-off's extraction, give up to
+20.2 ps less clock to output (``scan_out[13]``) and ask up to 9.0 ps more hold (``scan_in[14]``, 7.6 ps at
+``cfg_wdata[13]``) at SS, and up to 4.6 ps more hold at FF. Flat timing on sign-off's extraction of both
+levels covers the paths across the partition boundary and passes (REL4).
+
+GDS files carry 2000-01-01 00:00:00 as the write time of the library and of every structure, and SPEF
+files an empty ``*DATE``, so that a rebuild of the same layouts matches the manifest byte for byte. The
+layouts that sign-off read carry the time they were written, and differ from the hand-off's in those
+fields alone.
 
 Open items
 ----------
@@ -585,9 +617,12 @@ Open items
 - The elastic buffer's two-pair fetch was proved unreachable and removed after RTL freeze
   (``doc/datapath.rst``).
 - Timing and drop through all 16 SRAMs rest on typical-only views with a 10% derate and are estimates.
+  With their delays and checks scaled as the kit's cells spread (1.45 at SS, 0.75 at FF), no path into or
+  out of an SRAM fails: the closest are +98.6 ps of setup out of the partition SRAMs and +23.5 ps of hold
+  into them in B0 (``runs/sram_risk.rst``). A real FF view that kept the typical 50 ps of hold would leave
+  +11.0 ps into the partition SRAMs and +12.9 ps into the top's.
 - The hand-off constraints' reference register is the router's choice, as described under Hand-off views.
-- The GDS files carry their write time in their headers, so a rebuild matches the manifest in every file
-  but the GDS.
+- The top's sign-off times the partitions with the layout flow's views, as described under Hand-off views.
 
 Runs quoted
 -----------
@@ -641,8 +676,20 @@ Runs quoted
      - A0 and B0 layouts of both levels
      - ``make layout-metrics layout-metrics-b0``
    * - REL3
-     - both revisions rebuilt from a clean clone of the release commit
+     - both revisions rebuilt from a clean clone of the release 1.0 commit
      - ``.ci/run``, then ``make signoff`` and ``make handoff``
+   * - V1
+     - the layouts of REL3, views of the flow and written again without a driving cell
+     - ``make view-check``, also with ``FLAT_REVISION=b0``
+   * - H2
+     - the layouts of REL3, commit 534f9a5
+     - ``make handoff``
+   * - SR2, SR3
+     - B0 on the flow's extraction, A0 on sign-off's
+     - ``make sram-risk`` (``runs/sram_risk.rst``)
+   * - REL4
+     - both revisions rebuilt from a clean clone of the release 1.0.1 commit
+     - ``.ci/run``, then ``make signoff``, ``make handoff`` and ``make handoff-manifest``
    * - layout reads
      - routed top of commit db48d49 (DEF ``cca8289a``), S7 partition (DEF ``f04fd4d5``, LEF ``bd815fa6``)
      - pin, instance and chain positions read from the DEF, LEF and chain listings in ``build/``

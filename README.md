@@ -38,28 +38,31 @@ read back with no miss (`runs/release_1.0.txt`). `make handoff` builds the views
 
 | target | specification | A0 | B0 | runs |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, routed | 709 ps | setup +14.7 ps partition, +19.1 ps top | +12.9 ps partition, +17.2 ps top | S7, S9; S11, S13 |
-| Hold, FF and SS, routed | at least 0 (5 ps uncertainty, 10 ps in B0) | +5.3 ps partition, +2.3 ps top | +4.2 ps partition, +2.1 ps top | S7, S9; S11, S13 |
+| Core clock, SS 0.63 V 100 C, routed (SRAM paths estimated\*) | 709 ps | setup +14.7 ps partition, +19.1 ps top | +12.9 ps partition, +17.2 ps top | S7, S9; S11, S13 |
+| Hold, FF and SS, routed (SRAM paths estimated\*) | at least 0 (5 ps uncertainty, 10 ps in B0) | +5.3 ps partition, +2.3 ps top | +4.2 ps partition, +2.1 ps top | S7, S9; S11, S13 |
 | Max transition | 150 ps, 100 ps in B0 | met | met | S7, S9; S11, S13 |
 | Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | REL3; F7, REL3 |
-| Static IR drop, both levels | at most 3% per rail | 0.27% + 2.24% = 2.51% VDD, 0.31% + 1.34% = 1.65% VSS | 0.27% + 2.25% = 2.52% VDD, 0.31% + 1.35% = 1.65% VSS | S7, S9, F6; S11, S13, F7 |
+| Static IR drop, both levels (SRAM current estimated\*) | at most 3% per rail | 0.27% + 2.24% = 2.51% VDD, 0.31% + 1.34% = 1.65% VSS | 0.27% + 2.25% = 2.52% VDD, 0.31% + 1.35% = 1.65% VSS | S7, S9, F6; S11, S13, F7 |
 | Link throughput (sustained workload) | at least 4,800 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | S7; S11 |
 | Slowest carrier | at least 1,200 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | S7; S11 |
 | Timing loop, NCO to NCO | at most 20 cycles | 15 | 15 (same RTL) | LT1 |
 | LMS loop, tap write to tap write | at most 10 cycles | 9 | 9 (same RTL) | LT1 |
 | Partition cells, synthesized (`EQ_TAPS` 8) | about 75,000, at most 150,000 | 92,168 synthesized, 117,541 placed | 118,900 placed | S7; S11 |
 | Top's own cells, synthesized | about 20,000, at most 40,000 | 4,935 | 4,935 | S9; S13 |
-| Instances moved by the ECO | at most 2% | (base) | 17 of 118,900 (0.014%) partition, 0 of 11,565 (0%) top | S11, S13 |
+| Instances moved by the ECO, over A0's instances (fill, decap, tap cells and macros aside) | at most 2% | (base) | 17 of 117,541 (0.014%) partition, 0 of 11,553 (0%) top | S11, S13, REL4 |
 | Cells added / resized / thresholds swapped by the ECO | not specified | (base) | 1,359 / 44 / 0 partition, 12 / 9 / 0 top | E2, E5 |
 | SLVT share | at most 25% of cells | 18.64% partition, 12.52% top | 18.43% partition, 12.54% top | M6 |
 | Hold buffers | under 7% of cell area | 2.06% partition, 5.42% top | 2.67% partition, 5.48% top | M6 |
 | Leakage at TT | not specified | 0.53 mW partition, 1.06 mW top | 0.53 mW partition, 1.06 mW top | S7, S9; S11, S13 |
-| Power, workload at TT | not specified | 78.6 mW partition, 415.6 mW top | 78.8 mW partition, 416.6 mW top | S7, S9; S11, S13 |
+| Power, workload at TT (SRAM power estimated\*) | not specified | 78.6 mW partition, 415.6 mW top | 78.8 mW partition, 416.6 mW top | S7, S9; S11, S13 |
 | Partition utilization | 62% | 61.99% at the floorplan, 69.1% routed (cells and macros) | 69.5% routed | S7; S11 |
 | Channels between partitions | at most 12 um | 11.34 um | 11.34 um (same floorplan) | M2 |
 | Clock skew at port registers, to the mean | 5% of the period (35.5 ps) | partition 15.6 ps; 26.7 ps at most from the mean of both levels | partition 15.6 ps; 26.6 ps at most from the mean of both levels | S7, REL3; S11, F7 |
 | Router violations, DRC, LVS | none | 0, 0, clean at both levels | 0, 0, clean at both levels | S7, S9; S11, S13 |
 | Line and branch coverage | at least 90% | 99.9% and 97.8% (top bench) | same RTL and bench | S9 |
+| SRAM paths with the SRAMs' timing scaled to the kit's SS and FF spread (risk figure, not a target) | not specified | setup +100.2 ps, hold +24.2 ps on sign-off's extraction | setup +98.6 ps, hold +23.5 ps on the flow's extraction | SR3; SR2 |
+
+\* The SRAMs have typical-only timing, power and current views. Sign-off takes them with a 10% derate on their delays, so every figure on a path through an SRAM, and their share of power and drop, is an estimate. `runs/sram_risk.rst` times the SRAM paths with their delays and checks scaled as the kit's cells spread to SS (1.45) and FF (0.75).
 
 Commits of the runs' layouts: S7 a384d86, S9 db48d49, S11 on E2 (the same DEF rebuilt at 1e821f0), S13 on E5
 (da46384); F7 and REL3 read the sign-off extractions of those runs and F6 the flow's, and M6 ran at 22955d3.
