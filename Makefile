@@ -134,7 +134,7 @@ doc-drop-maps:
 	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_carrier/ir/VDD.voltage.csv 0.7 0.5 1.0 doc/pictures/str_carrier_drop.png
 	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_top/ir/VDD.voltage.csv 0.7 2.5 2.0 doc/pictures/str_top_drop.png
 
-# Both revisions, each partition ahead of its top, one level at a time: a partition's run holds up to 24 GB
+# Both revisions, each partition ahead of its top, one level at a time: a partition's run holds up to 31 GB
 # of resident memory at 7 jobs (runs/resources.rst), so two side by side leave too little of a 48 GB machine.
 # Each run's output goes to $(BUILD)/signoff_LEVEL.log, and its time and peak memory to
 # $(BUILD)/signoff_LEVEL.memory. B0's own constraint targets, then flat timing and the IR sum of each revision

@@ -618,9 +618,9 @@ Open items
   (``doc/datapath.rst``).
 - Timing and drop through all 16 SRAMs rest on typical-only views with a 10% derate and are estimates.
   With their delays and checks scaled as the kit's cells spread (1.45 at SS, 0.75 at FF), no path into or
-  out of an SRAM fails: the closest are +98.6 ps of setup out of the partition SRAMs and +23.5 ps of hold
-  into them in B0 (``runs/sram_risk.rst``). A real FF view that kept the typical 50 ps of hold would leave
-  +11.0 ps into the partition SRAMs and +12.9 ps into the top's.
+  out of an SRAM fails: on sign-off's extraction the closest are +100.2 ps of setup out of the partition
+  SRAMs and +22.2 ps of hold into them in B0 (REL4, ``runs/sram_risk.rst``). A real FF view that kept the
+  typical 50 ps of hold would leave +9.7 ps into the partition SRAMs and +12.0 ps into the top's.
 - The hand-off constraints' reference register is the router's choice, as described under Hand-off views.
 - The top's sign-off times the partitions with the layout flow's views, as described under Hand-off views.
 

@@ -1,3 +1,79 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 of Herbertia-STR is commit ``10065b0``. It corrects the hand-off views, the checks and the
+release run of release 1.0. The RTL, the netlists and the layouts of A0 and B0 are those of release 1.0:
+the release run REL4 built the same four DEFs, byte for byte, and all four levels give SIGNOFF PASS with
+the same setup and hold slacks.
+
+Changes since 1.0
+-----------------
+
+- ``make signoff`` runs the four sign-offs one after another and records each run's time and the peak
+  resident memory of its whole process tree. Run side by side, A0 and B0 overran a 48 GB machine while both
+  compiled their gate-level simulations. The figures are in ``runs/resources.rst``.
+- The hand-off extraction is sign-off's own. ``make handoff`` runs sign-off's parasitics check alone on each
+  routed level, checks that its SPEF equals that of the level's sign-off run where one is there, and writes
+  the Liberty views and standalone constraints on it. In 1.0 they came from the layout flow's extraction, on
+  which flat setup reads +8.2 ps against +14.2 ps on sign-off's, and the top's views missed flat timing on
+  sign-off's extraction by up to 10.4 ps at a port (run V1).
+- The top's Liberty views are checked against flat timing of the handed-off netlists and extraction on the
+  decoder link, the samples and the register port, at SS and FF for both revisions, within 2 ps
+  (``make view-check``). A copy of a view with one setup table raised by 10 ps must fail it.
+- The top's constraints leave out the input driving cell when views are written, as the partition's do. The
+  router's view writer had not counted it, so the views did not change (V1). ``doc/integration.rst`` now
+  gives the block's insertion delay from the ``clk`` and ``reg_clk`` pins with no driver, where 1.0 gave
+  the mean arrival with a ``BUFx2`` on the port.
+- The Liberty views are written with the test controls held as the functional mode holds them.
+- CI proves the final netlist of every level of both revisions against the RTL, in place of the placed
+  netlists, and holds B0's own constraint targets: hold uncertainty at least 10 ps on ``clk`` and
+  ``reg_clk`` and max transition at most 100 ps, as the timer reads each B0 constraint file in each mode at
+  SS and FF (``make b0-targets``, with a bad case of each kind).
+- The moved share of the ECO has one definition: A0's instances that lie elsewhere or are turned in B0, over
+  A0's instances, with fill, decap and tap cells and the macros left out. The ECO's report, the frozen check
+  and sign-off's goal now count the same: 17 of 117,541 in the partition (0.014%), none of 11,553 in the
+  top. Release 1.0 gave 17 of 118,900 and 0 of 11,565.
+- GDS and SPEF files are handed over with a fixed write time, 2000-01-01 00:00:00 in the GDS library and
+  structure headers and an empty ``*DATE`` in the SPEF, so that a clean rebuild matches
+  ``runs/handoff_manifest.sha256`` in every file.
+- Figures through the SRAMs are marked as estimates, and ``make sram-risk`` times the block with the SRAMs'
+  delays and checks scaled as the kit's cells spread to SS and FF (1.45 late, 0.75 early,
+  ``runs/sram_risk.rst``). No path into or out of an SRAM fails there.
+
+Release run
+-----------
+
+Run REL4 cloned ``10065b0`` afresh and ran, in that clone, the CI check (``.ci/run``), ``make signoff``,
+``make handoff`` and ``make handoff-manifest``. The CI check passed all 35 of its checks in 66 minutes,
+among them the equivalence of the final netlists of all four levels, B0's constraint targets and the
+hand-off checked against the committed manifest. The four layouts came out byte for byte the DEFs of REL3
+(SHA-256 ``f04fd4d5``, ``cca8289a``, ``977e2d71`` and ``e425eac8``).
+
+``make signoff`` ran the four sign-offs one after another:
+
+===================  ===============  ==========================  ===========  ========
+level                verdict          setup SS / hold FF          time         memory
+===================  ===============  ==========================  ===========  ========
+``str_carrier``      SIGNOFF PASS     +14.741 / +5.312 ps         1,682 s      24.0 GB
+``str_top``          SIGNOFF PASS     +19.141 / +2.279 ps         1,926 s      18.2 GB
+``str_carrier_b0``   SIGNOFF PASS     +12.885 / +4.227 ps         1,682 s      23.3 GB
+``str_top_b0``       SIGNOFF PASS     +17.193 / +2.146 ps         1,949 s      17.3 GB
+===================  ===============  ==========================  ===========  ========
+
+Every run gave the setup and hold slack that ``runs/signoff.csv`` records to the last digit. B0's constraint
+targets held at both levels, in both modes, at SS and FF. Flat timing on sign-off's extraction passed
+with REL3's figures: A0 setup +14.16 ps at SS and hold +2.29 ps at FF, B0 +11.77 and +2.16 ps, with every
+``clk`` port register within 26.7 ps (A0) and 26.6 ps (B0) of the mean of both levels, and the IR sums were
+2.509% VDD and 1.647% VSS (A0), 2.516% and 1.651% (B0). With the SRAMs' timing scaled to the kit's spread,
+the closest SRAM paths had +100.2 ps of setup and +24.2 ps of hold in A0 and +100.2 ps and +22.2 ps in B0.
+The peak memory of any run was 24.0 GB, and ``make signoff`` took 2 hours 9 minutes.
+
+``make handoff`` built the 70 files again. Every extraction equalled that of the level's sign-off run, every
+standalone constraint file read back with no miss, the read-back failed on a budget moved by 1 ps, and the
+top's views of both revisions agreed with flat timing within 0.54 ps at SS and FF, where a view with one
+setup table raised by 10 ps failed. ``make handoff-manifest`` found all 70 files equal to the committed
+manifest, as the CI check had. ``runs/release_1.0.1.txt`` is the excerpt of the run's logs.
+
 Release 1.0
 ===========
 
@@ -47,6 +123,8 @@ Flat timing across the levels and the IR sum pass for both revisions on sign-off
 A0 setup +14.2 ps at SS, hold +2.3 ps at FF, 2.509% VDD and 1.647% VSS; B0 setup +11.8 ps, hold +2.2 ps,
 2.516% VDD and 1.651% VSS, the figures of F7. F6 timed A0 on the layout flow's extraction (setup +8.2 ps,
 hold +3.1 ps). The runs are listed in ``runs/README.rst``, and the README's table gives the other figures.
+Slack on a path through an SRAM, and the SRAMs' share of power and drop, rest on the SRAMs' typical-only
+views with a 10% derate and are estimates (``runs/sram_risk.rst``).
 
 Reproduction
 ------------

@@ -227,13 +227,32 @@ Closure of A0 (``closure_a0.rst``):
   at SS, and the doctored view failing; 70 files. Its ``MANIFEST.sha256`` is the committed
   ``handoff_manifest.sha256``, which REL4 and CI rebuild against.
 
+- S14, S15, S16 (the layouts of REL3; ``signoff run`` of ``str_carrier``, ``str_top`` and ``str_carrier_b0``
+  under ``tests/resources/peak_memory.py``, working tree between 65e568c and 259036f): SIGNOFF PASS each,
+  1,666 s and 23.8 GB, 1,959 s and 18.7 GB, 1,714 s and 30.8 GB (peak resident memory of the run's process
+  tree); S16 with the moved share over A0's instances, 17 of 117,541 (0.0145%) (``resources.rst``).
+- CI3 (the CI check of REL4, a clean clone of 10065b0): 35 passed, 0 failed (66 min, the first 25 beside
+  S16); the final netlists of all four levels proved against the RTL; its hand-off equal to H2's manifest in
+  all 70 files.
+- REL4 (a clean clone of the release 1.0.1 commit 10065b0): CI3, then ``make signoff``, ``make handoff`` and
+  ``make handoff-manifest`` in the same clone. CI: 35 passed (CI3). DEFs byte for byte REL3's. ``make signoff``
+  (2 h 9 min): the four levels one after another, each SIGNOFF PASS with the setup and hold slacks of
+  ``signoff.csv`` to the last digit, 1,682 s and 24.0 GB, 1,926 s and 18.2 GB, 1,682 s and 23.3 GB, 1,949 s
+  and 17.3 GB (``resources.rst``); B0's constraint targets held in 8 sessions; flat timing A0 +14.16 ps at SS
+  and +2.29 ps at FF, B0 +11.77 and +2.16 ps; port registers within 26.7 and 26.6 ps of the mean; IR sums
+  2.509% and 1.647% (A0), 2.516% and 1.651% (B0); SRAM risk with no negative slack (``sram_risk.rst``).
+  ``make handoff``: every extraction equal to its sign-off run's, 0 read-back misses, the top's views within
+  0.54 ps of flat timing at SS and FF in both revisions, the doctored view failing; all 70 files equal to the
+  committed manifest. Excerpt in ``release_1.0.1.txt``.
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
 ``closure_b0.rst`` (the B0 ECO to sign-off), ``sram_risk.rst`` (macro paths with the macros' timing
-scaled to SS and FF).
+scaled to SS and FF), ``resources.rst`` (time and memory of the sign-off runs).
 
-Generated files: ``release_1.0.txt`` is written by ``release_excerpt.sh`` from the release run's logs, and
+Generated files: ``release_1.0.txt`` and ``release_1.0.1.txt`` are written by ``release_excerpt.sh`` from
+the release runs' logs (the first by its version of 1.0), and
 ``handoff_manifest.sha256`` is the ``MANIFEST.sha256`` that the Makefile's ``handoff`` target wrote in run
 H2 (``make handoff-manifest`` checks a rebuild against it). ``signoff.csv`` is written by ``signoff run
 --record``.

@@ -122,3 +122,12 @@ positive slack up to 1.90 times the typical clock-to-output, against 1.45 for th
 the SRAM-threshold cells. At FF the closest are the writes into the macros. If the hold requirement stays
 at its typical 50 ps, hold into the partition macros keeps +10.96 ps and into the top macros +12.85 ps
 in B0. A real FF view with more than about 61 ps of hold would need hold repair on those inputs.
+
+Release run
+-----------
+
+REL4 ran ``make sram-risk`` on sign-off's extraction of both revisions as part of ``make signoff``. A0 gave
+SR3's figures to the last digit. B0 gave setup +160.40 ps into the partition macros, +100.15 ps out of them,
++174.70 ps into the top macros and +265.36 ps out of them, and hold +22.17, +171.94, +24.45 and +81.15 ps
+in the same order. With the typical 50 ps of hold kept, B0 holds +9.67 ps into the partition macros and
++11.95 ps into the top macros on sign-off's extraction.

@@ -1,0 +1,56 @@
+Sign-off runs: time and memory
+==============================
+
+``make signoff`` signs off the four levels of both revisions. In release 1.0 it ran the A0 chain (partition,
+then top) beside the B0 chain, which on a 48 GB machine of 15 cores ended with the kernel's out-of-memory
+killer stopping the B0 partition's run while both partitions compiled their gate-level simulations. We
+measured each level's run alone and now run them one after another.
+
+Measurement
+-----------
+
+``tests/resources/peak_memory.py`` starts the run and, once a second, adds up the resident memory of the
+run and of every process below it. It records the elapsed time, the peak of that sum and the largest single
+process. The sum counts pages shared between processes once for each process, so it overstates the real
+use a little, which errs on the safe side for scheduling. ``make signoff`` writes the line of each level
+to ``build/signoff_LEVEL.memory``.
+
+Each run is ``signoff run signoff/LEVEL.toml -j 7``, on a machine with 15 cores and 47 GiB of memory.
+
+Figures
+-------
+
+===================  =====  ===========  ==========  ==============  ===============
+level                run    elapsed      peak, tree  largest single  verdict
+===================  =====  ===========  ==========  ==============  ===============
+``str_carrier``      S14    1,666 s      23.8 GB     8.2 GB          SIGNOFF PASS
+``str_top``          S15    1,959 s      18.7 GB     9.8 GB          SIGNOFF PASS
+``str_carrier_b0``   S16    1,714 s      30.8 GB     12.4 GB         SIGNOFF PASS
+``str_carrier``      REL4   1,682 s      24.0 GB     9.3 GB          SIGNOFF PASS
+``str_top``          REL4   1,926 s      18.2 GB     9.8 GB          SIGNOFF PASS
+``str_carrier_b0``   REL4   1,682 s      23.3 GB     12.4 GB         SIGNOFF PASS
+``str_top_b0``       REL4   1,949 s      17.3 GB     9.5 GB          SIGNOFF PASS
+===================  =====  ===========  ==========  ==============  ===============
+
+S14 to S16 ran on the layouts of REL3 while other work shared the machine, REL4 in a clean clone with
+nothing beside ``make signoff``. The same level's peak differs by up to 7.5 GB between runs (S16 and REL4),
+because the bench's gate-level simulations do not always overlap in the same way.
+
+The partitions peak while their gate-level simulations of the whole bench compile and run side by side,
+and the B0 partition's netlist, with its 1,359 added cells, needs the most. The largest single process is
+sign-off's own (a Python process) in every run.
+
+Schedule
+--------
+
+One level at a time keeps the peak at that of the largest run, 30.8 GB (S16), which leaves about 16 GB, a
+third of the machine's 47 GiB, for the operating system, the page cache and the scatter between runs. Two
+runs side by side could add up to 54.6 GB, as the two partitions did in release 1.0 (S14 and S16), which is
+more than the machine has, and the pair with the least memory, the two tops, would still leave only 11 GB
+and save a quarter of the time. The four runs took 121 minutes in turn in REL4, and B0's constraint
+targets, flat timing, clock skew, the IR sum and the SRAM risk figures of both revisions 8 more (2 hours
+9 minutes for ``make signoff``). A machine with 96 GB or more could run the two revisions side by side
+again, but ``make signoff`` does not.
+
+Release 1.0's second release run, REL2, was lost with its build folder when the machine was shut down, and
+none of its logs is left. Whether memory had a part in it can't be told.

@@ -18,30 +18,34 @@ runs S7 and S9 (`make doc-drop-maps`).
 
 ## Status
 
-Release 1.0 is commit `d78965d` (`doc/release.rst`). It holds two revisions, and both are
+Release 1.0.1 is commit `10065b0` (`doc/release.rst`). It holds two revisions, and both are
 **signed off**: `signoff run` gives SIGNOFF PASS at both levels in `func` and `shift` at SS, TT and FF,
-and flat timing across the levels and the IR sum of both levels pass.
+and flat timing across the levels and the IR sum of both levels pass. Release 1.0.1 keeps the RTL,
+netlists and layouts of release 1.0 (`d78965d`) and corrects its hand-off views, checks and release run.
 
 - **A0** closes the base specification: `str_carrier` in run S7, `str_top` in run S9, flat timing and IR
-  sum in F6, flat timing on sign-off's extraction in REL3 (`runs/closure_a0.rst`).
+  sum in F6, flat timing on sign-off's extraction in REL3 and REL4 (`runs/closure_a0.rst`).
 - **B0** is the B0 stepping's timing ECO on A0's routed layouts (hold uncertainty 10 ps, max transition
   100 ps): `str_carrier_b0` in S11, `str_top_b0` in S13, flat timing and IR sum in F7
   (`runs/closure_b0.rst`). The clock trees, SRAMs, partitions and port registers are A0's.
 
-The release run REL3 cloned the release commit afresh, ran the CI check in it, and then `make signoff` and
-`make handoff`: the CI check passed (31 checks), the A0 layouts came out byte for byte the DEFs of S7 and S9,
-all four sign-offs gave SIGNOFF PASS with the setup and hold slacks recorded in `runs/signoff.csv` to the last
-digit, flat timing, clock skew and the IR sum passed for both revisions, and every hand-off constraint file
-read back with no miss (`runs/release_1.0.txt`). `make handoff` builds the views for chip integration
-(`doc/integration.rst`), and `runs/handoff_manifest.sha256` lists the checksums of REL3's views.
-`signoff/pending` and `tests/pending` are empty.
+The release run REL4 cloned the release commit afresh and ran the CI check, `make signoff`, `make handoff`
+and `make handoff-manifest` in it. The CI check passed all 35 checks, the proof of the final netlists of all
+four levels against the RTL and B0's own constraint targets among them. The four layouts came out byte for
+byte the DEFs of REL3. `make signoff` ran the four sign-offs one after another, each SIGNOFF PASS with the
+setup and hold slacks recorded in `runs/signoff.csv` to the last digit and at most 24.0 GB of memory (2 hours
+9 minutes, `runs/resources.rst`); flat timing, clock skew and the IR sum passed for both revisions. The
+hand-off views, rebuilt on sign-off's own extraction, read back with no miss, the top's Liberty views
+agreed with flat timing within 0.54 ps, and all 70 files equalled the committed manifest
+`runs/handoff_manifest.sha256` (`runs/release_1.0.1.txt`). `make handoff` builds the views for chip
+integration (`doc/integration.rst`). `signoff/pending` and `tests/pending` are empty.
 
 | target | specification | A0 | B0 | runs |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, routed (SRAM paths estimated\*) | 709 ps | setup +14.7 ps partition, +19.1 ps top | +12.9 ps partition, +17.2 ps top | S7, S9; S11, S13 |
 | Hold, FF and SS, routed (SRAM paths estimated\*) | at least 0 (5 ps uncertainty, 10 ps in B0) | +5.3 ps partition, +2.3 ps top | +4.2 ps partition, +2.1 ps top | S7, S9; S11, S13 |
 | Max transition | 150 ps, 100 ps in B0 | met | met | S7, S9; S11, S13 |
-| Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | REL3; F7, REL3 |
+| Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | REL3, REL4; F7, REL3, REL4 |
 | Static IR drop, both levels (SRAM current estimated\*) | at most 3% per rail | 0.27% + 2.24% = 2.51% VDD, 0.31% + 1.34% = 1.65% VSS | 0.27% + 2.25% = 2.52% VDD, 0.31% + 1.35% = 1.65% VSS | S7, S9, F6; S11, S13, F7 |
 | Link throughput (sustained workload) | at least 4,800 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | S7; S11 |
 | Slowest carrier | at least 1,200 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | S7; S11 |
@@ -60,15 +64,15 @@ read back with no miss (`runs/release_1.0.txt`). `make handoff` builds the views
 | Clock skew at port registers, to the mean | 5% of the period (35.5 ps) | partition 15.6 ps; 26.7 ps at most from the mean of both levels | partition 15.6 ps; 26.6 ps at most from the mean of both levels | S7, REL3; S11, F7 |
 | Router violations, DRC, LVS | none | 0, 0, clean at both levels | 0, 0, clean at both levels | S7, S9; S11, S13 |
 | Line and branch coverage | at least 90% | 99.9% and 97.8% (top bench) | same RTL and bench | S9 |
-| SRAM paths with the SRAMs' timing scaled to the kit's SS and FF spread (risk figure, not a target) | not specified | setup +100.2 ps, hold +24.2 ps on sign-off's extraction | setup +98.6 ps, hold +23.5 ps on the flow's extraction | SR3; SR2 |
+| SRAM paths with the SRAMs' timing scaled to the kit's SS and FF spread (risk figure, not a target) | not specified | setup +100.2 ps, hold +24.2 ps | setup +100.2 ps, hold +22.2 ps | REL4 (sign-off's extraction) |
 
 \* The SRAMs have typical-only timing, power and current views. Sign-off takes them with a 10% derate on their delays, so every figure on a path through an SRAM, and their share of power and drop, is an estimate. `runs/sram_risk.rst` times the SRAM paths with their delays and checks scaled as the kit's cells spread to SS (1.45) and FF (0.75).
 
 Commits of the runs' layouts: S7 a384d86, S9 db48d49, S11 on E2 (the same DEF rebuilt at 1e821f0), S13 on E5
-(da46384); F7 and REL3 read the sign-off extractions of those runs and F6 the flow's, and M6 ran at 22955d3.
-REL3 rebuilt all four layouts from a clean clone of the release commit d78965d and signed them off there.
-Commits after it rename the equivalence step and change the documents only; CI2 on a clean clone of 6665a6d
-built the same four DEFs, byte for byte. The runs are listed in `runs/README.rst`. The partition measures
+(da46384); F7, REL3 and REL4 read the sign-off extractions of those runs and F6 the flow's, and M6 ran at
+22955d3. REL3 rebuilt all four layouts from a clean clone of release 1.0's commit d78965d and REL4 from one
+of release 1.0.1's commit 10065b0, and both signed them off there, with the same DEFs byte for byte.
+Commits after 10065b0 change the documents only. The runs are listed in `runs/README.rst`. The partition measures
 237.7 x 96.7 um and the top 300.9 x 435.8 um (1.45:1), in both revisions.
 
 Known weaknesses: the centroid is measured about the span's centre (tap 3.5) while the reset main tap is
@@ -80,7 +84,11 @@ and hold at the decoder credit inputs is narrow across the levels, and in both r
 each credit register is sized by a rule of the flow's own, because the layout flow's timing reads hold
 there up to 10 ps apart from sign-off's. The elastic buffer's two-pair fetch was proved unreachable and
 removed after RTL freeze (`doc/datapath.rst`). The hand-off constraints choose their reference register with
-the router's timer, which can differ from sign-off's by several ps (`doc/release.rst`).
+the router's timer, which can differ from sign-off's by several ps (`doc/release.rst`). The top's sign-off
+times the partitions with the views that the layout flow wrote from its own extraction, which the top was
+built against; the partition's hand-off views, on sign-off's extraction, give up to 20.2 ps less clock to
+output and up to 9.0 ps more hold at SS, and flat timing on sign-off's extraction of both levels passes
+(`doc/integration.rst`).
 
 ## Using it
 
