@@ -41,10 +41,15 @@ LEVEL_DIR := $(FLOW_BUILD)/$(FLOW_LEVEL)
 CONFIG := $(or $(FLOW_CONFIG),flow/$(FLOW_LEVEL)/config.mk)
 # A revision's configuration includes its base level's and names the routed database that its ECO starts from.
 FLOW_BASE_CONFIG := $(shell sed -n 's/^include *//p' $(CONFIG))
+FLOW_BASE_CONFIG += $(if $(FLOW_BASE_CONFIG),$(shell sed -n 's/^include *//p' $(FLOW_BASE_CONFIG)))
 FLOW_ECO_SOURCE := $(subst $$(FLOW_BUILD),$(FLOW_BUILD),$(shell sed -n 's/^export FLOW_ECO_SOURCE *[:?]*= *//p' $(CONFIG)))
+# A functional ECO names the routed netlist that its plan compares with the level's own synthesis.
+FLOW_ECO_DIFF := $(shell sed -n 's/^export FLOW_ECO_BASE_NETLIST.*/1/p' $(CONFIG))
 SETTINGS := $(LEVEL_DIR)/settings.env
 SYNTH_DIR := $(LEVEL_DIR)/synth
-NETLIST := $(SYNTH_DIR)/$(FLOW_LEVEL).v
+# A revision's level is named after its base level, whose design name its netlist keeps.
+FLOW_BASE_LEVEL := $(patsubst %_c0,%,$(patsubst %_b0,%,$(FLOW_LEVEL)))
+NETLIST := $(SYNTH_DIR)/$(FLOW_BASE_LEVEL).v
 RESULTS := $(LEVEL_DIR)/results
 LOGS := $(LEVEL_DIR)/logs
 REPORTS := $(LEVEL_DIR)/reports
@@ -169,16 +174,26 @@ else
 # ECO
 # A revision that starts from another layout's routed database takes it through the ECO script in place of
 # placement and routing, and then through the same finish.
-$(STAMPS)/eco: $(FLOW_ECO_SOURCE) $(SETTINGS) FORCE
+$(STAMPS)/eco: $(FLOW_ECO_SOURCE) $(SETTINGS) $(if $(FLOW_ECO_DIFF),$(NETLIST)) FORCE
 	@mkdir -p $(dir $@)
 	@$(IN_SETTINGS) cat $(FLOW_TOOL_SETTINGS) $(CONFIG) $(FLOW_ECO_SOURCE) $(SETTINGS) $$FLOW_SDC_FILES \
-	  flow/common/eco.tcl $$FLOW_SLOW_LIB_FILES $$FLOW_FAST_LIB_FILES | $(write_stamp)
+	  $${FLOW_ECO_SCRIPT:-flow/common/eco.tcl} $$FLOW_SLOW_LIB_FILES $$FLOW_FAST_LIB_FILES \
+	  $(if $(FLOW_ECO_DIFF),$(NETLIST) $$FLOW_ECO_BASE_NETLIST flow/common/eco_diff.py) | $(write_stamp)
 
-$(RESULTS)/5_route.odb: $(STAMPS)/eco
+# The plan of a functional ECO: the routed netlist's logic that the level's synthesis changes.
+$(RESULTS)/eco_plan.tcl: $(STAMPS)/eco
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	@$(IN_SETTINGS) $(PYTHON) flow/common/eco_diff.py --base $$FLOW_ECO_BASE_NETLIST --revised $(NETLIST) \
+	  --liberty $$SYNTH_LIB_FILES --prefix $$FLOW_ECO_PREFIX --plan $@ --report $(REPORTS)/eco_plan.txt \
+	  > $(LOGS)/eco_plan.log 2>&1 || { tail -20 $(LOGS)/eco_plan.log; exit 1; }
+	@head -6 $(REPORTS)/eco_plan.txt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco $(if $(FLOW_ECO_DIFF),$(RESULTS)/eco_plan.tcl)
 	@mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
 	@echo "eco of $(FLOW_LEVEL) from $(FLOW_ECO_SOURCE), log in $(LOGS)/eco.log"
 	@$(IN_SETTINGS) FLOW_ECO_RESULTS=$(RESULTS) FLOW_ECO_REPORTS=$(REPORTS) FLOW_ECO_REPORT=$(REPORTS)/eco.txt \
-	  /usr/bin/time -f 'elapsed %e s, %M kB' $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/common/eco.tcl \
+	  FLOW_ECO_PLAN=$(RESULTS)/eco_plan.tcl \
+	  /usr/bin/time -f 'elapsed %e s, %M kB' $(LAYPNR) -threads $(FLOW_THREADS) -exit $${FLOW_ECO_SCRIPT:-flow/common/eco.tcl} \
 	  > $(LOGS)/eco.log 2>&1 || { tail -40 $(LOGS)/eco.log; exit 1; }
 	@cat $(REPORTS)/eco.txt
 	@grep -h "elapsed" $(LOGS)/eco.log | sed 's/^/  /'
@@ -254,7 +269,7 @@ picture: $(LEVEL_DIR)/$(FLOW_LEVEL).png
 # through symbolic links and inputs in its own folder, so it runs in the real folder with its inputs one
 # level below.
 EQ_DIR = $(realpath $(LEVEL_DIR))/eqcheck
-EQ_SYNTH_DIR := $(FLOW_BUILD)/$(patsubst %_b0,%,$(FLOW_LEVEL))/synth
+EQ_SYNTH_DIR := $(if $(FLOW_ECO_DIFF),$(SYNTH_DIR),$(FLOW_BUILD)/$(FLOW_BASE_LEVEL)/synth)
 
 .PHONY: equivalence
 equivalence: $(RESULTS)/6_final.gds
