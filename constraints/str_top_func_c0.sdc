@@ -1,0 +1,4 @@
+source constraints/str_top_func_b0.sdc
+
+# REVISION C0
+# The functional ECO keeps the B0 constraints, its hold uncertainty of 10 ps and its 100 ps transition limit.
