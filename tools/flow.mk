@@ -328,10 +328,10 @@ HANDOFF := $(FLOW_BUILD)/handoff/$(FLOW_LEVEL)
 HANDOFF_EXTRACTION := $(FLOW_BUILD)/handoff_extraction/$(FLOW_LEVEL)
 SIGNOFF_OUT ?= $(FLOW_BUILD)/signoff
 HANDOFF_CORNERS := slow:SS typical:TT fast:FF
-HANDOFF_BASE := $(patsubst %_b0,%,$(FLOW_LEVEL))
+HANDOFF_BASE := $(FLOW_BASE_LEVEL)
 HANDOFF_SUFFIX := $(patsubst $(HANDOFF_BASE)%,%,$(FLOW_LEVEL))
 HANDOFF_MODES := $(foreach mode,func shift,$(mode):constraints/$(HANDOFF_BASE)_$(mode)$(HANDOFF_SUFFIX).sdc)
-HANDOFF_REVISION := $(if $(HANDOFF_SUFFIX),B0,A0)
+HANDOFF_REVISION := $(if $(HANDOFF_SUFFIX),$(shell echo $(HANDOFF_SUFFIX) | tr -d _ | tr a-z A-Z),A0)
 
 # The corner's Liberty files, with the partition's flow views swapped for its hand-off views.
 HANDOFF_LIBS = eval libs=\"\$$FLOW_$$(echo $(1) | tr a-z A-Z)_LIB_FILES\" && \
@@ -384,7 +384,9 @@ handoff: views handoff-extraction
 	    || { echo "warnings in $(HANDOFF)/logs/lib_$${corner##*:}.log"; exit 1; }; \
 	done
 	@$(IN_SETTINGS) if [ -n "$(FLOW_ECO_SOURCE)" ]; then \
-	  mkdir -p $(HANDOFF)/eco && cp flow/common/eco.tcl $(CONFIG) $(REPORTS)/eco.txt $(HANDOFF)/eco/; fi
+	  mkdir -p $(HANDOFF)/eco && cp $${FLOW_ECO_SCRIPT:-flow/common/eco.tcl} $(CONFIG) $(REPORTS)/eco.txt $(HANDOFF)/eco/; fi
+	@$(IN_SETTINGS) if [ -n "$(FLOW_ECO_DIFF)" ]; then \
+	  cp flow/common/eco_diff.py $(RESULTS)/eco_plan.tcl $(REPORTS)/eco_plan.txt $$FLOW_ECO_PATCH $(HANDOFF)/eco/; fi
 	@$(IN_SETTINGS) for entry in $(HANDOFF_MODES); do \
 	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
 	  for corner in $(HANDOFF_CORNERS); do \
