@@ -8,19 +8,19 @@ THREADS ?= 4
 FLOW_THREADS ?= 6
 BUILD := build
 LEVELS := str_carrier str_top
-REVISIONS := a0 b0
-SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _b0,$(LEVELS))
+REVISIONS := a0 b0 c0
+SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _b0,$(LEVELS)) $(addsuffix _c0,$(LEVELS))
 
 export FLOW_THREADS
 
-.PHONY: route-check route-check-bad all ci cases flow-b0 handoff handoff-manifest layout-metrics-b0 cases-check model-check unit latency formal bench early flow equivalence floorplan-check \
+.PHONY: route-check route-check-bad all ci cases flow-b0 flow-c0 handoff handoff-manifest layout-metrics-b0 layout-metrics-c0 cases-check model-check unit latency formal bench early flow equivalence floorplan-check \
         picture doc-pictures doc-drop-maps signoff clean layout-metrics
 .DEFAULT_GOAL := all
 # The level steps of one layout must not run at once, so the targets here run one after another.
 .NOTPARALLEL:
 
-all: model-check unit latency formal bench flow flow-b0 equivalence floorplan-check early sim-checks layout-metrics \
-     frozen-check layout-metrics-b0 picture handoff
+all: model-check unit latency formal bench flow flow-b0 flow-c0 c0-checks equivalence floorplan-check early sim-checks \
+     layout-metrics frozen-check frozen-check-c0 layout-metrics-b0 layout-metrics-c0 picture handoff
 
 # MODEL AND CASES
 cases:
@@ -70,17 +70,24 @@ flow-b0: flow
 	$(MAKE) str_carrier_b0-finish str_carrier_b0-report-final str_carrier_b0-views str_top_b0-finish \
 	  str_top_b0-report-final
 
+# Revision C0: the functional ECO of the tap centroid on B0's routed partition, built from the patched copy
+# of the sources, and B0's top timed with the C0 partition and taken on where it meets its constraints.
+flow-c0: flow-b0 c0-source
+	$(MAKE) str_carrier_c0-finish str_carrier_c0-report-final str_carrier_c0-views str_top_c0-finish \
+	  str_top_c0-report-final
+
 # HAND-OFF VIEWS
 # Each level of each revision, with a checksum manifest of the whole set, and the top's Liberty views of
 # both revisions timed against flat timing of the handed-off netlists and extraction. The release run's
 # manifest is kept in runs/.
-HANDOFF_LEVELS := $(foreach level,$(LEVELS),$(level) $(level)_b0)
+HANDOFF_LEVELS := $(foreach level,$(LEVELS),$(level) $(level)_b0 $(level)_c0)
 
-handoff: flow flow-b0
+handoff: flow flow-b0 flow-c0
 	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory $$level-handoff || exit 1; done
 	$(MAKE) --no-print-directory str_carrier-handoff-check-bad
 	$(MAKE) --no-print-directory view-check FLAT_FROM=handoff
 	$(MAKE) --no-print-directory view-check FLAT_FROM=handoff FLAT_REVISION=b0
+	$(MAKE) --no-print-directory view-check FLAT_FROM=handoff FLAT_REVISION=c0
 	$(MAKE) --no-print-directory view-check-bad FLAT_FROM=handoff
 	cd $(BUILD)/handoff && find $(HANDOFF_LEVELS) -type f ! -path '*/logs/*' | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
 	@echo "$$(wc -l < $(BUILD)/handoff/MANIFEST.sha256) files in $(BUILD)/handoff/MANIFEST.sha256"
@@ -116,6 +123,8 @@ layout-metrics: str_carrier-slvt str_carrier-hold str_carrier-utilization str_to
 
 layout-metrics-b0: str_carrier_b0-slvt str_carrier_b0-hold str_top_b0-slvt str_top_b0-hold
 
+layout-metrics-c0: str_carrier_c0-slvt str_carrier_c0-hold str_top_c0-slvt str_top_c0-hold
+
 equivalence: $(addsuffix -equivalence,$(SIGNOFF_LEVELS))
 
 floorplan-check: $(addsuffix -check,$(LEVELS))
@@ -144,7 +153,7 @@ doc-drop-maps:
 # its environment.
 SIGNOFF_CORES ?= 7
 
-signoff: flow flow-b0
+signoff: flow flow-b0 flow-c0
 	for level in $(SIGNOFF_LEVELS); do \
 	  env -u FLOW_TEST_PORTS $(PYTHON) tests/resources/peak_memory.py --out $(BUILD)/signoff_$$level.memory -- \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1; status=$$?; \
@@ -156,6 +165,8 @@ signoff: flow flow-b0
 	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=b0
 	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff
 	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff FLAT_REVISION=b0
+	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=c0
+	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff FLAT_REVISION=c0
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -201,6 +201,18 @@ frozen-check-%:
 	    --final $(FLOW_BUILD)/$*_b0/results/6_final.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
 	    --control-port $(foreach port,$(FROZEN_CONTROL_PORTS),'$(port)') --max-moved-pct $(FROZEN_MOVED_PCT)
 
+# Revision C0 against B0, the start of its ECO.
+.PHONY: frozen-check-c0
+
+frozen-check-c0: $(addprefix frozen-check-c0-,$(FLAT_PARTITION) $(FLAT_TOP))
+
+frozen-check-c0-%:
+	@test -f $(FLOW_BUILD)/$*_c0/settings.env || { echo "no layout settings in $(FLOW_BUILD)/$*_c0"; exit 1; }
+	@set -a && . $(FLOW_BUILD)/$*_c0/settings.env && set +a && \
+	  $(PYTHON) tests/layout/frozen_check.py --start $(FLOW_BUILD)/$*_b0/results/6_final.def \
+	    --final $(FLOW_BUILD)/$*_c0/results/6_final.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	    --control-port $(foreach port,$(FROZEN_CONTROL_PORTS),'$(port)') --max-moved-pct $(FROZEN_MOVED_PCT)
+
 # The bad case moves the SRAM, resizes the input port register, moves 2 of its 11 cells and removes a spare
 # buffer. It must pass against itself and fail with a miss for each change.
 FROZEN_BAD = tests/cases/frozen_bad

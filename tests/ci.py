@@ -45,7 +45,16 @@ CHECKS = [
      ['b0 carrier eco', 'b0 top eco']),
     ('b0 flat timing', ['flat-timing', 'clock-skew', 'FLAT_REVISION=b0'], ['b0 carrier eco', 'b0 top eco']),
     ('b0 constraint targets', ['b0-targets', 'b0-targets-bad'], ['b0 carrier eco', 'b0 top eco']),
-    ('hand-off views', ['handoff'], ['b0 carrier eco', 'b0 top eco']),
+    ('c0 sources, model and unit tests', ['c0-source', 'c0-model-check', 'c0-unit'], []),
+    ('c0 bench and coverage', ['c0-bench'], ['c0 sources, model and unit tests']),
+    ('c0 carrier eco', ['str_carrier_c0-finish', 'str_carrier_c0-report-final', 'str_carrier_c0-views'],
+     ['b0 carrier eco', 'c0 sources, model and unit tests']),
+    ('c0 carrier equivalence', ['str_carrier_c0-equivalence'], ['c0 carrier eco']),
+    ('c0 top', ['str_top_c0-finish', 'str_top_c0-report-final'], ['c0 carrier eco', 'b0 top eco']),
+    ('c0 top equivalence', ['str_top_c0-equivalence'], ['c0 top']),
+    ('c0 frozen placement and metrics', ['frozen-check-c0', 'layout-metrics-c0'], ['c0 carrier eco', 'c0 top']),
+    ('c0 flat timing', ['flat-timing', 'clock-skew', 'FLAT_REVISION=c0'], ['c0 carrier eco', 'c0 top']),
+    ('hand-off views', ['handoff'], ['b0 carrier eco', 'b0 top eco', 'c0 carrier eco', 'c0 top']),
     ('hand-off manifest', ['handoff-manifest'], ['hand-off views']),
 ]
 

@@ -17,3 +17,4 @@ export FLOW_ECO_BASE_NETLIST = $(FLOW_BUILD)/str_carrier_b0/results/6_final.v
 export FLOW_ECO_SCRIPT = flow/common/eco_function.tcl
 export FLOW_ECO_SDC = $(SDC_FILE)
 export FLOW_ECO_PREFIX = eco_c0
+export FLOW_ECO_PATCH = eco/c0.patch

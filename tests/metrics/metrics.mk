@@ -31,6 +31,8 @@ LEVEL_DIR_str_carrier ?= $(FLOW_BUILD)/str_carrier
 LEVEL_DIR_str_top ?= $(FLOW_BUILD)/str_top
 LEVEL_DIR_str_carrier_b0 ?= $(FLOW_BUILD)/str_carrier_b0
 LEVEL_DIR_str_top_b0 ?= $(FLOW_BUILD)/str_top_b0
+LEVEL_DIR_str_carrier_c0 ?= $(FLOW_BUILD)/str_carrier_c0
+LEVEL_DIR_str_top_c0 ?= $(FLOW_BUILD)/str_top_c0
 latest_def = $(lastword $(wildcard $(STAGES:%=$(LEVEL_DIR_$(1))/results/%.def)))
 
 # The script $(1) on the DEF $(2) of level $(3), with the LEFs of that level's flow.
@@ -45,7 +47,7 @@ endef
 
 SHELL := /bin/bash
 
-METRIC_LEVELS := str_carrier str_top str_carrier_b0 str_top_b0
+METRIC_LEVELS := str_carrier str_top str_carrier_b0 str_top_b0 str_carrier_c0 str_top_c0
 
 .PHONY: $(addsuffix -slvt,$(METRIC_LEVELS)) $(addsuffix -hold,$(METRIC_LEVELS)) str_carrier-utilization str_top-channels
 
