@@ -230,27 +230,38 @@ reset 0), ``S`` and ``C`` (32-bit signed, reset 0). At each step, with ``tr = ac
 ``ti`` likewise (12-bit signed)::
 
     CX <= (q, tr^2 + ti^2)          q <= (q + 1) mod N
-    t   = 2*(CX.q - floor(N/2)) * CX.p
+    t   = w(CX.q) * CX.p
     S  <= (CX.q == 0) ? t : S + t
     C  <= S + t                      only when CX.q == N-1
 
-``C`` is the energy-weighted tap position against the centre tap ``floor(N/2)``, doubled, without the
-division by the total energy. The centre tap is the one that ``TAP_INIT`` loads with 1.0, so ``C`` is 0
-for the reset taps. It is positive when the energy has moved towards older samples, which is what the
-equalizer does when the strobes are late. It is renewed every ``N`` steps.
+The weight ``w(q)`` depends on the revision:
 
-The weight ``2*(q - floor(N/2))`` is even and lies between ``-2*floor(N/2)`` at tap 0 and
-``2*(N - 1 - floor(N/2))`` at tap ``N - 1``, that is -8 and +6 at 8 taps and -4 and +2 at 4 taps, so it
-fits the signed width ``clog2(N) + 2`` at every ``N`` from 4 to 8. With ``tr`` and ``ti`` at most 2^11 in
-magnitude, ``CX.p`` is at most 2^23, a term at most 2^26 and ``C`` at most 20 x 2^23 (below 2^28) in
-magnitude, so ``S`` and ``C`` never wrap.
+========  ========================  ==================================================
+revision  ``w(q)``                  reference tap
+========  ========================  ==================================================
+A0, B0    ``2*q - (N-1)``           ``(N-1)/2``, the middle of the span
+C0        ``2*(q - floor(N/2))``    ``floor(N/2)``, which ``TAP_INIT`` loads with 1.0
+========  ========================  ==================================================
 
-Revision C0 introduced this weight. Revisions A0 and B0 weight tap ``q`` with ``2*q - (N-1)``, which
-measures ``C`` against the middle of the span, ``(N-1)/2``. For an odd ``N`` the two are the same. For an
-even ``N`` the A0 and B0 weight is larger by one at every tap, so their ``C`` exceeds C0's by the total
-tap energy ``E`` (the sum of ``CX.p`` over one renewal), and reads about +2^20 for the reset taps. Through
-the loop filter this offsets ``eps`` by ``-E >>> kc_shift`` (about -256 at ``kc_shift`` 12), which settles
-the strobes 0.01 to 0.045 symbol early (``doc/model.rst``, Lock results).
+The frozen RTL and the model in ``model/`` implement A0 and B0. Revision C0 is built from the same sources
+with the patch in ``eco/``, which changes the weight in the RTL and in the model.
+
+``C`` is the energy-weighted tap position against the reference tap, doubled, without the division by the
+total energy. It is positive when the energy has moved towards older samples (taps above the reference),
+which is what the equalizer does when the strobes are late. It is renewed every ``N`` steps. In C0 it is 0
+for the reset taps.
+
+C0's weight is even and lies between ``-2*floor(N/2)`` at tap 0 and ``2*(N - 1 - floor(N/2))`` at tap
+``N - 1``, that is -8 and +6 at 8 taps and -4 and +2 at 4 taps, so it fits the signed width
+``clog2(N) + 2`` at every ``N`` from 4 to 8. With ``tr`` and ``ti`` at most 2^11 in magnitude, ``CX.p`` is
+at most 2^23, a term at most 2^26 and ``C`` at most 20 x 2^23 (below 2^28) in magnitude, so ``S`` and
+``C`` never wrap.
+
+For an odd ``N`` the two weights are equal. For an even ``N`` the A0 and B0 weight is larger by one at
+every tap, so their ``C`` exceeds C0's by the total tap energy ``E`` (the sum of ``CX.p`` over one
+renewal) and reads 2^20 for the reset taps. Through the loop filter this offsets ``eps`` by
+``-(E >>> kc_shift)``, which settles the strobes early by an amount that grows as ``kc_shift`` falls. The
+model note gives the figures in its section on lock results.
 
 Loop filter
 -----------

@@ -10,11 +10,12 @@ passes on the current design; the runs table in ``runs/`` names the run.
 Finding S4 does not hold for the specification's budgets, which count from the mean clock arrival at
 the port registers. Findings S1 to S3 were fixed in the specification before the RTL was written.
 
-Revision C0 changes the tap centroid's reference from the middle of the span to the centre tap
-(``doc/datapath.rst``, Tap centroid). Cases C1 to C6 work the change through its ranges and its effect on
-the timing loop. They were written with the specification change and read against the requirements by a
-reviewer who had no part in the change, before the RTL was patched, and the review's findings are listed
-as C7 onwards.
+Revision C0 changes the tap centroid's reference from the middle of the span to the centre tap (the
+carrier datapath document, Tap centroid). The change, with the ranges of the weight and of ``C`` that the
+datapath document states, was read against the requirements by a reviewer who had no part in it, before
+the RTL was patched. The review worked the weight and ``C`` through ``EQ_TAPS`` from 4 to 8, every
+``kc_shift``, ``centroid_en`` clear, reset and retune, and found the ranges sound. Its findings are C1 to
+C6.
 
 .. list-table::
    :header-rows: 1
@@ -156,53 +157,53 @@ as C7 onwards.
      - holds as stated (S9: every port budget met at SS and FF in both modes, port registers within
        the skew window; flat timing F6 met across both levels)
    * - C1
-     - At 8 taps, A0 and B0 weight the centre tap 4 by +1, so the reset taps give ``C`` = 2^20 and ``eps``
-       an offset of -256 at ``kc_shift`` 12. The strobes settle 0.01 to 0.045 symbol early at 1212 Mbaud.
-     - low
-     - C0 weights tap ``q`` by ``2*(q - floor(N/2))``, 0 at the tap that ``TAP_INIT`` loads with 1.0.
-     - model check of the settled strobe offset (fails on the B0 model, passes on C0's)
+     - A0 and B0 with an even ``EQ_TAPS`` weight the centre tap by +1, so the reset taps give ``C`` = 2^20
+       and ``eps`` an offset of ``-(2^20 >>> kc_shift)``. The offset grows as ``kc_shift`` falls, and
+       ``qpsk_1212`` at ``kc_shift`` 8 loses lock in the model (timing error 0.29 symbol rms, slips),
+       where C0 locks.
+     - high (A0, B0)
+     - C0 weights tap ``q`` by ``2*(q - floor(N/2))``. For A0 and B0 the register description states
+       that ``kc_shift`` must be 12 or more, or ``centroid_en`` clear.
+     - model check of the settled strobe offset (fails on the B0 model, passes on C0's); model runs at
+       ``kc_shift`` 8, 10 and 12 in the model note
      - open until the C0 run
    * - C2
-     - The weight's range. At 8 taps tap 0 gives -8 and tap 7 gives +6, where A0 and B0 gave -7 and +7.
-       The weight is ``clog2(N) + 2`` = 5 bits signed (-16 to +15). At 4 taps -4 and +2 in 4 bits; at 5,
-       6 and 7 taps -4 to +4, -6 to +4 and -6 to +6 in 5 bits. Every value fits, and no weight is odd.
-     - none
-     - None needed.
-     - the centroid's unit test at 4 to 8 taps against the model's weight
+     - At C0 the cases ``qpsk_1212_centroid`` (``kc_shift`` 8) and ``qpsk_1212_rails`` (``kc_shift`` 6)
+       no longer drive a large centroid term, because ``C`` stays near 0 with the main tap at the
+       reference (terms of -1 to +1 and -15 to +8, against about 4,000 and 16,000 at B0).
+     - medium
+     - At C0 these two cases load 1.0 on a tap beside the centre, so that ``C`` is about 2^21 in
+       magnitude and the loop filter's centroid path is driven again.
+     - bench cases ``qpsk_1212_centroid`` and ``qpsk_1212_rails`` at C0, and their end values
      - open until the C0 run
    * - C3
-     - The sign and range of ``C``. ``CX.p`` is at most 2 x 2^22 = 2^23. At 8 taps the weights' magnitudes
-       add to 32, so ``C`` lies between -20 x 2^23 (all energy on taps 0 to 3) and +12 x 2^23, against
-       -16 x 2^23 and +16 x 2^23 before. Both fit ``S`` and ``C`` (32 bits) with no wrap. At
-       ``kc_shift`` 12 the term into the loop filter is at most 40,960 in magnitude, far inside
-       ``sat_24``. At ``kc_shift`` 0 to 4 the term can exceed 2^23 and ``eps`` saturates, as in B0. A
-       positive ``C`` still lowers ``eps`` and moves the strobes earlier.
-     - none
-     - None needed. The saturation at small shifts is unchanged, and ``qpsk_1212_centroid`` drives a term
-       16 times the usual one.
-     - bench case ``qpsk_1212_centroid`` and the end values of every case (``CENTROID``, ``LOOP_V``,
-       ``LOOP_I``) at C0
-     - open until the C0 run
+     - The register description said that nothing but ``CENTROID`` differs between the revisions. With
+       ``centroid_en`` set, ``LOOP_I``, ``LOOP_V`` and the symbols differ too (``qpsk_1212_centroid``:
+       ``LOOP_I`` -867,850 at B0 against 180,616 at C0). It also held only for 8 taps and dropped the
+       sign of the distance.
+     - medium
+     - The register description gives every difference, for any even ``EQ_TAPS``, with the sign.
+     - the C0 bench's end values of every case
+     - fixed in the register description
    * - C4
-     - ``centroid_en`` clear. The loop filter takes no centroid term, so the loop and the symbols are the
-       same as B0's, while ``CENTROID`` reads lower by the tap energy ``E``.
+     - The ``ID`` register reads the same in every revision, so software can't tell whether
+       ``CENTROID`` reads 0 or 2^20 for the reset taps.
      - low
-     - Stated in the register description (``doc/interface.rst``).
-     - bench case ``64apsk_1212_fixed`` (``centroid_en`` clear) at C0
-     - open until the C0 run
+     - None: C0 changes only the carrier partition, and the top's RTL stays as B0's. The register
+       description says so.
+     - none
+     - stands, stated
    * - C5
-     - Reset and retune of a running carrier. ``ENABLE[c]`` low resets ``S``, ``C`` and ``CX`` to 0. After
-       the rise, the first renewal (``N`` steps later) gave B0 a step of +2^20 in ``C`` and an early pull
-       of the strobes. C0's first renewal gives about 0 for the reset taps, so pull-in starts from the
-       Gardner error alone.
+     - The first draft of these rows had cases without a failing case, and cited documents by file name.
      - low
-     - None needed beyond C1.
-     - bench runs ``retune``, ``core_reset`` and case ``8psk_600_retune`` at C0
+     - The ranges moved into the datapath document and the centroid's unit test, and citations name the
+       document and section.
+     - the centroid's unit test at 4 to 8 taps (C0)
      - open until the C0 run
    * - C6
-     - ``EQ_TAPS`` from 4 to 8. For odd counts ``floor(N/2)`` = ``(N-1)/2``, so C0's weight equals B0's and
-       nothing changes at 5 and 7 taps. For 4, 6 and 8 taps C0's ``C`` is B0's less ``E``.
-     - none
-     - None needed.
-     - the centroid's unit test at 4 to 8 taps
+     - The early settling of A0 and B0 was given with five different figures across the documents.
+     - low
+     - The model note gives the figures once, with ``kc_shift`` and the run, and the other documents
+       refer to it.
+     - the model note, Lock results
      - open until the C0 run

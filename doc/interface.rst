@@ -130,17 +130,21 @@ offset     name          access  reset         fields
 0x21       SYMBOLS       RO      0             symbols delivered since the carrier was enabled
 0x22       LOOP_V        RO      0             loop filter output ``V``
 0x23       LOOP_I        RO      0             loop filter integrator ``I``
-0x24       CENTROID      RO      0             tap centroid ``C`` about tap ``EQ_TAPS / 2``
+0x24       CENTROID      RO      0             tap centroid ``C``
 0x30+i     TAP_i         RO      0             15:0 I, 31:16 Q of tap ``i`` now
 =========  ============  ======  ============  ===============================================
 
-``CENTROID`` reads ``C`` as the carrier datapath defines it. It is the tap energy weighted by twice the
-distance of each tap from tap ``EQ_TAPS / 2``, the centre tap that ``TAP_INIT`` loads with 1.0, so it reads
-about 0 while the taps keep their reset values. In revisions A0 and B0 the distance is counted from
-``(EQ_TAPS - 1) / 2``. With 8 taps the read value of those revisions is then larger by the total tap energy,
-about 2^20 (0x00100000) for the reset taps, and their timing loop settles the strobes slightly early while
-``centroid_en`` is set. With an odd ``EQ_TAPS`` every revision reads the same value. Nothing else seen at
-the ports or registers differs between the revisions.
+``CENTROID`` reads ``C`` as the carrier datapath document defines it, the tap energy weighted by twice the
+signed distance of each tap from a reference tap, positive for taps above it. In revision C0 the reference
+is tap ``floor(EQ_TAPS / 2)``, the centre tap that ``TAP_INIT`` loads with 1.0, so ``CENTROID`` reads 0
+while the taps keep their reset values. In revisions A0 and B0 it is ``(EQ_TAPS - 1) / 2``. With an even
+``EQ_TAPS`` their ``CENTROID`` then reads higher by the total tap energy (0x00100000 for the reset taps),
+and while ``centroid_en`` is set their timing loop settles the strobes early, so that ``LOOP_V``,
+``LOOP_I`` and the symbols differ from C0's too. The offset grows as ``kc_shift`` falls. In A0 and B0 with
+an even ``EQ_TAPS``, ``kc_shift`` must be 12 or more, or ``centroid_en`` clear, because the model loses
+lock at smaller shifts (the model note, Lock results). With an odd ``EQ_TAPS`` every revision behaves the
+same. The ``ID`` register reads the same value in every revision, because C0 changes only the carrier
+partition.
 
 ``i`` runs from 0 to ``EQ_TAPS - 1``. ``TAP_INIT`` of the centre tap ``EQ_TAPS / 2`` resets to 0x00004000
 (1.0) and all others to 0. The NCO tuning follows the phase-accumulator relation of the paper on the
