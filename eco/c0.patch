@@ -26,3 +26,16 @@
          if q == self.taps - 1:
              self.value = self.partial + term
          self.partial = term if q == 0 else self.partial + term
+--- a/tb/str_top_tb.sv
++++ b/tb/str_top_tb.sv
+@@ -199,7 +199,9 @@
+ 
+   task automatic load_case(input int lane, input string name);
+     string folder;
+-    folder = {"tests/cases/", name, "/"};
++    string cases;
++    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases/";
++    folder = {cases, name, "/"};
+     pair_file[0] = '1;
+     symbol_file[0] = '1;
+     setting_file[0] = '1;

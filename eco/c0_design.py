@@ -13,6 +13,8 @@ design['files'] = [f'{copy}/{path}' for path in design['files']]
 design['bench']['files'] = [f'{copy}/{path}' for path in design['bench']['files']]
 design['bench']['data'] = [f'{copy}/{path}' for path in design['bench']['data']]
 design['model'] = f'{copy}/{design["model"]}'
+# The testbench reads the copy's cases, which the patched model wrote.
+design['bench']['plusargs'] = [f'{entry} +cases={copy}/tests/cases/' for entry in design['bench']['plusargs']]
 design['flow']['config'] = flow_config
 design['flow']['sdc'] = sdcs
 
