@@ -22,3 +22,42 @@ c0-source:
 	    $(C0_DIR)/str_top_c0.json constraints/str_top_func_c0.sdc constraints/str_top_shift_c0.sdc && \
 	  mv $(C0_DIR)/stamp.new $(C0_DIR)/stamp; \
 	else rm $(C0_DIR)/stamp.new; fi
+
+# MODEL CHECKS OF REVISION C0
+# The copy's own model checks, then the settled strobe offset, which C0's model must hold and the frozen
+# model must miss. The frozen model's run must fail on the offset itself, and not on lock. With C0's model
+# in its place (C0_FROZEN_MODEL=build/c0/src/model) the target must fail.
+.PHONY: c0-model-check c0-unit c0-bench
+C0_FROZEN_MODEL ?= model
+
+c0-model-check: c0-source
+	cd $(C0_DIR)/src && $(PYTHON) model/check.py
+	$(PYTHON) eco/check_offset.py $(C0_DIR)/src/model
+	@if $(PYTHON) eco/check_offset.py $(C0_FROZEN_MODEL) > $(C0_DIR)/offset_frozen.log 2>&1; then \
+	  cat $(C0_DIR)/offset_frozen.log; echo "the offset check passed the frozen model"; exit 1; fi
+	@grep -q "offset .* outside the bound" $(C0_DIR)/offset_frozen.log \
+	  || { cat $(C0_DIR)/offset_frozen.log; echo "the frozen model failed the offset check for another reason"; exit 1; }
+	@echo "frozen model: $$(tail -1 $(C0_DIR)/offset_frozen.log)"
+
+# UNIT AND LATENCY TESTS OF REVISION C0
+# Every unit test of the copy, the centroid's at 4 to 8 taps included, and the latency test, each run from
+# the copy so that the tests that read cases take the copy's.
+C0_ROOT := $(CURDIR)/$(C0_DIR)
+
+c0-unit: c0-source
+	@status=0; \
+	for unit in $$(cd $(C0_DIR)/src/tests/unit && ls */files.f | cut -d/ -f1); do \
+	  mkdir -p $(C0_DIR)/unit/$$unit && rm -f $(C0_DIR)/unit/$$unit/run.log; \
+	  echo "c0 unit $$unit"; \
+	  (cd $(C0_DIR)/src && verilator --binary --timing -Wno-fatal -j $(THREADS) -f tests/unit/$$unit/files.f \
+	    --top-module $${unit}_tb --Mdir $(C0_ROOT)/unit/$$unit -o sim > $(C0_ROOT)/unit/$$unit/build.log 2>&1 \
+	    && $(C0_ROOT)/unit/$$unit/sim > $(C0_ROOT)/unit/$$unit/run.log 2>&1) \
+	    || { tail -20 $(C0_DIR)/unit/$$unit/build.log $(C0_DIR)/unit/$$unit/run.log 2>/dev/null; status=1; }; \
+	  grep -h -m 1 "PASS" $(C0_DIR)/unit/$$unit/run.log 2>/dev/null; \
+	done; \
+	exit $$status
+	$(MAKE) --no-print-directory -C $(C0_DIR)/src -f tests/latency/latency.mk BUILD=$(C0_ROOT) THREADS=$(THREADS)
+
+# SIGN-OFF CHECKS OF THE C0 SOURCES
+c0-bench: c0-source
+	signoff run signoff/str_carrier_c0.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/str_carrier_c0.bench
