@@ -76,6 +76,10 @@ flow-c0: flow-b0 c0-source
 	$(MAKE) str_carrier_c0-finish str_carrier_c0-report-final str_carrier_c0-views str_top_c0-finish \
 	  str_top_c0-report-final
 
+# The patched copy's model, unit, latency and bench checks
+.PHONY: c0-checks
+c0-checks: c0-model-check c0-unit c0-bench
+
 # HAND-OFF VIEWS
 # Each level of each revision, with a checksum manifest of the whole set, and the top's Liberty views of
 # both revisions timed against flat timing of the handed-off netlists and extraction. The release run's

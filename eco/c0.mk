@@ -8,7 +8,8 @@ C0_TREES := rtl model tb tests/unit tests/models tests/latency designs design.js
 .PHONY: c0-source
 c0-source:
 	@mkdir -p $(C0_DIR)
-	@cat eco/c0.patch eco/c0_design.py $$(find $(C0_TREES) -type f | LC_ALL=C sort) | sha256sum | cut -d' ' -f1 \
+	@cat eco/c0.patch eco/c0_design.py $$(find $(C0_TREES) -type f ! -path '*/__pycache__/*' | LC_ALL=C sort) \
+	  | sha256sum | cut -d' ' -f1 \
 	  > $(C0_DIR)/stamp.new
 	@if ! cmp -s $(C0_DIR)/stamp.new $(C0_DIR)/stamp; then \
 	  echo "patched copy of revision C0 in $(C0_DIR)"; \
@@ -40,13 +41,20 @@ c0-model-check: c0-source
 	@echo "frozen model: $$(tail -1 $(C0_DIR)/offset_frozen.log)"
 
 # UNIT AND LATENCY TESTS OF REVISION C0
-# Every unit test of the copy, the centroid's at 4 to 8 taps included, and the latency test, each run from
-# the copy so that the tests that read cases take the copy's.
+# Each unit test of the copy whose sources the patch changes or that reads the cases (the centroid's at 4 to
+# 8 taps among them), and the latency test, each run from the copy so that the tests that read cases take
+# the copy's. The others are the frozen tests on the frozen sources, which make unit runs.
 C0_ROOT := $(CURDIR)/$(C0_DIR)
 
 c0-unit: c0-source
 	@status=0; \
 	for unit in $$(cd $(C0_DIR)/src/tests/unit && ls */files.f | cut -d/ -f1); do \
+	  changed=0; \
+	  for file in $$(grep -v '^-' $(C0_DIR)/src/tests/unit/$$unit/files.f); do \
+	    cmp -s $(C0_DIR)/src/$$file $$file || changed=1; \
+	  done; \
+	  grep -q readmem $(C0_DIR)/src/tests/unit/$$unit/*.sv && changed=1; \
+	  if [ $$changed -eq 0 ]; then echo "c0 unit $$unit: the frozen test on the frozen sources"; continue; fi; \
 	  mkdir -p $(C0_DIR)/unit/$$unit && rm -f $(C0_DIR)/unit/$$unit/run.log; \
 	  echo "c0 unit $$unit"; \
 	  (cd $(C0_DIR)/src && verilator --binary --timing -Wno-fatal -j $(THREADS) -f tests/unit/$$unit/files.f \
