@@ -507,7 +507,8 @@ Registers
 ---------
 
 The register map, its access rules and the configuration bus to the partitions are specified in
-``doc/interface.rst`` (Register port, Top registers, Carrier registers). The map is the same in A0 and B0.
+``doc/interface.rst`` (Register port, Top registers, Carrier registers). The map is the same in A0, B0
+and C0.
 
 Revisions
 ---------
@@ -565,6 +566,25 @@ and its ``reg_clk`` arrival 149.2, 104.8 and 79.7 ps (S13), so B0 needs the same
 A0. The four delay cells at the credit registers are hold buffers in B0 (HB2xp67, SLVT) where A0 has BUFx2,
 which moves the credit inputs' hold and setup window by a few ps inside the same budgets.
 
+From B0 to C0
+~~~~~~~~~~~~~
+
+C0 measures the tap centroid about the centre tap that ``TAP_INIT`` loads (tap ``EQ_TAPS / 2``), where A0
+and B0 measure it about the middle of the span. It is a functional ECO on B0's routed partition
+(``runs/closure_c0.rst``), and B0's routed top takes the C0 partition unchanged. For the integrator:
+
+- Nothing changes at the pins. The block's ports, pin shapes, outline, supply pins, clock arrival and port
+  budgets are B0's, the partition's abstract is the same file, and the top's DEF is B0's byte for byte.
+  The constraints are B0's (``constraints/str_*_c0.sdc`` read B0's files).
+- ``CENTROID`` of each carrier reads lower by the total tap energy, so it reads 0 where B0 reads
+  0x00100000 for the reset taps (Carrier registers in ``doc/interface.rst``). With ``centroid_en`` set,
+  ``LOOP_V``, ``LOOP_I`` and the symbols differ from B0's too, because the timing loop no longer settles
+  the strobes early. The ``ID`` register reads the same in both revisions.
+- A0 and B0 need ``kc_shift`` of 12 or more while ``centroid_en`` is set. C0 stays locked at smaller
+  shifts, with figures in the model note (Lock results).
+- The GDS of the block differs inside the partitions alone. The hand-off holds the ECO's patch, plan and
+  scripts under ``eco/`` of the C0 partition's folder.
+
 Hand-off views
 --------------
 
@@ -610,8 +630,8 @@ Open items
   delay cell at each credit register is set by a rule of the flow's own, because the layout flow's timing
   reads hold there up to 10 ps apart from sign-off's (``runs/closure_b0.rst``).
 - The ``reg_clk`` tree has 106 ps of skew across its two clock gates (F6), inside its 500 ps window.
-- The centroid is measured about the span's centre (tap 3.5) while the main tap resets at tap 4, which
-  holds the strobes about 0.03 symbol early in the model.
+- In A0 and B0 the centroid is measured about the span's centre (tap 3.5) while the main tap resets at
+  tap 4, which settles the strobes early in the model (the model note, Lock results); C0 corrects it.
 - A failure of the testbench's credits run was seen once in an earlier trial. It has not been reproduced
   and its cause is not known (``tb/README.rst``).
 - The elastic buffer's two-pair fetch was proved unreachable and removed after RTL freeze

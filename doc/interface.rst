@@ -141,8 +141,8 @@ while the taps keep their reset values. In revisions A0 and B0 it is ``(EQ_TAPS 
 ``EQ_TAPS`` their ``CENTROID`` then reads higher by the total tap energy (0x00100000 for the reset taps),
 and while ``centroid_en`` is set their timing loop settles the strobes early, so that ``LOOP_V``,
 ``LOOP_I`` and the symbols differ from C0's too. The offset grows as ``kc_shift`` falls. In A0 and B0 with
-an even ``EQ_TAPS``, ``kc_shift`` must be 12 or more, or ``centroid_en`` clear, because the model loses
-lock at smaller shifts (the model note, Lock results). With an odd ``EQ_TAPS`` every revision behaves the
+an even ``EQ_TAPS``, ``kc_shift`` must be 12 or more, or ``centroid_en`` clear, because the strobes then
+settle 0.07 symbol early at 10 and the model loses lock at 8 (the model note, Lock results). With an odd ``EQ_TAPS`` every revision behaves the
 same. The ``ID`` register reads the same value in every revision, because C0 changes only the carrier
 partition.
 
