@@ -165,6 +165,7 @@ signoff: flow flow-b0 flow-c0
 	  test $$status -eq 0 || exit 1; \
 	done
 	$(MAKE) --no-print-directory b0-targets
+	$(MAKE) --no-print-directory b0-targets TARGET_REVISION=c0
 	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff
 	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=b0
 	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff

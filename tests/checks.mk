@@ -242,44 +242,46 @@ B0_HOLD_UNCERTAINTY_PS ?= 10
 # The same review cuts max transition on data nets from 150 ps to this
 B0_MAX_TRANSITION_PS ?= 100
 B0_MODES ?= func shift
+# Revision C0 keeps B0's constraints, and TARGET_REVISION=c0 holds its own files to the same targets.
+TARGET_REVISION ?= b0
 B0_CLOCKS_$(FLAT_PARTITION) ?= clk
 B0_CLOCKS_$(FLAT_TOP) ?= clk reg_clk
-B0_OUT = $(CHECK_OUT)/b0_targets
-B0_VIEWS = $(FLOW_BUILD)/$(FLAT_PARTITION)_b0/views
+B0_OUT = $(CHECK_OUT)/$(TARGET_REVISION)_targets
+B0_VIEWS = $(FLOW_BUILD)/$(FLAT_PARTITION)_$(TARGET_REVISION)/views
 
 # The top's settings name the partition's views by the path of the build that wrote them, so the views are
 # taken from this build folder.
 B0_LIBRARIES_slow = FLOW_SLOW_LIB_FILES
 B0_LIBRARIES_fast = FLOW_FAST_LIB_FILES
 b0_is_top = $(filter $(FLAT_TOP),$(1))
-b0_libs = $(filter-out %/$(FLAT_PARTITION)_b0_$(2).lib,$(call settings_of,$(FLOW_BUILD)/$(1)_b0,$(B0_LIBRARIES_$(2)))) \
-          $(if $(call b0_is_top,$(1)),$(B0_VIEWS)/$(FLAT_PARTITION)_b0_$(2).lib)
+b0_libs = $(filter-out %/$(FLAT_PARTITION)_$(TARGET_REVISION)_$(2).lib,$(call settings_of,$(FLOW_BUILD)/$(1)_$(TARGET_REVISION),$(B0_LIBRARIES_$(2)))) \
+          $(if $(call b0_is_top,$(1)),$(B0_VIEWS)/$(FLAT_PARTITION)_$(TARGET_REVISION)_$(2).lib)
 b0_lefs = $(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS, \
-            $(filter-out %/$(FLAT_PARTITION)_b0.lef,$(call settings_of,$(FLOW_BUILD)/$(1)_b0,$(name)))) \
-          $(if $(call b0_is_top,$(1)),$(B0_VIEWS)/$(FLAT_PARTITION)_b0.lef)
+            $(filter-out %/$(FLAT_PARTITION)_$(TARGET_REVISION).lef,$(call settings_of,$(FLOW_BUILD)/$(1)_$(TARGET_REVISION),$(name)))) \
+          $(if $(call b0_is_top,$(1)),$(B0_VIEWS)/$(FLAT_PARTITION)_$(TARGET_REVISION).lef)
 
 # One session: level $(1), mode $(2), corner $(3), constraints $(4), output name $(5). A shell command that
 # fails when the session does not pass.
-b0_session = { env -u FLOW_TEST_PORTS B0_LEVEL=$(1)_b0 B0_TOP=$(1) B0_MODE=$(2) B0_CORNER=$(3) B0_SDC=$(4) \
-	  B0_NETLIST=$(FLOW_BUILD)/$(1)_b0/results/6_final.v B0_LIBS="$(strip $(call b0_libs,$(1),$(3)))" \
+b0_session = { env -u FLOW_TEST_PORTS B0_LEVEL=$(1)_$(TARGET_REVISION) B0_TOP=$(1) B0_MODE=$(2) B0_CORNER=$(3) B0_SDC=$(4) \
+	  B0_NETLIST=$(FLOW_BUILD)/$(1)_$(TARGET_REVISION)/results/6_final.v B0_LIBS="$(strip $(call b0_libs,$(1),$(3)))" \
 	  B0_LEFS="$(strip $(call b0_lefs,$(1)))" B0_CLOCKS="$(B0_CLOCKS_$(1))" B0_WRITTEN=$(B0_OUT)/$(5)_written.sdc \
 	  B0_HOLD_UNCERTAINTY_PS=$(B0_HOLD_UNCERTAINTY_PS) B0_MAX_TRANSITION_PS=$(B0_MAX_TRANSITION_PS) \
 	  $(OPENROAD) -no_splash -exit tests/constraints/b0_targets.tcl > $(B0_OUT)/$(5).log 2>&1; status=$$?; \
 	  grep '^ok\|^MISS\|^note' $(B0_OUT)/$(5).log; \
 	  if [ $$status -ne 0 ] && ! grep -q 'FAILED: ' $(B0_OUT)/$(5).log; then \
-	    tail -3 $(B0_OUT)/$(5).log; echo "$(1)_b0 $(2) $(3): the session stopped with status $$status"; fi; \
+	    tail -3 $(B0_OUT)/$(5).log; echo "$(1)_$(TARGET_REVISION) $(2) $(3): the session stopped with status $$status"; fi; \
 	  test $$status -eq 0 && grep -q 'B0 TARGETS PASSED$$' $(B0_OUT)/$(5).log; }
 
 .PHONY: b0-targets b0-targets-bad
 
 # The four sessions of a level run side by side, in about 0.7 GB each.
-B0_SESSIONS = $(foreach mode,$(B0_MODES),$(foreach corner,slow fast,$(1)_b0_$(mode)_$(corner)))
+B0_SESSIONS = $(foreach mode,$(B0_MODES),$(foreach corner,slow fast,$(1)_$(TARGET_REVISION)_$(mode)_$(corner)))
 
 b0-targets:
 	@mkdir -p $(B0_OUT) && rm -f $(B0_OUT)/*.out $(B0_OUT)/*.status
 	@$(foreach level,$(FLAT_PARTITION) $(FLAT_TOP),$(foreach mode,$(B0_MODES),$(foreach corner,slow fast, \
-	  { $(call b0_session,$(level),$(mode),$(corner),constraints/$(level)_$(mode)_b0.sdc,$(level)_b0_$(mode)_$(corner)) \
-	    > $(B0_OUT)/$(level)_b0_$(mode)_$(corner).out; echo $$? > $(B0_OUT)/$(level)_b0_$(mode)_$(corner).status; } &)) \
+	  { $(call b0_session,$(level),$(mode),$(corner),constraints/$(level)_$(mode)_$(TARGET_REVISION).sdc,$(level)_$(TARGET_REVISION)_$(mode)_$(corner)) \
+	    > $(B0_OUT)/$(level)_$(TARGET_REVISION)_$(mode)_$(corner).out; echo $$? > $(B0_OUT)/$(level)_$(TARGET_REVISION)_$(mode)_$(corner).status; } &)) \
 	  wait;)
 	@failed=0; sessions=0; \
 	for name in $(foreach level,$(FLAT_PARTITION) $(FLAT_TOP),$(call B0_SESSIONS,$(level))); do \

@@ -54,6 +54,7 @@ CHECKS = [
     ('c0 top equivalence', ['str_top_c0-equivalence'], ['c0 top']),
     ('c0 frozen placement and metrics', ['frozen-check-c0', 'layout-metrics-c0'], ['c0 carrier eco', 'c0 top']),
     ('c0 flat timing', ['flat-timing', 'clock-skew', 'FLAT_REVISION=c0'], ['c0 carrier eco', 'c0 top']),
+    ('c0 constraint targets', ['b0-targets', 'TARGET_REVISION=c0'], ['c0 carrier eco', 'c0 top']),
     ('hand-off views', ['handoff'], ['b0 carrier eco', 'b0 top eco', 'c0 carrier eco', 'c0 top']),
     ('hand-off manifest', ['handoff-manifest'], ['hand-off views']),
 ]
