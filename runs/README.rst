@@ -245,10 +245,42 @@ Closure of A0 (``closure_a0.rst``):
   0.54 ps of flat timing at SS and FF in both revisions, the doctored view failing; all 70 files equal to the
   committed manifest. Excerpt in ``release_1.0.1.txt``.
 
+- EC1 to EC6 (revision C0, the functional ECO of the tap centroid on B0's routed partition, working tree
+  from 117e7bc): the plan compares 9,858 points and changes the 64 data inputs of ``u_centroid.sum`` and
+  ``u_centroid.centroid``, removing 469 of B0's cells and adding 468. EC1 to EC4 placed the new cells by the
+  pull of their neighbours or in the removed cells' places and missed setup by 62 to 121 ps once routed; EC5
+  placed them by timing-driven placement with everything else fixed (+2.0 ps, and +4.7 ps with the B0
+  gates that drive new loads resizable, 4 threads). EC6 (``make flow-c0`` at 6 threads, e1420aa's flow):
+  setup +1.6 ps and hold +4.5 ps on the flow's extraction, 722 cells added (342 of the revised logic), 469
+  removed, none of B0's 118,900 instances moved or resized, 936 nets routed again, no router violation
+  (``closure_c0.rst``).
+- MO1 (simulation of B0's netlist with inputs of the old logic tied, ``eco_diff.py``'s classes): tying the
+  127 pins that the power registers drive, or the 51 pins that carry bits of the power sum, leaves 62 of the
+  64 changed points wrong, so the change can't be made with B0's cells alone.
+- LD1 (``tests/layout/layer_diff.py`` on B0's and EC6's partition GDS, 10 minutes): 20 of 37 layers differ,
+  the base layers and M1 to M6 with their vias.
+- Q1 (``make str_carrier_c0-equivalence`` and ``str_top_c0-equivalence`` on EC6): the C0 partition's final
+  netlist equal to the corrected RTL (244 s), the C0 top's to the top's RTL (2 s).
+- S17 (EC6's layout, ``signoff run signoff/str_carrier_c0.toml --record`` at 5ef389a's patch): SIGNOFF PASS,
+  29 checks passed; setup +9.6 ps at SS, hold +4.2 ps at FF, IR drop 0.31%, 78.8 mW; frozen table against
+  B0 (ports, clock tree, pins, outline) held; 722 cells added, 469 removed, none resized or moved, 1,372
+  nets routed again by sign-off's count; bench 14 of 14 on the C0 cases, lines 99.9% and branches 97.4%,
+  mutants 30 of 30 and 17 of 20 in control logic; 1,984 s and 26.5 GB. A first run (S17a) ran the C0 RTL
+  against B0's cases and failed bench, mutants and coverage on symbol 19 of ``qpsk_1212``; the testbench now
+  takes its case folder from the C0 design description.
+- M7 (EC6 and the C0 top, ``make layout-metrics-c0 frozen-check-c0``): SLVT 18.38% and 12.54%, hold
+  buffers 2.67% and 5.48% of cell area (partition, top); no macro, partition or port register moved, 0 of
+  118,900 and 0 of 11,565 instances moved.
+- OC1 (``make c0-model-check c0-unit``, 73b0840): the settled offset of ``qpsk_1212`` over symbols 40,000 to
+  199,999, -0.0009 symbol for C0's model and -0.0344 for the frozen one, against 0.012; the centroid's
+  unit test at 4 to 8 taps passes on C0's RTL and fails at 4, 6 and 8 taps on B0's; latency 15 and 9 steps
+  in the copy.
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
-``closure_b0.rst`` (the B0 ECO to sign-off), ``sram_risk.rst`` (macro paths with the macros' timing
+``closure_b0.rst`` (the B0 ECO to sign-off), ``closure_c0.rst`` (the C0 functional ECO to sign-off),
+``sram_risk.rst`` (macro paths with the macros' timing
 scaled to SS and FF), ``resources.rst`` (time and memory of the sign-off runs).
 
 Generated files: ``release_1.0.txt`` and ``release_1.0.1.txt`` are written by ``release_excerpt.sh`` from

@@ -201,10 +201,20 @@ frozen-check-%:
 	    --final $(FLOW_BUILD)/$*_b0/results/6_final.def --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
 	    --control-port $(foreach port,$(FROZEN_CONTROL_PORTS),'$(port)') --max-moved-pct $(FROZEN_MOVED_PCT)
 
-# Revision C0 against B0, the start of its ECO.
-.PHONY: frozen-check-c0
+# Revision C0 against B0, the start of its ECO. The C0 top takes no ECO, so its DEF must be B0's byte for
+# byte; the bad case compares B0's top with A0's, which B0's ECO changed.
+.PHONY: frozen-check-c0 c0-top-unchanged c0-top-unchanged-bad
 
-frozen-check-c0: $(addprefix frozen-check-c0-,$(FLAT_PARTITION) $(FLAT_TOP))
+frozen-check-c0: $(addprefix frozen-check-c0-,$(FLAT_PARTITION) $(FLAT_TOP)) c0-top-unchanged c0-top-unchanged-bad
+
+c0-top-unchanged:
+	@cmp $(FLOW_BUILD)/$(FLAT_TOP)_b0/results/6_final.def $(FLOW_BUILD)/$(FLAT_TOP)_c0/results/6_final.def \
+	  && echo "$(FLAT_TOP)_c0: the DEF is B0's byte for byte"
+
+c0-top-unchanged-bad:
+	@if cmp -s $(FLOW_BUILD)/$(FLAT_TOP)/results/6_final.def $(FLOW_BUILD)/$(FLAT_TOP)_b0/results/6_final.def; then \
+	  echo "the comparison found A0's top equal to B0's"; exit 1; fi
+	@echo "the comparison tells A0's top from B0's, as it must"
 
 frozen-check-c0-%:
 	@test -f $(FLOW_BUILD)/$*_c0/settings.env || { echo "no layout settings in $(FLOW_BUILD)/$*_c0"; exit 1; }
