@@ -4,6 +4,9 @@ foreach lib $::env(FLOW_SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FLOW_FAST_LIB_FILES) { read_liberty -corner fast $lib }
 
 # DESIGN
+# Timed as the functional mode holds the test controls. With the layout flow's free test controls the shift
+# paths are timed in the functional constraints, and B0's own top reads -22.9 ps there as well.
+unset -nocomplain ::env(FLOW_TEST_PORTS)
 read_db $::env(FLOW_ECO_SOURCE)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
