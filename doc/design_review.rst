@@ -166,7 +166,7 @@ C6.
        that ``kc_shift`` must be 12 or more, or ``centroid_en`` clear.
      - model check of the settled strobe offset (fails on the B0 model, passes on C0's); model runs at
        ``kc_shift`` 8, 10 and 12 in the model note
-     - open until the C0 run
+     - passes (OC1: -0.0009 symbol for C0, -0.0344 for B0, bound 0.012)
    * - C2
      - At C0 the cases ``qpsk_1212_centroid`` (``kc_shift`` 8) and ``qpsk_1212_rails`` (``kc_shift`` 6)
        no longer drive a large centroid term, because ``C`` stays near 0 with the main tap at the
@@ -175,7 +175,7 @@ C6.
      - At C0 these two cases load 1.0 on a tap beside the centre, so that ``C`` is about 2^21 in
        magnitude and the loop filter's centroid path is driven again.
      - bench cases ``qpsk_1212_centroid`` and ``qpsk_1212_rails`` at C0, and their end values
-     - open until the C0 run
+     - passes (terms of -8,192 to -7,464 and +30,501 to +32,768; C0 bench in S17)
    * - C3
      - The register description said that nothing but ``CENTROID`` differs between the revisions. With
        ``centroid_en`` set, ``LOOP_I``, ``LOOP_V`` and the symbols differ too (``qpsk_1212_centroid``:
@@ -199,11 +199,11 @@ C6.
      - The ranges moved into the datapath document and the centroid's unit test, and citations name the
        document and section.
      - the centroid's unit test at 4 to 8 taps (C0)
-     - open until the C0 run
+     - passes (OC1; it fails at 4, 6 and 8 taps on B0's weight)
    * - C6
      - The early settling of A0 and B0 was given with five different figures across the documents.
      - low
      - The model note gives the figures once, with ``kc_shift`` and the run, and the other documents
        refer to it.
      - the model note, Lock results
-     - open until the C0 run
+     - done

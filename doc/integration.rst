@@ -589,9 +589,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level and revision to ``build/handoff/LEVEL/`` (``str_top``,
-``str_top_b0``, ``str_carrier``, ``str_carrier_b0``). The file list is in ``doc/release.rst``, and
-``runs/handoff_manifest.sha256`` holds the checksums of run H2's build, which the release run and every CI
-run rebuild against (``make handoff-manifest``).
+``str_top_b0``, ``str_top_c0``, ``str_carrier``, ``str_carrier_b0``, ``str_carrier_c0``). The file list is
+in ``doc/release.rst``, and ``runs/handoff_manifest.sha256`` holds the checksums of runs H2 (A0, B0) and H3
+(C0), which the release run and every CI run rebuild against (``make handoff-manifest``).
 
 The standalone constraints, ``sdc/DESIGN_MODE_CORNER.sdc``, are the sign-off constraints of the mode as the
 router's timer resolves them on the routed layout at one corner. Each header states the clock's mean

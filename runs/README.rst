@@ -275,6 +275,27 @@ Closure of A0 (``closure_a0.rst``):
   199,999, -0.0009 symbol for C0's model and -0.0344 for the frozen one, against 0.012; the centroid's
   unit test at 4 to 8 taps passes on C0's RTL and fails at 4, 6 and 8 taps on B0's; latency 15 and 9 steps
   in the copy.
+- S18a (the C0 top, B0's DEF byte for byte with the C0 partition's views and GDS, ``signoff run
+  signoff/str_top_c0.toml --record``): every check passed but frozen (``frozen.start is the final layout
+  itself``) and the moved-cell goal, which needs frozen's figures: SIGNOFF FAIL on those alone. The C0
+  top's configuration then dropped its [frozen] table and that goal, and the own frozen check compares the
+  DEF with B0's instead.
+- S18 (the same layout, ``signoff run signoff/str_top_c0.toml --record`` at 4ca21e3): SIGNOFF PASS, 29
+  checks passed, frozen not applicable; setup +17.2 ps at SS, hold +2.1 ps at FF, as S13; IR drop 2.25% VDD
+  and 1.35% VSS with each partition at S17's 78.8 mW; DRC 0 judged markers, LVS clean, level check passed
+  on S17; 416.3 mW with 1.06 mW of leakage at TT; lines 99.9% and branches 97.8% on the C0 cases; 1,928 s and
+  19.1 GB.
+- F8 (layouts of S17 and S18a, ``make flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=c0``):
+  flat setup +7.9 ps at SS and hold +2.2 ps at FF in both modes, every ``clk`` port register within
+  26.6 ps of the mean of both levels; IR sum 2.514% VDD, 1.650% VSS (partition 0.27% and 0.31%, top 2.25%
+  and 1.35%). S18a's extraction is the same layout's as S18's.
+- SR4 (``make sram-risk FLAT_FROM=signoff FLAT_REVISION=c0`` on S17 and S18a): no negative slack; closest
+  setup +100.15 ps out of the partition SRAMs, closest hold +22.17 ps into them, as in B0.
+- H3 (``make str_carrier_c0-handoff`` and ``str_top_c0-handoff`` on EC6's layouts, with S17's and S18a's
+  extraction to compare, then ``make view-check FLAT_FROM=handoff FLAT_REVISION=c0``): every extraction
+  equal to the sign-off run's, 0 read-back misses (400 port-path endpoints at the partition, 980 in ``func``
+  and 1,129 in ``shift`` at the top), the top's views within 0.54 ps of flat timing; 42 files, which with
+  H2's 70 make the committed manifest.
 
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
@@ -285,6 +306,7 @@ scaled to SS and FF), ``resources.rst`` (time and memory of the sign-off runs).
 
 Generated files: ``release_1.0.txt`` and ``release_1.0.1.txt`` are written by ``release_excerpt.sh`` from
 the release runs' logs (the first by its version of 1.0), and
-``handoff_manifest.sha256`` is the ``MANIFEST.sha256`` that the Makefile's ``handoff`` target wrote in run
-H2 (``make handoff-manifest`` checks a rebuild against it). ``signoff.csv`` is written by ``signoff run
+``handoff_manifest.sha256`` holds the checksums that the Makefile's ``handoff`` target wrote in run H2 for
+A0 and B0 and in run H3 for C0, in the order of its ``MANIFEST.sha256`` (``make handoff-manifest`` checks a
+rebuild against it). ``signoff.csv`` is written by ``signoff run
 --record``.

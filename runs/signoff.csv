@@ -32,6 +32,23 @@ str_carrier_b0,setup_slack_ns,0.012885
 str_carrier_b0,synth_cells,92168
 str_carrier_b0,timed_endpoints,38090
 str_carrier_b0,wire_length_um,664680
+str_carrier_c0,bench_carrier_msym,1211.9
+str_carrier_c0,bench_link_msym,4849.1
+str_carrier_c0,bench_window_end_ns,22890.1
+str_carrier_c0,bench_window_start_ns,11546.1
+str_carrier_c0,cell_area_um2,14950.6
+str_carrier_c0,core_area_um2,22259.3
+str_carrier_c0,die_area_um2,22976.9
+str_carrier_c0,excepted_endpoints,0
+str_carrier_c0,exceptions,2
+str_carrier_c0,hold_slack_ns,0.004227
+str_carrier_c0,moved_cells_pct,0
+str_carrier_c0,period_ns,0.709
+str_carrier_c0,power_mw,78.7627
+str_carrier_c0,setup_slack_ns,0.009637
+str_carrier_c0,synth_cells,93977
+str_carrier_c0,timed_endpoints,38090
+str_carrier_c0,wire_length_um,665647
 str_top,bench_carrier_msym,1211.9
 str_top,bench_link_msym,4849.1
 str_top,bench_window_end_ns,22890.1
@@ -67,3 +84,20 @@ str_top_b0,setup_slack_ns,0.017193
 str_top_b0,synth_cells,4935
 str_top_b0,timed_endpoints,10543
 str_top_b0,wire_length_um,194848
+str_top_c0,bench_carrier_msym,1211.9
+str_top_c0,bench_link_msym,4849.1
+str_top_c0,bench_window_end_ns,22890.1
+str_top_c0,bench_window_start_ns,11546.1
+str_top_c0,cell_area_um2,1503.81
+str_top_c0,core_area_um2,128050
+str_top_c0,die_area_um2,131121
+str_top_c0,excepted_endpoints,882
+str_top_c0,exceptions,16
+str_top_c0,hold_slack_ns,0.002146
+str_top_c0,max_delays_ns,10.709
+str_top_c0,period_ns,0.709
+str_top_c0,power_mw,416.312
+str_top_c0,setup_slack_ns,0.017193
+str_top_c0,synth_cells,4935
+str_top_c0,timed_endpoints,10543
+str_top_c0,wire_length_um,194848

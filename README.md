@@ -29,6 +29,15 @@ netlists and layouts of release 1.0 (`d78965d`) and corrects its hand-off views,
   100 ps): `str_carrier_b0` in S11, `str_top_b0` in S13, flat timing and IR sum in F7
   (`runs/closure_b0.rst`). The clock trees, SRAMs, partitions and port registers are A0's.
 
+Revision **C0** measures the tap centroid about the centre tap that `TAP_INIT` loads, where A0 and B0
+measure it about the middle of the span. It is a functional ECO on B0's routed partition, built from the
+patch `eco/c0.patch` applied to a copy of the frozen sources, with B0's constraints; B0's routed top takes
+the C0 partition unchanged. On main it gives SIGNOFF PASS at both levels (`str_carrier_c0` in S17,
+`str_top_c0` in S18), flat timing and the IR sum pass on sign-off's extraction (F8), and the partition's final
+netlist is proved equal to the corrected RTL, the top's to the top's RTL (Q1). None of B0's instances moved; the ECO removed 469 cells and
+added 722 (`runs/closure_c0.rst`). C0 is not released yet: the release run of release 1.1 from a clean clone
+has not been made, and the figures of C0 below come from runs in the development build.
+
 The release run REL4 cloned the release commit afresh and ran the CI check, `make signoff`, `make handoff`
 and `make handoff-manifest` in it. The CI check passed all 35 checks, the proof of the final netlists of all
 four levels against the RTL and B0's own constraint targets among them. The four layouts came out byte for
@@ -40,31 +49,31 @@ agreed with flat timing within 0.54 ps, and all 70 files equalled the committed 
 `runs/handoff_manifest.sha256` (`runs/release_1.0.1.txt`). `make handoff` builds the views for chip
 integration (`doc/integration.rst`). `signoff/pending` and `tests/pending` are empty.
 
-| target | specification | A0 | B0 | runs |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, routed (SRAM paths estimated\*) | 709 ps | setup +14.7 ps partition, +19.1 ps top | +12.9 ps partition, +17.2 ps top | S7, S9; S11, S13 |
-| Hold, FF and SS, routed (SRAM paths estimated\*) | at least 0 (5 ps uncertainty, 10 ps in B0) | +5.3 ps partition, +2.3 ps top | +4.2 ps partition, +2.1 ps top | S7, S9; S11, S13 |
-| Max transition | 150 ps, 100 ps in B0 | met | met | S7, S9; S11, S13 |
-| Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | REL3, REL4; F7, REL3, REL4 |
-| Static IR drop, both levels (SRAM current estimated\*) | at most 3% per rail | 0.27% + 2.24% = 2.51% VDD, 0.31% + 1.34% = 1.65% VSS | 0.27% + 2.25% = 2.52% VDD, 0.31% + 1.35% = 1.65% VSS | S7, S9, F6; S11, S13, F7 |
-| Link throughput (sustained workload) | at least 4,800 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | S7; S11 |
-| Slowest carrier | at least 1,200 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | S7; S11 |
-| Timing loop, NCO to NCO | at most 20 cycles | 15 | 15 (same RTL) | LT1 |
-| LMS loop, tap write to tap write | at most 10 cycles | 9 | 9 (same RTL) | LT1 |
-| Partition cells, synthesized (`EQ_TAPS` 8) | about 75,000, at most 150,000 | 92,168 synthesized, 117,541 placed | 118,900 placed | S7; S11 |
-| Top's own cells, synthesized | about 20,000, at most 40,000 | 4,935 | 4,935 | S9; S13 |
-| Instances moved by the ECO, over A0's instances (fill, decap, tap cells and macros aside) | at most 2% | (base) | 17 of 117,541 (0.014%) partition, 0 of 11,553 (0%) top | S11, S13, REL4 |
-| Cells added / resized / thresholds swapped by the ECO | not specified | (base) | 1,359 / 44 / 0 partition, 12 / 9 / 0 top | E2, E5 |
-| SLVT share | at most 25% of cells | 18.64% partition, 12.52% top | 18.43% partition, 12.54% top | M6 |
-| Hold buffers | under 7% of cell area | 2.06% partition, 5.42% top | 2.67% partition, 5.48% top | M6 |
-| Leakage at TT | not specified | 0.53 mW partition, 1.06 mW top | 0.53 mW partition, 1.06 mW top | S7, S9; S11, S13 |
-| Power, workload at TT (SRAM power estimated\*) | not specified | 78.6 mW partition, 415.6 mW top | 78.8 mW partition, 416.6 mW top | S7, S9; S11, S13 |
-| Partition utilization | 62% | 61.99% at the floorplan, 69.1% routed (cells and macros) | 69.5% routed | S7; S11 |
-| Channels between partitions | at most 12 um | 11.34 um | 11.34 um (same floorplan) | M2 |
-| Clock skew at port registers, to the mean | 5% of the period (35.5 ps) | partition 15.6 ps; 26.7 ps at most from the mean of both levels | partition 15.6 ps; 26.6 ps at most from the mean of both levels | S7, REL3; S11, F7 |
-| Router violations, DRC, LVS | none | 0, 0, clean at both levels | 0, 0, clean at both levels | S7, S9; S11, S13 |
-| Line and branch coverage | at least 90% | 99.9% and 97.8% (top bench) | same RTL and bench | S9 |
-| SRAM paths with the SRAMs' timing scaled to the kit's SS and FF spread (risk figure, not a target) | not specified | setup +100.2 ps, hold +24.2 ps | setup +100.2 ps, hold +22.2 ps | REL4 (sign-off's extraction) |
+| target | specification | A0 | B0 | C0 | runs |
+|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, routed (SRAM paths estimated\*) | 709 ps | setup +14.7 ps partition, +19.1 ps top | +12.9 ps partition, +17.2 ps top | +9.6 ps partition, +17.2 ps top | S7, S9; S11, S13; S17, S18 |
+| Hold, FF and SS, routed (SRAM paths estimated\*) | at least 0 (5 ps uncertainty, 10 ps in B0 and C0) | +5.3 ps partition, +2.3 ps top | +4.2 ps partition, +2.1 ps top | +4.2 ps partition, +2.1 ps top | S7, S9; S11, S13; S17, S18 |
+| Max transition | 150 ps, 100 ps in B0 and C0 | met | met | met | S7, S9; S11, S13; S17, S18 |
+| Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | setup +7.9 ps, hold +2.2 ps on sign-off's extraction | REL3, REL4; F7, REL3, REL4; F8 |
+| Static IR drop, both levels (SRAM current estimated\*) | at most 3% per rail | 0.27% + 2.24% = 2.51% VDD, 0.31% + 1.34% = 1.65% VSS | 0.27% + 2.25% = 2.52% VDD, 0.31% + 1.35% = 1.65% VSS | 0.27% + 2.25% = 2.51% VDD, 0.31% + 1.35% = 1.65% VSS | S7, S9, F6; S11, S13, F7; S17, S18, F8 |
+| Link throughput (sustained workload) | at least 4,800 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | S7; S11; S17 |
+| Slowest carrier | at least 1,200 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | S7; S11; S17 |
+| Timing loop, NCO to NCO | at most 20 cycles | 15 | 15 (same RTL) | 15 | LT1; OC1 |
+| LMS loop, tap write to tap write | at most 10 cycles | 9 | 9 (same RTL) | 9 | LT1; OC1 |
+| Partition cells, synthesized (`EQ_TAPS` 8) | about 75,000, at most 150,000 | 92,168 synthesized, 117,541 placed | 118,900 placed | 93,977 synthesized, 119,153 placed | S7; S11; S17 |
+| Top's own cells, synthesized | about 20,000, at most 40,000 | 4,935 | 4,935 | 4,935 (same RTL) | S9; S13; S18 |
+| Instances moved by the ECO, over the start's instances (fill, decap, tap cells and macros aside) | at most 2% | (base) | 17 of 117,541 (0.014%) partition, 0 of 11,553 (0%) top | none of B0's 118,900 partition instances; the top takes no ECO | S11, S13, REL4; S17, M7 |
+| Cells added / resized / thresholds swapped by the ECO | not specified | (base) | 1,359 / 44 / 0 partition, 12 / 9 / 0 top | 722 / 0 / 0 partition, 469 removed; none at the top | E2, E5; EC6, S17 |
+| SLVT share | at most 25% of cells | 18.64% partition, 12.52% top | 18.43% partition, 12.54% top | 18.38% partition, 12.54% top | M6; M7 |
+| Hold buffers | under 7% of cell area | 2.06% partition, 5.42% top | 2.67% partition, 5.48% top | 2.67% partition, 5.48% top | M6; M7 |
+| Leakage at TT | not specified | 0.53 mW partition, 1.06 mW top | 0.53 mW partition, 1.06 mW top | 0.53 mW partition, 1.06 mW top | S7, S9; S11, S13; S17, S18 |
+| Power, workload at TT (SRAM power estimated\*) | not specified | 78.6 mW partition, 415.6 mW top | 78.8 mW partition, 416.6 mW top | 78.8 mW partition, 416.3 mW top | S7, S9; S11, S13; S17, S18 |
+| Partition utilization | 62% | 61.99% at the floorplan, 69.1% routed (cells and macros) | 69.5% routed | 69.6% routed | S7; S11; S17 |
+| Channels between partitions | at most 12 um | 11.34 um | 11.34 um (same floorplan) | 11.34 um (same floorplan) | M2; M2 |
+| Clock skew at port registers, to the mean | 5% of the period (35.5 ps) | partition 15.6 ps; 26.7 ps at most from the mean of both levels | partition 15.6 ps; 26.6 ps at most from the mean of both levels | partition 15.5 ps; 26.6 ps at most from the mean of both levels | S7, REL3; S11, F7; S17, F8 |
+| Router violations, DRC, LVS | none | 0, 0, clean at both levels | 0, 0, clean at both levels | 0, 0, clean at both levels | S7, S9; S11, S13; S17, S18 |
+| Line and branch coverage | at least 90% | 99.9% and 97.8% (top bench) | same RTL and bench | 99.9% and 97.8% (top bench on the C0 cases) | S9; S18 |
+| SRAM paths with the SRAMs' timing scaled to the kit's SS and FF spread (risk figure, not a target) | not specified | setup +100.2 ps, hold +24.2 ps | setup +100.2 ps, hold +22.2 ps | setup +100.2 ps, hold +22.2 ps | REL4 (sign-off's extraction); SR4 |
 
 \* The SRAMs have typical-only timing, power and current views. Sign-off takes them with a 10% derate on their delays, so every figure on a path through an SRAM, and their share of power and drop, is an estimate. `runs/sram_risk.rst` times the SRAM paths with their delays and checks scaled as the kit's cells spread to SS (1.45) and FF (0.75).
 
@@ -75,8 +84,9 @@ of release 1.0.1's commit 10065b0, and both signed them off there, with the same
 Commits after 10065b0 change the documents only. The runs are listed in `runs/README.rst`. The partition measures
 237.7 x 96.7 um and the top 300.9 x 435.8 um (1.45:1), in both revisions.
 
-Known weaknesses: the centroid is measured about the span's centre (tap 3.5) while the reset main tap is
-tap 4, which holds the strobes about 0.03 symbol early in the model; a credits-run failure seen once in an
+Known weaknesses: in A0 and B0 the centroid is measured about the span's centre (tap 3.5) while the reset
+main tap is tap 4, which settles the strobes early in the model and needs `kc_shift` of 12 or more (the
+model note, Lock results); C0 corrects it. A credits-run failure seen once in an
 early trial is not reproduced and its cause is not known (`tb/README.rst`), although the bench now checks
 credit conservation in every cycle and repeats a run from its printed seed; the register port's `reg_clk`
 tree has 106 ps of skew across its two clock gates (F6), inside its 500 ps window. The window between setup
@@ -104,16 +114,21 @@ routed slack against the pending lists), flat timing and clock skew across the l
 four-state simulations and the layout metrics, and then revision B0: the ECO of both levels and the
 equivalence check of their final netlists, B0's own constraint targets (hold uncertainty at least 10 ps,
 max transition at most 100 ps, as the timer reads the B0 constraints), the frozen-placement check against
-A0, B0's layout metrics, flat timing and clock skew, and the hand-off views of both revisions on sign-off's
-extraction. An own check that fails is a listed miss only where `tests/pending` names it.
+A0, B0's layout metrics, flat timing and clock skew, and then revision C0: the patched copy's model checks
+(the settled strobe offset among them), unit and latency tests and sign-off source checks, the functional
+ECO of the partition and the C0 top, the equivalence of both final netlists with the corrected RTL, the
+frozen check against B0, C0's layout metrics, flat timing, clock skew and constraint targets, and at the
+end the hand-off views of all three revisions on sign-off's extraction against the committed manifest. An
+own check that fails is a listed miss only where `tests/pending` names it.
 
 | command | what it does |
 |---|---|
-| `make` | rebuilds every result from the committed files, the hand-off views of both revisions included |
-| `make flow`, `make flow-b0` | the layout of revision A0, and B0's ECO on it |
-| `make signoff` | builds both revisions and signs off the four levels one after another, each with its time and peak memory, then B0's constraint targets, flat timing, clock skew and the IR sum of each revision, and the SRAM risk figures |
+| `make` | rebuilds every result from the committed files, the hand-off views of all three revisions included |
+| `make flow`, `make flow-b0`, `make flow-c0` | the layout of revision A0, B0's ECO on it, and C0's functional ECO on B0 |
+| `make c0-source`, `make c0-checks` | the patched copy of the sources for C0, and its model, unit, latency and sign-off source checks |
+| `make signoff` | builds the three revisions and signs off the six levels one after another, each with its time and peak memory, then B0's constraint targets in B0 and C0, flat timing, clock skew and the IR sum of each revision, and the SRAM risk figures |
 | `make handoff` | the hand-off views of each level and revision in `build/handoff/`, on sign-off's extraction, with `MANIFEST.sha256` |
-| `make frozen-check` | B0's SRAMs, partitions and port registers unchanged against A0, and at most 2% of A0's instances moved |
+| `make frozen-check`, `make frozen-check-c0` | B0's SRAMs, partitions and port registers unchanged against A0, and at most 2% of A0's instances moved; the same for C0 against B0, whose top DEF it must equal |
 | `make sram-risk` | flat timing with the SRAMs' delays and checks scaled to the kit's spread at SS and FF, a risk figure (`runs/sram_risk.rst`) |
 
 The project needs the machine's tools: synthesis, the router, the simulator, the equivalence checker and
@@ -132,6 +147,7 @@ scratch folder.
 | `tests/` | the case files, unit tests, the latency test and the project's own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout configuration and scripts by level |
+| `eco/` | the patch of revision C0 and the make steps that apply it to a copy of the sources and check it |
 | `tools/` | everything that names the tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table and the record of each run that decided something |
