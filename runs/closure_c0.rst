@@ -125,3 +125,38 @@ With the C0 partition's views, B0's routed top reads setup +12.1 ps and hold +3.
 mode, as with B0's views, and no transition over the limit: the partition's pins and outline are B0's,
 and its abstract is the same file byte for byte. The top therefore takes no ECO, and its DEF is B0's byte
 for byte. Only its GDS differs, by the partition it streams in.
+
+Sign-off
+--------
+
+Both levels give SIGNOFF PASS in ``func`` and ``shift`` at SS, TT and FF (S17, S18), with B0's figures
+for comparison:
+
+==========================================  ======================  ======================
+figure                                      B0 (S11, S13, F7)       C0 (S17, S18, F8)
+==========================================  ======================  ======================
+partition setup at SS                       +12.9 ps                +9.6 ps
+partition hold at FF                        +4.2 ps                 +4.2 ps
+top setup at SS                             +17.2 ps                +17.2 ps
+top hold at FF                              +2.1 ps                 +2.1 ps
+flat setup at SS / hold at FF               +11.8 / +2.2 ps         +7.9 / +2.2 ps
+IR sum VDD / VSS                            2.516% / 1.651%         2.514% / 1.650%
+partition cells placed                      118,900                 119,153
+partition power at TT                       78.8 mW                 78.8 mW
+SLVT share, partition                       18.43%                  18.38%
+hold buffers, partition                     2.67%                   2.67%
+==========================================  ======================  ======================
+
+The partition's worst setup path is now the new centroid logic. Sign-off counts 722 cells added, 469
+removed, none resized or moved, and 1,372 nets routed again (it also counts nets whose wires the router
+moved). The partition's frozen table against B0 held its ports, clock tree, pins and outline. The top's
+configuration has no frozen table, because its DEF is B0's and the command refuses a start equal to the
+final layout (S18a); ``make frozen-check-c0`` holds it to B0's DEF byte for byte and holds the SRAMs,
+partitions and port registers of both levels in place.
+
+Sign-off's RTL check of the partition proves most points and rests 3,559 of 28,599 compare points, the
+centroid's among them, on 20,000 random cycles, as its note says. The equivalence check Q1 proves the
+whole final netlist against the corrected RTL.
+
+Not done yet: the release run of release 1.1 from a clean clone, which builds all three revisions again
+and signs off all six levels.
