@@ -296,6 +296,10 @@ Closure of A0 (``closure_a0.rst``):
   equal to the sign-off run's, 0 read-back misses (400 port-path endpoints at the partition, 980 in ``func``
   and 1,129 in ``shift`` at the top), the top's views within 0.54 ps of flat timing; 42 files, which with
   H2's 70 make the committed manifest.
+- CI4 (a clean clone of 4ca21e3, ``.ci/run`` with an empty home): 44 passed, 0 failed (90 min). The six DEFs
+  came out byte for byte: A0 and B0 as REL4's (``f04fd4d5``, ``cca8289a``, ``977e2d71``, ``e425eac8``), the C0
+  partition as EC6's (``68c9db11``) and the C0 top as B0's top; the C0 ECO report equal to EC6's; both C0
+  final netlists proved; the hand-off of all six levels equal to the committed manifest in all 112 files.
 
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the

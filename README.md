@@ -35,8 +35,10 @@ patch `eco/c0.patch` applied to a copy of the frozen sources, with B0's constrai
 the C0 partition unchanged. On main it gives SIGNOFF PASS at both levels (`str_carrier_c0` in S17,
 `str_top_c0` in S18), flat timing and the IR sum pass on sign-off's extraction (F8), and the partition's final
 netlist is proved equal to the corrected RTL, the top's to the top's RTL (Q1). None of B0's instances moved; the ECO removed 469 cells and
-added 722 (`runs/closure_c0.rst`). C0 is not released yet: the release run of release 1.1 from a clean clone
-has not been made, and the figures of C0 below come from runs in the development build.
+added 722 (`runs/closure_c0.rst`). A clean clone of 4ca21e3 passed all 44 checks of the CI check and rebuilt all six
+layouts byte for byte (CI4). C0 is not released yet: the release run of release 1.1, which also signs off
+all six levels in that clone, has not been made, and the sign-off figures of C0 below come from runs in the
+development build on the same layouts.
 
 The release run REL4 cloned the release commit afresh and ran the CI check, `make signoff`, `make handoff`
 and `make handoff-manifest` in it. The CI check passed all 35 checks, the proof of the final netlists of all
