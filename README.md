@@ -83,7 +83,7 @@ Commits of the runs' layouts: S7 a384d86, S9 db48d49, S11 on E2 (the same DEF re
 (da46384); F7, REL3 and REL4 read the sign-off extractions of those runs and F6 the flow's, and M6 ran at
 22955d3. REL3 rebuilt all four layouts from a clean clone of release 1.0's commit d78965d and REL4 from one
 of release 1.0.1's commit 10065b0, and both signed them off there, with the same DEFs byte for byte.
-Commits after 10065b0 change the documents only. The runs are listed in `runs/README.rst`. The partition measures
+Commits after 10065b0 add revision C0 and leave A0's and B0's layouts byte for byte as they were (CI4). The runs are listed in `runs/README.rst`. The partition measures
 237.7 x 96.7 um and the top 300.9 x 435.8 um (1.45:1), in both revisions.
 
 Known weaknesses: in A0 and B0 the centroid is measured about the span's centre (tap 3.5) while the reset
