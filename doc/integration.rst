@@ -8,9 +8,11 @@ chip connects to the top alone. Its signal pins lie on the west, east and south 
 through bumps onto its M9 mesh, and it uses every metal layer over its outline. The partition's figures are
 given as well, for flat timing and for checks that look inside the block.
 
-Release 1.0.1 holds two revisions. A0 is signed off (runs S7, S9 and F6), and B0, a timing ECO on A0's
-routed layouts for the B0 stepping's hold uncertainty and transition limit, is signed off in runs S11, S13
-and F7. The release run REL4 rebuilt and signed off both from a clean clone. Runs are named as in
+Release 1.1 holds three revisions. A0 is signed off (runs S7, S9 and F6); B0, a timing ECO on A0's routed
+layouts for the B0 stepping's hold uncertainty and transition limit, is signed off in runs S11, S13 and F7;
+and C0, a functional ECO of the tap centroid on B0's routed partition, in runs S17, S18 and F8. The release
+run REL5 rebuilt and signed off all three from a clean clone of the release commit, as REL4 did A0 and B0
+for release 1.0.1. Runs are named as in
 ``runs/README.rst``, and the last section gives the layout and command behind each one that these notes
 quote. The views for integration are built by ``make handoff`` (Hand-off views below).
 
@@ -709,6 +711,21 @@ Runs quoted
      - ``make sram-risk`` (``runs/sram_risk.rst``)
    * - REL4
      - both revisions rebuilt from a clean clone of the release 1.0.1 commit
+     - ``.ci/run``, then ``make signoff``, ``make handoff`` and ``make handoff-manifest``
+   * - S17
+     - C0 partition (EC6, the functional ECO on B0's routed partition)
+     - ``signoff run signoff/str_carrier_c0.toml --record``
+   * - S18
+     - C0 top (B0's routed top with the C0 partition's views)
+     - ``signoff run signoff/str_top_c0.toml --record``
+   * - F8
+     - S17 and the C0 top
+     - ``make flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=c0``
+   * - H3
+     - the C0 layouts of EC6, with S17's and the C0 top's extraction to compare
+     - ``make str_carrier_c0-handoff str_top_c0-handoff``
+   * - REL5
+     - all three revisions rebuilt from a clean clone of the release 1.1 commit
      - ``.ci/run``, then ``make signoff``, ``make handoff`` and ``make handoff-manifest``
    * - layout reads
      - routed top of commit db48d49 (DEF ``cca8289a``), S7 partition (DEF ``f04fd4d5``, LEF ``bd815fa6``)

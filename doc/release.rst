@@ -1,3 +1,134 @@
+Release 1.1
+===========
+
+Release 1.1 of Herbertia-STR is commit ``446dd58``. It adds revision C0, a functional ECO of the tap
+centroid on B0's routed partition, beside A0 and B0. A0 and B0 are those of release 1.0.1: the release run
+REL5 built their four DEFs byte for byte again, and all six levels give SIGNOFF PASS in ``func`` and
+``shift`` at SS, TT and FF.
+
+Revision C0
+-----------
+
+A0 and B0 measure the tap centroid about the middle of the span, tap ``(EQ_TAPS - 1) / 2`` = 3.5, while
+``TAP_INIT`` loads the main tap at ``EQ_TAPS / 2`` = 4, which settles the strobes about 0.03 symbol early
+(the model note, Lock results). C0 measures it about tap ``EQ_TAPS / 2``: the weight of tap ``q`` is
+``2 * (q - floor(EQ_TAPS / 2))`` where A0 and B0 take ``2 * q - (EQ_TAPS - 1)`` (the carrier datapath
+document, Tap centroid, with the ranges at 4 to 8 taps). The change was specified and reviewed before the
+RTL changed; the review's findings are rows C1 to C6 of the design review table.
+
+=================================  ==========================================  ==========================================
+item                               B0                                          C0
+=================================  ==========================================  ==========================================
+centroid weight of tap ``q``       ``2 * q - (EQ_TAPS - 1)``                   ``2 * (q - floor(EQ_TAPS / 2))``
+sources                            the frozen RTL, model, cases and bench      ``eco/c0.patch`` applied to a copy
+                                                                               (``make c0-source``)
+constraints                        ``constraints/str_*_b0.sdc``                ``constraints/str_*_c0.sdc``, which read
+                                                                               B0's
+layout                             ECO on A0's routed databases                functional ECO on B0's routed partition,
+                                                                               ``flow/str_carrier_c0``,
+                                                                               ``flow/common/eco_function.tcl``; the top
+                                                                               is B0's
+sign-off configuration             ``signoff/str_*_b0.toml``                   ``signoff/str_*_c0.toml``
+=================================  ==========================================  ==========================================
+
+- **What software sees.** ``CENTROID`` reads lower by the total tap energy, 0 for the reset taps where B0
+  reads 0x00100000; with ``centroid_en`` set ``LOOP_V``, ``LOOP_I`` and the symbols differ from B0's as the
+  strobes no longer settle early. ``ID`` reads the same in both revisions. A0 and B0 need ``kc_shift`` of 12
+  or more while ``centroid_en`` is set (the interface document, Carrier registers).
+- **Model check.** ``make c0-model-check`` runs ``qpsk_1212`` for 240,000 sample pairs and holds the mean
+  strobe offset over symbols 40,000 to 199,999 within the model note's 0.012 symbol: C0's model gives
+  -0.0009 symbol and passes, B0's gives -0.0344 and must fail (OC1). The centroid's unit test at 4 to 8
+  taps passes on C0's RTL and fails at 4, 6 and 8 taps on B0's. The bench, its 14 cases (two of them,
+  ``qpsk_1212_centroid`` and ``qpsk_1212_rails``, load a tap off the centre so that the weight counts),
+  the mutants and the coverage run on the copy.
+- **ECO stage.** The corrected RTL is synthesized and compared with B0's routed netlist by simulation of
+  4,096 patterns: 64 of 9,858 compare points changed, the data inputs of ``u_centroid.sum`` and
+  ``u_centroid.centroid``. The stage removes 469 of B0's cells, adds the revised logic (342 cells after
+  mapping) and places it by timing-driven incremental placement with every other instance fixed, repairs the
+  new logic alone (380 cells), routes incrementally and adds fill: 722 cells added, 469 removed, none
+  resized, none of B0's 118,900 instances moved, 936 nets routed again (sign-off counts 1,372 nets changed).
+  The change could not be made in metal alone: synthesis folded the weight's constant low bit into the
+  partial products, tying inputs of the old logic leaves 62 of the 64 points wrong, and B0 has no spare
+  cells. Of the 37 layers of the GDS, 20 differ from B0's, the base layers and M1 to M6 with their vias
+  (``runs/closure_c0.rst``).
+- **Top.** The top's RTL is unchanged. Timed with the C0 partition's views, B0's routed top meets setup and
+  hold, so it takes no ECO; its DEF is B0's byte for byte and only its GDS, which holds the partitions,
+  differs.
+- **Frozen.** Sign-off's ``[frozen]`` table holds the C0 partition's ports, clock tree, pins and outline
+  against B0. The C0 top's configuration has none, because sign-off refuses a start that equals the final
+  layout; ``make frozen-check-c0`` holds the top's DEF to B0's byte for byte and the SRAMs, partitions and
+  port registers in place.
+- **Hand-off.** ``make handoff`` writes the views of all six levels; the C0 partition's ``eco/`` folder holds
+  the patch, the plan, the scripts and the ECO report. ``runs/handoff_manifest.sha256`` lists 112 files.
+
+Other changes since 1.0.1
+-------------------------
+
+- ``make signoff`` signs off six levels one after another, then B0's constraint targets on B0's and C0's
+  files, flat timing, clock skew, the IR sum and the SRAM risk figures of each revision.
+- The CI check runs 44 checks: C0's sources, model, unit tests, bench and coverage, both ECO levels, the
+  equivalence of both final netlists with the corrected RTL, the frozen check, C0's metrics, flat timing
+  and constraint targets, and the hand-off of six levels against the manifest.
+
+Release run
+-----------
+
+Run REL5 cloned ``446dd58`` afresh and ran, in that clone, the CI check (``.ci/run`` with an empty home),
+``make signoff``, ``make handoff`` and ``make handoff-manifest``. The CI check (CI5) passed all 44 of its
+checks in 85 minutes. The six layouts came out byte for byte the DEFs of the development build and of CI4:
+A0 and B0 those of releases 1.0 and 1.0.1 (SHA-256 ``f04fd4d5``, ``cca8289a``, ``977e2d71`` and
+``e425eac8``), the C0 partition ``68c9db11`` with the ECO report of EC6 line for line, and the C0 top
+B0's top.
+
+``make signoff`` ran the six sign-offs one after another:
+
+===================  ===============  ==========================  ===========  ========
+level                verdict          setup SS / hold FF          time         memory
+===================  ===============  ==========================  ===========  ========
+``str_carrier``      SIGNOFF PASS     +14.741 / +5.312 ps         1,638 s      21.7 GB
+``str_top``          SIGNOFF PASS     +19.141 / +2.279 ps         1,775 s      16.2 GB
+``str_carrier_b0``   SIGNOFF PASS     +12.885 / +4.227 ps         1,565 s      24.3 GB
+``str_top_b0``       SIGNOFF PASS     +17.193 / +2.146 ps         1,874 s      16.8 GB
+``str_carrier_c0``   SIGNOFF PASS     +9.637 / +4.227 ps          1,371 s      25.4 GB
+``str_top_c0``       SIGNOFF PASS     +17.193 / +2.146 ps         1,641 s      18.1 GB
+===================  ===============  ==========================  ===========  ========
+
+Every run gave the setup and hold slack that ``runs/signoff.csv`` records to the last digit, and every
+other recorded figure to its printed digits but one: the B0 partition's moved share, which S11 recorded as
+0.0143% (17 of 118,900) before release 1.0.1 counted it over A0's 117,541 instances, reads 0.0145%, inside
+the record check's 2%. C0's partition kept B0's ports, clock tree, pins and outline (``[frozen]``) and moved
+none of B0's instances. B0's constraint targets held on B0's and on C0's constraint files, in 8 sessions
+each. Flat timing on sign-off's extraction passed with the figures of REL4 and F8: A0 setup +14.16 ps at SS
+and hold +2.29 ps at FF, B0 +11.77 and +2.16 ps, C0 +7.91 and +2.16 ps, with every ``clk`` port register
+within 26.7 ps (A0) and 26.6 ps (B0, C0) of the mean of both levels. The IR sums were 2.509% VDD and 1.647%
+VSS (A0), 2.516% and 1.651% (B0), 2.514% and 1.650% (C0). With the SRAMs' timing scaled to the kit's spread,
+the closest SRAM paths had +100.15 ps of setup in all three revisions and +24.15 ps of hold in A0,
++22.17 ps in B0 and C0. The peak memory of any run was 25.4 GB, and ``make signoff`` took 2 hours
+54 minutes.
+
+``make handoff`` built the 112 files of the six levels again (24 minutes). Every extraction equalled that of
+the level's sign-off run at each corner, all 36 standalone constraint files read back with no miss (400
+port-path endpoints at each partition, 980 in ``func`` and 1,129 in ``shift`` at each top), the read-back
+failed on a budget moved by 1 ps, and the top's views of all three revisions agreed with flat timing within
+0.54 ps at SS and FF, where a view with one setup table raised by 10 ps failed. ``make handoff-manifest``
+found all 112 files equal to the committed manifest, as the CI check had. ``runs/release_1.1.txt`` is the
+excerpt of the run's logs.
+
+Open and listed items
+---------------------
+
+- The C0 top's sign-off has no ``[frozen]`` table (above); the project's own check stands in.
+- Sign-off's ``rtl`` check of the C0 partition rests 3,559 of 28,599 compare points on random cycles, as
+  its note says; ``make str_carrier_c0-equivalence`` proves the whole final netlist equal to the corrected
+  RTL.
+- C0's means over 20,000-symbol blocks of ``qpsk_1212`` reach +0.0113 symbol against the 0.012 bound; the
+  model check holds the mean over the stated window. At ``kc_shift`` 12 a short run can't tell the two
+  weights apart, which is why the check runs 240,000 pairs.
+- C0's partition setup, +9.6 ps, is 3.3 ps below B0's; the worst path now runs through the new centroid
+  logic.
+- The CI check takes about 90 minutes, against an aim of 30.
+- The items of release 1.0.1 below stand, but for the centroid, which C0 corrects in C0 only.
+
 Release 1.0.1
 =============
 

@@ -301,6 +301,24 @@ Closure of A0 (``closure_a0.rst``):
   partition as EC6's (``68c9db11``) and the C0 top as B0's top; the C0 ECO report equal to EC6's; both C0
   final netlists proved; the hand-off of all six levels equal to the committed manifest in all 112 files.
 
+- CI5 (the CI check of REL5, a clean clone of 446dd58, ``.ci/run`` with an empty home): 44 passed, 0 failed
+  (85 min); the six DEFs byte for byte CI4's, the C0 ECO report equal to EC6's, both C0 final netlists
+  proved, the hand-off of all six levels equal to the committed manifest in all 112 files.
+- REL5 (a clean clone of the release 1.1 commit 446dd58): CI5, then ``make signoff``, ``make handoff`` and
+  ``make handoff-manifest`` in the same clone. ``make signoff`` (2 h 54 min): the six levels one after
+  another, each SIGNOFF PASS with the setup and hold slacks of ``signoff.csv`` to the last digit, and every
+  other recorded figure to its printed digits but the B0 partition's moved share (0.0143% recorded by S11
+  over 118,900 instances, 0.0145% read over A0's 117,541 since release 1.0.1, inside the record check's
+  2%); 1,638 s and 21.7 GB, 1,775 s and 16.2 GB, 1,565 s and 24.3 GB, 1,874 s and 16.8 GB, 1,371 s and
+  25.4 GB, 1,641 s and 18.1 GB (``resources.rst``); B0's constraint targets held on B0's and C0's files in
+  8 sessions each; flat timing A0 +14.16 ps at SS and +2.29 ps at FF, B0 +11.77 and +2.16 ps, C0 +7.91 and
+  +2.16 ps; port registers within 26.7, 26.6 and 26.6 ps of the mean; IR sums 2.509% and 1.647% (A0), 2.516%
+  and 1.651% (B0), 2.514% and 1.650% (C0); SRAM risk closest setup +100.15 ps in all three, closest hold
+  +24.15, +22.17 and +22.17 ps. ``make handoff`` (24 min): every extraction equal to its sign-off run's, 36
+  standalone constraint files with 0 read-back misses, the top's views within 0.54 ps of flat timing at SS
+  and FF in all three revisions, the doctored view and the moved budget failing; all 112 files equal to the
+  committed manifest. Excerpt in ``release_1.1.txt``.
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
@@ -308,8 +326,9 @@ credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on
 ``sram_risk.rst`` (macro paths with the macros' timing
 scaled to SS and FF), ``resources.rst`` (time and memory of the sign-off runs).
 
-Generated files: ``release_1.0.txt`` and ``release_1.0.1.txt`` are written by ``release_excerpt.sh`` from
-the release runs' logs (the first by its version of 1.0), and
+Generated files: ``release_1.0.txt``, ``release_1.0.1.txt`` and ``release_1.1.txt`` are written by
+``release_excerpt.sh`` from the logs of REL3, REL4 and REL5 (the first by its version of 1.0, the second by
+that of 1.0.1, before the C0 levels and the ECO report were added), and
 ``handoff_manifest.sha256`` holds the checksums that the Makefile's ``handoff`` target wrote in run H2 for
 A0 and B0 and in run H3 for C0, in the order of its ``MANIFEST.sha256`` (``make handoff-manifest`` checks a
 rebuild against it). ``signoff.csv`` is written by ``signoff run

@@ -4,23 +4,33 @@
 set -e
 clone=$1
 logs=$2
+# The levels of the release: A0, B0 and, from release 1.1, C0.
+levels="str_carrier str_top str_carrier_b0 str_top_b0"
+if [ -d $clone/signoff ] && [ -f $clone/signoff/str_carrier_c0.toml ]; then
+    levels="$levels str_carrier_c0 str_top_c0"
+fi
 echo "Excerpt of the release run's logs, written by runs/release_excerpt.sh."
 echo
 echo "== CI check"
 grep "^PASS\|^FAIL\|^MISS\|passed, " $logs/ci.log
 echo
 echo "== layouts (SHA-256 of results/6_final.def, first 16 digits)"
-for level in str_carrier str_top str_carrier_b0 str_top_b0; do
+for level in $levels; do
     echo "$(sha256sum $clone/build/$level/results/6_final.def | cut -c1-16)  $level"
 done
-for level in str_carrier str_top str_carrier_b0 str_top_b0; do
+if [ -f $clone/build/str_carrier_c0/reports/eco.txt ]; then
+    echo
+    echo "== C0 ECO report of the partition"
+    cat $clone/build/str_carrier_c0/reports/eco.txt
+fi
+for level in $levels; do
     echo
     echo "== signoff run signoff/$level.toml"
     grep "^FAIL\|^ERROR\|^figures:\|^SIGNOFF" $clone/build/signoff_$level.log | fold -w 110
     echo "time and memory: $(head -1 $clone/build/signoff_$level.memory)"
 done
 echo
-echo "== B0 constraint targets, flat timing, clock skew, IR sum and SRAM risk"
+echo "== constraint targets, flat timing, clock skew, IR sum and SRAM risk"
 grep "TARGETS PASSED\|TARGETS FAILED\|^FLAT TIMING\|^CLOCK SKEW\|^IR DROP\|^FIGURE setup_wns\|^FIGURE hold_wns\|^FIGURE ir_drop_sum\|port registers outside\|^FIGURE sram_" \
     $logs/signoff.log
 echo

@@ -1,10 +1,11 @@
 Sign-off runs: time and memory
 ==============================
 
-``make signoff`` signs off the four levels of both revisions. In release 1.0 it ran the A0 chain (partition,
-then top) beside the B0 chain, which on a 48 GB machine of 15 cores ended with the kernel's out-of-memory
-killer stopping the B0 partition's run while both partitions compiled their gate-level simulations. We
-measured each level's run alone and now run them one after another.
+``make signoff`` signs off the levels of every revision, four up to release 1.0.1 and six from 1.1. In
+release 1.0 it ran the A0 chain (partition, then top) beside the B0 chain, which on a 48 GB machine of 15
+cores ended with the kernel's out-of-memory killer stopping the B0 partition's run while both partitions
+compiled their gate-level simulations. Each level's run was then measured alone, and the runs now go one
+after another.
 
 Measurement
 -----------
@@ -30,10 +31,18 @@ level                run    elapsed      peak, tree  largest single  verdict
 ``str_top``          REL4   1,926 s      18.2 GB     9.8 GB          SIGNOFF PASS
 ``str_carrier_b0``   REL4   1,682 s      23.3 GB     12.4 GB         SIGNOFF PASS
 ``str_top_b0``       REL4   1,949 s      17.3 GB     9.5 GB          SIGNOFF PASS
+``str_carrier_c0``   S17    1,984 s      26.5 GB     12.2 GB         SIGNOFF PASS
+``str_top_c0``       S18    1,928 s      19.1 GB     9.5 GB          SIGNOFF PASS
+``str_carrier``      REL5   1,638 s      21.7 GB     8.4 GB          SIGNOFF PASS
+``str_top``          REL5   1,775 s      16.2 GB     8.6 GB          SIGNOFF PASS
+``str_carrier_b0``   REL5   1,565 s      24.3 GB     11.9 GB         SIGNOFF PASS
+``str_top_b0``       REL5   1,874 s      16.8 GB     9.2 GB          SIGNOFF PASS
+``str_carrier_c0``   REL5   1,371 s      25.4 GB     12.1 GB         SIGNOFF PASS
+``str_top_c0``       REL5   1,641 s      18.1 GB     9.1 GB          SIGNOFF PASS
 ===================  =====  ===========  ==========  ==============  ===============
 
-S14 to S16 ran on the layouts of REL3 while other work shared the machine, REL4 in a clean clone with
-nothing beside ``make signoff``. The same level's peak differs by up to 7.5 GB between runs (S16 and REL4),
+S14 to S16 ran on the layouts of REL3 while other work shared the machine, S17 and S18 on the C0 layouts
+of the development build, REL4 and REL5 in clean clones with nothing beside ``make signoff``. The same level's peak differs by up to 7.5 GB between runs (S16 and REL4),
 because the bench's gate-level simulations do not always overlap in the same way.
 
 The partitions peak while their gate-level simulations of the whole bench compile and run side by side,
@@ -49,7 +58,8 @@ runs side by side could add up to 54.6 GB, as the two partitions did in release 
 more than the machine has, and the pair with the least memory, the two tops, would still leave only 11 GB
 and save a quarter of the time. The four runs took 121 minutes in turn in REL4, and B0's constraint
 targets, flat timing, clock skew, the IR sum and the SRAM risk figures of both revisions 8 more (2 hours
-9 minutes for ``make signoff``). A machine with 96 GB or more could run the two revisions side by side
+9 minutes for ``make signoff``). With C0, REL5's six runs took 164 minutes in turn and the checks after
+them 10 more (2 hours 54 minutes); its largest peak was the C0 partition's, 25.4 GB. A machine with 96 GB or more could run the two revisions side by side
 again, but ``make signoff`` does not.
 
 Release 1.0's second release run, REL2, was lost with its build folder when the machine was shut down, and

@@ -18,45 +18,41 @@ runs S7 and S9 (`make doc-drop-maps`).
 
 ## Status
 
-Release 1.0.1 is commit `10065b0` (`doc/release.rst`). It holds two revisions, and both are
+Release 1.1 is commit `446dd58` (`doc/release.rst`). It holds three revisions, and all three are
 **signed off**: `signoff run` gives SIGNOFF PASS at both levels in `func` and `shift` at SS, TT and FF,
-and flat timing across the levels and the IR sum of both levels pass. Release 1.0.1 keeps the RTL,
-netlists and layouts of release 1.0 (`d78965d`) and corrects its hand-off views, checks and release run.
+and flat timing across the levels and the IR sum of both levels pass. Release 1.1 keeps A0 and B0 as
+release 1.0.1 (`10065b0`) has them, byte for byte, and adds C0.
 
 - **A0** closes the base specification: `str_carrier` in run S7, `str_top` in run S9, flat timing and IR
-  sum in F6, flat timing on sign-off's extraction in REL3 and REL4 (`runs/closure_a0.rst`).
+  sum in F6, flat timing on sign-off's extraction in REL3 to REL5 (`runs/closure_a0.rst`).
 - **B0** is the B0 stepping's timing ECO on A0's routed layouts (hold uncertainty 10 ps, max transition
   100 ps): `str_carrier_b0` in S11, `str_top_b0` in S13, flat timing and IR sum in F7
   (`runs/closure_b0.rst`). The clock trees, SRAMs, partitions and port registers are A0's.
+- **C0** measures the tap centroid about the centre tap that `TAP_INIT` loads, where A0 and B0 measure it
+  about the middle of the span. It is a functional ECO on B0's routed partition, built from the patch
+  `eco/c0.patch` applied to a copy of the frozen sources, with B0's constraints; B0's routed top takes the
+  C0 partition unchanged. `str_carrier_c0` in S17, `str_top_c0` in S18, flat timing and IR sum in F8; the
+  partition's final netlist is proved equal to the corrected RTL, the top's to the top's RTL (Q1). None of
+  B0's instances moved; the ECO removed 469 cells and added 722 (`runs/closure_c0.rst`).
 
-Revision **C0** measures the tap centroid about the centre tap that `TAP_INIT` loads, where A0 and B0
-measure it about the middle of the span. It is a functional ECO on B0's routed partition, built from the
-patch `eco/c0.patch` applied to a copy of the frozen sources, with B0's constraints; B0's routed top takes
-the C0 partition unchanged. On main it gives SIGNOFF PASS at both levels (`str_carrier_c0` in S17,
-`str_top_c0` in S18), flat timing and the IR sum pass on sign-off's extraction (F8), and the partition's final
-netlist is proved equal to the corrected RTL, the top's to the top's RTL (Q1). None of B0's instances moved; the ECO removed 469 cells and
-added 722 (`runs/closure_c0.rst`). A clean clone of 4ca21e3 passed all 44 checks of the CI check and rebuilt all six
-layouts byte for byte (CI4). C0 is not released yet: the release run of release 1.1, which also signs off
-all six levels in that clone, has not been made, and the sign-off figures of C0 below come from runs in the
-development build on the same layouts.
-
-The release run REL4 cloned the release commit afresh and ran the CI check, `make signoff`, `make handoff`
-and `make handoff-manifest` in it. The CI check passed all 35 checks, the proof of the final netlists of all
-four levels against the RTL and B0's own constraint targets among them. The four layouts came out byte for
-byte the DEFs of REL3. `make signoff` ran the four sign-offs one after another, each SIGNOFF PASS with the
-setup and hold slacks recorded in `runs/signoff.csv` to the last digit and at most 24.0 GB of memory (2 hours
-9 minutes, `runs/resources.rst`); flat timing, clock skew and the IR sum passed for both revisions. The
-hand-off views, rebuilt on sign-off's own extraction, read back with no miss, the top's Liberty views
-agreed with flat timing within 0.54 ps, and all 70 files equalled the committed manifest
-`runs/handoff_manifest.sha256` (`runs/release_1.0.1.txt`). `make handoff` builds the views for chip
-integration (`doc/integration.rst`). `signoff/pending` and `tests/pending` are empty.
+The release run REL5 cloned the release commit afresh and ran the CI check, `make signoff`, `make handoff`
+and `make handoff-manifest` in it. The CI check passed all 44 checks in 85 minutes, the proof of the final
+netlists of all six levels against their RTL, B0's constraint targets on B0's and C0's files and the C0
+model check among them. The six layouts came out byte for byte the DEFs of the development build: A0's and
+B0's those of REL3 and REL4, C0's those of S17 and S18. `make signoff` ran the six sign-offs one after
+another, each SIGNOFF PASS with the setup and hold slacks recorded in `runs/signoff.csv` to the last digit
+and at most 25.4 GB of memory (2 hours 54 minutes, `runs/resources.rst`); flat timing, clock skew and the IR
+sum passed for all three revisions. The hand-off views, on sign-off's own extraction, read back with no
+miss, the top's Liberty views agreed with flat timing within 0.54 ps, and all 112 files equalled the
+committed manifest `runs/handoff_manifest.sha256` (`runs/release_1.1.txt`). `make handoff` builds the
+views for chip integration (`doc/integration.rst`). `signoff/pending` and `tests/pending` are empty.
 
 | target | specification | A0 | B0 | C0 | runs |
 |---|---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, routed (SRAM paths estimated\*) | 709 ps | setup +14.7 ps partition, +19.1 ps top | +12.9 ps partition, +17.2 ps top | +9.6 ps partition, +17.2 ps top | S7, S9; S11, S13; S17, S18 |
 | Hold, FF and SS, routed (SRAM paths estimated\*) | at least 0 (5 ps uncertainty, 10 ps in B0 and C0) | +5.3 ps partition, +2.3 ps top | +4.2 ps partition, +2.1 ps top | +4.2 ps partition, +2.1 ps top | S7, S9; S11, S13; S17, S18 |
 | Max transition | 150 ps, 100 ps in B0 and C0 | met | met | met | S7, S9; S11, S13; S17, S18 |
-| Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | setup +7.9 ps, hold +2.2 ps on sign-off's extraction | REL3, REL4; F7, REL3, REL4; F8 |
+| Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | setup +7.9 ps, hold +2.2 ps on sign-off's extraction | REL3 to REL5; F7, REL3 to REL5; F8, REL5 |
 | Static IR drop, both levels (SRAM current estimated\*) | at most 3% per rail | 0.27% + 2.24% = 2.51% VDD, 0.31% + 1.34% = 1.65% VSS | 0.27% + 2.25% = 2.52% VDD, 0.31% + 1.35% = 1.65% VSS | 0.27% + 2.25% = 2.51% VDD, 0.31% + 1.35% = 1.65% VSS | S7, S9, F6; S11, S13, F7; S17, S18, F8 |
 | Link throughput (sustained workload) | at least 4,800 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | S7; S11; S17 |
 | Slowest carrier | at least 1,200 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | S7; S11; S17 |
@@ -75,15 +71,17 @@ integration (`doc/integration.rst`). `signoff/pending` and `tests/pending` are e
 | Clock skew at port registers, to the mean | 5% of the period (35.5 ps) | partition 15.6 ps; 26.7 ps at most from the mean of both levels | partition 15.6 ps; 26.6 ps at most from the mean of both levels | partition 15.5 ps; 26.6 ps at most from the mean of both levels | S7, REL3; S11, F7; S17, F8 |
 | Router violations, DRC, LVS | none | 0, 0, clean at both levels | 0, 0, clean at both levels | 0, 0, clean at both levels | S7, S9; S11, S13; S17, S18 |
 | Line and branch coverage | at least 90% | 99.9% and 97.8% (top bench) | same RTL and bench | 99.9% and 97.8% (top bench on the C0 cases) | S9; S18 |
-| SRAM paths with the SRAMs' timing scaled to the kit's SS and FF spread (risk figure, not a target) | not specified | setup +100.2 ps, hold +24.2 ps | setup +100.2 ps, hold +22.2 ps | setup +100.2 ps, hold +22.2 ps | REL4 (sign-off's extraction); SR4 |
+| SRAM paths with the SRAMs' timing scaled to the kit's SS and FF spread (risk figure, not a target) | not specified | setup +100.2 ps, hold +24.2 ps | setup +100.2 ps, hold +22.2 ps | setup +100.2 ps, hold +22.2 ps | REL4, REL5 (sign-off's extraction); SR4, REL5 |
 
 \* The SRAMs have typical-only timing, power and current views. Sign-off takes them with a 10% derate on their delays, so every figure on a path through an SRAM, and their share of power and drop, is an estimate. `runs/sram_risk.rst` times the SRAM paths with their delays and checks scaled as the kit's cells spread to SS (1.45) and FF (0.75).
 
 Commits of the runs' layouts: S7 a384d86, S9 db48d49, S11 on E2 (the same DEF rebuilt at 1e821f0), S13 on E5
 (da46384); F7, REL3 and REL4 read the sign-off extractions of those runs and F6 the flow's, and M6 ran at
-22955d3. REL3 rebuilt all four layouts from a clean clone of release 1.0's commit d78965d and REL4 from one
-of release 1.0.1's commit 10065b0, and both signed them off there, with the same DEFs byte for byte.
-Commits after 10065b0 add revision C0 and leave A0's and B0's layouts byte for byte as they were (CI4). The runs are listed in `runs/README.rst`. The partition measures
+22955d3; S17 on EC6 (built at e1420aa's flow, the same DEF rebuilt by CI4 and REL5) and S18 at 4ca21e3.
+REL3 rebuilt the four layouts of A0 and B0 from a clean clone of release 1.0's commit d78965d, REL4 from one
+of release 1.0.1's commit 10065b0 and REL5, with C0's two, from one of release 1.1's commit 446dd58, and
+each signed them off there, with the same DEFs byte for byte. The runs are listed in `runs/README.rst`.
+The partition measures
 237.7 x 96.7 um and the top 300.9 x 435.8 um (1.45:1), in both revisions.
 
 Known weaknesses: in A0 and B0 the centroid is measured about the span's centre (tap 3.5) while the reset
