@@ -48,7 +48,7 @@ FLOW_ECO_DIFF := $(shell sed -n 's/^export FLOW_ECO_BASE_NETLIST.*/1/p' $(CONFIG
 SETTINGS := $(LEVEL_DIR)/settings.env
 SYNTH_DIR := $(LEVEL_DIR)/synth
 # A revision's level is named after its base level, whose design name its netlist keeps.
-FLOW_BASE_LEVEL := $(patsubst %_c0,%,$(patsubst %_b0,%,$(FLOW_LEVEL)))
+FLOW_BASE_LEVEL := $(patsubst %_d0,%,$(patsubst %_c0,%,$(patsubst %_b0,%,$(FLOW_LEVEL))))
 NETLIST := $(SYNTH_DIR)/$(FLOW_BASE_LEVEL).v
 RESULTS := $(LEVEL_DIR)/results
 LOGS := $(LEVEL_DIR)/logs
@@ -265,11 +265,11 @@ picture: $(LEVEL_DIR)/$(FLOW_LEVEL).png
 
 # EQUIVALENCE
 # The final netlist against the RTL, clock tree, repairs and any ECO included. A revision's level is
-# proved against the same RTL, with its base level's synthesis stages as hints. The checker refuses paths
-# through symbolic links and inputs in its own folder, so it runs in the real folder with its inputs one
-# level below.
+# proved against the same RTL, with its base level's synthesis stages as hints, and a new grade's level
+# against its own synthesis. The checker refuses paths through symbolic links and inputs in its own folder,
+# so it runs in the real folder with its inputs one level below.
 EQ_DIR = $(realpath $(LEVEL_DIR))/eqcheck
-EQ_SYNTH_DIR := $(if $(FLOW_ECO_DIFF),$(SYNTH_DIR),$(FLOW_BUILD)/$(FLOW_BASE_LEVEL)/synth)
+EQ_SYNTH_DIR := $(if $(FLOW_ECO_SOURCE),$(if $(FLOW_ECO_DIFF),$(SYNTH_DIR),$(FLOW_BUILD)/$(FLOW_BASE_LEVEL)/synth),$(SYNTH_DIR))
 
 .PHONY: equivalence
 equivalence: $(RESULTS)/6_final.gds
