@@ -25,7 +25,7 @@ str_carrier_b0,die_area_um2,22976.9
 str_carrier_b0,excepted_endpoints,0
 str_carrier_b0,exceptions,2
 str_carrier_b0,hold_slack_ns,0.004227
-str_carrier_b0,moved_cells_pct,0.0142977
+str_carrier_b0,moved_cells_pct,0.014463
 str_carrier_b0,period_ns,0.709
 str_carrier_b0,power_mw,78.8342
 str_carrier_b0,setup_slack_ns,0.012885
