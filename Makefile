@@ -62,6 +62,7 @@ bench:
 # LAYOUT
 include tools/flow.mk
 include eco/c0.mk
+include eco/d0.mk
 
 flow: str_carrier-finish str_carrier-report-final str_carrier-views str_top-finish str_top-report-final
 

@@ -37,8 +37,9 @@ dict for {net pads} $sites {
     utl::info FLW 21 "$net: [llength $pads] pads, [llength $points] feed points"
 }
 
-# The sign-off configuration includes the committed copy beside this script, which must follow the
-# outline: a copy that differs is reported here, and the new list is in the results folder.
+# The sign-off configuration includes the committed copy beside this script, or the level's own
+# (FLOW_POWER_SOURCES), which must follow the outline: a copy that differs is reported here, and the new
+# list is in the results folder.
 set text "# Written by flow/str_top/power_sources.tcl from the floorplan.\n\[power\]\n[join $lines \n]\n"
 set path [file join $::env(RESULTS_DIR) power_sources.toml]
 set out [open $path w]
@@ -47,6 +48,7 @@ close $out
 utl::info FLW 22 "feed points written to $path"
 
 set committed [file join [file dirname [info script]] power_sources.toml]
+if {[info exists ::env(FLOW_POWER_SOURCES)]} { set committed $::env(FLOW_POWER_SOURCES) }
 set old ""
 if {[file exists $committed]} {
     set in [open $committed]

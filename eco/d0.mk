@@ -1,0 +1,65 @@
+# REVISION D0 SOURCES
+# C0's patched copy with D0's own patch on top, in a copy of its own under the build folder, so that the
+# frozen sources and C0's copy stay as released. Without a D0 patch the copy is C0's. The model writes the
+# cases again, and the design descriptions of both levels name the copy's files and the grade's period.
+D0_DIR := $(BUILD)/d0
+D0_PATCH := $(wildcard eco/d0.patch)
+D0_PERIOD := 0.666
+
+.PHONY: d0-source
+d0-source: c0-source
+	@mkdir -p $(D0_DIR)
+	@cat $(C0_DIR)/stamp $(D0_PATCH) eco/d0_design.py eco/d0.mk | sha256sum | cut -d' ' -f1 > $(D0_DIR)/stamp.new
+	@if ! cmp -s $(D0_DIR)/stamp.new $(D0_DIR)/stamp; then \
+	  echo "copy of revision D0 in $(D0_DIR)"; \
+	  rm -rf $(D0_DIR)/src && cp -r $(C0_DIR)/src $(D0_DIR)/src && \
+	  $(if $(D0_PATCH),patch -s -d $(D0_DIR)/src -p1 < $(D0_PATCH) &&) \
+	  (cd $(D0_DIR)/src/model && $(PYTHON) gen_cases.py > ../../cases.log 2>&1) || { tail -20 $(D0_DIR)/cases.log; exit 1; }; \
+	  $(PYTHON) eco/d0_design.py designs/str_carrier.json $(D0_DIR)/src flow/str_carrier_d0/config.mk $(D0_PERIOD) \
+	    $(D0_DIR)/str_carrier_d0.json constraints/str_carrier_func_d0.sdc constraints/str_carrier_shift_d0.sdc && \
+	  $(PYTHON) eco/d0_design.py design.json $(D0_DIR)/src flow/str_top_d0/config.mk $(D0_PERIOD) \
+	    $(D0_DIR)/str_top_d0.json constraints/str_top_func_d0.sdc constraints/str_top_shift_d0.sdc && \
+	  mv $(D0_DIR)/stamp.new $(D0_DIR)/stamp; \
+	else rm $(D0_DIR)/stamp.new; fi
+
+# MODEL AND LATENCY OF REVISION D0
+# The copy's own model checks and the latency test on the copy's RTL, with the loop budgets of the grade
+# (timing loop at most 20 cycles, LMS loop at most 10).
+.PHONY: d0-model-check d0-latency d0-bench
+D0_ROOT := $(CURDIR)/$(D0_DIR)
+
+d0-model-check: d0-source
+	cd $(D0_DIR)/src && $(PYTHON) model/check.py
+
+d0-latency: d0-source
+	$(MAKE) --no-print-directory -C $(D0_DIR)/src -f tests/latency/latency.mk BUILD=$(D0_ROOT) THREADS=$(THREADS)
+
+# SIGN-OFF CHECKS OF THE D0 SOURCES
+# The released testbench on D0's RTL at 666 ps, at both levels.
+d0-bench: d0-source
+	status=0; \
+	for level in str_carrier_d0 str_top_d0; do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$$level.bench \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# LAYOUT OF REVISION D0
+# The partition's views for the top are timed on sign-off's own extraction of the routed partition, so
+# that the top's layout, its sign-off and flat timing read the same partition. The kit has one set of
+# extraction rules, so the slow corner's file stands for all three. The views are written again when that
+# extraction changes.
+.PHONY: flow-d0 d0-carrier-views
+D0_CARRIER_EXTRACTION := $(BUILD)/handoff_extraction/str_carrier_d0/parasitics/SS.spef
+D0_VIEWS := $(BUILD)/str_carrier_d0/views
+
+d0-carrier-views: d0-source
+	$(MAKE) --no-print-directory str_carrier_d0-finish
+	$(MAKE) --no-print-directory str_carrier_d0-handoff-extraction
+	@sum=$$(sha256sum < $(D0_CARRIER_EXTRACTION) | cut -c1-64); \
+	  test "$$sum" = "$$(cat $(D0_VIEWS)/extraction.sha256 2>/dev/null)" || rm -rf $(D0_VIEWS)
+	$(MAKE) --no-print-directory str_carrier_d0-views FLOW_VIEW_SPEF=$(abspath $(D0_CARRIER_EXTRACTION))
+	@sha256sum < $(D0_CARRIER_EXTRACTION) | cut -c1-64 > $(D0_VIEWS)/extraction.sha256
+
+flow-d0: d0-source
+	$(MAKE) str_carrier_d0-finish str_carrier_d0-report-final d0-carrier-views str_top_d0-finish str_top_d0-report-final
