@@ -25,7 +25,7 @@ ifeq ($(FLOW_LEVEL),)
 
 # LEVEL TARGETS
 FLOW_LEVELS ?= $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-FLOW_STEPS := settings synth outline floorplan place cts grt route eco finish report report-cts report-final def picture views handoff handoff-check-bad equivalence check check-bad early clean
+FLOW_STEPS := settings synth outline floorplan place cts grt route eco finish report report-cts report-final def picture views handoff handoff-extraction handoff-check-bad equivalence check check-bad early clean
 
 define level_targets
 .PHONY: $(addprefix $(1)-,$(FLOW_STEPS))
