@@ -46,12 +46,16 @@ foreach inst [$block getInsts] {
 # The pins' column is moved off the M5 tracks, with the nearest track 2 nm west of it. With a track through
 # the column the router reached every pin from above on that one track, and neighbouring pins' vias and
 # jogs collided (2,800 markers); off the track each pin is reached along its own M4 track.
+# The column also keeps off the M7 tracks: it stands one macro grid step past a multiple of 1.728 um (four
+# grid steps, 36 M5 and 27 M7 pitches). A column 2 nm from an M7 track left 121 markers in the pins' vias.
 set column_shift 0.014
+set column_grid 1.728
 dict for {index insts} $merge_insts {
     set master [[lindex $insts 0] getMaster]
     set macro_width [expr {double([$master getWidth]) / $dbu}]
     set macro_height [expr {double([$master getHeight]) / $dbu}]
-    set x [expr {[snap_down [expr {$core_ux - $macro_inset - $macro_width}] $macro_grid_x] + $column_shift}]
+    set x [snap_down [expr {$core_ux - $macro_inset - $macro_width}] $macro_grid_x]
+    set x [expr {[snap_down [expr {$x - $macro_grid_x}] $column_grid] + $macro_grid_x + $column_shift}]
     lassign [carrier_origin $index] carrier_x carrier_y
     set step [snap_up [expr {$macro_height + $macro_gap}] $macro_grid_y]
     set stack_height [expr {([llength $insts] - 1) * $step + $macro_height}]
