@@ -105,6 +105,12 @@ handoff-manifest:
 	cmp -s <(cut -c67- $(BUILD)/handoff/MANIFEST.sha256) <(cut -c67- runs/handoff_manifest.sha256) \
 	  || { echo "the hand-off and the manifest list different files"; exit 1; }
 
+# The released layouts of A0, B0 and C0 must rebuild byte for byte: their DEFs against the checksums of
+# the release run (runs/layout_checksums.sha256).
+.PHONY: layout-checksums
+layout-checksums:
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/layout_checksums.sha256
+
 # The router's DRC report and the routed timing at SS and FF, against what signoff/pending and the own
 # checks' tests/pending list.
 route-check: $(addprefix route-check-,$(LEVELS)) route-check-bad

@@ -63,3 +63,13 @@ d0-carrier-views: d0-source
 
 flow-d0: d0-source
 	$(MAKE) str_carrier_d0-finish str_carrier_d0-report-final d0-carrier-views str_top_d0-finish str_top_d0-report-final
+
+# The constraint-target check must fail D0's files when it is asked for the base's period.
+.PHONY: d0-targets-bad
+d0-targets-bad:
+	@if $(MAKE) --no-print-directory b0-targets TARGET_REVISION=d0 B0_PERIODS_d0_func=clk:709 > $(BUILD)/d0_targets_bad.log 2>&1; then \
+	  echo "the target check passed D0's files against a 709 ps period"; exit 1; fi
+	@test $$(grep -c '^MISS: .* clock clk period 666.0 ps, 709 ps wanted' $(BUILD)/d0_targets_bad.log) -eq 4 \
+	  && test $$(grep -c '^MISS' $(BUILD)/d0_targets_bad.log) -eq 4 \
+	  || { grep '^MISS\|FAILED' $(BUILD)/d0_targets_bad.log; echo "the check did not miss on the period alone"; exit 1; }
+	@echo "the target check fails D0's files against a 709 ps period, as it must"

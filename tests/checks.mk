@@ -253,7 +253,9 @@ B0_HOLD_UNCERTAINTY_PS ?= 10
 B0_MAX_TRANSITION_PS ?= 100
 B0_MODES ?= func shift
 # Revision C0 keeps B0's constraints, and TARGET_REVISION=c0 holds its own files to the same targets.
+# Revision D0 keeps them too (TARGET_REVISION=d0), with the grade's core clock period in the functional mode.
 TARGET_REVISION ?= b0
+B0_PERIODS_d0_func ?= clk:666
 B0_CLOCKS_$(FLAT_PARTITION) ?= clk
 B0_CLOCKS_$(FLAT_TOP) ?= clk reg_clk
 B0_OUT = $(CHECK_OUT)/$(TARGET_REVISION)_targets
@@ -276,6 +278,7 @@ b0_session = { env -u FLOW_TEST_PORTS B0_LEVEL=$(1)_$(TARGET_REVISION) B0_TOP=$(
 	  B0_NETLIST=$(FLOW_BUILD)/$(1)_$(TARGET_REVISION)/results/6_final.v B0_LIBS="$(strip $(call b0_libs,$(1),$(3)))" \
 	  B0_LEFS="$(strip $(call b0_lefs,$(1)))" B0_CLOCKS="$(B0_CLOCKS_$(1))" B0_WRITTEN=$(B0_OUT)/$(5)_written.sdc \
 	  B0_HOLD_UNCERTAINTY_PS=$(B0_HOLD_UNCERTAINTY_PS) B0_MAX_TRANSITION_PS=$(B0_MAX_TRANSITION_PS) \
+	  B0_PERIODS="$(B0_PERIODS_$(TARGET_REVISION)_$(2))" \
 	  $(OPENROAD) -no_splash -exit tests/constraints/b0_targets.tcl > $(B0_OUT)/$(5).log 2>&1; status=$$?; \
 	  grep '^ok\|^MISS\|^note' $(B0_OUT)/$(5).log; \
 	  if [ $$status -ne 0 ] && ! grep -q 'FAILED: ' $(B0_OUT)/$(5).log; then \

@@ -2,6 +2,7 @@
 import os
 import subprocess
 import sys
+import threading
 import time
 
 THREADS = os.environ.get('THREADS', '8')
@@ -55,8 +56,28 @@ CHECKS = [
     ('c0 frozen placement and metrics', ['frozen-check-c0', 'layout-metrics-c0'], ['c0 carrier eco', 'c0 top']),
     ('c0 flat timing', ['flat-timing', 'clock-skew', 'FLAT_REVISION=c0'], ['c0 carrier eco', 'c0 top']),
     ('c0 constraint targets', ['b0-targets', 'TARGET_REVISION=c0'], ['c0 carrier eco', 'c0 top']),
+    ('released layouts byte for byte', ['layout-checksums'],
+     ['carrier route', 'top route', 'b0 carrier eco', 'b0 top eco', 'c0 carrier eco', 'c0 top']),
     ('hand-off views', ['handoff'], ['b0 carrier eco', 'b0 top eco', 'c0 carrier eco', 'c0 top']),
     ('hand-off manifest', ['handoff-manifest'], ['hand-off views']),
+]
+
+# REVISION D0
+# The grade's own layout needs no other layout, so its chain runs beside the one above. Both chains take
+# the patched copies, which are made once ahead of them.
+SOURCES = ('c0 and d0 sources', ['c0-source', 'd0-source'], [])
+D0_CHECKS = [
+    ('d0 model and latency', ['d0-model-check', 'd0-latency'], ['c0 and d0 sources']),
+    ('d0 bench and coverage', ['d0-bench'], ['c0 and d0 sources']),
+    ('d0 carrier place', ['str_carrier_d0-place'], ['c0 and d0 sources']),
+    ('d0 carrier route', ['str_carrier_d0-finish', 'str_carrier_d0-report-final'], ['d0 carrier place']),
+    ('d0 carrier equivalence', ['str_carrier_d0-equivalence'], ['d0 carrier route']),
+    ('d0 carrier views', ['d0-carrier-views'], ['d0 carrier route']),
+    ('d0 top place', ['str_top_d0-place'], ['d0 carrier views']),
+    ('d0 top route', ['str_top_d0-finish', 'str_top_d0-report-final'], ['d0 top place']),
+    ('d0 top equivalence', ['str_top_d0-equivalence'], ['d0 top route']),
+    ('d0 constraint targets', ['b0-targets', 'TARGET_REVISION=d0'], ['d0 carrier views', 'd0 top route']),
+    ('d0 constraint targets on a bad period', ['d0-targets-bad'], ['d0 constraint targets']),
 ]
 
 
@@ -74,26 +95,41 @@ def listed_miss(name):
     return None
 
 
-def main():
-    failed, passed = [], []
-    for name, targets, needs in CHECKS:
-        if any(need in failed for need in needs):
+def run_chain(checks, failed, passed, lock):
+    for name, targets, needs in checks:
+        with lock:
+            blocked = [need for need in needs if need in failed]
+        if blocked:
             print(f'FAIL {name}: not run, it needs {", ".join(needs)}', flush=True)
-            failed.append(name)
+            with lock:
+                failed.append(name)
             continue
         start = time.time()
         result = subprocess.run(['make', '--no-print-directory', f'THREADS={THREADS}', *targets])
         seconds = time.time() - start
-        if result.returncode == 0:
-            print(f'PASS {name} ({seconds:.0f} s)', flush=True)
-            passed.append(name)
-        elif listed_miss(name):
-            print(f'MISS {name} ({seconds:.0f} s), listed: {listed_miss(name)}', flush=True)
-            passed.append(name)
-        else:
-            print(f'FAIL {name} ({seconds:.0f} s)', flush=True)
-            failed.append(name)
+        with lock:
+            if result.returncode == 0:
+                print(f'PASS {name} ({seconds:.0f} s)', flush=True)
+                passed.append(name)
+            elif listed_miss(name):
+                print(f'MISS {name} ({seconds:.0f} s), listed: {listed_miss(name)}', flush=True)
+                passed.append(name)
+            else:
+                print(f'FAIL {name} ({seconds:.0f} s)', flush=True)
+                failed.append(name)
+
+
+def main():
+    failed, passed = [], []
+    lock = threading.Lock()
+    run_chain([SOURCES], failed, passed, lock)
+    grade = threading.Thread(target=run_chain, args=(D0_CHECKS, failed, passed, lock))
+    grade.start()
+    run_chain(CHECKS, failed, passed, lock)
+    grade.join()
     print(f'{len(passed)} passed, {len(failed)} failed')
+    if failed:
+        print('failed: ' + ', '.join(failed))
     return 1 if failed else 0
 
 

@@ -113,6 +113,18 @@ foreach name $clocks {
         [format "clock %s hold uncertainty %.2f ps, at least %s ps" $name [dict get $hold $name] $hold_least]
 }
 
+# CLOCK PERIODS
+# Given only for a grade whose period differs from the base's, as clock:ps.
+if {[info exists ::env(B0_PERIODS)]} {
+    foreach entry $::env(B0_PERIODS) {
+        lassign [split $entry :] name period
+        if {$name ni $clocks} { continue }
+        set actual [number [get_property [get_clocks $name] period]]
+        held [expr {$actual ne "" && abs($actual - $period) < 0.01}] \
+            [format "clock %s period %s ps, %s ps wanted" $name $actual $period]
+    }
+}
+
 # MAX TRANSITION
 if {$design_transition eq ""} {
     held 0 "design max transition not set"
