@@ -20,7 +20,8 @@ export FLOW_THREADS
 .NOTPARALLEL:
 
 all: model-check unit latency formal bench flow flow-b0 flow-c0 c0-checks equivalence floorplan-check early sim-checks \
-     layout-metrics frozen-check frozen-check-c0 layout-metrics-b0 layout-metrics-c0 picture handoff
+     layout-metrics frozen-check frozen-check-c0 layout-metrics-b0 layout-metrics-c0 picture handoff \
+     d0-model-check d0-latency d0-bench flow-d0 str_carrier_d0-equivalence str_top_d0-equivalence
 
 # MODEL AND CASES
 cases:

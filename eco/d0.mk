@@ -52,9 +52,11 @@ d0-bench: d0-source
 .PHONY: flow-d0 d0-carrier-views
 D0_CARRIER_EXTRACTION := $(BUILD)/handoff_extraction/str_carrier_d0/parasitics/SS.spef
 D0_VIEWS := $(BUILD)/str_carrier_d0/views
+# The partition's first full pass was built at 8 threads, the top at the usual 6.
+D0_CARRIER_THREADS := 8
 
 d0-carrier-views: d0-source
-	$(MAKE) --no-print-directory str_carrier_d0-finish
+	$(MAKE) --no-print-directory str_carrier_d0-finish FLOW_THREADS=$(D0_CARRIER_THREADS)
 	$(MAKE) --no-print-directory str_carrier_d0-handoff-extraction
 	@sum=$$(sha256sum < $(D0_CARRIER_EXTRACTION) | cut -c1-64); \
 	  test "$$sum" = "$$(cat $(D0_VIEWS)/extraction.sha256 2>/dev/null)" || rm -rf $(D0_VIEWS)
@@ -62,7 +64,8 @@ d0-carrier-views: d0-source
 	@sha256sum < $(D0_CARRIER_EXTRACTION) | cut -c1-64 > $(D0_VIEWS)/extraction.sha256
 
 flow-d0: d0-source
-	$(MAKE) str_carrier_d0-finish str_carrier_d0-report-final d0-carrier-views str_top_d0-finish str_top_d0-report-final
+	$(MAKE) str_carrier_d0-finish str_carrier_d0-report-final FLOW_THREADS=$(D0_CARRIER_THREADS)
+	$(MAKE) d0-carrier-views str_top_d0-finish str_top_d0-report-final
 
 # The constraint-target check must fail D0's files when it is asked for the base's period.
 .PHONY: d0-targets-bad

@@ -64,13 +64,15 @@ CHECKS = [
 
 # REVISION D0
 # The grade's own layout needs no other layout, so its chain runs beside the one above. Both chains take
-# the patched copies, which are made once ahead of them.
+# the patched copies, which are made once ahead of them. The D0 partition is built at the 8 threads of its
+# first full pass.
 SOURCES = ('c0 and d0 sources', ['c0-source', 'd0-source'], [])
 D0_CHECKS = [
     ('d0 model and latency', ['d0-model-check', 'd0-latency'], ['c0 and d0 sources']),
     ('d0 bench and coverage', ['d0-bench'], ['c0 and d0 sources']),
-    ('d0 carrier place', ['str_carrier_d0-place'], ['c0 and d0 sources']),
-    ('d0 carrier route', ['str_carrier_d0-finish', 'str_carrier_d0-report-final'], ['d0 carrier place']),
+    ('d0 carrier place', ['str_carrier_d0-place', 'FLOW_THREADS=8'], ['c0 and d0 sources']),
+    ('d0 carrier route', ['str_carrier_d0-finish', 'str_carrier_d0-report-final', 'FLOW_THREADS=8'],
+     ['d0 carrier place']),
     ('d0 carrier equivalence', ['str_carrier_d0-equivalence'], ['d0 carrier route']),
     ('d0 carrier views', ['d0-carrier-views'], ['d0 carrier route']),
     ('d0 top place', ['str_top_d0-place'], ['d0 carrier views']),
