@@ -77,3 +77,16 @@ output_ns = [0.0, 5.5]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# Outline held at D0's RTL freeze (doc/plan.rst)
+[[goal]]
+figure = "die_area_um2"
+max = 23210.2
+
+[[goal]]
+figure = "die_width_um"
+max = 238.788
+
+[[goal]]
+figure = "die_height_um"
+max = 97.2

@@ -63,3 +63,16 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "the scan inputs hold still in the functional mode, where scan enable is low, and reach the partitions only at their flops' scan inputs"
+
+# Outline held at D0's RTL freeze (doc/plan.rst)
+[[goal]]
+figure = "die_area_um2"
+max = 131754.7
+
+[[goal]]
+figure = "die_width_um"
+max = 301.968
+
+[[goal]]
+figure = "die_height_um"
+max = 436.32
