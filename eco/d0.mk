@@ -76,3 +76,17 @@ d0-targets-bad:
 	  && test $$(grep -c '^MISS' $(BUILD)/d0_targets_bad.log) -eq 4 \
 	  || { grep '^MISS\|FAILED' $(BUILD)/d0_targets_bad.log; echo "the check did not miss on the period alone"; exit 1; }
 	@echo "the target check fails D0's files against a 709 ps period, as it must"
+
+# SIGN-OFF OF REVISION D0
+# Both levels one after the other, as make signoff runs the released revisions, then flat timing, clock
+# skew and the IR sum on what sign-off extracted. Every step runs, and the target fails if any of them did.
+.PHONY: signoff-d0
+signoff-d0: flow-d0
+	status=0; \
+	for level in str_carrier_d0 str_top_d0; do \
+	  env -u FLOW_TEST_PORTS $(PYTHON) tests/resources/peak_memory.py --out $(BUILD)/signoff_$$level.memory -- \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	  echo "$$level: $$(tail -1 $(BUILD)/signoff_$$level.log)"; echo "  $$(cat $(BUILD)/signoff_$$level.memory)"; \
+	done; \
+	$(MAKE) --no-print-directory -k flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=d0 || status=1; \
+	exit $$status
