@@ -207,3 +207,139 @@ C6.
        refer to it.
      - the model note, Lock results
      - done
+
+Revision D0, the 1.5 GHz grade
+------------------------------
+
+The D0 grade and its limits (the plan, Revision D0, the 1.5 GHz grade) were reviewed by a reviewer who had
+no part in them, from the requirements, the plan and the released design's records, across ordinary
+operation, limits and mode changes, and budgets. Its findings are D1 to D5, each with the fix now in the
+plan. One review by a reviewer with no part in the plan, from the requirements and the D0 plan
+alone, gave six more findings, listed as D6 to D11 with the project's response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 7 28 24 18
+
+   * - id
+     - finding
+     - severity
+     - failing case
+     - fix or response
+     - covered by
+   * - D1
+     - The decoder link can't close with the base's absolute budgets.
+     - high
+     - With 461 ps outside at 666 ps the link keeps 184 ps after uncertainty, against 227 ps at 709 ps.
+       A0's credit inputs read +27.4 ps in the top's own timing at 709 ps (E3), so about -16 ps at 666 ps.
+       The loss is the derate on clock latency that the link registers don't share with the mean arrival,
+       and no change inside the block removes it.
+     - Each side keeps its base share of the cycle, 433 ps on the link (65%) and 267 ps from the
+       channelizer (40%). The integration notes state this as the grade's assumption.
+     - top sign-off and flat timing of D0 at the link and credit ports (ST1, ST2, FT1, FT2); open, the
+       credit inputs read -6.0 ps in ST2
+   * - D2
+     - A clock entry through the east strip repeats a rejected tree.
+     - high
+     - A0's first top tree, a trunk in the east strip with a branch along each channel, gave 565 ps of
+       register latency (First full pass through routing and sign-off, Top clock tree and routing)
+       against 419 ps of the straight trunk (T1), and hold repair added 1,400 to 2,100 buffers without
+       converging. Of A0's 441 ps of insertion delay at SS (H2), 266 ps lies inside the partition (S7).
+     - D0 starts from A0's straight trunk up the column of partition clock pins and works on the total
+       insertion delay, most of it in the partition's own tree.
+     - clock-tree run of each level, with insertion delay and skew recorded against A0's (CK1, CK2, FT1,
+       FT2, in the D0 first-pass record, Clock trees)
+   * - D3
+     - A loop retiming breaks the locked testbench.
+     - high
+     - The model writes each result at its stage-table step. One more cycle in either loop changes the
+       expected symbols and the final register values, and the unchanged bench with C0's cases fails.
+     - A retiming that moves a loop latency changes D0's stage table, model and cases first. The bench
+       stays the locked one with C0's case-folder change, and the lock figures of the model note must
+       still hold.
+     - model checks, the locked bench and the latency test on D0's RTL (``make d0-model-check``,
+       ``d0-bench``, ``d0-latency``; DB1, DL1, and the bench in SD1, ST1, SD2 and ST2)
+   * - D4
+     - Spare cells conflict with the requirements and the checks.
+     - medium
+     - Every cell must serve the function. Spare flops off the chains break the rule that only the reset
+       synchronizers are unscanned, and flops with a tied clock are unclocked registers to the timer.
+     - D0 has no spare cells.
+     - scan check and sign-off's timing-constraint checks on D0 (the constrained check passed in SD1,
+       ST1, SD2 and ST2)
+   * - D5
+     - The top's IR share is too tight for the grade.
+     - medium
+     - A0's top read 2.24% of its 2.5% share (S9). The clock ratio alone takes it to about 2.39%, which
+       leaves under 5% of the share for D0's extra buffering and upsizing.
+     - The 3% is split as 0.4% in the partition (A0 read 0.27%, S7) and 2.6% at the top.
+     - sign-off IR drop at both levels and the IR sum. The partition read 0.339% (SD2). The top's 1.50%
+       (ST2) leaves out the partitions' own current until a partition run passes, and scaled from A0 it is
+       about 2.4%. Open until then.
+   * - D6
+     - The port budgets are scaled with the clock instead of held at 461 and 284 ps.
+     - high
+     - The decoder side's 461 ps is mostly its own launch and the die crossing, which don't get faster at
+       666 ps. At 461 ps the credit inputs miss by 15.6 ps, and at 433 ps they keep about +12.4 ps. The
+       channelizer path would still have 361 ps at 284 ps.
+     - The locked limits hold 433 and 267 ps, which is the grade's stated assumption (the integration
+       notes, Revision D0). The 461 ps case is not a D0 target.
+     - top sign-off and flat timing of D0 at the link and credit ports
+   * - D7
+     - The bench's clock at 666 ps is not stated, and the link limit is rounded up.
+     - medium
+     - With the bench clock left at 709 ps the workload reads about 1,212 and 4,848 Msym/s and fails both
+       limits on a correct design. 4,800 x 709/666 = 5,109.9 is rounded up to 5,110, while the carrier's
+       1,277.5 is rounded down to 1,277, so four carriers exactly at 1,277 Msym/s (5,108) would miss the
+       link limit.
+     - D0's design description gives the core clock at 0.666 ns, and the testbench takes it as its period
+       (``+period_ns``), so both figures come from simulated time at 666 ps. The first D0 bench run read
+       1,290.5 Msym/s per carrier (DB1). The link limit of 5,110 is the locked limit and is kept. It lies
+       0.1 Msym/s above 4,800 x 709/666 and 2 Msym/s above four times the carrier limit.
+     - the sustained workload of the locked bench on D0's RTL, ``FIGURE carrier_msym`` and
+       ``FIGURE link_msym`` (DB1)
+   * - D8
+     - A retiming can move a loop latency after the cases are locked, and the LMS loop has one spare
+       cycle.
+     - medium
+     - If the equalizer needs a fourth cycle at 666 ps, the timing loop goes from 15 to 16 cycles and the
+       LMS loop from 9 to 10, its limit. Every bit-exact expected symbol changes, so the first such
+       retiming either breaks the lock or fails the locked bench.
+     - D0's placed timing at 666 ps read -1.3 ps (DP1), so no retiming was made and D0's RTL is C0's.
+       The loop counts are checked by the latency test on D0's RTL.
+     - latency test on D0's RTL (``make d0-latency``, DL1: 15 and 9 cycles)
+   * - D9
+     - SRAM read paths at 666 ps rest on a typical-only view, whose 10% derate is smaller than the kit's
+       corner spread.
+     - medium
+     - A macro that slows from TT to SS as the kit's flops do (1.47) reads in about 320 ps, not the
+       240 ps that sign-off uses. A path launched from an SRAM that signs off with under 80 ps of slack is
+       then not shown to be closed.
+     - The project's SRAM risk figures, which scale the macro timing to SS (1.45) and FF (0.75) as the
+       kit's cells spread, are run on D0 as on A0 to C0. On D0's second pass (SR5) the closest setup is
+       +26.7 ps on a path out of a partition SRAM, against +100.2 ps in A0 to C0, and the closest hold
+       +25.0 ps, so the margin that the review asks for is not there yet. Open for closure.
+     - ``make sram-risk FLAT_FROM=signoff FLAT_REVISION=d0`` (SR5)
+   * - D10
+     - The IR split gives the spare margin to the partition, which needs it least.
+     - low
+     - Scaled by 709/666, A0's readings become 0.29% and 2.39%. If D0's extra SLVT cells and upsizing add
+       10% current, the top reads 2.62% and fails its 2.6% share while the total of 2.94% meets 3%.
+     - The split is the locked limit. Sign-off IR drop at both levels shows each reading against its
+       share.
+     - sign-off IR drop at both levels and the IR sum (as D5)
+   * - D11
+     - The retiming rule bounds only the two loops, so the reset tree could be retimed.
+     - low
+     - A stage added to the reset branch of ``u_carrier0`` but not to its sample pipeline releases the
+       carrier one cycle after ``str_sample_pipe``. A pair accepted in the first cycle after ``rst_n``
+       ends then reaches ``str_elastic`` in reset and is lost.
+     - No retiming in D0 touches a synchronizer or the reset tree, since D0's RTL is C0's. The locked
+       bench's reset tests run on D0's RTL.
+     - the locked bench's reset tests on D0's RTL (DB1)
+
+Also checked and found sound in the first D0 review: the throughput goals at 666 ps (A0's 1,211.9 and
+4,849.1 Msym/s scale to 1,290.1 and 5,162 against 1,277 and 5,110), every value and mode in both D0 limit
+files against the plan, 378 ps behind the channelizer budget after uncertainty, the SRAM read of about
+240 ps with its derate, about 94,000 synthesized partition cells against the roughly 110,000 that sign-off
+fits on this machine, and the 33.3 ps port-register window against A0's measured 26.7 ps (REL3).

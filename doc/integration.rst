@@ -587,6 +587,34 @@ and B0 measure it about the middle of the span. It is a functional ECO on B0's r
 - The GDS of the block differs inside the partitions alone. The hand-off holds the ECO's patch, plan and
   scripts under ``eco/`` of the C0 partition's folder.
 
+Revision D0, the 1.5 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D0 is C0's function closed at 666 ps (1.5015 GHz) as a new layout of both levels, ``str_carrier_d0`` and
+``str_top_d0``. It is not part of release 1.1 and has not been signed off. Seen from the ports only the
+clock differs. Pins, names, widths, protocols, resets, test modes and the register map are C0's, and the
+budgets and throughput of the grade are specified in the interface document (Revision D0, the 1.5 GHz
+grade). The outline comes from D0's own synthesis, with the pin groups on A0's edges and in A0's order, and
+is given in the plan (RTL freeze of D0).
+
+The grade assumes that the channelizer and the decoder cluster close at the same 666 ps clock as the block,
+and that the chip's budget keeps each side's share of the cycle as in the base. The chip then takes 267 ps
+from the channelizer (40%, as 284 of 709 ps) and 433 ps on the decoder link each way (65%, as 461 of
+709 ps), counted from the block's mean register arrival as before.
+
+The base's absolute budgets can't be held at 666 ps. With 461 ps outside, the link's share after setup
+uncertainty would be 666 - 461 - 21 = 184 ps, against 227 ps at 709 ps. The credit inputs of A0's routed top
+read +27.4 ps of setup in the top's own timing at 709 ps, as the B0 ECO found them (E3, in the Revision B0
+closure record, section Top), so they would miss by about 16 ps. No change inside the block pays for that,
+because the loss is the 5% derate on the clock path that the link registers don't share with the mean
+arrival.
+
+The chip clocks the registers at the far end of each port at the block's mean register arrival, as for
+A0. D0's insertion delay from ``clk`` and its port-register skew are given in the D0 first-pass record
+(section Clock trees). The constraints are ``constraints/str_*_d0.sdc``, the sign-off configurations
+``signoff/str_carrier_d0.toml`` and ``signoff/str_top_d0.toml``, and the layouts ``flow/str_carrier_d0``
+and ``flow/str_top_d0``.
+
 Hand-off views
 --------------
 

@@ -257,3 +257,25 @@ Throughput
 A carrier delivers at most one symbol per step and so covers 100 Mbaud to 1.2 Gbaud at 2.82 GS/s in. The
 link sends up to four symbols per cycle (5,640 Msym/s), above the 4,800 Msym/s of four carriers at
 1.2 Gbaud.
+
+Revision D0, the 1.5 GHz grade
+------------------------------
+
+D0 runs C0's function at a faster clock. Its pins, names, widths, protocols, resets and register map are
+those of C0 (``ID`` reads the same), and only the clock differs: ``clk`` runs at 666 ps (1.5015 GHz) in
+``func``. The rates per clock are unchanged, so the throughput figures scale by 709/666.
+
+=========================================  ===============================  ==============
+item                                       D0                               base
+=========================================  ===============================  ==============
+``clk`` in ``func``                        666 ps                           709 ps
+``reg_clk``, and ``clk`` in ``shift``      10 ns                            10 ns
+channelizer input delay (``chn_``)         267 ps                           284 ps
+decoder link delay each way (``dec_``)     433 ps                           461 ps
+register port (``reg_``)                   5 ns each way                    5 ns each way
+sustained throughput, slowest carrier      at least 1,277 Msym/s            1,200 Msym/s
+sustained throughput, link                 at least 5,110 Msym/s            4,800 Msym/s
+=========================================  ===============================  ==============
+
+The port budgets count from the block's mean register arrival, as in the base. The throughput figures are
+measured by the testbench's sustained workload with C0's cases and ``clk`` at 666 ps.

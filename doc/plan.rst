@@ -289,3 +289,149 @@ buffers, whose M4 pins met only two M5 straps each, read 18.7 mV. The grid now h
 rail, M7 at 2.7 um over the partitions, the top's own M5 to M7 at 2.7 um in the strips, and a macro grid
 of 0.312 um M5 straps over each merge buffer. The clock trunk keeps its M7 track between two straps above
 the partitions' clock pins. The figures that sign-off gives for both levels are in ``runs/``.
+
+Revision D0, the 1.5 GHz grade
+------------------------------
+
+D0 is a faster speed grade of the block. It keeps C0's function (the tap centroid about the centre tap),
+every unit, ``EQ_TAPS`` of 8 and all 16 SRAMs, and closes at 666 ps (1.5015 GHz). It is a new layout of
+both levels, not an ECO, with its own synthesis, floorplan, power grid, clock trees, routing and sign-off.
+The levels are ``str_carrier_d0``, placed four times, and ``str_top_d0``. Clock, mode, port and partition
+port names are those of the base. A0, B0 and C0 stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - D0
+     - reason
+   * - ``clk`` in ``func``
+     - 666 ps
+     - the grade
+   * - ``clk`` and ``reg_clk`` in ``shift``, ``reg_clk`` in ``func``
+     - 10 ns
+     - as A0
+   * - setup and hold uncertainty, every mode
+     - 21 ps and 10 ps
+     - The B0 stepping's reliability values hold for every later stepping.
+   * - max transition on data nets
+     - 100 ps
+     - the B0 stepping's value
+   * - channelizer input delay
+     - 267 ps
+     - the base's 40% of the cycle (284 of 709 ps)
+   * - decoder link input and output delay
+     - 433 ps each
+     - the base's 65% of the cycle (461 of 709 ps)
+   * - register port
+     - 5 ns each way
+     - as A0
+   * - sustained throughput
+     - at least 1,277 Msym/s on the slowest carrier and 5,110 Msym/s on the link
+     - 1,200 and 4,800 Msym/s times 709/666, at the same symbols per clock, with the same bench and cases
+   * - SRAM power for IR drop and power
+     - 3.2 mW per 64x64, 4.3 mW per 128x64
+     - the base's 3 and 4 mW scaled with the clock
+   * - static IR drop
+     - 3% per rail, 0.4% in a partition and 2.6% at the top
+     - A0 read 0.27% in the partition (S7) and 2.24% at the top (S9). About 6% more current at the top
+       leaves too little of a 2.5% share.
+   * - loop latencies
+     - timing loop at most 20 cycles, LMS loop at most 10
+     - as A0, counted the same way
+   * - SLVT share
+     - at most 25% of cells
+     - as A0
+   * - hold buffers
+     - under 7% of cell area
+     - as A0
+   * - partition utilization, channels
+     - 62%, at most 12 um
+     - as A0
+   * - routing layers
+     - M1 to M6 in the partition, M7 at the top, M8 and M9 for power
+     - as A0
+
+The decoder link's 433 ps leaves 666 - 433 - 21 = 212 ps after setup uncertainty, against 227 ps in the
+base, so our share of the cycle falls from 248 to 233 ps. The channelizer's 267 ps leaves 378 ps to the
+sample pipeline registers. Both budgets rest on the grade's assumption that the channelizer and the decoder
+cluster run at the same 666 ps clock, which the integration notes state (Revision D0, the 1.5 GHz grade).
+At 0.7 V the IR shares are 2.8 mV in a partition and 18.2 mV at the top.
+
+Sources
+~~~~~~~
+
+D0's sources are C0's patched copy with an optional D0 patch (``eco/d0.patch``) on top. ``make d0-source``
+writes them into a copy under the build folder, generates the model's cases again and writes the design
+descriptions of both levels with ``clk`` at the grade's period. The frozen sources stay untouched, so A0, B0
+and C0 rebuild byte for byte. There is no D0 patch, so D0's RTL is C0's.
+
+An RTL change in D0 needs a placed-timing report at 666 ps that names the path. The model writes each
+result at its stage-table step, so a change that moves a loop's latency changes D0's stage table, model and
+cases first, and the lock figures of the model note must still hold. The testbench is the released one with
+C0's case-folder change, and it is locked for this grade.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+D0 starts from A0's clock structure, with the top's trunk running straight up the column of partition
+clock pins. The trunk through the east strip with a branch along each channel, which A0 rejected at 565 ps
+of register latency (First full pass through routing and sign-off, section Top clock tree and routing)
+against 419 ps of the straight trunk (T1), is not used.
+
+Of A0's 441 ps of insertion delay at SS (H2, REL4), 266 ps lies inside the partition (S7). The credit
+inputs and ``dec_ready`` lose to the derates the part of the clock latency that they don't share with the
+mean arrival, about 14% in A0's first tree. The lever for the link is therefore the total insertion delay,
+most of it in the partition's own tree, and the place of the link registers against the mean arrival.
+
+The partition's tree is built of LVT buffers, as its flops and clock gates are. Left to choose, the tree
+builder took RVT buffers in A0 and in D0's first route, and the LVT list took the partition's own
+insertion at SS from 272 to 229 ps (the D0 first-pass record, Clock trees). The trees below the top's taps
+keep the builder's choice, because LVT there moved the top's registers earlier against the partitions and
+cost the credit inputs 17 ps.
+
+The top is built and signed off against partition views timed on the partition's sign-off extraction, so
+that the top's sign-off and flat timing read the same partition.
+
+Floorplan
+~~~~~~~~~
+
+The outline of each level is generated from D0's own synthesis at 62% utilization. The partition's first
+synthesis, which run DP1 placed, gave 95,737 cells, 9,415 registers and 13,130.1 um2. Its outline is
+238.788 x 97.200 um with a core of 236.628 x 95.040 um (``flow/str_carrier_d0/outline.mk``), against A0's
+237.708 x 96.660 um. The top's outline follows from the partition's by the same strip and channel rules as
+A0's. The macro and pin places are A0's.
+
+Power
+~~~~~
+
+The power grid of both levels is A0's. The 3% per rail is shared as 0.4% in a partition and 2.6% at the
+top, with the SRAM powers of the targets above.
+
+No spare cells
+~~~~~~~~~~~~~~
+
+D0 adds no spare cells. Every cell must serve the function. Spare flops off the chains would break the rule
+that only the reset synchronizers are unscanned, and flops with a tied clock are unclocked registers to the
+timer.
+
+RTL freeze of D0
+~~~~~~~~~~~~~~~~
+
+At D0's RTL freeze the outlines below join each level's D0 sign-off configuration as goals on die area.
+Placed WNS is at SS in ``func`` before the clock tree. Routed figures are from the layout flow's final
+report, setup at SS and hold at FF.
+
+==================  ==================  ==============  =================  ============  ===============  ======================
+level               die (um)            die area (um2)  synthesized cells  placed cells  placed WNS (ps)  routed WNS / hold (ps)
+==================  ==================  ==============  =================  ============  ===============  ======================
+``str_carrier_d0``  238.788 x 97.200    23,210.2        95,737             133,953       -1.3 (DP1)       -9.9 / +6.5 (DR2)
+``str_top_d0``      301.968 x 436.320   131,754.7       5,003              9,946         +38.7 (TP2)      -13.1 / +5.0 (TR3)
+==================  ==================  ==============  =================  ============  ===============  ======================
+
+D0's RTL is frozen at C0's RTL with no D0 patch, since neither level's placed timing at 666 ps named a
+path that the RTL must change. The outlines above are held as goals on die area, width and height in
+``signoff/str_carrier_d0.toml`` and ``signoff/str_top_d0.toml``. A later D0 RTL change needs a reason from a
+timing report, a review or a failing test. The full sign-offs of both levels (SD1 and ST1 on the first
+route, SD2 and ST2 on the second), which fail on a few ps of setup at SS, and the items that are still open
+for closure are in the D0 first-pass record.

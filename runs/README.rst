@@ -319,10 +319,82 @@ Closure of A0 (``closure_a0.rst``):
   and FF in all three revisions, the doctored view and the moved budget failing; all 112 files equal to the
   committed manifest. Excerpt in ``release_1.1.txt``.
 
+- RC1 (REL5's B0 partition layout in the development build, ``signoff run signoff/str_carrier_b0.toml
+  --only frozen,placement,goals --record``): the record of the B0 partition's moved share under release
+  1.0.1's count, 17 of A0's 117,541 instances (0.014463%), in place of S11's 0.0142977; frozen and placement
+  passed, and the goals check failed only on the bench figure, which a run of those checks does not make.
+- DS1, DP1 (revision D0 at 666 ps, ``make str_carrier_d0-synth``, ``-outline`` and ``-place`` at 46def7a,
+  8 threads): 95,737 synthesized cells, 9,415 registers, 13,130.1 um2, estimated 29 ps short of the period;
+  outline 238.788 x 97.200 um at 62%; placed WNS -1.3 ps, TNS -1.6 ps, hold +14.2 ps, 133,953 cells,
+  16,032.5 um2, SLVT 10.7% (``first_pass_d0.rst``).
+- DB1 (``signoff run signoff/str_carrier_d0.toml --only lock,design,bench,mutants,coverage`` on D0's RTL at
+  666 ps): all five passed; 1,290.2 Msym/s on the slowest carrier, 5,162.2 on the link, lines 99.86% and
+  branches 97.37%.
+- DR1 (DP1's placement through the clock tree, routing and GDS, 8 min 19 s at 8 threads): setup -18.7 ps
+  at SS (TNS -3,467.5 ps), hold +6.0 ps at FF on the flow's extraction, 138,354 cells, SLVT 15.0%, no
+  router violation.
+- TS1, TP1, TR1, TR2 (``str_top_d0`` on DR1's views, written on sign-off's extraction of DR1): 4,979
+  synthesized cells; placed WNS +39.1 ps, 9,986 cells. TR1 stopped in the routed top's extraction with 22
+  faults and 121 router markers at the merge buffers' pin column; TR2, with the column kept off the M7
+  tracks (d226e30), routed with none: setup -4.4 ps at the decoder credit registers and hold +4.8 ps at FF on
+  the flow's extraction, 11,580 cells.
+- CK1 (the flow's final databases and extraction of the A0 and D0 partitions at SS, no driver on the clock
+  pin): partition register clock arrival 264.1 ps mean (248.8 to 285.8) in A0, 272.2 ps (263.9 to 299.6) in
+  D0.
+- FT1 (DR1 and TR2, ``make flat-timing clock-skew FLAT_REVISION=d0`` on the flow's extraction): setup
+  -18.62 ps at SS in ``func`` (3,201 endpoints, the partitions' own and the credit inputs at -18.26 ps),
+  +91.04 ps at FF; hold +3.85 ps at SS and +0.08 ps at FF; ``shift`` passes; mean ``clk`` arrival 466.8 ps at
+  SS, port registers within 23.5 ps of it (window 33.3 ps).
+- DL1 (``make d0-model-check d0-latency``): the model checks pass on D0's copy; timing loop 15 steps and LMS
+  loop 9 steps, against 20 and 10.
+- DQ1 (``make str_carrier_d0-equivalence`` and ``str_top_d0-equivalence`` on DR1 and TR2): both final
+  netlists equal to D0's RTL (168 s and 2 s).
+- CT1, CT2 (``make b0-targets TARGET_REVISION=d0`` on DR1 and TR2): 8 sessions passed, ``clk`` at 666 ps in
+  ``func`` at both levels; CT2, asked for 709 ps, failed in the 4 ``func`` sessions on the period alone
+  (``make d0-targets-bad``).
+- SD1, ST1 (``signoff run signoff/str_carrier_d0.toml`` and ``str_top_d0.toml`` on DR1 and TR2, before the
+  outline goals): SIGNOFF FAIL at both levels, 27 checks passed each. The partition failed slack (-11.9 ps
+  at SS in ``func``, 216 endpoints, 591.6 ps in all) and record (no D0 row); IR 0.293% VDD and 0.326% VSS,
+  85.1 mW; 1,696 s and 24.7 GB. The top failed slack (-13.7 ps at ``dec_credit[3]``, and the partition
+  view's minimum period -12.4 ps), levels (no passing run of the partition) and record; IR 1.542% VDD
+  without the partitions' own current; 2,557 s and 18.1 GB beside CI6.
+- FD1 (SD1 and ST1, ``make flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=d0``): setup
+  -19.52 ps at SS (919 endpoints), hold -0.39 ps at FF at one output port; IR sum 1.834% VDD, low because
+  ST1 left out the partitions' current.
+- CK2, CK3 (trials from DP1's placement in a scratch clone): CK2 builds the partition's tree of LVT
+  buffers (insertion 228.8 ps against 272.2 ps at SS, routed -9.9 ps and TNS -299.7 ps against DR1's -18.7
+  ps and -3,467.5 ps, hold +6.5 ps at FF, no router violation) and was taken (c42e1a1); CK3 gave the
+  top's trees below the taps the same list and read -30.3 ps at the credit inputs against -13.1 ps, and was
+  not taken.
+- DR2, TS2, TP2, TR3 (``make str_carrier_d0-finish``, ``d0-carrier-views``, ``str_top_d0-finish`` at
+  c42e1a1): the partition CK2's DEF byte for byte; the top 5,003 synthesized cells, placed +38.7 ps,
+  routed -13.1 ps at ``u_link.credit_q[3]`` and hold +5.0 ps at FF, 11,427 cells, no router violation.
+- FT2 (DR2 and TR3, ``make flat-timing clock-skew FLAT_REVISION=d0``): setup -9.95 ps at SS (466
+  endpoints), the credit inputs -7.51 ps; hold -5.77 ps at FF at 39 output-port endpoints in ``func`` and
+  -7.24 ps at 41 in ``shift``; mean ``clk`` arrival 423.9 ps at SS, port registers within 12.4 ps at SS and
+  17.6 ps at FF.
+- SD2 (``signoff run signoff/str_carrier_d0.toml`` on DR2, with the outline goals): SIGNOFF FAIL on slack
+  (-4.15 ps at SS, 16 endpoints, 25.6 ps in all) and record; the goals passed; IR 0.260% VDD and 0.339%
+  VSS, 85.7 mW, port registers within 7.8 ps of their mean; 1,752 s and 24.5 GB.
+- ST2 (``signoff run signoff/str_top_d0.toml`` on TR3 with DR2's views, with the outline goals): SIGNOFF
+  FAIL on slack (-6.0 ps at ``dec_credit[3]``, and the partition view's minimum period -4.2 ps), levels and
+  record; the goals passed; hold +3.3 ps at FF; IR 1.504% VDD without the partitions' own current; 2,557 s
+  and 15.2 GB.
+- FD2 (SD2 and ST2, ``make flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=d0``): setup
+  -4.24 ps at SS (65 endpoints, TNS -109.1 ps), the credit inputs -0.14 ps; hold -0.11 ps at FF in ``func``
+  and -5.22 ps in ``shift`` at the top's output ports; port registers within 21.7 ps of the mean of 422.4 ps;
+  IR sum 1.764% VDD and 1.064% VSS, low while the top leaves out the partitions' current.
+- SR5 (``make sram-risk FLAT_FROM=signoff FLAT_REVISION=d0`` on SD2 and ST2): no negative slack; closest
+  setup +26.7 ps from the elastic buffer's SRAM to its window register, closest hold +25.0 ps.
+- CI6 (a clean clone of 6d7fcb1, ``.ci/run`` with an empty home, beside ST1, CK2 and SD2): 57 passed, 0
+  failed, 94.5 min; the six released DEFs equal to ``layout_checksums.sha256``; both D0 DEFs byte for byte
+  DR1's and TR2's (``6858f326``, ``7164149b``).
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
 ``closure_b0.rst`` (the B0 ECO to sign-off), ``closure_c0.rst`` (the C0 functional ECO to sign-off),
+``first_pass_d0.rst`` (revision D0 at 666 ps from its first synthesis to its RTL freeze),
 ``sram_risk.rst`` (macro paths with the macros' timing
 scaled to SS and FF), ``resources.rst`` (time and memory of the sign-off runs).
 

@@ -39,11 +39,18 @@ level                run    elapsed      peak, tree  largest single  verdict
 ``str_top_b0``       REL5   1,874 s      16.8 GB     9.2 GB          SIGNOFF PASS
 ``str_carrier_c0``   REL5   1,371 s      25.4 GB     12.1 GB         SIGNOFF PASS
 ``str_top_c0``       REL5   1,641 s      18.1 GB     9.1 GB          SIGNOFF PASS
+``str_carrier_d0``   SD1    1,696 s      24.7 GB     10.8 GB         SIGNOFF FAIL
+``str_top_d0``       ST1    2,557 s      18.1 GB     9.9 GB          SIGNOFF FAIL
+``str_carrier_d0``   SD2    1,752 s      24.5 GB     10.7 GB         SIGNOFF FAIL
+``str_top_d0``       ST2    2,557 s      15.2 GB     9.6 GB          SIGNOFF FAIL
 ===================  =====  ===========  ==========  ==============  ===============
 
-S14 to S16 ran on the layouts of REL3 while other work shared the machine, S17 and S18 on the C0 layouts
-of the development build, REL4 and REL5 in clean clones with nothing beside ``make signoff``. The same level's peak differs by up to 7.5 GB between runs (S16 and REL4),
-because the bench's gate-level simulations do not always overlap in the same way.
+SD1, ST1, SD2 and ST2 are D0's first full sign-offs, which fail on setup slack (``first_pass_d0.rst``); each
+ran beside a CI run or a layout run, and ST1 and ST2 beside the tail of SD1 and SD2. S14 to S16 ran on the
+layouts of REL3 while other work shared the machine, S17 and S18 on the C0 layouts of the development build,
+REL4 and REL5 in clean clones with nothing beside ``make signoff``. The same level's peak differs by up to 7.5
+GB between runs (S16 and REL4), because the bench's gate-level simulations do not always overlap in the same
+way.
 
 The partitions peak while their gate-level simulations of the whole bench compile and run side by side,
 and the B0 partition's netlist, with its 1,359 added cells, needs the most. The largest single process is

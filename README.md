@@ -35,6 +35,19 @@ release 1.0.1 (`10065b0`) has them, byte for byte, and adds C0.
   partition's final netlist is proved equal to the corrected RTL, the top's to the top's RTL (Q1). None of
   B0's instances moved; the ECO removed 469 cells and added 722 (`runs/closure_c0.rst`).
 
+**D0**, the 1.5 GHz grade (666 ps), is on main and **not signed off**. It is C0's function as a layout of
+its own at both levels (`str_carrier_d0`, `str_top_d0`), built from C0's patched copy of the sources
+(`eco/d0.mk`) with D0's constraints and limits (`doc/plan.rst`, Revision D0). Its RTL is frozen at C0's,
+with the outlines held as goals: partition 238.788 x 97.200 um, top 301.968 x 436.320 um. Both levels placed
+within 5% of the period (-1.3 ps and +38.7 ps, DP1 and TP2) and are routed to GDS with no router violation.
+The sign-off of both levels (SD2, ST2) fails only on setup at SS, the partition by 4.15 ps at 16 endpoints
+and the top by 6.0 ps at one decoder credit input, and on the record and level checks that follow from it.
+Flat timing across the levels reads -4.24 ps of setup at SS and, at FF, -0.11 ps of hold at one output port
+in `func` and -5.22 ps at three in `shift` (FD2). The SRAM risk figure of the elastic buffer's read path
+fell to +26.7 ps (SR5). The released testbench passes on D0's RTL at 666 ps (1,290.2 Msym/s on the slowest
+carrier, 5,162.2 on the link, DB1), and the latency test reads 15 and 9 cycles (DL1). The record is
+`runs/first_pass_d0.rst`.
+
 The release run REL5 cloned the release commit afresh and ran the CI check, `make signoff`, `make handoff`
 and `make handoff-manifest` in it. The CI check passed all 44 checks in 85 minutes, the proof of the final
 netlists of all six levels against their RTL, B0's constraint targets on B0's and C0's files and the C0
@@ -118,17 +131,23 @@ A0, B0's layout metrics, flat timing and clock skew, and then revision C0: the p
 (the settled strobe offset among them), unit and latency tests and sign-off source checks, the functional
 ECO of the partition and the C0 top, the equivalence of both final netlists with the corrected RTL, the
 frozen check against B0, C0's layout metrics, flat timing, clock skew and constraint targets, and at the
-end the hand-off views of all three revisions on sign-off's extraction against the committed manifest. An
-own check that fails is a listed miss only where `tests/pending` names it.
+end the hand-off views of all three revisions on sign-off's extraction against the committed manifest, and
+the six released DEFs against their checksums (`runs/layout_checksums.sha256`). Beside that chain runs
+revision D0's: its copy's model checks and latency test, the sign-off source checks of both D0 levels at
+666 ps, the layout of both levels through detailed routing and GDS, the equivalence of both final netlists
+with D0's RTL, and D0's constraint targets with the grade's period. An own check that fails is a listed miss
+only where `tests/pending` names it.
 
 | command | what it does |
 |---|---|
-| `make` | rebuilds every result from the committed files, the hand-off views of all three revisions included |
+| `make` | rebuilds every result from the committed files, the hand-off views of all three released revisions and D0's layout included |
 | `make flow`, `make flow-b0`, `make flow-c0` | the layout of revision A0, B0's ECO on it, and C0's functional ECO on B0 |
 | `make c0-source`, `make c0-checks` | the patched copy of the sources for C0, and its model, unit, latency and sign-off source checks |
 | `make signoff` | builds the three revisions and signs off the six levels one after another, each with its time and peak memory, then B0's constraint targets in B0 and C0, flat timing, clock skew and the IR sum of each revision, and the SRAM risk figures |
 | `make handoff` | the hand-off views of each level and revision in `build/handoff/`, on sign-off's extraction, with `MANIFEST.sha256` |
 | `make frozen-check`, `make frozen-check-c0` | B0's SRAMs, partitions and port registers unchanged against A0, and at most 2% of A0's instances moved; the same for C0 against B0, whose top DEF it must equal |
+| `make d0-source`, `make flow-d0` | D0's copy of the sources, and the layout of both D0 levels, the partition's views for the top written on sign-off's extraction |
+| `make signoff-d0` | sign-off of both D0 levels one after the other, then flat timing, clock skew and the IR sum on sign-off's extraction; it fails while D0 is not closed |
 | `make sram-risk` | flat timing with the SRAMs' delays and checks scaled to the kit's spread at SS and FF, a risk figure (`runs/sram_risk.rst`) |
 
 The project needs the machine's tools: synthesis, the router, the simulator, the equivalence checker and
@@ -147,7 +166,7 @@ scratch folder.
 | `tests/` | the case files, unit tests, the latency test and the project's own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout configuration and scripts by level |
-| `eco/` | the patch of revision C0 and the make steps that apply it to a copy of the sources and check it |
+| `eco/` | the patch of revision C0, the make steps that apply it to a copy of the sources and check it, and D0's copy of the sources |
 | `tools/` | everything that names the tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table and the record of each run that decided something |
