@@ -202,6 +202,10 @@ then left the credit inputs at -30.3 ps against -13.1 ps with the top's own choi
 Second pass
 -----------
 
+``doc/pictures/str_carrier_d0.png`` and ``str_top_d0.png`` are the routed layouts of this pass (DR2 and TR3),
+drawn by ``make str_carrier_d0-picture`` and ``str_top_d0-picture`` and reduced as ``make doc-pictures``
+reduces A0's.
+
 DR2 is CK2 rebuilt in the development build from the committed configuration (the same DEF byte for byte),
 with the partition's views written again on sign-off's extraction of it. The top was then synthesized,
 placed and routed again on those views (TS2, TP2, TR3): 5,003 synthesized cells, placed WNS +38.7 ps with

@@ -44,9 +44,9 @@ The sign-off of both levels (SD2, ST2) fails only on setup at SS, the partition 
 and the top by 6.0 ps at one decoder credit input, and on the record and level checks that follow from it.
 Flat timing across the levels reads -4.24 ps of setup at SS and, at FF, -0.11 ps of hold at one output port
 in `func` and -5.22 ps at three in `shift` (FD2). The SRAM risk figure of the elastic buffer's read path
-fell to +26.7 ps (SR5). The released testbench passes on D0's RTL at 666 ps (1,290.2 Msym/s on the slowest
-carrier, 5,162.2 on the link, DB1), and the latency test reads 15 and 9 cycles (DL1). The record is
-`runs/first_pass_d0.rst`.
+fell to +26.7 ps (SR5). `doc/pictures/str_top_d0.png` and `str_carrier_d0.png` show the routed D0 levels.
+The released testbench passes on D0's RTL at 666 ps (1,290.2 Msym/s on the slowest carrier, 5,162.2 on the
+link, DB1), and the latency test reads 15 and 9 cycles (DL1). The record is `runs/first_pass_d0.rst`.
 
 The release run REL5 cloned the release commit afresh and ran the CI check, `make signoff`, `make handoff`
 and `make handoff-manifest` in it. The CI check passed all 44 checks in 85 minutes, the proof of the final
