@@ -17,6 +17,18 @@ lock,design,bench,mutants,coverage``): lock, design, bench (14 of 14 runs), muta
 85%) and coverage (99.86% of lines, 97.37% of branches) passed. The workload read 1,290.2 Msym/s on the
 slowest carrier and 5,162.2 Msym/s on the link, against 1,277 and 5,110.
 
+Constraints
+-----------
+
+``constraints/str_carrier_func_d0.sdc`` and ``str_top_func_d0.sdc`` set ``clk`` to 666 ps, the hold
+uncertainty to 10 ps and the transition limit to 100 ps, and the top's to the grade's 267 ps and 433 ps
+port budgets; the ``shift`` files are B0's. D0's top keeps A0's floorplan rules, so the sample pipelines,
+the merge registers and the register port stand where they stood against the partitions, and the
+partition keeps A0's port budgets (150 ps for samples, reset and symbols, 300 ps for the configuration
+bus). Flat timing bears them out: every path that crosses a partition boundary keeps at least +49.7 ps of
+setup at SS (FD2, top to ``u_carrier2``), and of hold at least +17.8 ps at FF. The
+constraint-target check holds D0's files to the grade (CT1, CT2).
+
 Synthesis and outline
 ---------------------
 
