@@ -406,7 +406,19 @@ Power
 ~~~~~
 
 The power grid of both levels is A0's. The 3% per rail is shared as 0.4% in a partition and 2.6% at the
-top, with the SRAM powers of the targets above.
+top, with the SRAM powers of the targets above. Static drop scales with the current a level draws, so A0's
+readings scaled by D0's power give the estimate that the grid was kept on:
+
+=========  ======================  =====================  ==========  =============  =====
+level      A0 reading, power       D0 power (TT)          estimate    D0 reading     share
+=========  ======================  =====================  ==========  =============  =====
+partition  0.27%, 78.6 mW (S7)     85.7 mW (SD2)          0.29%       0.339% (SD2)   0.4%
+top        2.24%, 415.6 mW (S9)    451.1 mW with the      2.43%       not yet        2.6%
+                                   partitions (ST2, SD2)
+=========  ======================  =====================  ==========  =============  =====
+
+The top's own reading waits for a passing partition run, without which sign-off leaves the partitions'
+current out of the top's drop (the D0 first-pass record).
 
 No spare cells
 ~~~~~~~~~~~~~~
