@@ -389,6 +389,10 @@ Closure of A0 (``closure_a0.rst``):
 - CI6 (a clean clone of 6d7fcb1, ``.ci/run`` with an empty home, beside ST1, CK2 and SD2): 57 passed, 0
   failed, 94.5 min; the six released DEFs equal to ``layout_checksums.sha256``; both D0 DEFs byte for byte
   DR1's and TR2's (``6858f326``, ``7164149b``).
+- CI7 (a clean clone of d09c89f, ``.ci/run`` with an empty home, beside ST2, FD2 and SR5): 57 passed, 0
+  failed, 88.3 min; the six released DEFs equal to their checksums, both D0 DEFs byte for byte DR2's and
+  TR3's (``084415cc``, ``cab95bb1``), both D0 final netlists proved, the hand-off of A0 to C0 equal to the
+  manifest in all 112 files.
 
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the

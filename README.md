@@ -46,7 +46,9 @@ Flat timing across the levels reads -4.24 ps of setup at SS and, at FF, -0.11 ps
 in `func` and -5.22 ps at three in `shift` (FD2). The SRAM risk figure of the elastic buffer's read path
 fell to +26.7 ps (SR5). `doc/pictures/str_top_d0.png` and `str_carrier_d0.png` show the routed D0 levels.
 The released testbench passes on D0's RTL at 666 ps (1,290.2 Msym/s on the slowest carrier, 5,162.2 on the
-link, DB1), and the latency test reads 15 and 9 cycles (DL1). The record is `runs/first_pass_d0.rst`.
+link, DB1), and the latency test reads 15 and 9 cycles (DL1). The record is `runs/first_pass_d0.rst`. CI
+runs D0's chain beside the released revisions, and passed all 57 checks in 88 minutes on a clean clone
+(CI7).
 
 The release run REL5 cloned the release commit afresh and ran the CI check, `make signoff`, `make handoff`
 and `make handoff-manifest` in it. The CI check passed all 44 checks in 85 minutes, the proof of the final
