@@ -39,3 +39,8 @@ macro_mw.fakeregfile_64x64 = 3.2
 [[goal]]
 figure = "bench_carrier_msym"
 min = 1277
+
+# Die outline at RTL freeze, 238.788 x 97.200 um, from 62% utilization of the synthesized partition
+[[goal]]
+figure = "die_area_um2"
+max = 23210.2

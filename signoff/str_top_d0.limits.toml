@@ -82,3 +82,8 @@ min = 5110
 [[goal]]
 figure = "bench_carrier_msym"
 min = 1277
+
+# Die outline at RTL freeze, 301.968 x 436.320 um, the stacked partitions with their channels and the east strip
+[[goal]]
+figure = "die_area_um2"
+max = 131754.7
