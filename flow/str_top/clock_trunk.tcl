@@ -192,4 +192,7 @@ lappend tree_nets $::env(FLOW_REGISTER_CLOCK_PORT)
 
 foreach name $::flow_clock_cells { set_dont_touch [get_cells $name] }
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets]
+if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
+    lappend ::env(CTS_ARGS) -buf_list $::env(CTS_BUF_LIST)
+}
 utl::info FLW 43 "[llength $::flow_clock_cells] trunk cells, [llength $tree_nets] nets for the tree builder"

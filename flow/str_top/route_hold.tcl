@@ -6,7 +6,8 @@
 # repaired incrementally.
 set block [ord::get_db_block]
 set target $::env(FLOW_PORT_HOLD_TARGET)
-set delay_master [[ord::get_db] findMaster $::env(FLOW_PORT_HOLD_CELL)]
+set delay_masters [lmap name $::env(FLOW_PORT_HOLD_CELL) { [ord::get_db] findMaster $name }]
+set delay_master [lindex $delay_masters 0]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -40,17 +41,48 @@ while {[llength $nets]} {
 global_route -start_incremental -allow_congestion
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+# With several delay cells listed, each added cell takes the listed cell that gives the register the most
+# setup slack once hold reaches the target, trying every mix of the cells added so far. Where no mix
+# reaches it, the mix with the most hold stays and one more cell is added.
+proc port_hold_mix {iterm cells} {
+    upvar delay_masters masters target target
+    set pin [sta::db_to_sta_pin $iterm]
+    set mixes [list {}]
+    foreach cell $cells {
+        set longer {}
+        foreach mix $mixes { foreach master $masters { lappend longer [list {*}$mix $master] } }
+        set mixes $longer
+    }
+    set best ""
+    foreach mix $mixes {
+        foreach cell $cells master $mix { $cell swapMaster $master }
+        set hold [get_property $pin slack_min]
+        set score [expr {$hold >= $target ? [get_property $pin slack_max] : $hold - 1e6}]
+        if {$best eq "" || $score > [lindex $best 0]} { set best [list $score $mix] }
+    }
+    foreach cell $cells master [lindex $best 1] { $cell swapMaster $master }
+}
+
 foreach iterm $pins {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set cells {}
     for {set count 0} {$count < 4} {incr count} {
         set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
         utl::info FLW 82 [format "%s: hold %.1f ps with %d delay cells" $name $slack $count]
         if {$slack >= $target} break
         lassign [$iterm getAvgXY] found x y
         set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell [$delay_master getName] -load_pins [list [sta::db_to_sta_pin $iterm]] \
+        set cell [insert_buffer -buffer_cell [$delay_master getName] -load_pins [list [sta::db_to_sta_pin $iterm]] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name port_hold -net_name port_hold_net
+            -buffer_name port_hold -net_name port_hold_net]
+        if {[llength $delay_masters] > 1} {
+            lappend cells [sta::sta_to_db_inst $cell]
+            port_hold_mix $iterm $cells
+        }
+    }
+    if {[llength $cells]} {
+        utl::info FLW 83 [format "%s: %s, setup %.1f ps" $name [join [lmap cell $cells { [$cell getMaster] getName }] " "] \
+            [get_property [sta::db_to_sta_pin $iterm] slack_max]]
     }
     utl::info FLW 80 [format "%s: hold %.1f ps after %d delay cells" $name \
         [get_property [sta::db_to_sta_pin $iterm] slack_min] $count]

@@ -24,3 +24,16 @@ export FLOW_SDC_FILES = constraints/str_top_func_d0.sdc constraints/str_top_shif
 # POWER
 # The bump feed points of D0's outline, which sign-off reads from the committed copy.
 export FLOW_POWER_SOURCES = flow/str_top_d0/power_sources.toml
+
+# CLOCK TREE
+# The trees below the taps take the partition's LVT buffers, so that the top's registers and the
+# partitions' registers keep their places against each other from SS to FF.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                      BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# HOLD AT THE CREDIT INPUTS AFTER ROUTING
+# The credit inputs' window is about 21 ps wide (setup at SS plus hold at FF), and the delay cells take it
+# at different rates: a pair of RVT BUFx2 left +25.0 / -4.0 ps, of SLVT HB2 +17.0 / +3.7 ps (trial TC1). Each
+# register gets the mix of these cells that reaches the hold target with the most setup.
+export FLOW_PORT_HOLD_CELL = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL \
+                             HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
