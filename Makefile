@@ -9,7 +9,7 @@ FLOW_THREADS ?= 6
 BUILD := build
 LEVELS := str_carrier str_top
 REVISIONS := a0 b0 c0
-SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _b0,$(LEVELS)) $(addsuffix _c0,$(LEVELS))
+SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _b0,$(LEVELS)) $(addsuffix _c0,$(LEVELS)) $(addsuffix _d0,$(LEVELS))
 
 export FLOW_THREADS
 
@@ -137,6 +137,9 @@ layout-metrics-b0: str_carrier_b0-slvt str_carrier_b0-hold str_top_b0-slvt str_t
 
 layout-metrics-c0: str_carrier_c0-slvt str_carrier_c0-hold str_top_c0-slvt str_top_c0-hold
 
+layout-metrics-d0: str_carrier_d0-slvt str_carrier_d0-hold str_carrier_d0-utilization str_top_d0-slvt str_top_d0-hold \
+                   str_top_d0-channels
+
 equivalence: $(addsuffix -equivalence,$(SIGNOFF_LEVELS))
 
 floorplan-check: $(addsuffix -check,$(LEVELS))
@@ -156,7 +159,7 @@ doc-drop-maps:
 	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_carrier/ir/VDD.voltage.csv 0.7 0.5 1.0 doc/pictures/str_carrier_drop.png
 	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_top/ir/VDD.voltage.csv 0.7 2.5 2.0 doc/pictures/str_top_drop.png
 
-# Both revisions, each partition ahead of its top, one level at a time: a partition's run holds up to 31 GB
+# Every revision, each partition ahead of its top, one level at a time: a partition's run holds up to 31 GB
 # of resident memory at 7 jobs (runs/resources.rst), so two side by side leave too little of a 48 GB machine.
 # Each run's output goes to $(BUILD)/signoff_LEVEL.log, and its time and peak memory to
 # $(BUILD)/signoff_LEVEL.memory. B0's own constraint targets, then flat timing and the IR sum of each revision
@@ -165,7 +168,7 @@ doc-drop-maps:
 # its environment.
 SIGNOFF_CORES ?= 7
 
-signoff: flow flow-b0 flow-c0
+signoff: flow flow-b0 flow-c0 flow-d0
 	for level in $(SIGNOFF_LEVELS); do \
 	  env -u FLOW_TEST_PORTS $(PYTHON) tests/resources/peak_memory.py --out $(BUILD)/signoff_$$level.memory -- \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1; status=$$?; \
@@ -180,6 +183,9 @@ signoff: flow flow-b0 flow-c0
 	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff FLAT_REVISION=b0
 	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=c0
 	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff FLAT_REVISION=c0
+	$(MAKE) --no-print-directory b0-targets TARGET_REVISION=d0
+	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=d0
+	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff FLAT_REVISION=d0
 
 # CONTINUOUS INTEGRATION
 ci:

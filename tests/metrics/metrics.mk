@@ -33,6 +33,8 @@ LEVEL_DIR_str_carrier_b0 ?= $(FLOW_BUILD)/str_carrier_b0
 LEVEL_DIR_str_top_b0 ?= $(FLOW_BUILD)/str_top_b0
 LEVEL_DIR_str_carrier_c0 ?= $(FLOW_BUILD)/str_carrier_c0
 LEVEL_DIR_str_top_c0 ?= $(FLOW_BUILD)/str_top_c0
+LEVEL_DIR_str_carrier_d0 ?= $(FLOW_BUILD)/str_carrier_d0
+LEVEL_DIR_str_top_d0 ?= $(FLOW_BUILD)/str_top_d0
 latest_def = $(lastword $(wildcard $(STAGES:%=$(LEVEL_DIR_$(1))/results/%.def)))
 
 # The script $(1) on the DEF $(2) of level $(3), with the LEFs of that level's flow.
@@ -47,9 +49,10 @@ endef
 
 SHELL := /bin/bash
 
-METRIC_LEVELS := str_carrier str_top str_carrier_b0 str_top_b0 str_carrier_c0 str_top_c0
+METRIC_LEVELS := str_carrier str_top str_carrier_b0 str_top_b0 str_carrier_c0 str_top_c0 str_carrier_d0 str_top_d0
 
-.PHONY: $(addsuffix -slvt,$(METRIC_LEVELS)) $(addsuffix -hold,$(METRIC_LEVELS)) str_carrier-utilization str_top-channels
+.PHONY: $(addsuffix -slvt,$(METRIC_LEVELS)) $(addsuffix -hold,$(METRIC_LEVELS)) str_carrier-utilization str_top-channels \
+        str_carrier_d0-utilization str_top_d0-channels
 
 $(addsuffix -slvt,$(METRIC_LEVELS)): %-slvt:
 	$(call measure,slvt_share,$(call latest_def,$*),$*)
@@ -62,6 +65,13 @@ str_carrier-utilization:
 
 str_top-channels:
 	$(call measure,channels,$(call latest_def,str_top),str_top)
+
+# D0 has an outline of its own.
+str_carrier_d0-utilization:
+	$(call measure,utilization,$(wildcard $(LEVEL_DIR_str_carrier_d0)/results/2_floorplan.def),str_carrier_d0)
+
+str_top_d0-channels:
+	$(call measure,channels,$(call latest_def,str_top_d0),str_top_d0)
 
 # Every script must fail on a small layout that misses each limit.
 BAD_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
