@@ -20,7 +20,9 @@ proc route_extract {name} {
 }
 
 proc route_late {} {
+    set skip [expr {[info exists ::env(FLOW_ROUTE_SKIP)] ? $::env(FLOW_ROUTE_SKIP) : ""}]
     lmap pin [all_registers -data_pins] {
+        if {$skip ne "" && [string match $skip [get_full_name [$pin instance]]]} continue
         if {[get_property $pin slack_max] < $::env(FLOW_ROUTE_SETUP_MARGIN)} { set pin } else continue
     }
 }
@@ -94,7 +96,7 @@ set rows {}
 set row_ends {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    dict set row_ends [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend row_ends [$box yMin] [list [$box xMin] [$box xMax]]
 }
 set cells 0
 set fast 0
@@ -117,9 +119,13 @@ proc route_room {inst width} {
     set box [$inst getBBox]
     set y [$box yMin]
     if {![dict exists $row_ends $y]} { return "" }
-    lassign [dict get $row_ends $y] start end
-    set left $start
-    set right $end
+    # Rows are cut around the macros, so the cell's own segment bounds it.
+    set left ""
+    foreach segment [dict get $row_ends $y] {
+        lassign $segment start end
+        if {$start <= [$box xMin] && [$box xMax] <= $end} { set left $start; set right $end }
+    }
+    if {$left eq ""} { return "" }
     foreach entry [dict get $rows $y] {
         lassign $entry low high name
         if {$name eq [$inst getName]} continue
