@@ -87,6 +87,20 @@ foreach iterm $pins {
     utl::info FLW 80 [format "%s: hold %.1f ps after %d delay cells" $name \
         [get_property [sta::db_to_sta_pin $iterm] slack_min] $count]
 }
+# DELAY AT LISTED OUTPUTS
+# Outputs whose hold is counted from the mean clock arrival in flat timing, and that have a whole shift
+# period for setup, take a buffer at their pin.
+if {[info exists ::env(FLOW_PORT_DELAY_OUTPUTS)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach port [get_ports $::env(FLOW_PORT_DELAY_OUTPUTS)] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set box [$bterm getBBox]
+        insert_buffer -buffer_cell $::env(FLOW_PORT_DELAY_CELL) -net [[$bterm getNet] getName] \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name port_delay -net_name port_delay_net
+    }
+}
+
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }

@@ -37,3 +37,24 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 # register gets the mix of these cells that reaches the hold target with the most setup.
 export FLOW_PORT_HOLD_CELL = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL \
                              HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+
+# SETUP ON THE ROUTED LAYOUT
+# After the credit inputs' delay cells, the top's own endpoints under 3 ps take the fast threshold or a
+# stronger cell where the row has room (flow/common/route_close.tcl): TC3 left u_merge2.fill_q[8] at
+# -0.01 ps. The credit registers keep the window that their delay cells set.
+export POST_DETAIL_ROUTE_TCL = flow/str_top_d0/route_close.tcl
+export FLOW_ROUTE_INPUTS = flow/str_top_d0/route_close.tcl flow/str_top/route_hold.tcl flow/common/route_close.tcl
+export FLOW_ROUTE_SETUP_MARGIN = 3
+export FLOW_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export FLOW_ROUTE_VT_CAP = 24
+export FLOW_ROUTE_SKIP = u_link.credit_q*
+
+# HOLD AT THE TOP'S CHAIN ENDS IN FLAT TIMING
+# The balancing delay chains, lightly loaded, speed up more from SS to FF than the loaded tree buffers, so
+# the chain-end registers on the merge buffers' taps are clocked at FF 53 ps ahead of the partition register
+# that flat timing counts from (218.9 against 272.2 ps, derated both ways), and two scan outputs missed hold
+# in shift by up to 2.6 ps (FT3). The ends have a whole shift period for
+# setup, so each takes a buffer at its pin, as B0's ECO gave them.
+export FLOW_PORT_DELAY_OUTPUTS = scan_out[64] scan_out[65] scan_out[66] scan_out[67] scan_out[68] scan_out[69] \
+                                 scan_out[70] scan_out[71]
+export FLOW_PORT_DELAY_CELL = BUFx2_ASAP7_75t_R
