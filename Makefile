@@ -13,7 +13,7 @@ SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _b0,$(LEVELS)) $(addsuffix _c0,$(LEVELS)
 
 export FLOW_THREADS
 
-.PHONY: route-check route-check-bad all ci cases flow-b0 flow-c0 handoff handoff-manifest layout-metrics-b0 layout-metrics-c0 cases-check model-check unit latency formal bench early flow equivalence floorplan-check \
+.PHONY: route-check route-check-bad all ci cases flow-b0 flow-c0 handoff handoff-manifest layout-metrics-b0 layout-metrics-c0 layout-metrics-d0 layout-checksums-d0 cases-check model-check unit latency formal bench early flow equivalence floorplan-check \
         picture doc-pictures doc-drop-maps signoff clean layout-metrics
 .DEFAULT_GOAL := all
 # The level steps of one layout must not run at once, so the targets here run one after another.
@@ -21,7 +21,7 @@ export FLOW_THREADS
 
 all: model-check unit latency formal bench flow flow-b0 flow-c0 c0-checks equivalence floorplan-check early sim-checks \
      layout-metrics frozen-check frozen-check-c0 layout-metrics-b0 layout-metrics-c0 picture handoff \
-     d0-model-check d0-latency d0-bench flow-d0 str_carrier_d0-equivalence str_top_d0-equivalence
+     d0-model-check d0-latency d0-bench flow-d0 str_carrier_d0-equivalence str_top_d0-equivalence layout-metrics-d0
 
 # MODEL AND CASES
 cases:
@@ -111,6 +111,10 @@ handoff-manifest:
 .PHONY: layout-checksums
 layout-checksums:
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/layout_checksums.sha256
+
+# D0's closed layouts, the ones that were signed off.
+layout-checksums-d0:
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/layout_checksums_d0.sha256
 
 # The router's DRC report and the routed timing at SS and FF, against what signoff/pending and the own
 # checks' tests/pending list.

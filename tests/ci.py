@@ -80,6 +80,8 @@ D0_CHECKS = [
     ('d0 top equivalence', ['str_top_d0-equivalence'], ['d0 top route']),
     ('d0 constraint targets', ['b0-targets', 'TARGET_REVISION=d0'], ['d0 carrier views', 'd0 top route']),
     ('d0 constraint targets on a bad period', ['d0-targets-bad'], ['d0 constraint targets']),
+    ('d0 layout metrics', ['layout-metrics-d0'], ['d0 top route']),
+    ('d0 layouts byte for byte', ['layout-checksums-d0'], ['d0 top route']),
 ]
 
 
