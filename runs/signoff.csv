@@ -49,6 +49,22 @@ str_carrier_c0,setup_slack_ns,0.009637
 str_carrier_c0,synth_cells,93977
 str_carrier_c0,timed_endpoints,38090
 str_carrier_c0,wire_length_um,665647
+str_carrier_d0,bench_carrier_msym,1290.2
+str_carrier_d0,bench_link_msym,5162.2
+str_carrier_d0,bench_window_end_ns,21870.8
+str_carrier_d0,bench_window_start_ns,11214.8
+str_carrier_d0,cell_area_um2,16535.8
+str_carrier_d0,core_area_um2,22489.1
+str_carrier_d0,die_area_um2,23210.2
+str_carrier_d0,excepted_endpoints,0
+str_carrier_d0,exceptions,2
+str_carrier_d0,hold_slack_ns,0.005077
+str_carrier_d0,period_ns,0.666
+str_carrier_d0,power_mw,86.0679
+str_carrier_d0,setup_slack_ns,0.007788
+str_carrier_d0,synth_cells,95735
+str_carrier_d0,timed_endpoints,38090
+str_carrier_d0,wire_length_um,652125
 str_top,bench_carrier_msym,1211.9
 str_top,bench_link_msym,4849.1
 str_top,bench_window_end_ns,22890.1
