@@ -99,11 +99,14 @@ handoff: flow flow-b0 flow-c0
 	@echo "$$(wc -l < $(BUILD)/handoff/MANIFEST.sha256) files in $(BUILD)/handoff/MANIFEST.sha256"
 
 # A rebuild's hand-off must match the release run's manifest in every file, and hold no file that it lacks.
+HANDOFF_MANIFEST ?= runs/handoff_manifest.sha256
+HANDOFF_LIST ?= MANIFEST.sha256
+
 handoff-manifest:
-	cd $(BUILD)/handoff && sha256sum --strict -c $(CURDIR)/runs/handoff_manifest.sha256 > manifest_check.log 2>&1; \
+	cd $(BUILD)/handoff && sha256sum --strict -c $(CURDIR)/$(HANDOFF_MANIFEST) > manifest_check.log 2>&1; \
 	  status=$$?; grep -v ': OK$$' manifest_check.log; echo "$$(grep -c ': OK$$' manifest_check.log) files match"; \
 	  test $$status -eq 0
-	cmp -s <(cut -c67- $(BUILD)/handoff/MANIFEST.sha256) <(cut -c67- runs/handoff_manifest.sha256) \
+	cmp -s <(cut -c67- $(BUILD)/handoff/$(HANDOFF_LIST)) <(cut -c67- $(HANDOFF_MANIFEST)) \
 	  || { echo "the hand-off and the manifest list different files"; exit 1; }
 
 # The released layouts of A0, B0 and C0 must rebuild byte for byte: their DEFs against the checksums of

@@ -90,3 +90,19 @@ signoff-d0: flow-d0
 	done; \
 	$(MAKE) --no-print-directory -k flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=d0 || status=1; \
 	exit $$status
+
+# HAND-OFF OF D0
+# Both D0 levels' views, the top's checked against flat timing of the handed-off netlists and extraction,
+# with a manifest of their own that the release run's copy in runs/ is checked against.
+.PHONY: handoff-d0 handoff-manifest-d0
+handoff-d0: flow-d0
+	$(MAKE) --no-print-directory str_carrier_d0-handoff
+	$(MAKE) --no-print-directory str_top_d0-handoff
+	$(MAKE) --no-print-directory view-check FLAT_FROM=handoff FLAT_REVISION=d0
+	cd $(BUILD)/handoff && find str_carrier_d0 str_top_d0 -type f ! -path '*/logs/*' | LC_ALL=C sort \
+	  | xargs sha256sum > MANIFEST_d0.sha256
+	@echo "$$(wc -l < $(BUILD)/handoff/MANIFEST_d0.sha256) files in $(BUILD)/handoff/MANIFEST_d0.sha256"
+
+handoff-manifest-d0:
+	$(MAKE) --no-print-directory handoff-manifest HANDOFF_MANIFEST=runs/handoff_manifest_d0.sha256 \
+	  HANDOFF_LIST=MANIFEST_d0.sha256
