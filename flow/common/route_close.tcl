@@ -3,8 +3,7 @@
 # margin has the cells of its worst path, slowest stage first, changed to the twin of the fast threshold
 # or to a stronger cell of the same function, whichever gives the endpoint the most. A stronger cell is
 # taken only where its row has room beside it, so that no other cell moves. A change stays only if the
-# worst setup slack does not fall and hold keeps its floor. Threshold twins share a footprint, so only the
-# nets of resized cells are routed again.
+# worst setup slack does not fall and hold keeps its floor.
 global route_families route_fast_suffix
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -215,14 +214,17 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # ROUTING
-# Resized cells keep every other cell in place, and only their nets lose their wires.
+# Every other cell stays in place. Only a twin of another threshold keeps its pins, so every other
+# changed cell's nets lose their wires, even where the new cell is as wide as the old.
 set resized {}
 set swapped 0
 set nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] eq [[$inst getMaster] getName]} continue
-    if {[[$db findMaster [dict get $before $name]] getWidth] == [[$inst getMaster] getWidth]} {
+    regsub {_ASAP7_75t_(SL|L|R)$} [dict get $before $name] {} old_cell
+    regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} new_cell
+    if {$old_cell eq $new_cell} {
         incr swapped
         continue
     }
