@@ -82,6 +82,8 @@ D0_CHECKS = [
     ('d0 constraint targets on a bad period', ['d0-targets-bad'], ['d0 constraint targets']),
     ('d0 layout metrics', ['layout-metrics-d0'], ['d0 top route']),
     ('d0 layouts byte for byte', ['layout-checksums-d0'], ['d0 top route']),
+    ('d0 hand-off views', ['handoff-d0'], ['d0 top route']),
+    ('d0 hand-off manifest', ['handoff-manifest-d0'], ['d0 hand-off views']),
 ]
 
 
