@@ -386,9 +386,19 @@ most of it in the partition's own tree, and the place of the link registers agai
 
 The partition's tree is built of LVT buffers, as its flops and clock gates are. Left to choose, the tree
 builder took RVT buffers in A0 and in D0's first route, and the LVT list took the partition's own
-insertion at SS from 272 to 229 ps (the D0 first-pass record, Clock trees). The trees below the top's taps
-keep the builder's choice, because LVT there moved the top's registers earlier against the partitions and
-cost the credit inputs 17 ps.
+insertion at SS from 272 to 229 ps (the D0 first-pass record, Clock trees). At closure the trees below the
+top's taps were given the same list, so that the top's registers and the partitions' speed up alike from
+SS to FF. In the first pass this had cost the credit inputs 17 ps, which closure won back with the choice
+of their delay cells (the D0 closure record, Top setup at the credit inputs). The tap delays are still set
+at SS with A0's 35 ps offset. D0's partition has 24 ps between its view's shortest clock path and its mean
+(195.3 and 217.7 ps at SS), but the routed top's registers sat within 2.8 ps of the mean of both levels at
+SS (FD2), so the offset was not set again. The balancing chains, lightly loaded, speed up more from SS to
+FF than the tree buffers, so the top's registers on the merge buffers' taps are early at FF. The top's
+scan chain ends, which flat timing then missed in ``shift``, take a buffer at their pins.
+
+Every flop is LVT, the only flop threshold that timing repair may use, except the launch and capture
+flops of the partition's last few setup paths, which the closing stage on the routed layout may swap to
+their SLVT twins (the D0 closure record, Partition setup).
 
 The top is built and signed off against partition views timed on the partition's sign-off extraction, so
 that the top's sign-off and flat timing read the same partition.

@@ -394,6 +394,30 @@ Closure of A0 (``closure_a0.rst``):
   TR3's (``084415cc``, ``cab95bb1``), both D0 final netlists proved, the hand-off of A0 to C0 equal to the
   manifest in all 112 files.
 
+- DC1 to DC5 (D0 partition closure trials from DP1's placement, ``runs/closure_d0.rst``): DC1 repairs
+  after the tree with 15 ps in hand (after the tree +4.0 ps, routed -3.9 ps on the flow's extraction and
+  -0.46 ps on sign-off's, 3 endpoints); DC2 and DC3, with the LMS step registers one clock buffer earlier
+  (DC2 also with the read window in a region), read -42.2 and -40.1 ps after the tree and were stopped;
+  DC4 is DC1 with the closing stage on the routed layout (24 threshold swaps, one resize; routed +3.2 ps
+  setup and +5.8 ps hold on the flow's extraction, +7.49 ps setup on sign-off's; 137,721 cells, DEF
+  ``4dfceebb``, rebuilt byte for byte in a clean clone at c0d80b9); DC5, the region alone in a scratch
+  clone at 6 threads, read -44.8 ps after the tree and stopped in the closing stage on 102 overlaps.
+- TC1 to TC5 (D0 top closure trials, timed with sign-off's timer on the flow's extraction): TC1, LVT trees
+  below the taps and one SLVT HB4 per credit register, -47.4 ps setup at ``dec_credit[3]``; TC2 with the
+  delay-cell mix, +4.3 / +7.8 ps (setup SS / hold FF) on DR2's views; TC3 on DC4's views +8.9 / +7.3 ps,
+  with ``u_merge2.fill_q[8]`` at -0.01 ps; TC4 with the closing stage, +26.5 ps there; TC5 with a buffer at
+  each of the top's chain ends, DEF ``6dd8a10b``.
+- FT3, FT4 (``make flat-timing clock-skew FLAT_REVISION=d0`` on DC4 with TC4 and TC5, the flow's
+  extraction): setup +3.24 ps at SS in ``func``; hold +4.02 ps at FF in ``func``; in ``shift`` at FF -2.57 ps
+  at two of the top's scan outputs in FT3 and +4.02 ps in FT4; port registers within 14.3 ps of the mean
+  of 421.6 ps at SS and 15.5 ps of 253.5 ps at FF.
+- LM1 (``make layout-metrics-d0`` on DC4 and TC5): SLVT 19.90% of the partition's cells and 9.48% of the
+  top's, hold buffers 1.44% and 5.32% of cell area, partition utilization 62.14% at the floorplan, channels
+  10.80 um.
+- SD3 (``signoff run signoff/str_carrier_d0.toml -j 7 --record`` on DC4): SIGNOFF PASS, 28 checks passed;
+  setup +7.79 ps at SS, hold +5.08 ps at FF, IR 0.307% VDD and 0.326% VSS, 86.1 mW, port registers within
+  8.0 ps of their mean of 217.7 ps at SS; 1,467 s and 24.9 GB.
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
