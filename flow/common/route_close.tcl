@@ -256,4 +256,9 @@ puts $out [format "%-28s %d" "thresholds swapped" $swapped]
 puts $out [format "%-28s %d" "cells resized in place" [llength $resized]]
 puts $out [format "%-28s %d" "nets routed again" [dict size $nets]]
 puts $out [format "%-28s %.2f" "fast threshold share (%)" [expr {100.0 * $fast / $cells}]]
+puts $out ""
+foreach name [lsort [dict keys $before]] {
+    set now [[[$block findInst $name] getMaster] getName]
+    if {$now ne [dict get $before $name]} { puts $out "$name [dict get $before $name] $now" }
+}
 close $out
