@@ -117,3 +117,20 @@ str_top_c0,setup_slack_ns,0.017193
 str_top_c0,synth_cells,4935
 str_top_c0,timed_endpoints,10543
 str_top_c0,wire_length_um,194848
+str_top_d0,bench_carrier_msym,1290.2
+str_top_d0,bench_link_msym,5162.2
+str_top_d0,bench_window_end_ns,21870.8
+str_top_d0,bench_window_start_ns,11214.8
+str_top_d0,cell_area_um2,1620.64
+str_top_d0,core_area_um2,128677
+str_top_d0,die_area_um2,131755
+str_top_d0,excepted_endpoints,882
+str_top_d0,exceptions,16
+str_top_d0,hold_slack_ns,0.002573
+str_top_d0,max_delays_ns,10.666
+str_top_d0,period_ns,0.666
+str_top_d0,power_mw,452.809
+str_top_d0,setup_slack_ns,0.008448
+str_top_d0,synth_cells,4973
+str_top_d0,timed_endpoints,10543
+str_top_d0,wire_length_um,195014
