@@ -153,11 +153,11 @@ floorplan-check: $(addsuffix -check,$(LEVELS))
 
 early: $(addsuffix -early,$(LEVELS))
 
-picture: $(addsuffix -picture,$(LEVELS))
+picture: $(addsuffix -picture,$(LEVELS) $(addsuffix _d0,$(LEVELS)))
 
 # The committed pictures are the flow's pictures, reduced for the documents.
 doc-pictures: picture
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(addsuffix _d0,$(LEVELS)); do \
 	  convert $(BUILD)/$$level/$$level.png -resize 600x -colors 64 doc/pictures/$$level.png || exit 1; \
 	done
 
@@ -165,6 +165,9 @@ doc-pictures: picture
 doc-drop-maps:
 	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_carrier/ir/VDD.voltage.csv 0.7 0.5 1.0 doc/pictures/str_carrier_drop.png
 	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_top/ir/VDD.voltage.csv 0.7 2.5 2.0 doc/pictures/str_top_drop.png
+	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_carrier_d0/ir/VDD.voltage.csv 0.7 0.4 1.0 \
+	  doc/pictures/str_carrier_d0_drop.png
+	$(PYTHON) tests/ir/drop_map.py $(BUILD)/signoff/str_top_d0/ir/VDD.voltage.csv 0.7 2.6 2.0 doc/pictures/str_top_d0_drop.png
 
 # Every revision, each partition ahead of its top, one level at a time: a partition's run holds up to 31 GB
 # of resident memory at 7 jobs (runs/resources.rst), so two side by side leave too little of a 48 GB machine.
