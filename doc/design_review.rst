@@ -236,8 +236,9 @@ alone, gave six more findings, listed as D6 to D11 with the project's response.
        and no change inside the block removes it.
      - Each side keeps its base share of the cycle, 433 ps on the link (65%) and 267 ps from the
        channelizer (40%). The integration notes state this as the grade's assumption.
-     - top sign-off and flat timing of D0 at the link and credit ports (ST1, ST2, FT1, FT2); open, the
-       credit inputs read -6.0 ps in ST2
+     - top sign-off and flat timing of D0 at the link and credit ports (ST1, ST2, FT1, FT2); the credit
+       inputs read -6.0 ps in ST2 and +8.45 ps of setup with +8.79 ps of hold in ST3 (the D0 closure
+       record, Top setup at the credit inputs)
    * - D2
      - A clock entry through the east strip repeats a rejected tree.
      - high
@@ -273,9 +274,9 @@ alone, gave six more findings, listed as D6 to D11 with the project's response.
      - A0's top read 2.24% of its 2.5% share (S9). The clock ratio alone takes it to about 2.39%, which
        leaves under 5% of the share for D0's extra buffering and upsizing.
      - The 3% is split as 0.4% in the partition (A0 read 0.27%, S7) and 2.6% at the top.
-     - sign-off IR drop at both levels and the IR sum. The partition read 0.339% (SD2). The top's 1.50%
-       (ST2) leaves out the partitions' own current until a partition run passes, and scaled from A0 it is
-       about 2.4%. Open until then.
+     - sign-off IR drop at both levels and the IR sum. The partition read 0.339% (SD2) and 0.307% (SD3).
+       With the passing partition run the top takes the partitions' own current and reads 2.344% of its
+       2.6% (ST3), so the two sum to 2.65% of 3% on VDD.
    * - D6
      - The port budgets are scaled with the clock instead of held at 461 and 284 ps.
      - high
@@ -318,8 +319,10 @@ alone, gave six more findings, listed as D6 to D11 with the project's response.
      - The project's SRAM risk figures, which scale the macro timing to SS (1.45) and FF (0.75) as the
        kit's cells spread, are run on D0 as on A0 to C0. On D0's second pass (SR5) the closest setup is
        +26.7 ps on a path out of a partition SRAM, against +100.2 ps in A0 to C0, and the closest hold
-       +25.0 ps, so the margin that the review asks for is not there yet. Open for closure.
-     - ``make sram-risk FLAT_FROM=signoff FLAT_REVISION=d0`` (SR5)
+       +25.0 ps. On the closed layouts (SR6) the read path reads +35.36 ps scaled and about +111.7 ps with
+       sign-off's derate, so the 80 ps is met. The scaled figure stays a listed risk, and its layout part
+       (32 ps, window registers placed away from the odd SRAM's pins) is in the D0 closure record.
+     - ``make sram-risk FLAT_FROM=signoff FLAT_REVISION=d0`` (SR5, SR6)
    * - D10
      - The IR split gives the spare margin to the partition, which needs it least.
      - low
@@ -337,6 +340,92 @@ alone, gave six more findings, listed as D6 to D11 with the project's response.
      - No retiming in D0 touches a synchronizer or the reset tree, since D0's RTL is C0's. The locked
        bench's reset tests run on D0's RTL.
      - the locked bench's reset tests on D0's RTL (DB1)
+   * - D12
+     - The closing stage measures the room for a wider cell with the cell as the last candidate left it.
+     - high
+     - In ``flow/common/route_close.tcl`` each candidate is swapped in and only its place is restored, so
+       the next wider candidate's room is read from a wider outline and a neighbour inside it is missed.
+     - Confirmed. Such a resize can overlap a neighbour, and the stage's placement check then stops the
+       run, so no overlap can pass. Restoring the cell before each room check changes DC4's one resize
+       (DEF ``6990a6e5`` against ``4dfceebb`` in a clean clone). DC4 was checked legal by that check and by
+       SD3's LVS and DRC, so the fix waits for D0's next rebuild and its sign-off. Open.
+     - the stage's placement check; SD3's LVS and DRC
+   * - D13
+     - A drive change of the same width kept its wires.
+     - medium
+     - The stage counted any change of equal width as a threshold swap and gave its nets no new wires,
+       while BUFx4f and BUFx5 are equally wide with other pin shapes.
+     - Only a threshold twin (the same name but for its threshold) keeps its wires now (c836f62). DC4 had
+       no such change, and its DEF is unchanged.
+     - DC4 rebuilt byte for byte with the fix; the stage's final extraction fails on an open net
+   * - D14
+     - The closure changed the clock plan and the flop rule without saying so in the plan.
+     - medium
+     - The top's trees are LVT now, the 35 ps offset rests on A0's gap of 35 ps where D0's is 24 ps, the
+       taps are balanced at SS only, and 24 partition flops are SLVT.
+     - The plan's D0 clock section says all four (3a243d3). The offset is kept on the measured routed
+       result (top registers within 2.8 ps of the mean of both levels in FD2, port registers within 14.3 ps
+       in FT4). Balancing at SS only leaves the top's chain-end registers early at FF, which their output
+       buffers take.
+     - FD2, FT4, FD3
+   * - D15
+     - The closure record claimed more than its runs showed.
+     - medium
+     - It said that it ended with both sign-offs while only SD3 was in it, the TC1 row and table disagreed
+       on the HB4 cells, the cell counts of DC1 differed between record, configuration and commit, and the
+       SRAM margin was timed on DR2.
+     - The record now keeps the scratch timings apart from the named runs, gives the stage's counts as
+       its report does, the SLVT flops (24 of 9,504), and the SRAM figures of the closed layouts (SR6).
+     - ``runs/closure_d0.rst``
+   * - D16
+     - SLVT flops bypass the LVT flop rule, and hold is checked only as one worst figure.
+     - medium
+     - Partition hold fell from +7.1 ps (SD2) to +5.08 ps (SD3), under the 6 ps that the flow keeps for
+       flat timing.
+     - The exception is in the plan and limited to the stage. Its floor is the worst hold over both
+       corners after every change. The changed cells are listed in the stage's report. Flat timing on
+       sign-off's extraction is the check across the levels.
+     - SD3 hold +5.08 ps; FD3 at FF in ``func`` and ``shift``
+   * - D17
+     - The credit inputs' delay mix aims at the flow's 3 ps hold target, with no allowance for sign-off's
+       reading.
+     - medium
+     - The flow and sign-off have read hold at these pins up to 10 ps apart, and about 16 of the 21 ps
+       window is used.
+     - ST3's layout and extraction read +8.45 ps of setup and +8.79 ps of hold there with sign-off's
+       timer, and flat timing on sign-off's extraction is checked in FD3.
+     - ST3, FD3
+   * - D18
+     - The D0 integration notes were out of date.
+     - medium
+     - They called D0 unsigned, quoted the first pass's clock figures and estimated the 461 ps case from
+       A0.
+     - The notes now give the sign-off state, the port groups' slacks at 433 and 267 ps and at 461 and
+       284 ps, the window at the credit inputs, the mean arrivals of the closed layouts, the rate registers
+       at 3.003 GS/s and that ``ID`` doesn't tell the grade.
+     - the integration notes, Revision D0
+   * - D19
+     - The buffers at the top's chain ends have no check of their own.
+     - low
+     - The ``func`` constraints make ``scan_out`` hold a false path, so only flat timing in ``shift`` sees
+       what they fix.
+     - Flat timing in ``shift`` at FF is that check, on the flow's extraction (FT4) and on sign-off's (FD3),
+       and CI runs the hand-off view check.
+     - FT4, FD3
+   * - D20
+     - The stage's candidates are narrower than they could be, and it checks no transition after a change.
+     - low
+     - An RVT cell can go only to SLVT, never to LVT, and only register endpoints are taken.
+     - Sign-off's electrical check passed on both levels (SD3, ST3). RVT to LVT would spend less SLVT
+       share, and is left for a later revision, since the share is 19.90% of 25%.
+     - SD3, ST3 electrical
+   * - D21
+     - The repair margin after the tree is explained by a 15 ps aim that repair didn't reach.
+     - low
+     - Repair after the tree reached +4.0 ps. The gain comes from repairing every endpoint under 15 ps.
+     - The record says so. The step registers' 11 ps of skew against the tap registers is left in place,
+       since moving them a buffer earlier (DC2, DC3) broke the tree's timing.
+     - the D0 closure record, Partition setup
 
 Also checked and found sound in the first D0 review: the throughput goals at 666 ps (A0's 1,211.9 and
 4,849.1 Msym/s scale to 1,290.1 and 5,162 against 1,277 and 5,110), every value and mode in both D0 limit

@@ -591,29 +591,43 @@ Revision D0, the 1.5 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 D0 is C0's function closed at 666 ps (1.5015 GHz) as a new layout of both levels, ``str_carrier_d0`` and
-``str_top_d0``. It is not part of release 1.1 and has not been signed off. Seen from the ports only the
-clock differs. Pins, names, widths, protocols, resets, test modes and the register map are C0's, and the
-budgets and throughput of the grade are specified in the interface document (Revision D0, the 1.5 GHz
-grade). The outline comes from D0's own synthesis, with the pin groups on A0's edges and in A0's order, and
-is given in the plan (RTL freeze of D0).
+``str_top_d0``. Both levels are signed off (SD3 and ST3 in the D0 closure record), and D0 is not yet part
+of a release. Seen from the ports only the clock differs. Pins, names, widths, protocols, resets, test
+modes and the register map are C0's, and so are the ``ID`` register's contents, so software can't tell the
+grade from the block and must know it. The rate registers are written for the grade's clock: ``M_NOM`` and
+``R`` take the 3.003 GS/s sample rate of 666 ps. The budgets and throughput of the grade are specified in
+the interface document (Revision D0, the 1.5 GHz grade). The outline comes from D0's own synthesis, with the
+pin groups on A0's edges and in A0's order, and is given in the plan (RTL freeze of D0).
 
 The grade assumes that the channelizer and the decoder cluster close at the same 666 ps clock as the block,
 and that the chip's budget keeps each side's share of the cycle as in the base. The chip then takes 267 ps
 from the channelizer (40%, as 284 of 709 ps) and 433 ps on the decoder link each way (65%, as 461 of
-709 ps), counted from the block's mean register arrival as before.
+709 ps), counted from the block's mean register arrival as before, with the port drivers and loads of the
+base (a BUFx2 driving each input, 5 fF on each output).
 
-The base's absolute budgets can't be held at 666 ps. With 461 ps outside, the link's share after setup
-uncertainty would be 666 - 461 - 21 = 184 ps, against 227 ps at 709 ps. The credit inputs of A0's routed top
-read +27.4 ps of setup in the top's own timing at 709 ps, as the B0 ECO found them (E3, in the Revision B0
-closure record, section Top), so they would miss by about 16 ps. No change inside the block pays for that,
-because the loss is the 5% derate on the clock path that the link registers don't share with the mean
-arrival.
+============================================  ==============  ==============  =====================
+port group, on ST3's layout and extraction    setup at SS     hold at FF      setup at SS if held
+                                                                              to 461 / 284 ps
+============================================  ==============  ==============  =====================
+``dec_credit`` inputs (433 ps)                +8.45 ps        +8.79 ps        -19.55 ps
+``dec_*`` outputs (433 ps)                    +81.77 ps       +38.02 ps       +53.77 ps
+``chn_*`` inputs (267 ps)                     +50.10 ps       +23.02 ps       +33.10 ps
+============================================  ==============  ==============  =====================
+
+The base's absolute budgets therefore can't be held at 666 ps on the credit inputs alone. Their window
+between setup at SS and hold at FF is about 21 ps wide, because timing takes no pessimism removal between
+the reference register's clock path and the capturing register's, so the 5% derate falls on the whole of
+both (about 430 ps at SS). D0 places that window with the delay cells after each credit register's input
+(the D0 closure record, Top setup at the credit inputs), and no change inside the block widens it.
 
 The chip clocks the registers at the far end of each port at the block's mean register arrival, as for
-A0. D0's insertion delay from ``clk`` and its port-register skew are given in the D0 first-pass record
-(section Clock trees). The constraints are ``constraints/str_*_d0.sdc``, the sign-off configurations
-``signoff/str_carrier_d0.toml`` and ``signoff/str_top_d0.toml``, and the layouts ``flow/str_carrier_d0``
-and ``flow/str_top_d0``.
+A0. In D0 that mean is 421.6 ps at SS and 253.5 ps at FF from the top's ``clk`` pin, over the registers of
+both levels, and every port register lies within 14.3 ps of it at SS and 15.5 ps at FF (FT4, window 33.3
+ps). The partition's own registers have a mean of 217.7 ps from its clock pin at SS (SD3). The constraints
+are ``constraints/str_*_d0.sdc``, the sign-off configurations ``signoff/str_carrier_d0.toml`` and
+``signoff/str_top_d0.toml``, and the layouts ``flow/str_carrier_d0`` and ``flow/str_top_d0``. ``make
+handoff-d0`` writes D0's views (next section), and ``runs/handoff_manifest_d0.sha256`` holds their
+checksums.
 
 Hand-off views
 --------------

@@ -418,11 +418,25 @@ Closure of A0 (``closure_a0.rst``):
   setup +7.79 ps at SS, hold +5.08 ps at FF, IR 0.307% VDD and 0.326% VSS, 86.1 mW, port registers within
   8.0 ps of their mean of 217.7 ps at SS; 1,467 s and 24.9 GB.
 
+- ST3 (``signoff run signoff/str_top_d0.toml -j 6 --record`` on TC5 with DC4's views, after SD3): SIGNOFF
+  PASS, 29 checks passed; setup +8.45 ps at ``dec_credit[3]``, the partition view's minimum period +7.50 ps,
+  hold +2.57 ps at FF, IR 2.344% VDD and 1.636% VSS with the partitions' own current, 452.8 mW; 2,101 s and
+  18.0 GB. A first start stopped in LVS on a top GDS written without the shared-cell redraw, and was
+  restarted after it.
+- FD3 (SD3 and ST3, ``make flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=d0``): setup
+  +7.49 ps at SS, hold +2.54 ps at FF in ``func`` and in ``shift``, boundary paths at least +56.16 ps of setup
+  and +22.87 ps of hold, port registers within 20.5 ps of the mean of 419.8 ps; IR sum 2.651% VDD and
+  1.962% VSS.
+- SR6 (``make sram-risk FLAT_FROM=signoff FLAT_REVISION=d0`` on SD3 and ST3): no negative slack; closest
+  setup +35.36 ps from the elastic buffer's odd SRAM to ``u_elastic.window[2][7]``, closest hold +27.05 ps
+  into the partition SRAMs.
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
 ``closure_b0.rst`` (the B0 ECO to sign-off), ``closure_c0.rst`` (the C0 functional ECO to sign-off),
 ``first_pass_d0.rst`` (revision D0 at 666 ps from its first synthesis to its RTL freeze),
+``closure_d0.rst`` (D0's closure to sign-off at both levels),
 ``sram_risk.rst`` (macro paths with the macros' timing
 scaled to SS and FF), ``resources.rst`` (time and memory of the sign-off runs).
 

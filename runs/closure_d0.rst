@@ -5,7 +5,7 @@ Revision D0 is C0's function at 666 ps, with its RTL frozen at the first full pa
 (``first_pass_d0.rst``). That pass signed off neither level: the partition missed setup by 4.15 ps at 16
 endpoints (SD2), the top by 6.0 ps at ``dec_credit[3]`` (ST2), and flat timing missed hold at the top's
 output ports at FF by up to 5.22 ps (FD2). This record takes each class to its cause and fix, trial by
-trial, and ends with the sign-off of both levels. The RTL, the budgets, the uncertainty, the derates and
+trial, and ends with the sign-off of both levels and flat timing on sign-off's extraction. The RTL, the budgets, the uncertainty, the derates and
 both outlines are unchanged. Every trial ran in the development build with the partition at 8 threads and
 the top at 6, except DC5, which ran in a scratch clone at 6 threads.
 
@@ -34,7 +34,7 @@ run    change                                                      after tree   
 DR2    first pass (LVT tree)                                       +1.8 ps        -9.9 ps         -4.15 ps (SD2)
 DC1    repair after the tree aims 15 ps high; recovery at global   +4.0 ps        -3.9 ps         -0.46 ps,
        route then floors at -6.4 ps, not -14.5 ps; threshold                                      3 endpoints
-       twins on the routed layout (16 cells)
+       twins of logic cells on the routed layout (16 cells)
 DC2    DC1, with the step registers one clock buffer earlier and   -42.2 ps       stopped         not run
        the read window in a region (section SRAM read margin)
 DC3    DC1, with the step registers one clock buffer earlier       -40.1 ps       stopped         not run
@@ -50,13 +50,25 @@ The closing stage (``flow/common/route_close.tcl``, after detailed routing) work
 its own extraction. Each endpoint under 3 ps gets the cells of its worst path, slowest stage first,
 changed to the SLVT twin or to a stronger cell of the same function where its row segment has room, so
 that no other cell moves. The path's launch and capture flops may take their SLVT twin too, which repair
-never does. A change stays only if the worst slack does not fall and hold at FF keeps its 6 ps floor. In
-DC4 it made 24 threshold swaps and one resize, took the flow's worst slack from -4.4 to +3.3 ps and
-routed three nets again. Sign-off's extraction then read +7.49 ps (scratch timing of DC4 with sign-off's
-SPEF), where the same timing had read -0.46 ps on DC1.
+never does. A change stays only if the worst slack does not fall and the worst hold over both corners
+stays at or above the lower of its routed value and the 6 ps margin. Repair after the tree reached +4.0 ps,
+not the 15 ps it aimed at, and the gain of DC1 comes from repairing every endpoint under 15 ps rather than
+only those under 3 ps. In DC4 the stage swapped 24 flops to their SLVT twins and resized one cell, took
+the flow's worst slack from -4.4 to +3.3 ps and routed three nets again, with hold at +5.8 ps. Timing of
+DC1 and DC4 with sign-off's extraction, in scratch sessions of the router's timer whose scripts are not
+kept, read -0.46 and +7.49 ps, and SD3 then read +7.79 ps. On DC1's routed layout, swapping the
+launch and capture flops of the endpoints under 3 ps alone took sign-off's extraction from -0.46 to +3.2 ps,
+which is how the flop twins came in.
 
 DC4's DEF (``4dfceebb``) rebuilt byte for byte in a clean clone with the committed stage, after its row
-check was bounded by the row segment (next section). The partition holds 137,721 cells (ceiling 150,000).
+check was bounded by the row segment (next section) and after a drive change of the same width was given
+new wires. The partition holds 137,721 cells (ceiling 150,000), 24 of its 9,504 flops SLVT.
+
+The stage has one known fault, found in review (D12 in the design review). While it tries the candidates
+for a cell, it measures the room for each wider one with the cell as the previous candidate left it, so a
+resize can be judged to fit where it doesn't. The stage's placement check then stops the run, so an
+overlap can't pass. Mending it changes DC4's one resize, whose layout was checked legal by that check and
+by SD3's LVS and DRC, so the fix waits for D0's next rebuild and its sign-off.
 
 The read window (DC2, DC5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -94,7 +106,8 @@ is an input buffer and one AND gate, so placement was not the cause.
 run    change                                                     credit inputs, setup SS     credit inputs, hold FF
 =====  =========================================================  ==========================  ==========================
 TR3    first pass                                                 -6.0 ps (ST2)               +3.3 ps (ST2)
-TC1    LVT trees below the taps, one SLVT HB4 per register        -47.4 ps                    +34.5 ps
+TC1    LVT trees below the taps, SLVT HB4 cells stacked until     -47.4 ps                    +34.5 ps
+       hold met (two on ``dec_credit[3]``)
 TC2    the cell mix                                               +4.3 ps                     +7.8 ps
 TC3    TC2 on DC4's views                                         +8.9 ps                     +7.3 ps
 TC5    TC3, the closing stage, delay at the chain ends            +8.9 ps                     +7.3 ps
@@ -139,7 +152,11 @@ FT4     DC4, TC5                             +3.24 ps              +4.02 ps     
 IR drop
 -------
 
-SD3 read 0.307% on VDD and 0.326% on VSS in the partition (limit 0.4%).
+SD3 read 0.307% on VDD and 0.326% on VSS in the partition (limit 0.4%). With that passing run, the top's
+sign-off takes each partition's own current (86.07 mW each) and read 2.344% on VDD and 1.636% on VSS of
+its 2.6% (ST3), against the first pass's 1.504% without it and the estimate of 2.43%. The IR sum of both
+levels on sign-off's extraction is 2.651% on VDD and 1.962% on VSS of 3% (FD3). The top's worst drop lies
+in the channels between the partitions, above their clock pins (``doc/pictures/str_top_d0_drop.png``).
 
 SRAM read margin
 ----------------
@@ -164,8 +181,14 @@ slack with sign-off's own 1.10 derate                +176.45 ps      +103.04 ps
 The period takes 43.0 ps of the 73.4 ps. The clock gives 1.9 ps back. The other 32.2 ps are layout: the
 critical window registers landed north of the even SRAM's pins, 37 um further from the odd SRAM's, and
 repair put a buffer stage on the read mux's output. The region that would hold them between the pins
-(DC2, DC5) is not taken, as said above. The review's 80 ps of unscaled margin is met (+103.0 ps with
-sign-off's derate), so the scaled figure stays a listed risk and not a miss.
+(DC2, DC5) is not taken, as said above.
+
+On the closed layouts (SR6, ``make sram-risk FLAT_FROM=signoff FLAT_REVISION=d0`` on SD3 and ST3) the
+read path reads +35.36 ps scaled, from the odd SRAM to ``u_elastic.window[2][7]``, and about +111.7 ps with
+sign-off's own derate (the two differ by the SRAM arc alone, 76.3 ps). Into the partition SRAMs setup is
++154.75 ps and hold +27.05 ps at FF; at the top the merge SRAMs read +155.47 and +248.31 ps of setup and
++31.11 and +94.77 ps of hold. The review's 80 ps of unscaled margin is met, so the scaled figure stays a
+listed risk and not a miss.
 
 The mission's figures
 ---------------------
@@ -201,6 +224,30 @@ power at TT            86.1 mW
 cells                  137,721 (95,735 synthesized)
 =====================  ===============================
 
+ST3 is ``signoff run signoff/str_top_d0.toml -j 6 --record`` on TC5 with DC4's views and SD3's passing
+run: SIGNOFF PASS, 29 checks passed, in 2,101 s with a peak of 18.0 GB. Its first start stopped in LVS
+because the top's GDS had been written again without the shared cells redrawn as in the partition (a
+layout run changed under a configuration edit); the redraw step was run again and ST3 restarted.
+
+=====================  ===============================  ===============================
+item                   SD3, ``str_carrier_d0``          ST3, ``str_top_d0``
+=====================  ===============================  ===============================
+setup, func SS         +7.79 ps (LMS step to tap)       +8.45 ps (``dec_credit[3]``)
+partition view's       not applicable                   +7.50 ps (``u_carrier0/clk``)
+minimum period
+hold, func FF          +5.08 ps                         +2.57 ps (``reg_wdata[10]``)
+port register skew     8.0 ps of 33.3 (mean 217.7 ps)   14.6 ps of 33.3 (mean 423.9 ps)
+IR drop                0.307% VDD, 0.326% VSS of 0.4%   2.344% VDD, 1.636% VSS of 2.6%
+power at TT            86.1 mW (0.60 mW leakage)        452.8 mW (1.06 mW leakage)
+cells                  137,721 (95,735 synthesized)     12,064 (4,973 synthesized)
+=====================  ===============================  ===============================
+
+Flat timing of both levels on sign-off's extraction (FD3, ``make flat-timing clock-skew ir-sum
+FLAT_FROM=signoff FLAT_REVISION=d0``) passed in both modes: setup +7.49 ps at SS and hold +2.54 ps at FF
+in ``func``, hold +2.54 ps at FF in ``shift``, every path across a partition boundary with at least +56.16
+ps of setup and +22.87 ps of hold, and the port registers within 20.5 ps of the mean of 419.8 ps at SS and
+20.2 ps of 253.1 ps at FF.
+
 Excerpt of SD3::
 
     PASS  slack        36 of 36 items passed, 331 s
@@ -208,3 +255,23 @@ Excerpt of SD3::
     PASS  goals        5 of 5 items passed, 0 s
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS str_carrier_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Excerpt of ST3::
+
+    PASS  slack        45 of 45 items passed, 52 s
+    PASS  ir           2 of 2 items passed, 578 s
+    PASS  drc          3 of 3 items passed, 2094 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS str_top_d0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Open
+----
+
+- The closing stage's room check (D12 in the design review), whose fix changes one cell of DC4 and waits
+  for D0's next rebuild and sign-off.
+- The SRAM read path's scaled margin of +35.36 ps (SR6), a listed risk.
+- Hold at the top is +2.57 ps at FF at a register-port input and +2.54 ps across the levels, the smallest
+  margins of the grade.
+- Release 1.2, with its release run of all eight levels from a clean clone.

@@ -43,10 +43,14 @@ level                run    elapsed      peak, tree  largest single  verdict
 ``str_top_d0``       ST1    2,557 s      18.1 GB     9.9 GB          SIGNOFF FAIL
 ``str_carrier_d0``   SD2    1,752 s      24.5 GB     10.7 GB         SIGNOFF FAIL
 ``str_top_d0``       ST2    2,557 s      15.2 GB     9.6 GB          SIGNOFF FAIL
+``str_carrier_d0``   SD3    1,467 s      24.9 GB     9.0 GB          SIGNOFF PASS
+``str_top_d0``       ST3    2,101 s      18.0 GB     9.9 GB          SIGNOFF PASS
 ===================  =====  ===========  ==========  ==============  ===============
 
 SD1, ST1, SD2 and ST2 are D0's first full sign-offs, which fail on setup slack (``first_pass_d0.rst``); each
-ran beside a CI run or a layout run, and ST1 and ST2 beside the tail of SD1 and SD2. S14 to S16 ran on the
+ran beside a CI run or a layout run, and ST1 and ST2 beside the tail of SD1 and SD2. SD3 and ST3 sign off
+D0's closed layouts (``closure_d0.rst``), each beside layout trials. With D0, ``make signoff`` runs eight
+levels, about 3.7 hours of sign-off in turn from these figures (REL5, SD3 and ST3), and the checks after them. S14 to S16 ran on the
 layouts of REL3 while other work shared the machine, S17 and S18 on the C0 layouts of the development build,
 REL4 and REL5 in clean clones with nothing beside ``make signoff``. The same level's peak differs by up to 7.5
 GB between runs (S16 and REL4), because the bench's gate-level simulations do not always overlap in the same
