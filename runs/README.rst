@@ -431,6 +431,12 @@ Closure of A0 (``closure_a0.rst``):
   setup +35.36 ps from the elastic buffer's odd SRAM to ``u_elastic.window[2][7]``, closest hold +27.05 ps
   into the partition SRAMs.
 
+- HD1 (``make handoff-d0`` on DC4 and TC5 after SD3 and ST3): both D0 levels' hand-off views on sign-off's
+  extraction, equal to the sign-off runs' at SS, TT and FF; the standalone constraints read back with no
+  miss (400 and 980 to 1,129 port path endpoints a file); the top's views against flat timing within 0.57
+  ps; 32 files in ``runs/handoff_manifest_d0.sha256`` (``make handoff-manifest-d0`` seen failing on a
+  changed checksum).
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
@@ -445,5 +451,7 @@ Generated files: ``release_1.0.txt``, ``release_1.0.1.txt`` and ``release_1.1.tx
 that of 1.0.1, before the C0 levels and the ECO report were added), and
 ``handoff_manifest.sha256`` holds the checksums that the Makefile's ``handoff`` target wrote in run H2 for
 A0 and B0 and in run H3 for C0, in the order of its ``MANIFEST.sha256`` (``make handoff-manifest`` checks a
-rebuild against it). ``signoff.csv`` is written by ``signoff run
---record``.
+rebuild against it). ``handoff_manifest_d0.sha256`` is the ``MANIFEST_d0.sha256`` that ``make handoff-d0``
+wrote in run HD1 (``make handoff-manifest-d0`` checks a rebuild against it), ``layout_checksums.sha256`` and
+``layout_checksums_d0.sha256`` are ``sha256sum`` of the released DEFs and of D0's signed-off DEFs, and
+``signoff.csv`` is written by ``signoff run --record``.
