@@ -35,20 +35,22 @@ release 1.0.1 (`10065b0`) has them, byte for byte, and adds C0.
   partition's final netlist is proved equal to the corrected RTL, the top's to the top's RTL (Q1). None of
   B0's instances moved; the ECO removed 469 cells and added 722 (`runs/closure_c0.rst`).
 
-**D0**, the 1.5 GHz grade (666 ps), is on main and **not signed off**. It is C0's function as a layout of
-its own at both levels (`str_carrier_d0`, `str_top_d0`), built from C0's patched copy of the sources
-(`eco/d0.mk`) with D0's constraints and limits (`doc/plan.rst`, Revision D0). Its RTL is frozen at C0's,
-with the outlines held as goals: partition 238.788 x 97.200 um, top 301.968 x 436.320 um. Both levels placed
-within 5% of the period (-1.3 ps and +38.7 ps, DP1 and TP2) and are routed to GDS with no router violation.
-The sign-off of both levels (SD2, ST2) fails only on setup at SS, the partition by 4.15 ps at 16 endpoints
-and the top by 6.0 ps at one decoder credit input, and on the record and level checks that follow from it.
-Flat timing across the levels reads -4.24 ps of setup at SS and, at FF, -0.11 ps of hold at one output port
-in `func` and -5.22 ps at three in `shift` (FD2). The SRAM risk figure of the elastic buffer's read path
-fell to +26.7 ps (SR5). `doc/pictures/str_top_d0.png` and `str_carrier_d0.png` show the routed D0 levels.
-The released testbench passes on D0's RTL at 666 ps (1,290.2 Msym/s on the slowest carrier, 5,162.2 on the
-link, DB1), and the latency test reads 15 and 9 cycles (DL1). The record is `runs/first_pass_d0.rst`. CI
-runs D0's chain beside the released revisions, and passed all 57 checks in 88 minutes on a clean clone
-(CI7).
+**D0**, the 1.5 GHz grade (666 ps), is on main and **signed off**, and not yet released. It is C0's
+function as a layout of its own at both levels (`str_carrier_d0`, `str_top_d0`), built from C0's patched
+copy of the sources (`eco/d0.mk`) with D0's constraints and limits (`doc/plan.rst`, Revision D0). Its RTL is
+C0's, frozen, with the outlines held as goals: partition 238.788 x 97.200 um, top 301.968 x 436.320 um.
+`signoff run` gives SIGNOFF PASS at both levels in `func` and `shift` at SS, TT and FF, `str_carrier_d0` in
+run SD3 and `str_top_d0` in ST3, both recorded in `runs/signoff.csv`, and flat timing across the levels and
+the IR sum pass on sign-off's extraction (FD3). Closure kept the RTL, the budgets and both outlines. It
+repaired after the clock tree with more setup in hand, took the partition's last setup paths on the routed
+layout with threshold twins (24 flops SLVT), built the top's trees of LVT buffers like the partition's,
+chose the delay cells at the decoder credit inputs for the most setup at their hold target, and put a
+buffer at each of the top's scan chain ends (`runs/closure_d0.rst`). `doc/pictures/str_top_d0.png` and
+`str_carrier_d0.png` show the closed D0 levels, and `str_top_d0_drop.png` the top's VDD drop in ST3. CI
+rebuilds both D0 layouts byte for byte against `runs/layout_checksums_d0.sha256` and checks D0's hand-off
+against `runs/handoff_manifest_d0.sha256`. Open for D0: the closing stage's room check (design review
+D12), the SRAM read path's scaled margin of +35.36 ps (SR6, a risk figure), and release 1.2 with its release
+run of all eight levels. The D0 figures below come from the runs named, on the layouts that commit `cdef9bf` rebuilds byte for byte.
 
 The release run REL5 cloned the release commit afresh and ran the CI check, `make signoff`, `make handoff`
 and `make handoff-manifest` in it. The CI check passed all 44 checks in 85 minutes, the proof of the final
@@ -62,31 +64,31 @@ miss, the top's Liberty views agreed with flat timing within 0.54 ps, and all 11
 committed manifest `runs/handoff_manifest.sha256` (`runs/release_1.1.txt`). `make handoff` builds the
 views for chip integration (`doc/integration.rst`). `signoff/pending` and `tests/pending` are empty.
 
-| target | specification | A0 | B0 | C0 | runs |
-|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, routed (SRAM paths estimated\*) | 709 ps | setup +14.7 ps partition, +19.1 ps top | +12.9 ps partition, +17.2 ps top | +9.6 ps partition, +17.2 ps top | S7, S9; S11, S13; S17, S18 |
-| Hold, FF and SS, routed (SRAM paths estimated\*) | at least 0 (5 ps uncertainty, 10 ps in B0 and C0) | +5.3 ps partition, +2.3 ps top | +4.2 ps partition, +2.1 ps top | +4.2 ps partition, +2.1 ps top | S7, S9; S11, S13; S17, S18 |
-| Max transition | 150 ps, 100 ps in B0 and C0 | met | met | met | S7, S9; S11, S13; S17, S18 |
-| Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | setup +7.9 ps, hold +2.2 ps on sign-off's extraction | REL3 to REL5; F7, REL3 to REL5; F8, REL5 |
-| Static IR drop, both levels (SRAM current estimated\*) | at most 3% per rail | 0.27% + 2.24% = 2.51% VDD, 0.31% + 1.34% = 1.65% VSS | 0.27% + 2.25% = 2.52% VDD, 0.31% + 1.35% = 1.65% VSS | 0.27% + 2.25% = 2.51% VDD, 0.31% + 1.35% = 1.65% VSS | S7, S9, F6; S11, S13, F7; S17, S18, F8 |
-| Link throughput (sustained workload) | at least 4,800 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | S7; S11; S17 |
-| Slowest carrier | at least 1,200 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | S7; S11; S17 |
-| Timing loop, NCO to NCO | at most 20 cycles | 15 | 15 (same RTL) | 15 | LT1; OC1 |
-| LMS loop, tap write to tap write | at most 10 cycles | 9 | 9 (same RTL) | 9 | LT1; OC1 |
-| Partition cells, synthesized (`EQ_TAPS` 8) | about 75,000, at most 150,000 | 92,168 synthesized, 117,541 placed | 118,900 placed | 93,977 synthesized, 119,153 placed | S7; S11; S17 |
-| Top's own cells, synthesized | about 20,000, at most 40,000 | 4,935 | 4,935 | 4,935 (same RTL) | S9; S13; S18 |
-| Instances moved by the ECO, over the start's instances (fill, decap, tap cells and macros aside) | at most 2% | (base) | 17 of 117,541 (0.014%) partition, 0 of 11,553 (0%) top | none of B0's 118,900 partition instances; the top takes no ECO | S11, S13, REL4; S17, M7 |
-| Cells added / resized / thresholds swapped by the ECO | not specified | (base) | 1,359 / 44 / 0 partition, 12 / 9 / 0 top | 722 / 0 / 0 partition, 469 removed; none at the top | E2, E5; EC6, S17 |
-| SLVT share | at most 25% of cells | 18.64% partition, 12.52% top | 18.43% partition, 12.54% top | 18.38% partition, 12.54% top | M6; M7 |
-| Hold buffers | under 7% of cell area | 2.06% partition, 5.42% top | 2.67% partition, 5.48% top | 2.67% partition, 5.48% top | M6; M7 |
-| Leakage at TT | not specified | 0.53 mW partition, 1.06 mW top | 0.53 mW partition, 1.06 mW top | 0.53 mW partition, 1.06 mW top | S7, S9; S11, S13; S17, S18 |
-| Power, workload at TT (SRAM power estimated\*) | not specified | 78.6 mW partition, 415.6 mW top | 78.8 mW partition, 416.6 mW top | 78.8 mW partition, 416.3 mW top | S7, S9; S11, S13; S17, S18 |
-| Partition utilization | 62% | 61.99% at the floorplan, 69.1% routed (cells and macros) | 69.5% routed | 69.6% routed | S7; S11; S17 |
-| Channels between partitions | at most 12 um | 11.34 um | 11.34 um (same floorplan) | 11.34 um (same floorplan) | M2; M2 |
-| Clock skew at port registers, to the mean | 5% of the period (35.5 ps) | partition 15.6 ps; 26.7 ps at most from the mean of both levels | partition 15.6 ps; 26.6 ps at most from the mean of both levels | partition 15.5 ps; 26.6 ps at most from the mean of both levels | S7, REL3; S11, F7; S17, F8 |
-| Router violations, DRC, LVS | none | 0, 0, clean at both levels | 0, 0, clean at both levels | 0, 0, clean at both levels | S7, S9; S11, S13; S17, S18 |
-| Line and branch coverage | at least 90% | 99.9% and 97.8% (top bench) | same RTL and bench | 99.9% and 97.8% (top bench on the C0 cases) | S9; S18 |
-| SRAM paths with the SRAMs' timing scaled to the kit's SS and FF spread (risk figure, not a target) | not specified | setup +100.2 ps, hold +24.2 ps | setup +100.2 ps, hold +22.2 ps | setup +100.2 ps, hold +22.2 ps | REL4, REL5 (sign-off's extraction); SR4, REL5 |
+| target | specification | A0 | B0 | C0 | D0 (666 ps) | runs |
+|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, routed (SRAM paths estimated\*) | 709 ps, 666 ps in D0 | setup +14.7 ps partition, +19.1 ps top | +12.9 ps partition, +17.2 ps top | +9.6 ps partition, +17.2 ps top | setup +7.8 ps partition, +8.4 ps top at 666 ps | S7, S9; S11, S13; S17, S18; SD3, ST3 |
+| Hold, FF and SS, routed (SRAM paths estimated\*) | at least 0 (5 ps uncertainty, 10 ps in B0, C0 and D0) | +5.3 ps partition, +2.3 ps top | +4.2 ps partition, +2.1 ps top | +4.2 ps partition, +2.1 ps top | +5.1 ps partition, +2.6 ps top (10 ps uncertainty) | S7, S9; S11, S13; S17, S18; SD3, ST3 |
+| Max transition | 150 ps, 100 ps in B0, C0 and D0 | met | met | met | met (100 ps) | S7, S9; S11, S13; S17, S18; SD3, ST3 |
+| Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | setup +7.9 ps, hold +2.2 ps on sign-off's extraction | setup +7.5 ps, hold +2.5 ps on sign-off's extraction (+3.2 and +4.0 ps on the flow's, FT4) | REL3 to REL5; F7, REL3 to REL5; F8, REL5; FD3 |
+| Static IR drop, both levels (SRAM current estimated\*) | at most 3% per rail | 0.27% + 2.24% = 2.51% VDD, 0.31% + 1.34% = 1.65% VSS | 0.27% + 2.25% = 2.52% VDD, 0.31% + 1.35% = 1.65% VSS | 0.27% + 2.25% = 2.51% VDD, 0.31% + 1.35% = 1.65% VSS | 0.31% + 2.34% = 2.65% VDD, 0.33% + 1.64% = 1.96% VSS (0.4% and 2.6% shares) | S7, S9, F6; S11, S13, F7; S17, S18, F8; SD3, ST3, FD3 |
+| Link throughput (sustained workload) | at least 4,800 Msym/s, 5,110 in D0 | 4,849.1 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | 5,162.2 Msym/s | S7; S11; S17; SD3 |
+| Slowest carrier | at least 1,200 Msym/s, 1,277 in D0 | 1,211.9 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | 1,290.2 Msym/s | S7; S11; S17; SD3 |
+| Timing loop, NCO to NCO | at most 20 cycles | 15 | 15 (same RTL) | 15 | 15 (same RTL as C0) | LT1; OC1; DL1 |
+| LMS loop, tap write to tap write | at most 10 cycles | 9 | 9 (same RTL) | 9 | 9 (same RTL as C0) | LT1; OC1; DL1 |
+| Partition cells, synthesized (`EQ_TAPS` 8) | about 75,000, at most 150,000 | 92,168 synthesized, 117,541 placed | 118,900 placed | 93,977 synthesized, 119,153 placed | 95,735 synthesized, 137,721 routed | S7; S11; S17; SD3, LM1 |
+| Top's own cells, synthesized | about 20,000, at most 40,000 | 4,935 | 4,935 | 4,935 (same RTL) | 4,973 | S9; S13; S18; ST3 |
+| Instances moved by the ECO, over the start's instances (fill, decap, tap cells and macros aside) | at most 2% | (base) | 17 of 117,541 (0.014%) partition, 0 of 11,553 (0%) top | none of B0's 118,900 partition instances; the top takes no ECO | a new layout, no ECO | S11, S13, REL4; S17, M7 |
+| Cells added / resized / thresholds swapped by the ECO | not specified | (base) | 1,359 / 44 / 0 partition, 12 / 9 / 0 top | 722 / 0 / 0 partition, 469 removed; none at the top | closing stage: 24 flops to SLVT twins and 1 resize in the partition, 5 threshold swaps at the top | E2, E5; EC6, S17; DC4, TC4 |
+| SLVT share | at most 25% of cells | 18.64% partition, 12.52% top | 18.43% partition, 12.54% top | 18.38% partition, 12.54% top | 19.90% partition, 9.48% top | M6; M7; LM1 |
+| Hold buffers | under 7% of cell area | 2.06% partition, 5.42% top | 2.67% partition, 5.48% top | 2.67% partition, 5.48% top | 1.44% partition, 5.32% top | M6; M7; LM1 |
+| Leakage at TT | not specified | 0.53 mW partition, 1.06 mW top | 0.53 mW partition, 1.06 mW top | 0.53 mW partition, 1.06 mW top | 0.60 mW partition, 1.06 mW top | S7, S9; S11, S13; S17, S18; SD3, ST3 |
+| Power, workload at TT (SRAM power estimated\*) | not specified | 78.6 mW partition, 415.6 mW top | 78.8 mW partition, 416.6 mW top | 78.8 mW partition, 416.3 mW top | 86.1 mW partition, 452.8 mW top | S7, S9; S11, S13; S17, S18; SD3, ST3 |
+| Partition utilization | 62% | 61.99% at the floorplan, 69.1% routed (cells and macros) | 69.5% routed | 69.6% routed | 62.14% at the floorplan | S7; S11; S17; LM1 |
+| Channels between partitions | at most 12 um | 11.34 um | 11.34 um (same floorplan) | 11.34 um (same floorplan) | 10.80 um | M2; M2; LM1 |
+| Clock skew at port registers, to the mean | 5% of the period (35.5 ps) | partition 15.6 ps; 26.7 ps at most from the mean of both levels | partition 15.6 ps; 26.6 ps at most from the mean of both levels | partition 15.5 ps; 26.6 ps at most from the mean of both levels | partition 8.0 ps; 20.5 ps at most from the mean of both levels (window 33.3 ps) | S7, REL3; S11, F7; S17, F8; SD3, FD3 |
+| Router violations, DRC, LVS | none | 0, 0, clean at both levels | 0, 0, clean at both levels | 0, 0, clean at both levels | 0, 0, clean at both levels | S7, S9; S11, S13; S17, S18; SD3, ST3 |
+| Line and branch coverage | at least 90% | 99.9% and 97.8% (top bench) | same RTL and bench | 99.9% and 97.8% (top bench on the C0 cases) | 99.9% and 97.8% (top bench on D0's RTL) | S9; S18; ST3 |
+| SRAM paths with the SRAMs' timing scaled to the kit's SS and FF spread (risk figure, not a target) | not specified | setup +100.2 ps, hold +24.2 ps | setup +100.2 ps, hold +22.2 ps | setup +100.2 ps, hold +22.2 ps | setup +35.4 ps, hold +27.1 ps | REL4, REL5 (sign-off's extraction); SR4, REL5; SR6 |
 
 \* The SRAMs have typical-only timing, power and current views. Sign-off takes them with a 10% derate on their delays, so every figure on a path through an SRAM, and their share of power and drop, is an estimate. `runs/sram_risk.rst` times the SRAM paths with their delays and checks scaled as the kit's cells spread to SS (1.45) and FF (0.75).
 
@@ -137,7 +139,9 @@ end the hand-off views of all three revisions on sign-off's extraction against t
 the six released DEFs against their checksums (`runs/layout_checksums.sha256`). Beside that chain runs
 revision D0's: its copy's model checks and latency test, the sign-off source checks of both D0 levels at
 666 ps, the layout of both levels through detailed routing and GDS, the equivalence of both final netlists
-with D0's RTL, and D0's constraint targets with the grade's period. An own check that fails is a listed miss
+with D0's RTL, D0's constraint targets with the grade's period, D0's layout metrics, both D0 layouts
+against `runs/layout_checksums_d0.sha256`, and D0's hand-off views against `runs/handoff_manifest_d0.sha256`.
+An own check that fails is a listed miss
 only where `tests/pending` names it.
 
 | command | what it does |
@@ -145,11 +149,12 @@ only where `tests/pending` names it.
 | `make` | rebuilds every result from the committed files, the hand-off views of all three released revisions and D0's layout included |
 | `make flow`, `make flow-b0`, `make flow-c0` | the layout of revision A0, B0's ECO on it, and C0's functional ECO on B0 |
 | `make c0-source`, `make c0-checks` | the patched copy of the sources for C0, and its model, unit, latency and sign-off source checks |
-| `make signoff` | builds the three revisions and signs off the six levels one after another, each with its time and peak memory, then B0's constraint targets in B0 and C0, flat timing, clock skew and the IR sum of each revision, and the SRAM risk figures |
+| `make signoff` | builds the four revisions and signs off the eight levels one after another, each with its time and peak memory, then the constraint targets of B0, C0 and D0, flat timing, clock skew and the IR sum of each revision, and the SRAM risk figures |
 | `make handoff` | the hand-off views of each level and revision in `build/handoff/`, on sign-off's extraction, with `MANIFEST.sha256` |
 | `make frozen-check`, `make frozen-check-c0` | B0's SRAMs, partitions and port registers unchanged against A0, and at most 2% of A0's instances moved; the same for C0 against B0, whose top DEF it must equal |
 | `make d0-source`, `make flow-d0` | D0's copy of the sources, and the layout of both D0 levels, the partition's views for the top written on sign-off's extraction |
-| `make signoff-d0` | sign-off of both D0 levels one after the other, then flat timing, clock skew and the IR sum on sign-off's extraction; it fails while D0 is not closed |
+| `make signoff-d0` | sign-off of both D0 levels one after the other, then flat timing, clock skew and the IR sum on sign-off's extraction |
+| `make handoff-d0`, `make layout-metrics-d0` | D0's hand-off views in `build/handoff/` with `MANIFEST_d0.sha256`, and D0's layout metrics |
 | `make sram-risk` | flat timing with the SRAMs' delays and checks scaled to the kit's spread at SS and FF, a risk figure (`runs/sram_risk.rst`) |
 
 The project needs the machine's tools: synthesis, the router, the simulator, the equivalence checker and
