@@ -422,13 +422,13 @@ readings scaled by D0's power give the estimate that the grid was kept on:
 =========  ======================  =====================  ==========  =============  =====
 level      A0 reading, power       D0 power (TT)          estimate    D0 reading     share
 =========  ======================  =====================  ==========  =============  =====
-partition  0.27%, 78.6 mW (S7)     85.7 mW (SD2)          0.29%       0.339% (SD2)   0.4%
-top        2.24%, 415.6 mW (S9)    451.1 mW with the      2.43%       not yet        2.6%
+partition  0.27%, 78.6 mW (S7)     85.7 mW (SD2)          0.29%       0.307% (SD3)   0.4%
+top        2.24%, 415.6 mW (S9)    451.1 mW with the      2.43%       2.344% (ST3)   2.6%
                                    partitions (ST2, SD2)
 =========  ======================  =====================  ==========  =============  =====
 
-The top's own reading waits for a passing partition run, without which sign-off leaves the partitions'
-current out of the top's drop (the D0 first-pass record).
+The top's reading takes the partitions' own current from the passing partition run SD3, and the sum of
+both levels is 2.651% of 3% on VDD (FD3, the D0 closure record).
 
 No spare cells
 ~~~~~~~~~~~~~~
@@ -455,5 +455,6 @@ D0's RTL is frozen at C0's RTL with no D0 patch, since neither level's placed ti
 path that the RTL must change. The outlines above are held as goals on die area, width and height in
 ``signoff/str_carrier_d0.toml`` and ``signoff/str_top_d0.toml``. A later D0 RTL change needs a reason from a
 timing report, a review or a failing test. The full sign-offs of both levels (SD1 and ST1 on the first
-route, SD2 and ST2 on the second), which fail on a few ps of setup at SS, and the items that are still open
-for closure are in the D0 first-pass record.
+route, SD2 and ST2 on the second), which fail on a few ps of setup at SS, are in the D0 first-pass record,
+and closure to SIGNOFF PASS at both levels (SD3, ST3) with the RTL and outlines unchanged is in the D0
+closure record.
