@@ -115,7 +115,13 @@ the router's timer, which can differ from sign-off's by several ps (`doc/release
 times the partitions with the views that the layout flow wrote from its own extraction, which the top was
 built against; the partition's hand-off views, on sign-off's extraction, give up to 20.2 ps less clock to
 output and up to 9.0 ps more hold at SS, and flat timing on sign-off's extraction of both levels passes
-(`doc/integration.rst`).
+(`doc/integration.rst`). In D0, the closing stage on the routed layout can judge a wider cell's room from
+the previous candidate's outline (design review D12), which its placement check stops on rather than let
+pass; the fix changes one cell of the signed-off partition and waits for D0's next sign-off. D0's hold
+margins are the grade's smallest, +2.57 ps at a register-port input of the top (ST3) and +2.54 ps across
+the levels (FD3), and the elastic buffer's read path keeps +35.36 ps with the SRAM's delays scaled to SS
+(SR6). The D0 partition is built at 8 threads and every other layout at 6, and each layout repeats only
+at its own thread count.
 
 ## Using it
 
