@@ -8,9 +8,12 @@ PYTHON ?= /usr/bin/python3
 POPPY ?= poppy
 OPENROAD ?= openroad
 
-.PHONY: sim-checks sim-checks-bad xcheck xcheck-two-state xcheck-bad xcheck-two-state-bad scan-str_carrier scan-str_top scan-block scan-bad
+.PHONY: sim-checks sim-checks-bad xcheck xcheck-two-state xcheck-bad xcheck-two-state-bad scan-str_carrier scan-str_top scan-block scan-bad \
+        sim-checks-d0 scan-str_carrier_d0 scan-str_top_d0 scan-block-d0
 
 sim-checks: xcheck xcheck-two-state scan-str_carrier scan-str_top scan-block
+
+sim-checks-d0: scan-str_carrier_d0 scan-str_top_d0 scan-block-d0
 
 sim-checks-bad: xcheck-bad xcheck-two-state-bad scan-bad
 
@@ -95,6 +98,13 @@ SCAN_STAGES = 2_floorplan 3_place 4_cts 5_route 5_3_fillcell 6_final
 LEVEL_DIR_str_carrier ?= $(FLOW_BUILD)/str_carrier
 LEVEL_DIR_str_top ?= $(FLOW_BUILD)/str_top
 
+# Revision D0 has layouts of its own with the same chains.
+SCAN_CHAINS_str_carrier_d0 = $(SCAN_CHAINS_str_carrier)
+SCAN_CHAINS_str_top_d0 = $(SCAN_CHAINS_str_top)
+SCAN_SHELLS_str_top_d0 = $(SCAN_SHELLS_str_top)
+LEVEL_DIR_str_carrier_d0 ?= $(FLOW_BUILD)/str_carrier_d0
+LEVEL_DIR_str_top_d0 ?= $(FLOW_BUILD)/str_top_d0
+
 # The DEF of a level: SCAN_DEF_LEVEL where given, else that of the latest stage in the flow's order.
 level_def = $(or $(SCAN_DEF_$(1)),$(lastword $(wildcard $(SCAN_STAGES:%=$(LEVEL_DIR_$(1))/results/%.def))))
 
@@ -103,7 +113,7 @@ level_def = $(or $(SCAN_DEF_$(1)),$(lastword $(wildcard $(SCAN_STAGES:%=$(LEVEL_
 level_routed = $(if $(SCAN_DEF_$(1)),,$(or $(SCAN_ROUTED_$(1)),$(wildcard $(LEVEL_DIR_$(1))/results/6_final.v)))
 level_placed = $(wildcard $(patsubst %,$(LEVEL_DIR_$(1))/results/%.def,$(filter-out 6_final,$(SCAN_STAGES))))
 
-scan-str_carrier scan-str_top: scan-%: $(CELL_MODELS)
+scan-str_carrier scan-str_top scan-str_carrier_d0 scan-str_top_d0: scan-%: $(CELL_MODELS)
 	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-run SCAN_LEVEL=$* SCAN_DEF=$(call level_def,$*) \
 	  SCAN_ROUTED=$(call level_routed,$*) SCAN_PLACED="$(call level_placed,$*)" \
 	  SCAN_RESULTS=$(LEVEL_DIR_$*)/results SCAN_SETTINGS=$(LEVEL_DIR_$*)/settings.env \
@@ -120,6 +130,16 @@ scan-block: scan-str_carrier
 	  SCAN_CHAINS="clk:0-63:str_carrier clk:64-70 reg_clk:71" SCAN_DIR=$(CHECKS_BUILD)/scan/block \
 	  SCAN_BLOCKS="str_carrier=$(CARRIER_NETLIST):$(LEVEL_DIR_str_carrier)/results/scan_chains.tsv" \
 	  SCAN_EXTRA=$(CARRIER_NETLIST)
+
+CARRIER_NETLIST_D0 = $(CHECKS_BUILD)/scan/str_carrier_d0/netlist.v
+
+scan-block-d0: scan-str_carrier_d0
+	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-run SCAN_LEVEL=str_top_d0 SCAN_DEF=$(call level_def,str_top_d0) \
+	  SCAN_ROUTED=$(call level_routed,str_top_d0) SCAN_PLACED="$(call level_placed,str_top_d0)" \
+	  SCAN_RESULTS=$(LEVEL_DIR_str_top_d0)/results SCAN_SETTINGS=$(LEVEL_DIR_str_top_d0)/settings.env \
+	  SCAN_CHAINS="clk:0-63:str_carrier clk:64-70 reg_clk:71" SCAN_DIR=$(CHECKS_BUILD)/scan/block_d0 \
+	  SCAN_BLOCKS="str_carrier=$(CARRIER_NETLIST_D0):$(LEVEL_DIR_str_carrier_d0)/results/scan_chains.tsv" \
+	  SCAN_EXTRA=$(CARRIER_NETLIST_D0)
 
 SCAN_LISTING ?= $(SCAN_RESULTS)/scan_chains.tsv
 
