@@ -9,6 +9,7 @@ set south_channel 10.0
 set merge_master fakeregfile_128x64
 set merge_per_carrier 2
 set macro_inset 8.0             ;# macro column to the east core edge
+set macro_grid_step 1.728       ;# M7 track grid of the macro column
 set halo 2.0
 set pin_sides {
     west {chn_*}
@@ -100,8 +101,9 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend column [$box xMin]
     if {[$inst getOrient] ne "R0"} { miss "macro $name is [$inst getOrient], not R0 with its pins to the west" }
+    # The column is put on the M7 track grid, so it may stand up to one grid step further in.
     set inset [expr {$core_ux - [um [$box xMax]]}]
-    if {$inset < $macro_inset - 0.01 || $inset > $macro_inset + 0.5} {
+    if {$inset < $macro_inset - 0.01 || $inset > $macro_inset + $macro_grid_step} {
         miss [format "macro %s stands %.2f um inside the east core edge, not %s" $name $inset $macro_inset]
     }
     if {![regexp {merge\D*(\d+)} $name -> carrier] || $carrier >= [llength $partitions]} {
@@ -117,7 +119,7 @@ foreach inst [$block getInsts] {
 set expected_macros [expr {$merge_per_carrier * [llength $partitions]}]
 if {$merge_count != $expected_macros} { miss "$merge_count macros $merge_master, not $expected_macros" }
 if {[llength [lsort -unique $column]] > 1} { miss "the merge macros stand in [llength [lsort -unique $column]] columns" }
-if {$misses == $before} { pass "$merge_count merge macros in one column $macro_inset um inside the east core edge, level with their partitions" }
+if {$misses == $before} { pass [format "%d merge macros in one column %.2f um inside the east core edge, level with their partitions" $merge_count $inset] }
 
 # KEEP-OUTS
 # No cell stands on a partition or macro, or within the halo round it.
