@@ -21,7 +21,8 @@ export FLOW_THREADS
 
 all: model-check unit latency formal bench flow flow-b0 flow-c0 c0-checks equivalence floorplan-check early sim-checks \
      layout-metrics frozen-check frozen-check-c0 layout-metrics-b0 layout-metrics-c0 picture handoff \
-     d0-model-check d0-latency d0-bench flow-d0 str_carrier_d0-equivalence str_top_d0-equivalence layout-metrics-d0
+     d0-model-check d0-latency d0-bench flow-d0 str_carrier_d0-equivalence str_top_d0-equivalence layout-metrics-d0 \
+     sim-checks-d0 str_top_d0-check str_carrier_d0-early str_top_d0-early
 
 # MODEL AND CASES
 cases:
@@ -123,7 +124,7 @@ layout-checksums-d0:
 # checks' tests/pending list.
 route-check: $(addprefix route-check-,$(LEVELS)) route-check-bad
 
-$(addprefix route-check-,$(LEVELS)): route-check-%:
+$(addprefix route-check-,$(LEVELS) $(addsuffix _d0,$(LEVELS))): route-check-%:
 	$(PYTHON) tests/layout/route_check.py $* $(BUILD)/$*/reports signoff/pending tests/pending
 
 route-check-bad:

@@ -437,6 +437,11 @@ Closure of A0 (``closure_a0.rst``):
   ps; 32 files in ``runs/handoff_manifest_d0.sha256`` (``make handoff-manifest-d0`` seen failing on a
   changed checksum).
 
+- DK1 (the own checks on DC4 and TC5): scan shift of the D0 partition, top and block passed (16, 72 and 72
+  chains); route check passed at both levels; early sign-off of both placed levels passed its five checks;
+  the floorplan check passed at the top with the merge column's track step allowed, and missed at the
+  partition on placed utilization (73.8% against 54% to 70%), listed in ``tests/pending``.
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),

@@ -62,7 +62,7 @@ and at most 25.4 GB of memory (2 hours 54 minutes, `runs/resources.rst`); flat t
 sum passed for all three revisions. The hand-off views, on sign-off's own extraction, read back with no
 miss, the top's Liberty views agreed with flat timing within 0.54 ps, and all 112 files equalled the
 committed manifest `runs/handoff_manifest.sha256` (`runs/release_1.1.txt`). `make handoff` builds the
-views for chip integration (`doc/integration.rst`). `signoff/pending` and `tests/pending` are empty.
+views for chip integration (`doc/integration.rst`). `signoff/pending` is empty, and `tests/pending` lists the D0 partition's floorplan check (below).
 
 | target | specification | A0 | B0 | C0 | D0 (666 ps) | runs |
 |---|---|---|---|---|---|---|
@@ -147,8 +147,10 @@ revision D0's: its copy's model checks and latency test, the sign-off source che
 666 ps, the layout of both levels through detailed routing and GDS, the equivalence of both final netlists
 with D0's RTL, D0's constraint targets with the grade's period, D0's layout metrics, both D0 layouts
 against `runs/layout_checksums_d0.sha256`, and D0's hand-off views against `runs/handoff_manifest_d0.sha256`.
-An own check that fails is a listed miss
-only where `tests/pending` names it.
+D0's chain also runs the floorplan and scan check, the early sign-off and the
+route check of both D0 levels, and the scan shift simulation of D0's partition, top and whole block. An
+own check that fails is a listed miss only where `tests/pending` names it: the D0 partition's floorplan
+check, whose placed utilization reads 73.8% against its band of 62% less 4 to plus 8 points.
 
 | command | what it does |
 |---|---|
