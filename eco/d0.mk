@@ -78,18 +78,20 @@ d0-targets-bad:
 	@echo "the target check fails D0's files against a 709 ps period, as it must"
 
 # SIGN-OFF OF REVISION D0
-# Both levels one after the other, as make signoff runs the released revisions, then flat timing, clock
-# skew and the IR sum on what sign-off extracted. Every step runs, and the target fails if any of them did.
+# Both levels one after the other, as make signoff runs them, then D0's constraint targets, flat timing,
+# clock skew and the IR sum on what sign-off extracted, and the SRAM risk figures. The top's run needs a
+# passing partition run, so a failing level stops the target.
 .PHONY: signoff-d0
 signoff-d0: flow-d0
-	status=0; \
 	for level in str_carrier_d0 str_top_d0; do \
 	  env -u FLOW_TEST_PORTS $(PYTHON) tests/resources/peak_memory.py --out $(BUILD)/signoff_$$level.memory -- \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1; status=$$?; \
 	  echo "$$level: $$(tail -1 $(BUILD)/signoff_$$level.log)"; echo "  $$(cat $(BUILD)/signoff_$$level.memory)"; \
-	done; \
-	$(MAKE) --no-print-directory -k flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=d0 || status=1; \
-	exit $$status
+	  test $$status -eq 0 || exit 1; \
+	done
+	$(MAKE) --no-print-directory b0-targets TARGET_REVISION=d0
+	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=d0
+	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff FLAT_REVISION=d0
 
 # HAND-OFF OF D0
 # Both D0 levels' views, the top's checked against flat timing of the handed-off netlists and extraction,
