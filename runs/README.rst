@@ -405,7 +405,8 @@ Closure of A0 (``closure_a0.rst``):
 - TC1 to TC5 (D0 top closure trials, timed with sign-off's timer on the flow's extraction): TC1, LVT trees
   below the taps and one SLVT HB4 per credit register, -47.4 ps setup at ``dec_credit[3]``; TC2 with the
   delay-cell mix, +4.3 / +7.8 ps (setup SS / hold FF) on DR2's views; TC3 on DC4's views +8.9 / +7.3 ps,
-  with ``u_merge2.fill_q[8]`` at -0.01 ps; TC4 with the closing stage, +26.5 ps there; TC5 with a buffer at
+  with ``u_merge2.fill_q[8]`` at -0.01 ps; TC4 with the closing stage (5 threshold swaps), +26.5 ps there;
+  TC5 with a buffer at
   each of the top's chain ends, DEF ``6dd8a10b``.
 - FT3, FT4 (``make flat-timing clock-skew FLAT_REVISION=d0`` on DC4 with TC4 and TC5, the flow's
   extraction): setup +3.24 ps at SS in ``func``; hold +4.02 ps at FF in ``func``; in ``shift`` at FF -2.57 ps
@@ -415,13 +416,14 @@ Closure of A0 (``closure_a0.rst``):
   top's, hold buffers 1.44% and 5.32% of cell area, partition utilization 62.14% at the floorplan, channels
   10.80 um.
 - SD3 (``signoff run signoff/str_carrier_d0.toml -j 7 --record`` on DC4): SIGNOFF PASS, 28 checks passed;
-  setup +7.79 ps at SS, hold +5.08 ps at FF, IR 0.307% VDD and 0.326% VSS, 86.1 mW, port registers within
-  8.0 ps of their mean of 217.7 ps at SS; 1,467 s and 24.9 GB.
+  setup +7.79 ps at SS, hold +5.08 ps at FF, IR 0.307% VDD and 0.326% VSS, 86.1 mW (0.60 mW leakage), port
+  registers within 8.0 ps of their mean of 217.7 ps at SS, 95,735 synthesized cells, cell area 16,535.8
+  um2 (75.6% of the core with the macros), lines 99.86% and branches 97.37%; 1,467 s and 24.9 GB.
 
 - ST3 (``signoff run signoff/str_top_d0.toml -j 6 --record`` on TC5 with DC4's views, after SD3): SIGNOFF
   PASS, 29 checks passed; setup +8.45 ps at ``dec_credit[3]``, the partition view's minimum period +7.50 ps,
-  hold +2.57 ps at FF, IR 2.344% VDD and 1.636% VSS with the partitions' own current, 452.8 mW; 2,101 s and
-  18.0 GB. A first start stopped in LVS on a top GDS written without the shared-cell redraw, and was
+  hold +2.57 ps at FF, IR 2.344% VDD and 1.636% VSS with the partitions' own current, 452.8 mW (1.06 mW
+  leakage), 4,973 synthesized cells, lines 99.90% and branches 97.78% (top bench); 2,101 s and 18.0 GB. A first start stopped in LVS on a top GDS written without the shared-cell redraw, and was
   restarted after it.
 - FD3 (SD3 and ST3, ``make flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=d0``): setup
   +7.49 ps at SS, hold +2.54 ps at FF in ``func`` and in ``shift``, boundary paths at least +56.16 ps of setup

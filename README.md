@@ -83,7 +83,7 @@ views for chip integration (`doc/integration.rst`). `signoff/pending` is empty, 
 | Hold buffers | under 7% of cell area | 2.06% partition, 5.42% top | 2.67% partition, 5.48% top | 2.67% partition, 5.48% top | 1.44% partition, 5.32% top | M6; M7; LM1 |
 | Leakage at TT | not specified | 0.53 mW partition, 1.06 mW top | 0.53 mW partition, 1.06 mW top | 0.53 mW partition, 1.06 mW top | 0.60 mW partition, 1.06 mW top | S7, S9; S11, S13; S17, S18; SD3, ST3 |
 | Power, workload at TT (SRAM power estimated\*) | not specified | 78.6 mW partition, 415.6 mW top | 78.8 mW partition, 416.6 mW top | 78.8 mW partition, 416.3 mW top | 86.1 mW partition, 452.8 mW top | S7, S9; S11, S13; S17, S18; SD3, ST3 |
-| Partition utilization | 62% | 61.99% at the floorplan, 69.1% routed (cells and macros) | 69.5% routed | 69.6% routed | 62.14% at the floorplan | S7; S11; S17; LM1 |
+| Partition utilization | 62% | 61.99% at the floorplan, 69.1% routed (cells and macros) | 69.5% routed | 69.6% routed | 62.14% at the floorplan, 75.6% routed (cells and macros) | S7; S11; S17; LM1 |
 | Channels between partitions | at most 12 um | 11.34 um | 11.34 um (same floorplan) | 11.34 um (same floorplan) | 10.80 um | M2; M2; LM1 |
 | Clock skew at port registers, to the mean | 5% of the period (35.5 ps) | partition 15.6 ps; 26.7 ps at most from the mean of both levels | partition 15.6 ps; 26.6 ps at most from the mean of both levels | partition 15.5 ps; 26.6 ps at most from the mean of both levels | partition 8.0 ps; 20.5 ps at most from the mean of both levels (window 33.3 ps) | S7, REL3; S11, F7; S17, F8; SD3, FD3 |
 | Router violations, DRC, LVS | none | 0, 0, clean at both levels | 0, 0, clean at both levels | 0, 0, clean at both levels | 0, 0, clean at both levels | S7, S9; S11, S13; S17, S18; SD3, ST3 |
@@ -99,7 +99,8 @@ REL3 rebuilt the four layouts of A0 and B0 from a clean clone of release 1.0's c
 of release 1.0.1's commit 10065b0 and REL5, with C0's two, from one of release 1.1's commit 446dd58, and
 each signed them off there, with the same DEFs byte for byte. The runs are listed in `runs/README.rst`.
 The partition measures
-237.7 x 96.7 um and the top 300.9 x 435.8 um (1.45:1), in both revisions.
+237.7 x 96.7 um and the top 300.9 x 435.8 um (1.45:1) in A0 to C0, and 238.8 x 97.2 um and 302.0 x 436.3 um
+in D0.
 
 Known weaknesses: in A0 and B0 the centroid is measured about the span's centre (tap 3.5) while the reset
 main tap is tap 4, which settles the strobes early in the model and needs `kc_shift` of 12 or more (the
@@ -160,9 +161,10 @@ check, whose placed utilization reads 73.8% against its band of 62% less 4 to pl
 | `make signoff` | builds the four revisions and signs off the eight levels one after another, each with its time and peak memory, then the constraint targets of B0, C0 and D0, flat timing, clock skew and the IR sum of each revision, and the SRAM risk figures |
 | `make handoff` | the hand-off views of each level and revision in `build/handoff/`, on sign-off's extraction, with `MANIFEST.sha256` |
 | `make frozen-check`, `make frozen-check-c0` | B0's SRAMs, partitions and port registers unchanged against A0, and at most 2% of A0's instances moved; the same for C0 against B0, whose top DEF it must equal |
-| `make d0-source`, `make flow-d0` | D0's copy of the sources, and the layout of both D0 levels, the partition's views for the top written on sign-off's extraction |
+| `make d0-source`, `make flow-d0` | D0's copy of the sources, and the layout of both D0 levels, the partition at 8 threads (the thread count its checksum holds), the partition's views for the top written on sign-off's extraction |
+| `make d0-model-check d0-latency d0-bench` | D0's model checks, latency test and sign-off source checks of both levels at 666 ps |
 | `make signoff-d0` | sign-off of both D0 levels one after the other, then flat timing, clock skew and the IR sum on sign-off's extraction |
-| `make handoff-d0`, `make layout-metrics-d0` | D0's hand-off views in `build/handoff/` with `MANIFEST_d0.sha256`, and D0's layout metrics |
+| `make handoff-d0`, `make layout-metrics-d0` | D0's hand-off views in `build/handoff/` with `MANIFEST_d0.sha256`, run after `make signoff-d0` so that its extraction is compared with sign-off's, and D0's layout metrics |
 | `make sram-risk` | flat timing with the SRAMs' delays and checks scaled to the kit's spread at SS and FF, a risk figure (`runs/sram_risk.rst`) |
 
 The project needs the machine's tools: synthesis, the router, the simulator, the equivalence checker and
