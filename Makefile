@@ -1,10 +1,10 @@
 # Herbertia-STR build. `make` rebuilds every result from the committed files; `make ci` is the check that
-# runs on every landing; `make signoff` is the full sign-off of both levels.
+# runs on every landing; `make signoff` is the full sign-off of every level of every revision.
 
 PYTHON ?= /usr/bin/python3
 THREADS ?= 4
 # The layout runs at a fixed thread count, at which its results repeat exactly: the signed-off layouts were
-# built at 6.
+# built at 6, D0's partition at 8 (eco/d0.mk).
 FLOW_THREADS ?= 6
 BUILD := build
 LEVELS := str_carrier str_top
