@@ -444,6 +444,11 @@ Closure of A0 (``closure_a0.rst``):
   the floorplan check passed at the top with the merge column's track step allowed, and missed at the
   partition on placed utilization (73.8% against 54% to 70%), listed in ``tests/pending``.
 
+- CI9 (a clean clone of ea45008, ``.ci/run`` with an empty home): 68 passed, 0 failed, with the D0
+  partition's floorplan check as the listed miss, in 71.7 min; both D0 DEFs byte for byte DC4's and TC5's
+  (``4dfceebb``, ``6dd8a10b``), the six released DEFs equal to their checksums, D0's hand-off 32 of 32 and
+  the released hand-off 112 of 112 files equal to their manifests.
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),

@@ -48,9 +48,10 @@ chose the delay cells at the decoder credit inputs for the most setup at their h
 buffer at each of the top's scan chain ends (`runs/closure_d0.rst`). `doc/pictures/str_top_d0.png` and
 `str_carrier_d0.png` show the closed D0 levels, and `str_top_d0_drop.png` the top's VDD drop in ST3. CI
 rebuilds both D0 layouts byte for byte against `runs/layout_checksums_d0.sha256` and checks D0's hand-off
-against `runs/handoff_manifest_d0.sha256`. Open for D0: the closing stage's room check (design review
+against `runs/handoff_manifest_d0.sha256`; on a clean clone of `ea45008` it passed all 68 checks, one of
+them a listed miss, in 72 minutes (CI9). Open for D0: the closing stage's room check (design review
 D12), the SRAM read path's scaled margin of +35.36 ps (SR6, a risk figure), and release 1.2 with its release
-run of all eight levels. The D0 figures below come from the runs named, on the layouts that commit `cdef9bf` rebuilds byte for byte.
+run of all eight levels. The D0 figures below come from the runs named, on the layouts that commit `ea45008` rebuilds byte for byte (CI9).
 
 The release run REL5 cloned the release commit afresh and ran the CI check, `make signoff`, `make handoff`
 and `make handoff-manifest` in it. The CI check passed all 44 checks in 85 minutes, the proof of the final
