@@ -294,4 +294,5 @@ Open
 - Hold at the top is +2.57 ps at FF at a register-port input and +2.54 ps across the levels, the smallest
   margins of the grade.
 - The D0 partition's floorplan check (placed utilization 73.8%), listed in ``tests/pending``.
-- Release 1.2, with its release run of all eight levels from a clean clone.
+- Release 1.2, with its release run of all eight levels from a clean clone. CI9 rebuilt both D0 layouts
+  and D0's hand-off from a clean clone equal to the signed-off ones.
