@@ -36,7 +36,7 @@ CHECKS = [
     ('routed floorplans', ['floorplan-routed'], ['carrier route', 'top route']),
     ('simulation checks', ['sim-checks'], ['carrier route', 'top route']),
     ('layout metrics', ['layout-metrics'], ['carrier route', 'top route']),
-    ('pictures', ['picture'], ['carrier route', 'top route']),
+    ('pictures', ['str_carrier-picture', 'str_top-picture'], ['carrier route', 'top route']),
     ('b0 carrier eco', ['str_carrier_b0-finish', 'str_carrier_b0-report-final', 'str_carrier_b0-views'],
      ['carrier route']),
     ('b0 carrier equivalence', ['str_carrier_b0-equivalence'], ['b0 carrier eco']),
@@ -65,7 +65,8 @@ CHECKS = [
 # REVISION D0
 # The grade's own layout needs no other layout, so its chain runs beside the one above. Both chains take
 # the patched copies, which are made once ahead of them. The D0 partition is built at the 8 threads of its
-# first full pass.
+# first full pass. No step of one chain names a level of the other: two make runs on one level race each
+# other (both once routed the D0 top when the first chain's pictures took every level).
 SOURCES = ('c0 and d0 sources', ['c0-source', 'd0-source'], [])
 D0_CHECKS = [
     ('d0 model and latency', ['d0-model-check', 'd0-latency'], ['c0 and d0 sources']),
@@ -88,6 +89,7 @@ D0_CHECKS = [
     ('d0 constraint targets', ['b0-targets', 'TARGET_REVISION=d0'], ['d0 carrier views', 'd0 top route']),
     ('d0 constraint targets on a bad period', ['d0-targets-bad'], ['d0 constraint targets']),
     ('d0 layout metrics', ['layout-metrics-d0'], ['d0 top route']),
+    ('d0 pictures', ['str_carrier_d0-picture', 'str_top_d0-picture'], ['d0 top route']),
     ('d0 layouts byte for byte', ['layout-checksums-d0'], ['d0 top route']),
     ('d0 hand-off views', ['handoff-d0'], ['d0 top route']),
     ('d0 hand-off manifest', ['handoff-manifest-d0'], ['d0 hand-off views']),
