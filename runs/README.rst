@@ -448,6 +448,23 @@ Closure of A0 (``closure_a0.rst``):
   partition's floorplan check as the listed miss, in 71.7 min; both D0 DEFs byte for byte DC4's and TC5's
   (``4dfceebb``, ``6dd8a10b``), the six released DEFs equal to their checksums, D0's hand-off 32 of 32 and
   the released hand-off 112 of 112 files equal to their manifests.
+- CI10 (a clean clone of 5fa9051, ``.ci/run`` with an empty home): 68 passed, 0 failed, the same listed
+  miss, 69.4 min. A second CI check of 5fa9051 failed on its pictures step (67 passed, 1 failed): that
+  step named every level, the D0 levels too, and routed the D0 top while the D0 chain beside it was
+  routing the same level. Since 3a19966 each chain draws only its own levels' pictures (69 checks).
+- CI11 (REL6's CI check, a clean clone of 3a19966, ``.ci/run`` with an empty home): 69 passed, 0 failed,
+  the same listed miss, 69.4 min (4,163 s), peak memory 19.2 GB over the whole run (its largest process
+  4.0 GB, synthesis); the six released DEFs and both D0 DEFs equal to their checksums, the hand-off 112 of
+  112 and D0's 32 of 32 files equal to their manifests.
+- NU1 (a new user's trial of the README in a clean clone of 3a19966, beside REL6's first sign-off): ``make
+  d0-source`` (12 s) and ``make flow-d0`` (15 min 30 s, largest process 3.0 GB) as the README gives them,
+  then ``make layout-checksums-d0``: both D0 DEFs OK. The flow's own report read setup +3.2 ps at SS and
+  hold +5.8 ps at FF in the partition (137,481 cells, SLVT 19.93%) and +7.1 ps and +4.0 ps at the top
+  (11,545 cells). A second ``make flow-d0`` redid only the partition's extraction (273 s), with the DEFs
+  unchanged. ``make signoff-d0`` was read in a dry run only, since its memory does not fit beside REL6's
+  sign-off; REL6 signs off the same D0 layouts. The trial's eight findings on the README (``.ci/run``, the
+  checksum targets, the whole sequence of ``make signoff-d0``, thread counts, what a finished build
+  prints, the dry run) are answered in the README's Using it section.
 
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the

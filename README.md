@@ -131,6 +131,11 @@ The test command, which CI runs on every landing, is
 
     make ci
 
+CI runs it through `.ci/run`, which installs `make` and `python3-numpy` where they are missing, links
+`build` to a scratch folder of its own and starts `make ci` with an empty home. Before a first build by
+hand, make `build` such a link (`ln -s /path/to/scratch build`). A CI run fills about 30 GB there and peaks
+at 19.2 GB of memory (CI11).
+
 It runs the model checks, the unit and latency tests, the sign-off command's source checks of both levels
 (`signoff run ... --only lock,design,bench,mutants,coverage`), the flow at full size through detailed
 routing and GDS at both levels, the early sign-off of each placed layout, the floorplan and scan checks, the
@@ -156,17 +161,30 @@ check, whose placed utilization reads 73.8% against its band of 62% less 4 to pl
 
 | command | what it does |
 |---|---|
-| `make` | rebuilds every result from the committed files, the hand-off views of all three released revisions and D0's layout included |
+| `make` | builds every layout, hand-off view and own check from the committed files, D0's layout included; it runs no sign-off and compares no checksum |
 | `make flow`, `make flow-b0`, `make flow-c0` | the layout of revision A0, B0's ECO on it, and C0's functional ECO on B0 |
 | `make c0-source`, `make c0-checks` | the patched copy of the sources for C0, and its model, unit, latency and sign-off source checks |
 | `make signoff` | builds the four revisions and signs off the eight levels one after another, each with its time and peak memory, then the constraint targets of B0, C0 and D0, flat timing, clock skew and the IR sum of each revision, and the SRAM risk figures |
 | `make handoff` | the hand-off views of each level and revision in `build/handoff/`, on sign-off's extraction, with `MANIFEST.sha256` |
 | `make frozen-check`, `make frozen-check-c0` | B0's SRAMs, partitions and port registers unchanged against A0, and at most 2% of A0's instances moved; the same for C0 against B0, whose top DEF it must equal |
-| `make d0-source`, `make flow-d0` | D0's copy of the sources, and the layout of both D0 levels, the partition at 8 threads (the thread count its checksum holds), the partition's views for the top written on sign-off's extraction |
+| `make flow-d0` | the layout of both D0 levels from D0's copy of the sources, which it makes first (`make d0-source` makes the copy alone); the partition at 8 threads and the top at 6; the partition's views for the top are written on sign-off's extraction, so each call runs sign-off's parasitics check on the partition (4 minutes in NU1); a first build took 16 minutes beside a sign-off run (NU1) and writes `build/str_carrier_d0/results/` and `build/str_top_d0/results/` |
 | `make d0-model-check d0-latency d0-bench` | D0's model checks, latency test and sign-off source checks of both levels at 666 ps |
-| `make signoff-d0` | sign-off of both D0 levels one after the other, then flat timing, clock skew and the IR sum on sign-off's extraction |
+| `make signoff-d0` | brings D0's layouts up to date, signs off the partition and then the top, and stops if the partition fails, since the top's run needs a passing partition run; then D0's constraint targets, flat timing, clock skew and the IR sum on sign-off's extraction, and the SRAM risk figures; logs in `build/signoff_LEVEL.log`, time and peak memory in `build/signoff_LEVEL.memory`; about an hour and up to 25 GB (SD3, ST3), so no other sign-off should run beside it on a 48 GB machine; D0 is signed off when both levels end in SIGNOFF PASS and the checks after them pass |
 | `make handoff-d0`, `make layout-metrics-d0` | D0's hand-off views in `build/handoff/` with `MANIFEST_d0.sha256`, run after `make signoff-d0` so that its extraction is compared with sign-off's, and D0's layout metrics |
+| `make layout-checksums`, `make layout-checksums-d0` | the six released DEFs against `runs/layout_checksums.sha256`, and both D0 DEFs against `runs/layout_checksums_d0.sha256`; each equal file prints OK |
+| `make handoff-manifest`, `make handoff-manifest-d0` | the hand-off after `make handoff` or `make handoff-d0` against `runs/handoff_manifest.sha256` or `runs/handoff_manifest_d0.sha256` |
 | `make sram-risk` | flat timing with the SRAMs' delays and checks scaled to the kit's spread at SS and FF, a risk figure (`runs/sram_risk.rst`) |
+
+Build D0 only through `make flow-d0`, or a D0 DEF will not match its checksum: the layouts repeat only at
+their own thread counts (8 for the D0 partition, 6 for every other layout), and a stage's stamp does not
+hold the thread count, so a level built at another count is not built again until `make LEVEL-clean`
+removes it. `make flow-d0` ends with the top's timing summary at SS and FF, whose figures read lower than
+sign-off's in the table (in NU1, setup +3.2 ps in the partition and +7.1 ps at the top on the flow's extraction,
+and the flow counts 137,481 partition cells where sign-off counts 137,721);
+the lines `No elapsed time found in ...` from its summary are expected. A build is complete when `make
+layout-checksums-d0` prints OK for both DEFs. A dry run (`make -n`) lists every layout stage even on an
+up-to-date build, since each stage checks its stamp by running; a real run redoes only the stages whose
+inputs changed.
 
 The project needs the machine's tools: synthesis, the router, the simulator, the equivalence checker and
 the `signoff` command, with OpenROAD-flow-scripts and the ASAP7 platform. `tools/README.rst` names them,
