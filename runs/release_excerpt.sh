@@ -1,14 +1,17 @@
 #!/bin/bash
 # Excerpt of a release run's logs: CLONE is the release clone, LOGS the folder with the CI check's, make
-# signoff's and make handoff's output (ci.log, signoff.log, handoff.log).
+# signoff's and make handoff's output (ci.log, signoff.log, handoff.log), and from release 1.2 D0's hand-off
+# (handoff-d0.log) and the manifest and checksum checks (handoff-manifest*.log, layout-checksums*.log).
 set -e
 clone=$1
 logs=$2
-# The levels of the release: A0, B0 and, from release 1.1, C0.
+# The levels of the release: A0, B0, from release 1.1 C0 and from release 1.2 D0.
 levels="str_carrier str_top str_carrier_b0 str_top_b0"
-if [ -d $clone/signoff ] && [ -f $clone/signoff/str_carrier_c0.toml ]; then
-    levels="$levels str_carrier_c0 str_top_c0"
-fi
+for revision in c0 d0; do
+    if [ -f $clone/signoff/str_carrier_$revision.toml ]; then
+        levels="$levels str_carrier_$revision str_top_$revision"
+    fi
+done
 echo "Excerpt of the release run's logs, written by runs/release_excerpt.sh."
 echo
 echo "== CI check"
@@ -36,8 +39,22 @@ grep "TARGETS PASSED\|TARGETS FAILED\|^FLAT TIMING\|^CLOCK SKEW\|^IR DROP\|^FIGU
 echo
 echo "== hand-off"
 grep "extraction: \|port path endpoints compared\|as it must\|files in\|^VIEW CHECK\|^FIGURE view_difference\|^FIGURE insertion_clk\|^FIGURE insertion_reg_clk" $logs/handoff.log
-if [ -f $logs/manifest.log ]; then
+if [ -f $logs/handoff-d0.log ]; then
     echo
-    echo "== committed manifest against the hand-off"
-    tail -3 $logs/manifest.log
+    echo "== hand-off of D0"
+    grep "extraction: \|port path endpoints compared\|files in\|^VIEW CHECK\|^FIGURE view_difference" $logs/handoff-d0.log
 fi
+for log in manifest handoff-manifest handoff-manifest-d0; do
+    if [ -f $logs/$log.log ]; then
+        echo
+        echo "== committed manifest against the hand-off ($log)"
+        tail -3 $logs/$log.log
+    fi
+done
+for log in layout-checksums layout-checksums-d0; do
+    if [ -f $logs/$log.log ]; then
+        echo
+        echo "== $log"
+        cat $logs/$log.log
+    fi
+done
