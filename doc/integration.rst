@@ -8,11 +8,12 @@ chip connects to the top alone. Its signal pins lie on the west, east and south 
 through bumps onto its M9 mesh, and it uses every metal layer over its outline. The partition's figures are
 given as well, for flat timing and for checks that look inside the block.
 
-Release 1.1 holds three revisions. A0 is signed off (runs S7, S9 and F6); B0, a timing ECO on A0's routed
+Release 1.2 holds four revisions. A0 is signed off (runs S7, S9 and F6); B0, a timing ECO on A0's routed
 layouts for the B0 stepping's hold uncertainty and transition limit, is signed off in runs S11, S13 and F7;
-and C0, a functional ECO of the tap centroid on B0's routed partition, in runs S17, S18 and F8. The release
-run REL5 rebuilt and signed off all three from a clean clone of the release commit, as REL4 did A0 and B0
-for release 1.0.1. Runs are named as in
+C0, a functional ECO of the tap centroid on B0's routed partition, in runs S17, S18 and F8; and D0, C0's
+function as a layout of its own at 666 ps, in runs SD3, ST3 and FD3. The release run REL6 rebuilt and
+signed off all four from a clean clone of the release commit, as REL5 did the first three for release
+1.1. Runs are named as in
 ``runs/README.rst``, and the last section gives the layout and command behind each one that these notes
 quote. The views for integration are built by ``make handoff`` (Hand-off views below).
 
@@ -591,8 +592,8 @@ Revision D0, the 1.5 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 D0 is C0's function closed at 666 ps (1.5015 GHz) as a new layout of both levels, ``str_carrier_d0`` and
-``str_top_d0``. Both levels are signed off (SD3 and ST3 in the D0 closure record), and D0 is not yet part
-of a release. Seen from the ports only the clock differs. Pins, names, widths, protocols, resets, test
+``str_top_d0``. Both levels are signed off (SD3 and ST3 in the D0 closure record), and release 1.2 holds
+D0 (REL6). Seen from the ports only the clock differs. Pins, names, widths, protocols, resets, test
 modes and the register map are C0's, and so are the ``ID`` register's contents, so software can't tell the
 grade from the block and must know it. The rate registers are written for the grade's clock: ``M_NOM`` and
 ``R`` take the 3.003 GS/s sample rate of 666 ps. The budgets and throughput of the grade are specified in
@@ -769,6 +770,24 @@ Runs quoted
    * - REL5
      - all three revisions rebuilt from a clean clone of the release 1.1 commit
      - ``.ci/run``, then ``make signoff``, ``make handoff`` and ``make handoff-manifest``
+   * - FT4
+     - D0 layouts DC4 and TC5, on the flow's extraction
+     - ``make flat-timing clock-skew FLAT_REVISION=d0``
+   * - SD3
+     - D0 partition DC4
+     - ``signoff run signoff/str_carrier_d0.toml --record``
+   * - ST3
+     - D0 top TC5 with DC4's views
+     - ``signoff run signoff/str_top_d0.toml --record``
+   * - FD3
+     - SD3 and ST3
+     - ``make flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=d0``
+   * - HD1
+     - D0 layouts DC4 and TC5, with SD3's and ST3's extraction to compare
+     - ``make handoff-d0``
+   * - REL6
+     - all four revisions rebuilt from a clean clone of the release 1.2 commit
+     - ``.ci/run``, then ``make signoff``, ``make handoff``, ``make handoff-d0`` and both manifest checks
    * - layout reads
      - routed top of commit db48d49 (DEF ``cca8289a``), S7 partition (DEF ``f04fd4d5``, LEF ``bd815fa6``)
      - pin, instance and chain positions read from the DEF, LEF and chain listings in ``build/``

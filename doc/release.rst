@@ -1,3 +1,131 @@
+Release 1.2
+===========
+
+Release 1.2 of Herbertia-STR is commit ``3a19966``. It adds revision D0, the 1.5 GHz grade at 666 ps,
+beside A0, B0 and C0. A0, B0 and C0 are those of release 1.1: the release run REL6 built their six DEFs
+byte for byte again, and all eight levels give SIGNOFF PASS in ``func`` and ``shift`` at SS, TT and FF.
+
+Revision D0
+-----------
+
+D0 keeps C0's function, every unit, ``EQ_TAPS`` of 8 and all 16 SRAMs, and closes at 666 ps (1.5015 GHz)
+as a new layout of both levels, with its own synthesis, floorplan, power grid, clock trees, routing and
+sign-off (the plan, Revision D0). Its RTL is C0's, its pins and register map are C0's, and ``ID`` reads the
+same. Its constraints take the B0 stepping's uncertainty (21 ps setup, 10 ps hold) and transition limit
+(100 ps), and the port budgets keep the base's shares of the cycle.
+
+=================================  ==========================================  ==========================================
+item                               C0                                          D0
+=================================  ==========================================  ==========================================
+``clk`` in ``func``                709 ps                                      666 ps
+sources                            ``eco/c0.patch`` applied to a copy          C0's copy with the design descriptions at
+                                                                               666 ps (``make d0-source``)
+constraints                        ``constraints/str_*_c0.sdc``                ``constraints/str_*_d0.sdc``
+layout                             functional ECO on B0's routed partition,    a layout of its own, ``flow/str_carrier_d0``
+                                   B0's top                                    and ``flow/str_top_d0``
+outline, partition and top         237.7 x 96.7 um, 300.9 x 435.8 um           238.788 x 97.200 um, 301.968 x 436.320 um
+sign-off configuration             ``signoff/str_*_c0.toml``                   ``signoff/str_*_d0.toml``
+=================================  ==========================================  ==========================================
+
+- **Closure.** The first full pass missed setup by 4.15 ps in the partition and 6.0 ps at the top's
+  credit inputs, and flat hold by 5.22 ps at the top's output ports in ``shift``. Closure kept the RTL, the
+  budgets, the uncertainty, the derates and both outlines (``runs/closure_d0.rst``). Repair after the clock
+  tree aims 15 ps above the period, a closing stage on the routed partition swaps threshold twins on the
+  last setup paths (24 flops to SLVT) and resizes in place where the row has room, the top's trees below
+  the taps are LVT like the partition's, the credit inputs' delay cells are the mix that reaches the hold
+  target with the most setup, and a buffer stands at each of the top's eight scan chain ends.
+- **Sign-off.** ``str_carrier_d0`` in SD3: setup +7.79 ps at SS, hold +5.08 ps at FF, IR 0.307% VDD and
+  0.326% VSS of 0.4%. ``str_top_d0`` in ST3 with SD3's partition: setup +8.45 ps at ``dec_credit[3]``, hold
+  +2.57 ps, IR 2.344% and 1.636% of 2.6% with the partitions' own current. Flat timing on sign-off's
+  extraction (FD3): setup +7.49 ps at SS, hold +2.54 ps at FF in ``func`` and ``shift``, IR sum 2.651% VDD
+  and 1.962% VSS of 3%.
+- **Layout figures** (LM1): SLVT 19.90% of the partition's cells and 9.48% of the top's, hold buffers
+  1.44% and 5.32% of cell area, partition utilization 62.14% at the floorplan, channels 10.80 um, port
+  registers within 20.5 ps of the mean clock arrival (window 33.3 ps).
+- **Integration.** The chip must give D0 433 ps on the decoder link each way and 267 ps from the
+  channelizer. Held to the base's 461 and 284 ps, the credit inputs read -19.55 ps (the integration notes,
+  Revision D0).
+- **Hand-off.** ``make handoff-d0`` writes D0's views of both levels, with the closing stages' scripts;
+  ``runs/handoff_manifest_d0.sha256`` lists 32 files.
+
+Other changes since 1.1
+-----------------------
+
+- ``make signoff`` signs off all eight levels one after another, then the constraint targets, flat timing,
+  clock skew, the IR sum and the SRAM risk figures of each revision. ``make signoff-d0`` does the same for
+  D0 alone and stops on a failing level, since the top's run needs a passing partition.
+- The CI check runs 69 checks in two chains side by side: the released revisions' as in 1.1, and D0's,
+  with its model and source checks, both layouts, their equivalence, floorplan, scan and route checks,
+  early sign-off, scan shift of the partition, top and block, constraint targets, layout metrics, pictures,
+  the D0 DEFs against ``runs/layout_checksums_d0.sha256`` and D0's hand-off against its manifest.
+- The top's floorplan check allows the merge column one M7 track step (1.728 um) beyond 8 um, where D0's
+  column is snapped.
+- The design review holds rows D12 to D21 from a fresh review of D0's closure.
+
+Release run
+-----------
+
+Run REL6 cloned ``3a19966`` afresh and ran, in that clone, the CI check (``.ci/run`` with an empty home),
+``make signoff``, ``make handoff``, ``make handoff-d0``, both manifest checks and both checksum checks. The
+CI check (CI11) passed all 69 of its checks in 69 minutes, with the D0 partition's floorplan check as its
+one listed miss. The eight layouts came out byte for byte the DEFs of the development build: A0, B0 and C0
+those of release 1.1 (SHA-256 ``f04fd4d5``, ``cca8289a``, ``977e2d71``, ``e425eac8`` and ``68c9db11``, the
+C0 top B0's), and D0's the signed-off layouts of SD3 and ST3 (``4dfceebb``, ``6dd8a10b``).
+
+``make signoff`` ran the eight sign-offs one after another:
+
+===================  ===============  ==========================  ===========  ========
+level                verdict          setup SS / hold FF          time         memory
+===================  ===============  ==========================  ===========  ========
+``str_carrier``      SIGNOFF PASS     +14.741 / +5.312 ps         1,349 s      27.2 GB
+``str_top``          SIGNOFF PASS     +19.141 / +2.279 ps         1,634 s      20.8 GB
+``str_carrier_b0``   SIGNOFF PASS     +12.885 / +4.227 ps         1,383 s      25.9 GB
+``str_top_b0``       SIGNOFF PASS     +17.193 / +2.146 ps         1,634 s      18.8 GB
+``str_carrier_c0``   SIGNOFF PASS     +9.637 / +4.227 ps          1,409 s      27.2 GB
+``str_top_c0``       SIGNOFF PASS     +17.193 / +2.146 ps         1,639 s      18.2 GB
+``str_carrier_d0``   SIGNOFF PASS     +7.788 / +5.077 ps          1,461 s      23.7 GB
+``str_top_d0``       SIGNOFF PASS     +8.448 / +2.573 ps          1,703 s      19.5 GB
+===================  ===============  ==========================  ===========  ========
+
+Every run gave the setup and hold slack that ``runs/signoff.csv`` records to the last digit, and its
+record check passed on every other recorded figure. The constraint targets held on B0's, C0's and D0's
+files, in 8 sessions each. Flat timing on sign-off's extraction passed with the figures of REL5 and FD3: A0
+setup +14.16 ps at SS and hold +2.29 ps at FF, B0 +11.77 and +2.16 ps, C0 +7.91 and +2.16 ps, D0 +7.49
+and +2.54 ps, in ``func`` and ``shift``. Every ``clk`` port register lay within 26.7 ps (A0), 26.6 ps (B0,
+C0) and 20.5 ps (D0) of the mean of both levels. The IR sums were 2.509% VDD and 1.647% VSS (A0), 2.516% and
+1.651% (B0), 2.514% and 1.650% (C0), and 2.651% and 1.962% (D0). With the SRAMs' timing scaled to the kit's
+spread, the closest SRAM paths had +100.15 ps of setup in A0 to C0 and +35.36 ps in D0, and +24.15 ps
+(A0), +22.17 ps (B0, C0) and +27.05 ps (D0) of hold. The largest peak of memory was 27.2 GB, in the A0 and
+C0 partitions' runs, the first of them beside the new-user trial NU1's build. ``make signoff`` took 3 hours
+40 minutes, 3 hours 24 minutes of it in the eight sign-offs.
+
+``make handoff`` built the 112 files of the six released levels again (22 minutes) and ``make handoff-d0``
+D0's 32 (12 minutes). Every extraction equalled that of the level's sign-off run at each corner, all 48
+standalone constraint files read back with no miss (400 port-path endpoints at each partition, 980 in
+``func`` and 1,129 in ``shift`` at each top), the read-back failed on a budget moved by 1 ps, and the top's
+views agreed with flat timing within 0.54 ps in A0 to C0 and 0.57 ps in D0 at SS and FF, where a view with
+one setup table raised by 10 ps failed. ``make handoff-manifest`` and ``make handoff-manifest-d0`` found
+all 112 and all 32 files equal to the committed manifests, and ``make layout-checksums`` and ``make
+layout-checksums-d0`` all eight DEFs equal to theirs. ``runs/release_1.2.txt`` is the excerpt of the run's
+logs.
+
+Open and listed items
+---------------------
+
+- D12 of the design review: the closing stage can judge a wider cell's room from the previous candidate's
+  outline. Its placement check stops on any overlap, and the signed-off partition passed it, sign-off's LVS
+  and DRC. The fix changes one cell of the signed-off partition, so it waits for D0's next sign-off.
+- D20: the closing stage offers RVT cells only their SLVT twins, and takes register endpoints only.
+- The D0 partition's own floorplan check misses on placed utilization, 73.8% against its band of 54% to
+  70% (``tests/pending``), because placement repair at 666 ps adds area.
+- D0's hold margins are the grade's smallest, +2.57 ps at a register-port input of the top and +2.54 ps
+  across the levels. The credit inputs' window is about 21 ps wide.
+- The SRAM read path keeps +35.36 ps with the SRAM's delays scaled to SS (SR6), below the review's 80 ps,
+  a listed risk.
+- Sign-off's extraction writes its date into the SPEF, so ``make flow-d0`` writes the partition's views
+  again after each extraction, with the same content.
+- The items of release 1.1 below stand.
+
 Release 1.1
 ===========
 

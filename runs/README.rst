@@ -456,6 +456,21 @@ Closure of A0 (``closure_a0.rst``):
   the same listed miss, 69.4 min (4,163 s), peak memory 19.2 GB over the whole run (its largest process
   4.0 GB, synthesis); the six released DEFs and both D0 DEFs equal to their checksums, the hand-off 112 of
   112 and D0's 32 of 32 files equal to their manifests.
+- REL6 (a clean clone of the release 1.2 commit 3a19966): CI11, then ``make signoff``, ``make handoff``,
+  ``make handoff-manifest``, ``make handoff-d0``, ``make handoff-manifest-d0``, ``make layout-checksums``
+  and ``make layout-checksums-d0`` in the same clone. ``make signoff`` (3 h 40 min): the eight levels one
+  after another, each SIGNOFF PASS with the setup and hold slacks of ``signoff.csv`` to the last digit and
+  its record check passed; 1,349 s and 27.2 GB, 1,634 s and 20.8 GB, 1,383 s and 25.9 GB, 1,634 s and
+  18.8 GB, 1,409 s and 27.2 GB, 1,639 s and 18.2 GB, 1,461 s and 23.7 GB, 1,703 s and 19.5 GB
+  (``resources.rst``); the constraint targets held on B0's, C0's and D0's files in 8 sessions each; flat
+  timing A0 +14.16 ps at SS and +2.29 ps at FF, B0 +11.77 and +2.16 ps, C0 +7.91 and +2.16 ps, D0 +7.49 and
+  +2.54 ps; port registers within 26.7, 26.6, 26.6 and 20.5 ps of the mean; IR sums 2.509% and 1.647% (A0),
+  2.516% and 1.651% (B0), 2.514% and 1.650% (C0), 2.651% and 1.962% (D0); SRAM risk closest setup +100.15 ps
+  (A0 to C0) and +35.36 ps (D0), closest hold +24.15, +22.17, +22.17 and +27.05 ps. ``make handoff`` (22
+  min) and ``make handoff-d0`` (12 min): every extraction equal to its sign-off run's, 48 standalone
+  constraint files with 0 read-back misses, the top's views within 0.54 ps (A0 to C0) and 0.57 ps (D0) of
+  flat timing, the doctored view and the moved budget failing; 112 and 32 files equal to the committed
+  manifests, all eight DEFs equal to their checksums. Excerpt in ``release_1.2.txt``.
 - NU1 (a new user's trial of the README in a clean clone of 3a19966, beside REL6's first sign-off): ``make
   d0-source`` (12 s) and ``make flow-d0`` (15 min 30 s, largest process 3.0 GB) as the README gives them,
   then ``make layout-checksums-d0``: both D0 DEFs OK. The flow's own report read setup +3.2 ps at SS and
@@ -475,9 +490,10 @@ credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on
 ``sram_risk.rst`` (macro paths with the macros' timing
 scaled to SS and FF), ``resources.rst`` (time and memory of the sign-off runs).
 
-Generated files: ``release_1.0.txt``, ``release_1.0.1.txt`` and ``release_1.1.txt`` are written by
-``release_excerpt.sh`` from the logs of REL3, REL4 and REL5 (the first by its version of 1.0, the second by
-that of 1.0.1, before the C0 levels and the ECO report were added), and
+Generated files: ``release_1.0.txt``, ``release_1.0.1.txt``, ``release_1.1.txt`` and ``release_1.2.txt``
+are written by ``release_excerpt.sh`` from the logs of REL3, REL4, REL5 and REL6 (the first by its version
+of 1.0, the second by that of 1.0.1, before the C0 levels and the ECO report were added, the third by that
+of 1.1, before the D0 levels, D0's hand-off and the checksum logs were added), and
 ``handoff_manifest.sha256`` holds the checksums that the Makefile's ``handoff`` target wrote in run H2 for
 A0 and B0 and in run H3 for C0, in the order of its ``MANIFEST.sha256`` (``make handoff-manifest`` checks a
 rebuild against it). ``handoff_manifest_d0.sha256`` is the ``MANIFEST_d0.sha256`` that ``make handoff-d0``

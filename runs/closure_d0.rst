@@ -294,5 +294,7 @@ Open
 - Hold at the top is +2.57 ps at FF at a register-port input and +2.54 ps across the levels, the smallest
   margins of the grade.
 - The D0 partition's floorplan check (placed utilization 73.8%), listed in ``tests/pending``.
-- Release 1.2, with its release run of all eight levels from a clean clone. CI9 rebuilt both D0 layouts
-  and D0's hand-off from a clean clone equal to the signed-off ones.
+
+Release 1.2 holds D0. Its release run REL6 rebuilt both D0 layouts from a clean clone of ``3a19966`` byte
+for byte those of SD3 and ST3, signed them off again with the same setup and hold slack, and built D0's
+hand-off equal to ``runs/handoff_manifest_d0.sha256`` (``doc/release.rst``).

@@ -55,6 +55,6 @@ for log in layout-checksums layout-checksums-d0; do
     if [ -f $logs/$log.log ]; then
         echo
         echo "== $log"
-        cat $logs/$log.log
+        grep -v "^cd " $logs/$log.log
     fi
 done

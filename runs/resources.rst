@@ -45,6 +45,14 @@ level                run    elapsed      peak, tree  largest single  verdict
 ``str_top_d0``       ST2    2,557 s      15.2 GB     9.6 GB          SIGNOFF FAIL
 ``str_carrier_d0``   SD3    1,467 s      24.9 GB     9.0 GB          SIGNOFF PASS
 ``str_top_d0``       ST3    2,101 s      18.0 GB     9.9 GB          SIGNOFF PASS
+``str_carrier``      REL6   1,349 s      27.2 GB     10.4 GB         SIGNOFF PASS
+``str_top``          REL6   1,634 s      20.8 GB     8.4 GB          SIGNOFF PASS
+``str_carrier_b0``   REL6   1,383 s      25.9 GB     10.0 GB         SIGNOFF PASS
+``str_top_b0``       REL6   1,634 s      18.8 GB     9.3 GB          SIGNOFF PASS
+``str_carrier_c0``   REL6   1,409 s      27.2 GB     12.9 GB         SIGNOFF PASS
+``str_top_c0``       REL6   1,639 s      18.2 GB     9.5 GB          SIGNOFF PASS
+``str_carrier_d0``   REL6   1,461 s      23.7 GB     10.6 GB         SIGNOFF PASS
+``str_top_d0``       REL6   1,703 s      19.5 GB     8.5 GB          SIGNOFF PASS
 ===================  =====  ===========  ==========  ==============  ===============
 
 SD1, ST1, SD2 and ST2 are D0's first full sign-offs, which fail on setup slack (``first_pass_d0.rst``); each
@@ -52,7 +60,8 @@ ran beside a CI run or a layout run, and ST1 and ST2 beside the tail of SD1 and 
 D0's closed layouts (``closure_d0.rst``), each beside layout trials. With D0, ``make signoff`` runs eight
 levels, about 3.7 hours of sign-off in turn from these figures (REL5, SD3 and ST3), and the checks after them. S14 to S16 ran on the
 layouts of REL3 while other work shared the machine, S17 and S18 on the C0 layouts of the development build,
-REL4 and REL5 in clean clones with nothing beside ``make signoff``. The same level's peak differs by up to 7.5
+REL4 and REL5 in clean clones with nothing beside ``make signoff``, and REL6 in a clean clone with the
+new-user trial NU1's layout build (16 minutes, at most 3.0 GB) beside its first run. The same level's peak differs by up to 7.5
 GB between runs (S16 and REL4), because the bench's gate-level simulations do not always overlap in the same
 way.
 
@@ -71,7 +80,12 @@ and save a quarter of the time. The four runs took 121 minutes in turn in REL4, 
 targets, flat timing, clock skew, the IR sum and the SRAM risk figures of both revisions 8 more (2 hours
 9 minutes for ``make signoff``). With C0, REL5's six runs took 164 minutes in turn and the checks after
 them 10 more (2 hours 54 minutes); its largest peak was the C0 partition's, 25.4 GB. A machine with 96 GB or more could run the two revisions side by side
-again, but ``make signoff`` does not.
+again, but ``make signoff`` does not. With D0, REL6's eight runs took 204 minutes in turn and ``make
+signoff`` 3 hours 40 minutes, with the layouts' up-to-date checks ahead of the runs and the checks of all
+four revisions after them; its largest peak was 27.2 GB (the A0 and C0 partitions).
+
+The CI check peaked at 19.2 GB over its whole run (CI11, its largest process 4.0 GB, in synthesis), so it
+does not fit beside a partition's sign-off either, and REL6 ran the two in turn.
 
 Release 1.0's second release run, REL2, was lost with its build folder when the machine was shut down, and
 none of its logs is left. Whether memory had a part in it can't be told.

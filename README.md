@@ -18,10 +18,10 @@ runs S7 and S9 (`make doc-drop-maps`).
 
 ## Status
 
-Release 1.1 is commit `446dd58` (`doc/release.rst`). It holds three revisions, and all three are
+Release 1.2 is commit `3a19966` (`doc/release.rst`). It holds four revisions, and all four are
 **signed off**: `signoff run` gives SIGNOFF PASS at both levels in `func` and `shift` at SS, TT and FF,
-and flat timing across the levels and the IR sum of both levels pass. Release 1.1 keeps A0 and B0 as
-release 1.0.1 (`10065b0`) has them, byte for byte, and adds C0.
+and flat timing across the levels and the IR sum of both levels pass. Release 1.2 keeps A0, B0 and C0 as
+release 1.1 (`446dd58`) has them, byte for byte, and adds D0.
 
 - **A0** closes the base specification: `str_carrier` in run S7, `str_top` in run S9, flat timing and IR
   sum in F6, flat timing on sign-off's extraction in REL3 to REL5 (`runs/closure_a0.rst`).
@@ -35,42 +35,41 @@ release 1.0.1 (`10065b0`) has them, byte for byte, and adds C0.
   partition's final netlist is proved equal to the corrected RTL, the top's to the top's RTL (Q1). None of
   B0's instances moved; the ECO removed 469 cells and added 722 (`runs/closure_c0.rst`).
 
-**D0**, the 1.5 GHz grade (666 ps), is on main and **signed off**, and not yet released. It is C0's
-function as a layout of its own at both levels (`str_carrier_d0`, `str_top_d0`), built from C0's patched
-copy of the sources (`eco/d0.mk`) with D0's constraints and limits (`doc/plan.rst`, Revision D0). Its RTL is
-C0's, frozen, with the outlines held as goals: partition 238.788 x 97.200 um, top 301.968 x 436.320 um.
-`signoff run` gives SIGNOFF PASS at both levels in `func` and `shift` at SS, TT and FF, `str_carrier_d0` in
-run SD3 and `str_top_d0` in ST3, both recorded in `runs/signoff.csv`, and flat timing across the levels and
-the IR sum pass on sign-off's extraction (FD3). Closure kept the RTL, the budgets and both outlines. It
-repaired after the clock tree with more setup in hand, took the partition's last setup paths on the routed
-layout with threshold twins (24 flops SLVT), built the top's trees of LVT buffers like the partition's,
-chose the delay cells at the decoder credit inputs for the most setup at their hold target, and put a
-buffer at each of the top's scan chain ends (`runs/closure_d0.rst`). `doc/pictures/str_top_d0.png` and
-`str_carrier_d0.png` show the closed D0 levels, and `str_top_d0_drop.png` the top's VDD drop in ST3. CI
-rebuilds both D0 layouts byte for byte against `runs/layout_checksums_d0.sha256` and checks D0's hand-off
-against `runs/handoff_manifest_d0.sha256`; on a clean clone of `ea45008` it passed all 68 checks, one of
-them a listed miss, in 72 minutes (CI9). Open for D0: the closing stage's room check (design review
-D12), the SRAM read path's scaled margin of +35.36 ps (SR6, a risk figure), and release 1.2 with its release
-run of all eight levels. The D0 figures below come from the runs named, on the layouts that commit `ea45008` rebuilds byte for byte (CI9).
+- **D0**, the 1.5 GHz grade (666 ps), is C0's function as a layout of its own at both levels
+  (`str_carrier_d0`, `str_top_d0`), built from C0's patched copy of the sources (`eco/d0.mk`) with D0's
+  constraints and limits (`doc/plan.rst`, Revision D0). Its RTL is C0's, frozen, with the outlines held as
+  goals: partition 238.788 x 97.200 um, top 301.968 x 436.320 um. `signoff run` gives SIGNOFF PASS at both
+  levels in `func` and `shift` at SS, TT and FF, `str_carrier_d0` in run SD3 and `str_top_d0` in ST3, both
+  recorded in `runs/signoff.csv`, and flat timing across the levels and the IR sum pass on sign-off's
+  extraction (FD3). Closure kept the RTL, the budgets and both outlines. It repaired after the clock tree
+  with more setup in hand, took the partition's last setup paths on the routed layout with threshold twins
+  (24 flops SLVT), built the top's trees of LVT buffers like the partition's, chose the delay cells at the
+  decoder credit inputs for the most setup at their hold target, and put a buffer at each of the top's scan
+  chain ends (`runs/closure_d0.rst`). `doc/pictures/str_top_d0.png` and `str_carrier_d0.png` show the closed
+  D0 levels, and `str_top_d0_drop.png` the top's VDD drop in ST3. CI rebuilds both D0 layouts byte for byte
+  against `runs/layout_checksums_d0.sha256` and checks D0's hand-off against
+  `runs/handoff_manifest_d0.sha256`. Open for D0: the closing stage's room check (design review D12) and the
+  SRAM read path's scaled margin of +35.36 ps (SR6, a risk figure). The D0 figures below come from the runs
+  named, on the layouts that the release commit rebuilds byte for byte (CI11, REL6).
 
-The release run REL5 cloned the release commit afresh and ran the CI check, `make signoff`, `make handoff`
-and `make handoff-manifest` in it. The CI check passed all 44 checks in 85 minutes, the proof of the final
-netlists of all six levels against their RTL, B0's constraint targets on B0's and C0's files and the C0
-model check among them. The six layouts came out byte for byte the DEFs of the development build: A0's and
-B0's those of REL3 and REL4, C0's those of S17 and S18. `make signoff` ran the six sign-offs one after
-another, each SIGNOFF PASS with the setup and hold slacks recorded in `runs/signoff.csv` to the last digit
-and at most 25.4 GB of memory (2 hours 54 minutes, `runs/resources.rst`); flat timing, clock skew and the IR
-sum passed for all three revisions. The hand-off views, on sign-off's own extraction, read back with no
-miss, the top's Liberty views agreed with flat timing within 0.54 ps, and all 112 files equalled the
-committed manifest `runs/handoff_manifest.sha256` (`runs/release_1.1.txt`). `make handoff` builds the
-views for chip integration (`doc/integration.rst`). `signoff/pending` is empty, and `tests/pending` lists the D0 partition's floorplan check (below).
+The release run REL6 cloned the release commit afresh and ran the CI check, `make signoff`, `make
+handoff`, `make handoff-d0` and the manifest and checksum checks in it. The CI check passed all 69 checks in
+69 minutes (CI11), with the D0 partition's floorplan check as its listed miss. The eight layouts came out
+byte for byte the DEFs of the development build: A0's, B0's and C0's those of release 1.1, D0's those of SD3
+and ST3. `make signoff` ran the eight sign-offs one after another, each SIGNOFF PASS with the setup and
+hold slacks recorded in `runs/signoff.csv` to the last digit and at most 27.2 GB of memory (3 hours 40
+minutes, `runs/resources.rst`); flat timing, clock skew and the IR sum passed for all four revisions. The
+hand-off views, on sign-off's own extraction, read back with no miss, the top's Liberty views agreed with
+flat timing within 0.57 ps, and all 112 and 32 files equalled the committed manifests
+`runs/handoff_manifest.sha256` and `runs/handoff_manifest_d0.sha256` (`runs/release_1.2.txt`). `make
+handoff` and `make handoff-d0` build the views for chip integration (`doc/integration.rst`). `signoff/pending` is empty, and `tests/pending` lists the D0 partition's floorplan check (below).
 
 | target | specification | A0 | B0 | C0 | D0 (666 ps) | runs |
 |---|---|---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, routed (SRAM paths estimated\*) | 709 ps, 666 ps in D0 | setup +14.7 ps partition, +19.1 ps top | +12.9 ps partition, +17.2 ps top | +9.6 ps partition, +17.2 ps top | setup +7.8 ps partition, +8.4 ps top at 666 ps | S7, S9; S11, S13; S17, S18; SD3, ST3 |
 | Hold, FF and SS, routed (SRAM paths estimated\*) | at least 0 (5 ps uncertainty, 10 ps in B0, C0 and D0) | +5.3 ps partition, +2.3 ps top | +4.2 ps partition, +2.1 ps top | +4.2 ps partition, +2.1 ps top | +5.1 ps partition, +2.6 ps top (10 ps uncertainty) | S7, S9; S11, S13; S17, S18; SD3, ST3 |
 | Max transition | 150 ps, 100 ps in B0, C0 and D0 | met | met | met | met (100 ps) | S7, S9; S11, S13; S17, S18; SD3, ST3 |
-| Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | setup +7.9 ps, hold +2.2 ps on sign-off's extraction | setup +7.5 ps, hold +2.5 ps on sign-off's extraction (+3.2 and +4.0 ps on the flow's, FT4) | REL3 to REL5; F7, REL3 to REL5; F8, REL5; FD3 |
+| Flat timing across the levels, SS and FF | met | setup +14.2 ps, hold +2.3 ps on sign-off's extraction (+8.2 and +3.1 ps on the flow's, F6) | setup +11.8 ps, hold +2.2 ps | setup +7.9 ps, hold +2.2 ps on sign-off's extraction | setup +7.5 ps, hold +2.5 ps on sign-off's extraction (+3.2 and +4.0 ps on the flow's, FT4) | REL3 to REL6; F7, REL3 to REL6; F8, REL5, REL6; FD3, REL6 |
 | Static IR drop, both levels (SRAM current estimated\*) | at most 3% per rail | 0.27% + 2.24% = 2.51% VDD, 0.31% + 1.34% = 1.65% VSS | 0.27% + 2.25% = 2.52% VDD, 0.31% + 1.35% = 1.65% VSS | 0.27% + 2.25% = 2.51% VDD, 0.31% + 1.35% = 1.65% VSS | 0.31% + 2.34% = 2.65% VDD, 0.33% + 1.64% = 1.96% VSS (0.4% and 2.6% shares) | S7, S9, F6; S11, S13, F7; S17, S18, F8; SD3, ST3, FD3 |
 | Link throughput (sustained workload) | at least 4,800 Msym/s, 5,110 in D0 | 4,849.1 Msym/s | 4,849.1 Msym/s | 4,849.1 Msym/s | 5,162.2 Msym/s | S7; S11; S17; SD3 |
 | Slowest carrier | at least 1,200 Msym/s, 1,277 in D0 | 1,211.9 Msym/s | 1,211.9 Msym/s | 1,211.9 Msym/s | 1,290.2 Msym/s | S7; S11; S17; SD3 |
@@ -97,8 +96,9 @@ Commits of the runs' layouts: S7 a384d86, S9 db48d49, S11 on E2 (the same DEF re
 (da46384); F7, REL3 and REL4 read the sign-off extractions of those runs and F6 the flow's, and M6 ran at
 22955d3; S17 on EC6 (built at e1420aa's flow, the same DEF rebuilt by CI4 and REL5) and S18 at 4ca21e3.
 REL3 rebuilt the four layouts of A0 and B0 from a clean clone of release 1.0's commit d78965d, REL4 from one
-of release 1.0.1's commit 10065b0 and REL5, with C0's two, from one of release 1.1's commit 446dd58, and
-each signed them off there, with the same DEFs byte for byte. The runs are listed in `runs/README.rst`.
+of release 1.0.1's commit 10065b0, REL5, with C0's two, from one of release 1.1's commit 446dd58 and REL6,
+with D0's two (SD3 and ST3 on DC4 and TC5), from one of release 1.2's commit 3a19966, and each signed them
+off there, with the same DEFs byte for byte. The runs are listed in `runs/README.rst`.
 The partition measures
 237.7 x 96.7 um and the top 300.9 x 435.8 um (1.45:1) in A0 to C0, and 238.8 x 97.2 um and 302.0 x 436.3 um
 in D0.
