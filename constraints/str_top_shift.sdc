@@ -48,8 +48,8 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 # CLOCK CROSSINGS
 # The register port crosses between the two asynchronous clocks only through synchronizers, with address,
 # write data and read data held stable by the four-phase handshake. In shift the register reset also
-# reaches the core side through the synchronizer bypass. One core clock period bounds the skew between a
-# held word and its synchronized request.
+# reaches the core side, and the core reset the register side, through the synchronizer bypass. One core
+# clock period bounds the skew between a held word and its synchronized request.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $clk_period
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $clk_period
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

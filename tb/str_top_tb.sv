@@ -664,6 +664,9 @@ module str_top_tb;
   longint answer_cycle = 0;                // reg_ack seen
   bit     answer_in_reset = 1'b0;          // reg_ack seen while reg_rst_n was low
   longint reset_cycle = 0;                 // last reset asserted
+  longint ack_rise_cycle = 0;              // reg_ack last rose
+
+  always @(posedge reg_ack) ack_rise_cycle = cycle;
 
   // A requester that follows the port reset drops its request when it sees reg_rst_n low, as logic in
   // that reset domain would. Otherwise it holds the request until the port answers.
@@ -1551,15 +1554,17 @@ module str_top_tb;
     finish_lanes(4'hF, 4'h0);
   endtask
 
-  // One access of a reset sweep. Reads have one right answer; a write may have been applied or not, so
-  // its register must read either value afterwards.
+  // One access of a reset sweep: reads of ID and CTRL, writes of WEIGHT and HOLDOFF, and reads of WEIGHT
+  // and HOLDOFF, which a core reset changes.
   task automatic sweep_access(input int kind, input int read_lane, input int write_lane, input bit follow_reset,
                               input logic [31:0] data, output bit done, output logic [31:0] value);
     case (kind)
       0: reg_access(1'b0, ADDR_ID, '0, follow_reset, value, done);
       1: reg_access(1'b0, carrier_address(read_lane, REG_CTRL), '0, follow_reset, value, done);
       2: reg_access(1'b1, ADDR_WEIGHT, data, follow_reset, value, done);
-      default: reg_access(1'b1, carrier_address(write_lane, REG_HOLDOFF), data, follow_reset, value, done);
+      3: reg_access(1'b1, carrier_address(write_lane, REG_HOLDOFF), data, follow_reset, value, done);
+      4: reg_access(1'b0, ADDR_WEIGHT, '0, follow_reset, value, done);
+      default: reg_access(1'b0, carrier_address(read_lane, REG_HOLDOFF), '0, follow_reset, value, done);
     endcase
   endtask
 
@@ -1570,6 +1575,9 @@ module str_top_tb;
     $display("NOTE a register transfer takes %0d clk cycles from the rise of reg_req to the fall of reg_ack", access_cycles);
   endtask
 
+  // An access that reg_ack answers after rst_n has fallen was pending during the reset, so it must act on
+  // the registers as they are after it: a write is in force and a read returns the reset value. One
+  // answered before the reset has a read of the old value, and its write may stand or be cleared.
   task automatic run_core_sweep();
     int length;
     int wrong;
@@ -1577,6 +1585,8 @@ module str_top_tb;
     int kind;
     int lane;
     bit done;
+    bit after;
+    longint answer_rise;
     logic [31:0] value;
     logic [31:0] data;
     logic [31:0] random_state;
@@ -1586,10 +1596,13 @@ module str_top_tb;
     wrong = 0;
     reported = 0;
     for (int offset = 0; offset <= length; offset++) begin
-      kind = offset % 4;
-      lane = (offset / 4) % 4;
+      kind = offset % 6;
+      lane = (offset / 6) % 4;
       random_state = xorshift(random_state);
       data = kind == 2 ? {16'h0, random_state[15:0]} : {16'h0, random_state[31:16]};
+      if (data == 32'h1111 || data == 32'h0) data = 32'h0000_5A5A;
+      if (kind == 4) reg_write(ADDR_WEIGHT, data);
+      if (kind == 5) reg_write(carrier_address(lane, REG_HOLDOFF), data);
       fork
         sweep_access(kind, lane, lane, 1'b0, data, done, value);
         begin
@@ -1598,24 +1611,28 @@ module str_top_tb;
           core_reset(32);
         end
       join
+      answer_rise = ack_rise_cycle;
+      after = answer_rise >= reset_cycle;
       if (!done) wrong++;
       else case (kind)
         0: if (value != ID_VALUE) wrong++;
         1: if (value != 32'h7) wrong++;
         2: begin
           reg_read(ADDR_WEIGHT, value);
-          if (value != data && value != 32'h1111) wrong++;
+          if (value != data && (after || value != 32'h1111)) wrong++;
         end
-        default: begin
+        3: begin
           reg_read(carrier_address(lane, REG_HOLDOFF), value);
-          if (value != data && value != 32'h0) wrong++;
+          if (value != data && (after || value != 32'h0)) wrong++;
         end
+        4: if (value != (after ? 32'h1111 : data)) wrong++;
+        default: if (value != (after ? 32'h0 : data)) wrong++;
       endcase
       if (wrong > reported) begin
         reported = wrong;
         if (wrong <= 5)
-          $display("NOTE core reset at cycle %0d, %0d cycles into a transfer, access kind %0d: done %0b, read %08h, answer at cycle %0d",
-                   reset_cycle, offset, kind, done, value, answer_cycle);
+          $display("NOTE core reset at cycle %0d, %0d cycles into a transfer, access kind %0d: done %0b, %s %08h, reg_ack rose at cycle %0d",
+                   reset_cycle, offset, kind, done, kind == 2 || kind == 3 ? "then read" : "read", value, answer_rise);
       end
     end
     check(wrong == 0, $sformatf("core reset at each of %0d cycles of a register transfer: %0d wrong or lost accesses", length + 1, wrong));

@@ -5,6 +5,7 @@ module str_regs (
   input  logic            port_rst_n,       // register port reset synchronized into clk
   input  logic            reg_clk,
   input  logic            reg_rst_n,
+  input  logic            core_rst_reg_n,   // core reset seen on reg_clk: asserted at once, released through a synchronizer
   input  logic            scan_en,
   input  logic            reg_req,
   input  logic            reg_we,
@@ -39,8 +40,11 @@ module str_regs (
   logic        core_ack_q;
   logic [31:0] core_rdata_q;      // no reset: read only behind the acknowledge of its access
 
+  // No answer is taken while the core reset is asserted. An access that is pending then is carried out
+  // again by the core side once the reset ends, so whatever reg_ack answers after rst_n falls acts on the
+  // registers as they are after the reset. The request falls only with an answer.
   assign accept = reg_req & ~launch_q & ~port_request_q & ~reg_ack;
-  assign answer_load = port_request_q & ack_sync;
+  assign answer_load = port_request_q & ack_sync & core_rst_reg_n;
 
   // The capture registers have no reset, so their gate stays shut during reset and they keep the last
   // accepted access while the core side may still be working from it.
@@ -66,7 +70,7 @@ module str_regs (
       reg_ack <= 1'b0;
     end else begin
       launch_q <= accept;
-      port_request_q <= launch_q | (port_request_q & ~ack_sync);
+      port_request_q <= launch_q | (port_request_q & ~answer_load);
       reg_ack <= answer_load | (reg_ack & (reg_req | ack_sync));
     end
   end
@@ -95,8 +99,10 @@ module str_regs (
   end
 
   // CORE SIDE HANDSHAKE
-  // These flops are reset by the register port reset alone. A core reset only stops new accesses, and an
-  // access to a carrier that saw a core reset, or got no answer, is started again once the reset ends.
+  // These flops are reset by the register port reset alone. A core reset stops new accesses and drops the
+  // acknowledge, so a request that is still up is carried out again once the reset ends, on the registers
+  // as they are after it. An access to a carrier that saw a core reset, or got no answer, is started again
+  // in the same way.
   logic       request_core;
   logic       waiting_q;
   logic [1:0] wait_count_q;
@@ -141,7 +147,7 @@ module str_regs (
       wait_count_q <= '0;
       aborted_q <= 1'b0;
     end else begin
-      core_ack_q <= start_local | answered | (core_ack_q & request_core);
+      core_ack_q <= start_local | answered | (core_ack_q & request_core & rst_n);
 
       if (start_carrier) begin
         waiting_q <= 1'b1;

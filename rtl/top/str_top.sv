@@ -30,6 +30,7 @@ module str_top (
   logic core_reset_sync_n;
   logic register_reset_sync_n;
   logic port_reset_sync_n;
+  logic core_reset_register_n;
 
   str_reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -50,6 +51,14 @@ module str_top (
     .rst_n_async (reg_rst_n),
     .test_mode   (test_mode),
     .rst_n_sync  (port_reset_sync_n)
+  );
+
+  // The core reset as the register port sees it: it holds back the port's answers during a core reset.
+  str_reset_sync u_core_register_reset_sync (
+    .clk         (reg_clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (core_reset_register_n)
   );
 
   // CORE RESET TREE
@@ -100,6 +109,7 @@ module str_top (
     .port_rst_n     (port_reset_n),
     .reg_clk        (reg_clk),
     .reg_rst_n      (register_reset_n),
+    .core_rst_reg_n (core_reset_register_n),
     .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_we         (reg_we),

@@ -35,10 +35,12 @@ module str_regs_tb;
   logic core_reset_sync_n;
   logic port_reset_sync_n;
   logic register_reset_sync_n;
+  logic core_register_reset_n;
 
   str_reset_sync u_core_sync (.clk(clk), .rst_n_async(rst_n_async), .test_mode(1'b0), .rst_n_sync(core_reset_sync_n));
   str_reset_sync u_port_sync (.clk(clk), .rst_n_async(reg_rst_n_async), .test_mode(1'b0), .rst_n_sync(port_reset_sync_n));
   str_reset_sync u_register_sync (.clk(reg_clk), .rst_n_async(reg_rst_n_async), .test_mode(1'b0), .rst_n_sync(register_reset_sync_n));
+  str_reset_sync u_core_register_sync (.clk(reg_clk), .rst_n_async(rst_n_async), .test_mode(1'b0), .rst_n_sync(core_register_reset_n));
 
   always @(posedge clk) begin
     core_reset_n <= core_reset_sync_n;
@@ -53,6 +55,7 @@ module str_regs_tb;
     .port_rst_n     (port_reset_n),
     .reg_clk        (reg_clk),
     .reg_rst_n      (register_reset_n),
+    .core_rst_reg_n (core_register_reset_n),
     .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
@@ -117,14 +120,15 @@ module str_regs_tb;
     end
   end
 
-  // A value from before a core reset may only be returned if the core side acknowledged before it.
-  realtime acknowledged_at;
+  // An access that reg_ack answers after rst_n falls acts on the registers as they are after the reset: a
+  // read returns the reset value and a write is in force. One answered before it reads the old value.
+  realtime answered_at;
   realtime reset_at;
   int      before_reset = 0;
   int      after_reset = 0;
 
-  always @(posedge u_dut.core_ack_q) acknowledged_at = $realtime;
-  always @(negedge core_reset_n) reset_at = $realtime;
+  always @(posedge reg_ack) answered_at = $realtime;
+  always @(negedge rst_n_async) reset_at = $realtime;
 
   // REQUESTER
   logic [31:0] read_value;
@@ -265,8 +269,9 @@ module str_regs_tb;
     expect_read(12'h7ff, reset_value(3, 8'hff));
 
     // CORE RESET IN EACH CYCLE OF A CARRIER READ
-    // The read either finishes before the reset or is redone after it, on the value after reset.
-    for (int offset = 0; offset < 70; offset++) begin
+    // The read is answered before the reset with the old value, or after it with the value after reset.
+    // The sweep runs past the answer, which comes about 80 core cycles after the request.
+    for (int offset = 0; offset < 130; offset++) begin
       write_word(12'h512, 32'h5a5a_0000 + offset);
       fork
         access(1'b0, 12'h512, '0);
@@ -277,9 +282,10 @@ module str_regs_tb;
       join
       if (read_value === 32'h5a5a_0000 + offset) begin
         before_reset++;
-        if (acknowledged_at > reset_at) fail($sformatf("read with a core reset at %0d took the value from before it", offset));
+        if (answered_at > reset_at) fail($sformatf("read with a core reset at %0d took the value from before it", offset));
       end else if (read_value === reset_value(1, 8'h12)) begin
         after_reset++;
+        if (answered_at < reset_at) fail($sformatf("read with a core reset at %0d was answered before it with the reset value", offset));
       end else begin
         fail($sformatf("read with a core reset at %0d gave %h", offset, read_value));
       end
@@ -289,7 +295,9 @@ module str_regs_tb;
     if (before_reset == 0 || after_reset == 0) fail("the reset sweep missed one of the outcomes");
 
     // CORE RESET IN EACH CYCLE OF A TOP WRITE
-    for (int offset = 0; offset < 70; offset++) begin
+    // A write answered after the reset fell is in force; one answered before it may be cleared.
+    for (int offset = 0; offset < 130; offset++) begin
+      realtime write_answered_at;
       fork
         write_word(12'h002, 32'h0000_2468);
         begin
@@ -297,9 +305,12 @@ module str_regs_tb;
           core_reset(32);
         end
       join
+      write_answered_at = answered_at;
       repeat (40) @(negedge clk);
       access(1'b0, 12'h002, '0);
-      if (read_value !== 32'h2468 && read_value !== 32'h1111) fail($sformatf("top write with a core reset at %0d gave %h", offset, read_value));
+      if (read_value !== 32'h2468 && (read_value !== 32'h1111 || write_answered_at > reset_at))
+        fail($sformatf("top write with a core reset at %0d gave %h", offset, read_value));
+      access(1'b1, 12'h002, 32'h0000_1111);
     end
 
     // AN ACCESS DURING A CORE RESET WAITS FOR IT
