@@ -231,14 +231,16 @@ if {[info exists ::env(FLOW_ECO_OUTPUT_DELAY_PORTS)]} {
 # 10 ps worse at sign-off than here (+8.4 ps here, -1.3 ps there). Their setup window is narrow, and delay
 # cells trade differently between FF and SS: from the RVT hold buffer on such a path, a BUFx2 took 32 ps
 # of setup for 12 ps of hold and threshold steps on the cells before it 24 ps for 6, while the SLVT HB4
-# took 9 ps for 9. So the delay cell nearest the register (A0's BUFx2 from flow/str_top/route_hold.tcl)
-# becomes the hold buffer, of any size and threshold, that reaches the listed hold target here with the
-# most setup slack. This comes after any setup repair, which would undo it.
+# took 9 ps for 9. So the delay cells in front of the register (A0's BUFx2 cells from
+# flow/str_top/route_hold.tcl and the hold buffer of the repair above, up to three) take the mix of delay
+# cells, of any size and threshold, that reaches the listed hold target here with the most setup slack. One
+# cell at a time takes its best master with the others held, until a round changes nothing. This comes
+# after any setup repair, which would undo it.
 if {[info exists ::env(FLOW_ECO_PORT_HOLD_PORTS)]} {
     set choices {}
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
-            if {[string match HB*xp67_ASAP7_75t_* [$master getName]]} { lappend choices $master }
+            if {[regexp {^(HB[0-9]xp67|BUFx2)_ASAP7_75t_} [$master getName]]} { lappend choices $master }
         }
     }
     set pins {}
@@ -263,31 +265,58 @@ if {[info exists ::env(FLOW_ECO_PORT_HOLD_PORTS)]} {
         }
         set nets $next
     }
+    proc ::port_hold_score {pin} {
+        set hold [get_property $pin slack_min]
+        expr {$hold >= $::env(FLOW_ECO_PORT_HOLD_TARGET) ? [get_property $pin slack_max] : $hold - 1e6}
+    }
     foreach iterm $pins {
         set pin [sta::db_to_sta_pin $iterm]
-        set delay ""
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal] && [regexp {^(HB|BUF)} [[[$other getInst] getMaster] getName]]} {
-                set delay [$other getInst]
+
+        # Delay cells that drive only the next one, nearest the register first; the port's own buffer stays.
+        set cells {}
+        set net [$iterm getNet]
+        while {[llength $cells] < 3} {
+            set loads [lmap other [$net getITerms] { if {[$other isInputSignal]} { set other } else continue }]
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
             }
+            if {$driver eq "" || [llength $loads] != 1 || [string match input* [$driver getName]]} break
+            if {![regexp {^(HB|BUF)} [[$driver getMaster] getName]]} break
+            lappend cells $driver
+            set net ""
+            foreach other [$driver getITerms] {
+                if {[$other isInputSignal]} { set net [$other getNet] }
+            }
+            if {$net eq "" || $net eq "NULL"} break
         }
-        if {$delay eq ""} {
+        if {![llength $cells]} {
             utl::warn FLW 63 "[get_full_name $pin]: no buffer drives it, left as it is"
             continue
         }
-        set best ""
-        foreach master $choices {
-            $delay swapMaster $master
-            set hold [get_property $pin slack_min]
-            set setup [get_property $pin slack_max]
-            set meets [expr {$hold >= $::env(FLOW_ECO_PORT_HOLD_TARGET)}]
-            set score [expr {$meets ? $setup : $hold - 1e6}]
-            if {$best eq "" || $score > [lindex $best 0]} { set best [list $score $master] }
+
+        set best [::port_hold_score $pin]
+        for {set round 0} {$round < 4} {incr round} {
+            set better 0
+            foreach cell $cells {
+                set kept [$cell getMaster]
+                foreach master $choices {
+                    $cell swapMaster $master
+                    set score [::port_hold_score $pin]
+                    if {$score > $best + 0.05} {
+                        set best $score
+                        set kept $master
+                        set better 1
+                    }
+                }
+                $cell swapMaster $kept
+            }
+            if {!$better} break
         }
-        $delay swapMaster [lindex $best 1]
-        $delay setDoNotTouch 1
-        utl::info FLW 62 [format "%s: %s as %s, hold %.1f ps, setup %.1f ps" [get_full_name $pin] [$delay getName] \
-            [[lindex $best 1] getName] [get_property $pin slack_min] [get_property $pin slack_max]]
+        foreach cell $cells { $cell setDoNotTouch 1 }
+        utl::info FLW 62 [format "%s: %s, hold %.1f ps, setup %.1f ps" [get_full_name $pin] \
+            [join [lmap cell $cells { format "%s as %s" [$cell getName] [[$cell getMaster] getName] }] ", "] \
+            [get_property $pin slack_min] [get_property $pin slack_max]]
     }
 }
 eco_report "after repair, global-route estimate"
