@@ -9,11 +9,15 @@ POPPY ?= poppy
 OPENROAD ?= openroad
 
 .PHONY: sim-checks sim-checks-bad xcheck xcheck-two-state xcheck-bad xcheck-two-state-bad scan-str_carrier scan-str_top scan-block scan-bad \
-        sim-checks-d0 scan-str_carrier_d0 scan-str_top_d0 scan-block-d0
+        sim-checks-d0 scan-str_carrier_d0 scan-str_top_d0 scan-block-d0 sim-checks-b0 sim-checks-c0
 
 sim-checks: xcheck xcheck-two-state scan-str_carrier scan-str_top scan-block
 
 sim-checks-d0: scan-str_carrier_d0 scan-str_top_d0 scan-block-d0
+
+sim-checks-b0: scan-str_carrier_b0 scan-str_top_b0 scan-block-b0
+
+sim-checks-c0: scan-str_carrier_c0 scan-str_top_c0 scan-block-c0
 
 sim-checks-bad: xcheck-bad xcheck-two-state-bad scan-bad
 
@@ -105,6 +109,14 @@ SCAN_SHELLS_str_top_d0 = $(SCAN_SHELLS_str_top)
 LEVEL_DIR_str_carrier_d0 ?= $(FLOW_BUILD)/str_carrier_d0
 LEVEL_DIR_str_top_d0 ?= $(FLOW_BUILD)/str_top_d0
 
+# Revisions B0 and C0 are ECOs on A0's layouts and keep their chains, so A0's chain listings serve them.
+$(foreach revision,b0 c0,$(eval SCAN_CHAINS_str_carrier_$(revision) = $(SCAN_CHAINS_str_carrier)))
+$(foreach revision,b0 c0,$(eval SCAN_CHAINS_str_top_$(revision) = $(SCAN_CHAINS_str_top)))
+$(foreach revision,b0 c0,$(eval SCAN_SHELLS_str_top_$(revision) = $(SCAN_SHELLS_str_top)))
+$(foreach level,str_carrier str_top,$(foreach revision,b0 c0,\
+  $(eval LEVEL_DIR_$(level)_$(revision) ?= $(FLOW_BUILD)/$(level)_$(revision))\
+  $(eval SCAN_LISTING_$(level)_$(revision) = $(FLOW_BUILD)/$(level)/results/scan_chains.tsv)))
+
 # The DEF of a level: SCAN_DEF_LEVEL where given, else that of the latest stage in the flow's order.
 level_def = $(or $(SCAN_DEF_$(1)),$(lastword $(wildcard $(SCAN_STAGES:%=$(LEVEL_DIR_$(1))/results/%.def))))
 
@@ -113,10 +125,12 @@ level_def = $(or $(SCAN_DEF_$(1)),$(lastword $(wildcard $(SCAN_STAGES:%=$(LEVEL_
 level_routed = $(if $(SCAN_DEF_$(1)),,$(or $(SCAN_ROUTED_$(1)),$(wildcard $(LEVEL_DIR_$(1))/results/6_final.v)))
 level_placed = $(wildcard $(patsubst %,$(LEVEL_DIR_$(1))/results/%.def,$(filter-out 6_final,$(SCAN_STAGES))))
 
-scan-str_carrier scan-str_top scan-str_carrier_d0 scan-str_top_d0: scan-%: $(CELL_MODELS)
+scan-str_carrier scan-str_top scan-str_carrier_d0 scan-str_top_d0 \
+scan-str_carrier_b0 scan-str_top_b0 scan-str_carrier_c0 scan-str_top_c0: scan-%: $(CELL_MODELS)
 	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-run SCAN_LEVEL=$* SCAN_DEF=$(call level_def,$*) \
 	  SCAN_ROUTED=$(call level_routed,$*) SCAN_PLACED="$(call level_placed,$*)" \
 	  SCAN_RESULTS=$(LEVEL_DIR_$*)/results SCAN_SETTINGS=$(LEVEL_DIR_$*)/settings.env \
+	  $(if $(SCAN_LISTING_$*),SCAN_LISTING=$(SCAN_LISTING_$*)) \
 	  SCAN_CHAINS="$(SCAN_CHAINS_$*)" SCAN_SHELLS="$(SCAN_SHELLS_$*)" SCAN_DIR=$(CHECKS_BUILD)/scan/$*
 
 # The whole block: the top with the partition's own layout in each of its four places, so that all 72
@@ -140,6 +154,18 @@ scan-block-d0: scan-str_carrier_d0
 	  SCAN_CHAINS="clk:0-63:str_carrier clk:64-70 reg_clk:71" SCAN_DIR=$(CHECKS_BUILD)/scan/block_d0 \
 	  SCAN_BLOCKS="str_carrier=$(CARRIER_NETLIST_D0):$(LEVEL_DIR_str_carrier_d0)/results/scan_chains.tsv" \
 	  SCAN_EXTRA=$(CARRIER_NETLIST_D0)
+
+# The whole block of revisions B0 and C0, on their own partition and top.
+$(foreach revision,b0 c0,$(eval CARRIER_NETLIST_$(revision) = $(CHECKS_BUILD)/scan/str_carrier_$(revision)/netlist.v))
+
+scan-block-b0 scan-block-c0: scan-block-%: scan-str_carrier_%
+	@$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) scan-run SCAN_LEVEL=str_top_$* SCAN_DEF=$(call level_def,str_top_$*) \
+	  SCAN_ROUTED=$(call level_routed,str_top_$*) SCAN_PLACED="$(call level_placed,str_top_$*)" \
+	  SCAN_RESULTS=$(LEVEL_DIR_str_top_$*)/results SCAN_SETTINGS=$(LEVEL_DIR_str_top_$*)/settings.env \
+	  SCAN_LISTING=$(SCAN_LISTING_str_top_$*) \
+	  SCAN_CHAINS="clk:0-63:str_carrier clk:64-70 reg_clk:71" SCAN_DIR=$(CHECKS_BUILD)/scan/block_$* \
+	  SCAN_BLOCKS="str_carrier=$(CARRIER_NETLIST_$*):$(SCAN_LISTING_str_carrier_$*)" \
+	  SCAN_EXTRA=$(CARRIER_NETLIST_$*)
 
 SCAN_LISTING ?= $(SCAN_RESULTS)/scan_chains.tsv
 
