@@ -131,7 +131,8 @@ Slicer
 
 The slicer gives a decision ``d(k)`` (16-bit complex) for ``y_on(k)``. The modulation ``mod`` selects the
 rings, with radii ``R1``, ``R2``, ``R3`` (16-bit unsigned, 14 fractional bits) and thresholds ``TH12``,
-``TH23`` (16-bit unsigned)::
+``TH23`` (16-bit unsigned). ``R1``, ``R2`` and ``R3`` must be below 0x8000 (2.0), because the decision
+``d`` is 16 bits::
 
     ar = |yr|,  ai = |yi|                (17 bits, unsigned)
     P  = min(65535, (yr^2 + yi^2) >> 16)

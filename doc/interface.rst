@@ -72,7 +72,9 @@ The decoders must keep to these rules:
 A carrier is eligible when its merge buffer holds at least one full beat and its counter is at least 1.
 Carriers are served in order 0, 1, 2, 3, 0 and so on. The carrier that holds the grant keeps it for up to
 ``WEIGHT[c]`` consecutive beats while it stays eligible. Then, or as soon as it is not eligible, the grant
-moves to the next eligible carrier in that order, without an idle cycle. A weight of 0 counts as 1.
+moves to the next eligible carrier in that order, without an idle cycle. A weight of 0 counts as 1. A
+cycle in which no carrier is eligible ends the run, and the grant then goes to the next eligible carrier
+after the last holder.
 
 Register port
 -------------
@@ -84,7 +86,7 @@ and reads 0 after a write. The port captures address, write enable and data in `
 it accepts a request, and the core works only from that copy.
 
 An access takes about six ``reg_clk`` cycles. Every address answers. Addresses that hold no register read
-0 and ignore writes. Word addresses 0x000 to 0x0FF hold the top's registers, and carrier ``c`` occupies
+0 and ignore writes. Bits outside a register's fields read 0 and ignore writes. Word addresses 0x000 to 0x0FF hold the top's registers, and carrier ``c`` occupies
 0x400 + 0x100 ``c`` to 0x4FF + 0x100 ``c`` with the register offsets below.
 
 Top registers
@@ -103,7 +105,8 @@ address     name          access  reset       fields
 
 While ``ENABLE[c]`` is low, carrier ``c`` and its merge buffer are held in reset. Symbols in the merge
 buffer that have not been sent, a partial beat among them, are dropped. A beat already on the link is not
-affected, and the credit counter keeps its value. Carrier registers stay readable and writable.
+affected, and the credit counter keeps its value. Carrier registers stay readable and writable. While
+``ENABLE[c]`` is low ``SYMBOLS`` reads 0, and ``STATUS.overflow`` and ``BEATS_c`` keep their values.
 
 Carrier registers
 ~~~~~~~~~~~~~~~~~
@@ -131,7 +134,8 @@ offset     name          access  reset         fields
 0x22       LOOP_V        RO      0             loop filter output ``V``
 0x23       LOOP_I        RO      0             loop filter integrator ``I``
 0x24       CENTROID      RO      0             tap centroid ``C``
-0x30+i     TAP_i         RO      0             15:0 I, 31:16 Q of tap ``i`` now
+0x30+i     TAP_i         RO      TAP_INIT_i    15:0 I, 31:16 Q of tap ``i`` now, ``TAP_INIT_i``
+                                               while the carrier is disabled
 =========  ============  ======  ============  ===============================================
 
 ``CENTROID`` reads ``C`` as the carrier datapath document defines it, the tap energy weighted by twice the
@@ -149,8 +153,10 @@ partition.
 ``i`` runs from 0 to ``EQ_TAPS - 1``. ``TAP_INIT`` of the centre tap ``EQ_TAPS / 2`` resets to 0x00004000
 (1.0) and all others to 0. The NCO tuning follows the phase-accumulator relation of the paper on the
 enhanced DDS digital modulator (section II.B), f_out = M f_ref / 2^32, with f_ref the sample rate and f_out
-the T/2 strobe rate 2 Rs, so ``M_NOM = round(2^33 Rs / f_s)`` and ``R = floor(2^48 / M_NOM)``. ``hold`` takes
-effect at once: while it is set the carrier takes no step and its elastic buffer fills.
+the T/2 strobe rate 2 Rs, so ``M_NOM = round(2^33 Rs / f_s)`` and ``R = floor(2^48 / M_NOM)``. ``hold`` acts
+from the cycle after the partition answers the write. The last step is taken in the cycle of ``cfg_ack``,
+and steps resume in the cycle after the answer to the write that clears it. While ``hold`` is set the
+carrier takes no step and its elastic buffer fills.
 
 Modulations. Decisions, and with them adaptation, exist for QPSK, 8PSK, 16APSK and 32APSK (``mod`` 0 to 3).
 For any other modulation, ``mod`` 4 to 7 must be set: the taps are not adapted and keep the values that
@@ -162,7 +168,8 @@ Configuration bus of a partition
 The top drives each partition's ``cfg_`` ports from registers. ``cfg_req`` is a one-cycle pulse with
 ``cfg_we``, ``cfg_addr[7:0]`` (the register offset) and ``cfg_wdata`` valid in the same cycle. The partition
 answers two cycles later with a one-cycle ``cfg_ack`` and ``cfg_rdata`` valid in that cycle (0 after a
-write). The top sends no new request before the answer.
+write). The top sends no new request before the answer. The next request may come in the cycle of the
+answer.
 
 Partition ports
 ---------------
@@ -189,11 +196,15 @@ port                 dir    meaning
 ``scan_out[15:0]``   out    scan chain outputs
 ===================  =====  ===============================================================
 
+The datapath leaves reset in the second cycle after ``enable`` rises, the first in which it accepts a pair,
+with the settings of every write requested before the cycle of the rise. It is in reset from the second
+cycle after ``enable`` falls, and ``sym_valid`` is low from the third.
+
 Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously to its own clock. Both clocks must run
-during a reset.
+during a reset. Outside a reset either clock may stop, and an access then waits until both run.
 
 ==============  ================  =========================================================================
 reset           minimum length    what it does alone
@@ -203,10 +214,11 @@ reset           minimum length    what it does alone
                                   and ``dec_ready`` go low. The register port keeps working: an access that
                                   is pending or arrives during the reset waits and completes after it ends,
                                   on the registers as they are after reset.
-``reg_rst_n``   8 ``reg_clk``     Clears the register port on both sides of the crossing. ``reg_ack`` goes
-                cycles            low. An access in progress is abandoned: a write may or may not have been
-                                  applied, and a read returns nothing. The carriers, the link and every
-                                  register keep running and keep their values.
+``reg_rst_n``   8 ``reg_clk``     Clears the register port on both sides of the crossing. ``reg_ack`` is
+                cycles            low from the second ``reg_clk`` edge after ``reg_rst_n`` falls. An access
+                                  in progress is abandoned: a write may or may not have been applied, and a
+                                  read returns nothing. The carriers, the link and every register keep
+                                  running and keep their values.
 ==============  ================  =========================================================================
 
 The 32 cycles cover the reset synchronizer, the pipelined reset tree to the partitions and the

@@ -84,7 +84,10 @@ Main sizes and margins
   sample interval holds at most one strobe and two interpolators serve a step. ``M / 2^32 = 2 Rs / fs`` is
   at most 0.851.
 - A carrier consumes exactly one pair a step, and the channelizer offers at most one pair a cycle, so the
-  elastic buffer fills only under ``hold``. Its 128 pairs cover 128 cycles of hold.
+  elastic buffer fills only under ``hold``. At one pair a cycle five accepted pairs are in the write
+  register, the memory read and the window, so its 128 pairs cover 123 cycles of hold. A hold set and
+  cleared by two register writes lasts longer (about 127 cycles at 709 ps), so at the full input rate it
+  overflows the buffer.
 - The merge buffer holds 512 symbols, 422 ns of one carrier at 1.212 Gsym/s, or about 590 cycles without
   credits.
 - The link carries 4 symbols a cycle, 5,640 Msym/s, against 4,848 Msym/s for four carriers offered 1%
