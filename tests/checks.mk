@@ -10,6 +10,8 @@ OPENROAD ?= openroad
 CHECK_THREADS ?= 4
 CHECK_OUT ?= $(FLOW_BUILD)/level_checks
 SIGNOFF_OUT ?= $(FLOW_BUILD)/signoff
+# The floorplan check takes its listed misses from here, in the flow's steps too.
+export FLOW_CHECK_PENDING ?= tests/pending
 
 # LEVELS
 # FLAT_REVISION=b0 takes revision B0's layouts, constraints and sign-off runs, and writes beside A0's.
@@ -181,8 +183,28 @@ floorplan-routed: $(addsuffix -floorplan-routed,$(FLAT_PARTITION) $(FLAT_TOP))
 	@test -f $(FLOW_BUILD)/$*/settings.env || { echo "no layout settings in $(FLOW_BUILD)/$*"; exit 1; }
 	@test -f $(FLOW_BUILD)/$*/results/6_final.def || { echo "no routed DEF of $*"; exit 1; }
 	@set -a && . $(FLOW_BUILD)/$*/settings.env && set +a && FLOW_DEF=$(FLOW_BUILD)/$*/results/6_final.def \
-	  FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" $(OPENROAD) -no_splash -exit tests/floorplan/check.tcl \
-	  2>&1 | grep '^ok\|^MISS\|^  \|PASSED$$\|FAILED'; test $${PIPESTATUS[0]} -eq 0
+	  FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" FLOW_LEVEL=$* \
+	  $(OPENROAD) -no_splash -exit tests/floorplan/check.tcl \
+	  2>&1 | grep '^ok\|^MISS\|^LISTED\|^  \|PASSED$$\|FAILED'; test $${PIPESTATUS[0]} -eq 0
+
+# A listed miss covers its own line alone. The D0 partition's placement with an input macro turned must
+# fail on the macro, with its utilization still listed.
+LISTED_BAD_LEVEL ?= str_carrier_d0
+
+.PHONY: floorplan-listed-bad
+floorplan-listed-bad:
+	@test -f $(FLOW_BUILD)/$(LISTED_BAD_LEVEL)/results/3_place.def || { echo "no placed DEF of $(LISTED_BAD_LEVEL)"; exit 1; }
+	@mkdir -p $(CHECK_OUT)/listed_bad
+	@sed '0,/fakeregfile_64x64 + FIXED \(.*\) FN ;/s//fakeregfile_64x64 + FIXED \1 N ;/' \
+	  $(FLOW_BUILD)/$(LISTED_BAD_LEVEL)/results/3_place.def > $(CHECK_OUT)/listed_bad/turned.def
+	@set -a && . $(FLOW_BUILD)/$(LISTED_BAD_LEVEL)/settings.env && set +a && FLOW_DEF=$(CHECK_OUT)/listed_bad/turned.def \
+	  FLOW_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" FLOW_LEVEL=$(LISTED_BAD_LEVEL) \
+	  $(OPENROAD) -no_splash -exit tests/floorplan/check.tcl > $(CHECK_OUT)/listed_bad/check.log 2>&1; status=$$?; \
+	  log=$(CHECK_OUT)/listed_bad/check.log; grep '^MISS\|^LISTED\|PASSED$$\|FAILED' $$log; \
+	  test $$status -eq 1 && test $$(grep -c '^MISS' $$log) -eq 1 && grep -q '^MISS: macro .* not mirrored' $$log \
+	    && grep -q '^LISTED: placed utilization' $$log \
+	    || { echo "the floorplan check did not fail the turned macro beside the listed miss"; exit 1; }
+	@echo "the floorplan check fails a turned macro beside the listed utilization, as it must"
 
 # FROZEN PLACEMENT OF THE ECO
 # Each level's B0 layout against A0's: macros, partitions and port registers keep their master, place and

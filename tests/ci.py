@@ -75,6 +75,7 @@ D0_CHECKS = [
     ('d0 carrier route', ['str_carrier_d0-finish', 'str_carrier_d0-report-final', 'FLOW_THREADS=8'],
      ['d0 carrier place']),
     ('d0 carrier floorplan', ['str_carrier_d0-check'], ['d0 carrier place']),
+    ('d0 listed miss on a turned macro', ['floorplan-listed-bad'], ['d0 carrier place']),
     ('d0 carrier early', ['str_carrier_d0-early'], ['d0 carrier place']),
     ('d0 carrier equivalence', ['str_carrier_d0-equivalence'], ['d0 carrier route']),
     ('d0 carrier route check', ['route-check-str_carrier_d0'], ['d0 carrier route']),
@@ -96,20 +97,6 @@ D0_CHECKS = [
 ]
 
 
-# A check of the project's own that fails stands as a listed miss, and not as a failure, while
-# tests/pending has a row for it under its name above, with dashes for spaces, and the reason.
-def listed_miss(name):
-    key = name.replace(' ', '-')
-    try:
-        rows = open('tests/pending').read().splitlines()
-    except FileNotFoundError:
-        return None
-    for row in rows:
-        if row.split() and row.split()[0] == key:
-            return row
-    return None
-
-
 def run_chain(checks, failed, passed, lock):
     for name, targets, needs in checks:
         with lock:
@@ -125,9 +112,6 @@ def run_chain(checks, failed, passed, lock):
         with lock:
             if result.returncode == 0:
                 print(f'PASS {name} ({seconds:.0f} s)', flush=True)
-                passed.append(name)
-            elif listed_miss(name):
-                print(f'MISS {name} ({seconds:.0f} s), listed: {listed_miss(name)}', flush=True)
                 passed.append(name)
             else:
                 print(f'FAIL {name} ({seconds:.0f} s)', flush=True)

@@ -4,7 +4,33 @@ read_def $::env(FLOW_DEF)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set misses 0
+
+# LISTED MISSES
+# A row of the pending list keyed LEVEL-floorplan-WORDS lists the miss of that level whose text begins
+# with those words (dashes for spaces). It is printed as listed and fails nothing; every other miss fails
+# the check, and so does a listed miss that no longer occurs.
+set listed {}
+set listed_seen {}
+if {[info exists ::env(FLOW_CHECK_PENDING)]} {
+    set prefix "$::env(FLOW_LEVEL)-floorplan-"
+    set handle [open $::env(FLOW_CHECK_PENDING)]
+    foreach row [split [read $handle] \n] {
+        set key [lindex [split [string trim $row]] 0]
+        if {[string first $prefix $key] == 0} {
+            lappend listed [string map {- { }} [string range $key [string length $prefix] end]]
+        }
+    }
+    close $handle
+}
+
 proc miss {text} {
+    foreach start $::listed {
+        if {[string first $start $text] == 0} {
+            puts "LISTED: $text"
+            lappend ::listed_seen $start
+            return
+        }
+    }
     puts "MISS: $text"
     incr ::misses
 }
@@ -204,8 +230,13 @@ if {$widest > $::env(FLOW_SCAN_ENABLE_FANOUT)} {
     pass "the scan enable tree reaches $reached pins in $depth levels, at most $widest on a net"
 }
 
+foreach start $listed {
+    if {$start ni $listed_seen} { miss "the listed miss '$start' did not occur, so its pending row must go" }
+}
+
 if {$misses > 0} {
     puts "FLOORPLAN CHECK FAILED: $misses misses"
     exit 1
 }
+if {[llength $listed_seen] > 0} { puts "LISTED MISSES: [llength $listed_seen]" }
 puts "FLOORPLAN CHECK PASSED"
