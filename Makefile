@@ -13,7 +13,7 @@ SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _b0,$(LEVELS)) $(addsuffix _c0,$(LEVELS)
 
 export FLOW_THREADS
 
-.PHONY: route-check route-check-bad all ci cases flow-b0 flow-c0 handoff handoff-manifest layout-metrics-b0 layout-metrics-c0 layout-metrics-d0 layout-checksums-d0 cases-check model-check unit latency formal bench early flow equivalence floorplan-check \
+.PHONY: route-check route-check-bad all ci signoff-checks cases flow-b0 flow-c0 handoff handoff-manifest layout-metrics-b0 layout-metrics-c0 layout-metrics-d0 layout-checksums-d0 cases-check model-check unit latency formal bench early flow equivalence floorplan-check \
         picture doc-pictures doc-drop-maps signoff clean layout-metrics
 .DEFAULT_GOAL := all
 # The level steps of one layout must not run at once, so the targets here run one after another.
@@ -22,7 +22,7 @@ export FLOW_THREADS
 all: model-check unit latency formal bench flow flow-b0 flow-c0 c0-checks equivalence floorplan-check early sim-checks \
      layout-metrics frozen-check frozen-check-c0 layout-metrics-b0 layout-metrics-c0 picture handoff \
      d0-model-check d0-latency d0-bench flow-d0 str_carrier_d0-equivalence str_top_d0-equivalence layout-metrics-d0 \
-     sim-checks-d0 str_top_d0-check str_carrier_d0-early str_top_d0-early
+     sim-checks-d0 str_carrier_d0-check floorplan-listed-bad str_top_d0-check str_carrier_d0-early str_top_d0-early
 
 # MODEL AND CASES
 cases:
@@ -173,11 +173,22 @@ doc-drop-maps:
 # Every revision, each partition ahead of its top, one level at a time: a partition's run holds up to 31 GB
 # of resident memory at 7 jobs (runs/resources.rst), so two side by side leave too little of a 48 GB machine.
 # Each run's output goes to $(BUILD)/signoff_LEVEL.log, and its time and peak memory to
-# $(BUILD)/signoff_LEVEL.memory. B0's own constraint targets, then flat timing and the IR sum of each revision
-# on what sign-off extracted, and the SRAM risk figures, which fail only when they can't be made. Sign-off
-# reads the constraints as the modes define them, so the layout flow's free test controls are taken out of
-# its environment.
+# $(BUILD)/signoff_LEVEL.memory. The project's own sign-off scripts follow (SIGNOFF_CHECKS), every one of
+# them run, and the target fails if one fails. Sign-off reads the constraints as the modes define them, so
+# the layout flow's free test controls are taken out of its environment.
 SIGNOFF_CORES ?= 7
+SIGNOFF_CHECKS := \
+  "latency" "c0-unit" "d0-latency" \
+  "b0-targets" "b0-targets TARGET_REVISION=c0" "b0-targets TARGET_REVISION=d0" \
+  "flat-timing clock-skew ir-sum sram-risk FLAT_FROM=signoff" \
+  "flat-timing clock-skew ir-sum sram-risk FLAT_FROM=signoff FLAT_REVISION=b0" \
+  "flat-timing clock-skew ir-sum sram-risk FLAT_FROM=signoff FLAT_REVISION=c0" \
+  "flat-timing clock-skew ir-sum sram-risk FLAT_FROM=signoff FLAT_REVISION=d0" \
+  "sim-checks" "sim-checks-b0" "sim-checks-c0" "sim-checks-d0" \
+  "layout-metrics" "layout-metrics-b0" "layout-metrics-c0" "layout-metrics-d0" \
+  "frozen-check" "frozen-check-c0" \
+  "floorplan-check" "str_carrier_d0-check" "str_top_d0-check" \
+  "$(foreach level,$(SIGNOFF_LEVELS),$(level)-floorplan-routed)"
 
 signoff: flow flow-b0 flow-c0 flow-d0
 	for level in $(SIGNOFF_LEVELS); do \
@@ -186,17 +197,21 @@ signoff: flow flow-b0 flow-c0 flow-d0
 	  echo "$$level: $$(tail -1 $(BUILD)/signoff_$$level.log)"; echo "  $$(cat $(BUILD)/signoff_$$level.memory)"; \
 	  test $$status -eq 0 || exit 1; \
 	done
-	$(MAKE) --no-print-directory b0-targets
-	$(MAKE) --no-print-directory b0-targets TARGET_REVISION=c0
-	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff
-	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=b0
-	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff
-	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff FLAT_REVISION=b0
-	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=c0
-	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff FLAT_REVISION=c0
-	$(MAKE) --no-print-directory b0-targets TARGET_REVISION=d0
-	$(MAKE) --no-print-directory flat-timing clock-skew ir-sum FLAT_FROM=signoff FLAT_REVISION=d0
-	$(MAKE) --no-print-directory sram-risk FLAT_FROM=signoff FLAT_REVISION=d0
+	$(MAKE) --no-print-directory signoff-checks
+
+# The project's own sign-off scripts on the layouts and sign-off runs in the build folder, each with its
+# output in $(BUILD)/signoff_checks/.
+.PHONY: signoff-checks
+signoff-checks:
+	@mkdir -p $(BUILD)/signoff_checks
+	@failed=""; number=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  number=$$((number + 1)); log=$(BUILD)/signoff_checks/$$number.log; \
+	  $(MAKE) --no-print-directory $$check > $$log 2>&1 && echo "PASS $$check" \
+	    || { echo "FAIL $$check (log $$log)"; tail -20 $$log; failed="$$failed; $$check"; }; \
+	done; \
+	test -z "$$failed" || { echo "own sign-off checks failed: $${failed#; }"; exit 1; }; \
+	echo "own sign-off checks passed"
 
 # CONTINUOUS INTEGRATION
 ci:

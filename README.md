@@ -155,16 +155,18 @@ revision D0's: its copy's model checks and latency test, the sign-off source che
 with D0's RTL, D0's constraint targets with the grade's period, D0's layout metrics, both D0 layouts
 against `runs/layout_checksums_d0.sha256`, and D0's hand-off views against `runs/handoff_manifest_d0.sha256`.
 D0's chain also runs the floorplan and scan check, the early sign-off and the
-route check of both D0 levels, and the scan shift simulation of D0's partition, top and whole block. An
-own check that fails is a listed miss only where `tests/pending` names it: the D0 partition's floorplan
-check, whose placed utilization reads 73.8% against its band of 62% less 4 to plus 8 points.
+route check of both D0 levels, and the scan shift simulation of D0's partition, top and whole block. The
+floorplan and scan check lists a miss only where `tests/pending` names that miss of that level: the D0
+partition's placed utilization, which reads 73.8% against its band of 62% less 4 to plus 8 points. Any
+other miss of the check fails it, as CI shows each time on the D0 partition's placement with an input
+macro turned (`make floorplan-listed-bad`).
 
 | command | what it does |
 |---|---|
 | `make` | builds every layout, hand-off view and own check from the committed files, D0's layout included; it runs no sign-off and compares no checksum |
 | `make flow`, `make flow-b0`, `make flow-c0` | the layout of revision A0, B0's ECO on it, and C0's functional ECO on B0 |
 | `make c0-source`, `make c0-checks` | the patched copy of the sources for C0, and its model, unit, latency and sign-off source checks |
-| `make signoff` | builds the four revisions and signs off the eight levels one after another, each with its time and peak memory, then the constraint targets of B0, C0 and D0, flat timing, clock skew and the IR sum of each revision, and the SRAM risk figures |
+| `make signoff` | builds the four revisions and signs off the eight levels one after another, each with its time and peak memory, then runs the project's own sign-off scripts (`make signoff-checks`, each log in `build/signoff_checks/`): the latency tests, the constraint targets of B0, C0 and D0, flat timing, clock skew, the IR sum and the SRAM risk figures of each revision on sign-off's extraction, the scan shift simulations of every revision and the four-state simulations, the layout metrics of every revision, the frozen checks, and the floorplan and scan checks of the placed and routed levels; it fails when a level or one of these fails |
 | `make handoff` | the hand-off views of each level and revision in `build/handoff/`, on sign-off's extraction, with `MANIFEST.sha256` |
 | `make frozen-check`, `make frozen-check-c0` | B0's SRAMs, partitions and port registers unchanged against A0, and at most 2% of A0's instances moved; the same for C0 against B0, whose top DEF it must equal |
 | `make flow-d0` | the layout of both D0 levels from D0's copy of the sources, which it makes first (`make d0-source` makes the copy alone); the partition at 8 threads and the top at 6; the partition's views for the top are written on sign-off's extraction, so each call runs sign-off's parasitics check on the partition (4 minutes in NU1); a first build took 16 minutes beside a sign-off run (NU1) and writes `build/str_carrier_d0/results/` and `build/str_top_d0/results/` |
