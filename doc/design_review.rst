@@ -75,10 +75,13 @@ C6.
      - An acknowledge cleared 1.4 ns after it rises is caught by ``reg_clk`` only sometimes, and after a
        short core reset an access can repeat and raise a stale acknowledge.
      - high
-     - Core-side handshake flops on ``reg_rst_n`` synchronized into ``clk``; no access starts in a core
-       reset, and a pending request completes after it.
-     - core reset in each cycle of a register transfer; first access after each reset
-     - passes (bench runs ``core_sweep`` and ``core_reset``)
+     - Core-side handshake flops on ``reg_rst_n`` synchronized into ``clk``. No access starts in a core
+       reset, and the core side drops its acknowledge in reset. The port takes no answer while a
+       ``reg_clk`` copy of the core reset is asserted, so a pending request is carried out again after the
+       reset, on the registers as they are after it.
+     - core reset in each cycle of a register transfer, with reads of registers that the reset changes;
+       first access after each reset
+     - passes (bench runs ``core_sweep`` and ``core_reset`` on the RTL and on every level's netlists)
    * - R8
      - After a core reset alone the credit counters are zero and the decoders return nothing, so the
        carriers stop and the merge buffers overflow.

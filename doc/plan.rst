@@ -211,7 +211,10 @@ Resets
 
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``reg_rst_n`` for ``reg_clk``,
 asserted asynchronously into a reset synchronizer and released synchronously. ``reg_rst_n`` has a second
-synchronizer into ``clk`` for the core side of the register port. Every other flop uses the synchronized
+synchronizer into ``clk`` for the core side of the register port, and ``rst_n`` a second one into
+``reg_clk``, whose output stops the port from taking an answer during a core reset. The core side drops its
+acknowledge in reset, so an access that is pending then is carried out again once the reset ends, on the
+registers as they are after it. Every other flop uses the synchronized
 reset as a synchronous reset, through a pipelined reset tree, because ASAP7 scan flops have no
 asynchronous reset. The clock-gate wrapper opens the clock while its leaf reset is active, so gated
 registers are cleared too. In ``shift`` the synchronizer output is bypassed by the reset port under
