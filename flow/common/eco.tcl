@@ -231,11 +231,11 @@ if {[info exists ::env(FLOW_ECO_OUTPUT_DELAY_PORTS)]} {
 # 10 ps worse at sign-off than here (+8.4 ps here, -1.3 ps there). Their setup window is narrow, and delay
 # cells trade differently between FF and SS: from the RVT hold buffer on such a path, a BUFx2 took 32 ps
 # of setup for 12 ps of hold and threshold steps on the cells before it 24 ps for 6, while the SLVT HB4
-# took 9 ps for 9. So the delay cells in front of the register (A0's BUFx2 cells from
-# flow/str_top/route_hold.tcl and the hold buffer of the repair above, up to three) take the mix of delay
-# cells, of any size and threshold, that reaches the listed hold target here with the most setup slack. One
-# cell at a time takes its best master with the others held, until a round changes nothing. This comes
-# after any setup repair, which would undo it.
+# took 9 ps for 9. So the delay cells between the port and the register (A0's hold and route hold cells and
+# the hold buffer of the repair above, up to four) take the mix of delay
+# cells, of any size and threshold, that reaches the listed hold target here with the most setup slack:
+# every mix of the three nearest the register, then one cell at a time until a round changes nothing.
+# This comes after any setup repair, which would undo it.
 if {[info exists ::env(FLOW_ECO_PORT_HOLD_PORTS)]} {
     set choices {}
     foreach library [[ord::get_db] getLibs] {
@@ -272,30 +272,49 @@ if {[info exists ::env(FLOW_ECO_PORT_HOLD_PORTS)]} {
     foreach iterm $pins {
         set pin [sta::db_to_sta_pin $iterm]
 
-        # Delay cells that drive only the next one, nearest the register first; the port's own buffer stays.
+        # Delay cells on the path back to the port, each driving only the next cell, nearest the register
+        # first. Logic on the way is passed through its input from the port; the port's own buffer stays.
         set cells {}
         set net [$iterm getNet]
-        while {[llength $cells] < 3} {
+        for {set step 0} {$step < 8 && [llength $cells] < 4} {incr step} {
             set loads [lmap other [$net getITerms] { if {[$other isInputSignal]} { set other } else continue }]
             set driver ""
             foreach other [$net getITerms] {
                 if {[$other isOutputSignal]} { set driver [$other getInst] }
             }
-            if {$driver eq "" || [llength $loads] != 1 || [string match input* [$driver getName]]} break
-            if {![regexp {^(HB|BUF)} [[$driver getMaster] getName]]} break
-            lappend cells $driver
+            if {$driver eq "" || [string match input* [$driver getName]]} break
+            if {[regexp {^(HB|BUF)} [[$driver getMaster] getName]] && [llength $loads] == 1} { lappend cells $driver }
             set net ""
             foreach other [$driver getITerms] {
-                if {[$other isInputSignal]} { set net [$other getNet] }
+                set input [$other getNet]
+                if {[$other isInputSignal] && $input ne "NULL" && [dict exists $seen [$input getName]]} { set net $input }
             }
-            if {$net eq "" || $net eq "NULL"} break
+            if {$net eq ""} break
         }
         if {![llength $cells]} {
             utl::warn FLW 63 "[get_full_name $pin]: no buffer drives it, left as it is"
             continue
         }
 
+        # Every mix of the three cells nearest the register, then rounds of one cell at a time over all.
         set best [::port_hold_score $pin]
+        set kept [lmap cell $cells { $cell getMaster }]
+        set near [lrange $cells 0 2]
+        set mixes [list {}]
+        foreach cell $near {
+            set longer {}
+            foreach mix $mixes { foreach master $choices { lappend longer [list {*}$mix $master] } }
+            set mixes $longer
+        }
+        foreach mix $mixes {
+            foreach cell $near master $mix { $cell swapMaster $master }
+            set score [::port_hold_score $pin]
+            if {$score > $best + 0.05} {
+                set best $score
+                set kept [list {*}$mix {*}[lmap cell [lrange $cells 3 end] { $cell getMaster }]]
+            }
+        }
+        foreach cell $cells master $kept { $cell swapMaster $master }
         for {set round 0} {$round < 4} {incr round} {
             set better 0
             foreach cell $cells {
