@@ -86,20 +86,20 @@ str_top_b0,bench_carrier_msym,1211.9
 str_top_b0,bench_link_msym,4849.1
 str_top_b0,bench_window_end_ns,22890.1
 str_top_b0,bench_window_start_ns,11546.1
-str_top_b0,cell_area_um2,1503.81
+str_top_b0,cell_area_um2,1548.18
 str_top_b0,core_area_um2,128050
 str_top_b0,die_area_um2,131121
-str_top_b0,excepted_endpoints,882
+str_top_b0,excepted_endpoints,898
 str_top_b0,exceptions,16
-str_top_b0,hold_slack_ns,0.002146
+str_top_b0,hold_slack_ns,0.003816
 str_top_b0,max_delays_ns,10.709
 str_top_b0,moved_cells_pct,0
 str_top_b0,period_ns,0.709
-str_top_b0,power_mw,416.598
-str_top_b0,setup_slack_ns,0.017193
-str_top_b0,synth_cells,4935
-str_top_b0,timed_endpoints,10543
-str_top_b0,wire_length_um,194848
+str_top_b0,power_mw,416.707
+str_top_b0,setup_slack_ns,0.000553
+str_top_b0,synth_cells,4925
+str_top_b0,timed_endpoints,10550
+str_top_b0,wire_length_um,201106
 str_top_c0,bench_carrier_msym,1211.9
 str_top_c0,bench_link_msym,4849.1
 str_top_c0,bench_window_end_ns,22890.1
