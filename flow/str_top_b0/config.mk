@@ -27,9 +27,11 @@ export FLOW_ECO_SETUP_MARGIN = 3
 # Hold is mended endpoint by endpoint on the extracted layout (flow/common/eco.tcl)
 export FLOW_ECO_HOLD_TARGETED = 1
 
-# The decoder credit inputs read about 10 ps worse at sign-off than in the ECO's own timing (flow/common/eco.tcl)
+# The decoder credit inputs read hold up to 10 ps worse at sign-off than in the ECO's own timing
+# (flow/common/eco.tcl). On the top of runs/register_port.rst they read 3 to 5 ps worse in flat timing, and
+# a target of 10 ps left +9.6 ps of flat hold at FF and +7.9 ps of flat setup on the flow's extraction.
 export FLOW_ECO_PORT_HOLD_PORTS = dec_credit*
-export FLOW_ECO_PORT_HOLD_TARGET = 13
+export FLOW_ECO_PORT_HOLD_TARGET = 10
 
 # The top's own scan chain ends take a hold buffer for flat timing in shift mode (flow/common/eco.tcl)
 export FLOW_ECO_OUTPUT_DELAY_PORTS = scan_out[64] scan_out[65] scan_out[66] scan_out[67] scan_out[68] \
