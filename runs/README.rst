@@ -481,12 +481,53 @@ Closure of A0 (``closure_a0.rst``):
   checksum targets, the whole sequence of ``make signoff-d0``, thread counts, what a finished build
   prints, the dry run) are answered in the README's Using it section.
 
+Register port repair (``register_port.rst``):
+
+- BP1 (commit 650ba0c's RTL with the testbench's new ``core_sweep``, seed 9): 26 of 116 offsets wrong; an
+  access answered after ``rst_n`` fell acted on the registers from before the reset.
+- BP2 (commit 60e43b0, the testbench in Verilator): all eleven runs pass on the repaired RTL, and
+  ``core_sweep`` and ``port_sweep`` at seeds 1 to 8 and 11 to 18; the register port's unit test passes
+  (52 reads answered before the reset, 78 after) and fails on two mutants of the repair.
+- TL1 (commit 5a76edc, every level rebuilt at 6 threads, the D0 partition at 8): the four partitions byte
+  for byte those of release 1.2; new tops, flow's final report setup SS / hold FF: A0 +27.0 / +4.9 ps, B0
+  and C0 +1.0 / +5.9 ps, D0 +7.4 / +3.8 ps; the four final netlists equal to the repaired RTL.
+- S19 (TL1's B0 partition, ``signoff run --record``): SIGNOFF PASS, setup +12.885 ps, hold +4.227 ps,
+  every recorded figure as in release 1.2; 1,454 s, 27.8 GB.
+- S20 (TL1's B0 top): SIGNOFF PASS at setup +0.553 ps and hold +3.816 ps; superseded by S24.
+- F9 (S19 and S20, ``make flat-timing FLAT_FROM=signoff FLAT_REVISION=b0``): setup -2.49 ps at SS on
+  ``credit_q[2]``, hold at FF +6.85 to +9.54 ps on the four credit registers.
+- TL2 (commit fdb615b, the B0 ECO's credit-input step with every mix of the nearest three delay cells,
+  f12e8a6, and a hold target of 10 ps): B0's and C0's tops again, final report +18.2 / +5.9 ps, one DEF
+  (044d95b2); flat on the flow's extraction at the credit registers +7.86 ps setup and +9.61 ps hold at
+  worst (TL1: -9.38 ps setup); both netlists equal to the repaired RTL.
+- S21, S22, SD4 (``signoff run --record`` of the C0, A0 and D0 partitions on TL1): SIGNOFF PASS, each
+  recorded figure as in release 1.2; 1,632 s and 26.4 GB, 1,664 s and 23.3 GB, 1,937 s and 24.6 GB.
+- S23, ST4, S24, S25 (``signoff run --record`` of the A0 and D0 tops on TL1 and the B0 and C0 tops on TL2,
+  after their partitions' runs): SIGNOFF PASS, setup SS / hold FF +27.021 / +4.605 ps, +6.287 / +2.373 ps,
+  +16.523 / +3.816 ps and +16.523 / +3.816 ps; IR 2.240%, 2.344%, 2.247% and 2.245% VDD; 2,095 s, 1,903 s,
+  2,034 s and 1,986 s, at most 20.0 GB.
+- SC1 (``make signoff-checks`` after S25): every own sign-off script passed (``register_port.rst``); flat
+  timing A0 +11.71 / +1.65 ps, B0 +11.78 / +3.79 ps, C0 +7.91 / +3.79 ps, D0 +7.49 / +2.16 ps.
+- CI12 (``.ci/run`` on a clean clone of 9d2e5d2, beside S23 and ST4, stopped in its hand-off step): every
+  check up to there passed but B0's and C0's flat timing on the flow's extraction, -1.98 and -1.36 ps
+  setup at the credit registers; fixed by the hold target of 10 ps (TL2 as committed at fdb615b).
+- CI13 (``.ci/run`` on a clean clone of 440d4de, beside S24, S25 and SC1): 69 of 70 checks passed in 99 minutes (5,959 s, peak
+  20.3 GB beside the sign-off runs); all eight DEFs equal to the committed checksums, D0's hand-off equal
+  to its manifest, B0's and C0's flat timing on the flow's extraction passed. The hand-off manifest failed on
+  one file, the copy of B0's top configuration, whose comment changed after H4; the committed manifest is
+  now CI13's own, and ``make handoff-manifest`` passes on CI13's build with it (112 files).
+- H4 and HD2 (``make handoff`` on TL1, the B0 and C0 tops again on TL2, and ``make handoff-d0``): 112 and
+  32 files, 48 standalone constraint files with no read-back miss, the top's views within 0.83 ps (A0 to
+  C0) and 0.61 ps (D0) of flat timing; the manifests in ``runs/`` are theirs. ``make handoff-d0`` peaked at
+  17.3 GB of memory.
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
 ``closure_b0.rst`` (the B0 ECO to sign-off), ``closure_c0.rst`` (the C0 functional ECO to sign-off),
 ``first_pass_d0.rst`` (revision D0 at 666 ps from its first synthesis to its RTL freeze),
-``closure_d0.rst`` (D0's closure to sign-off at both levels),
+``closure_d0.rst`` (D0's closure to sign-off at both levels), ``register_port.rst`` (the register
+port repair, the new tops and their sign-off),
 ``sram_risk.rst`` (macro paths with the macros' timing
 scaled to SS and FF), ``resources.rst`` (time and memory of the sign-off runs).
 
@@ -494,9 +535,9 @@ Generated files: ``release_1.0.txt``, ``release_1.0.1.txt``, ``release_1.1.txt``
 are written by ``release_excerpt.sh`` from the logs of REL3, REL4, REL5 and REL6 (the first by its version
 of 1.0, the second by that of 1.0.1, before the C0 levels and the ECO report were added, the third by that
 of 1.1, before the D0 levels, D0's hand-off and the checksum logs were added), and
-``handoff_manifest.sha256`` holds the checksums that the Makefile's ``handoff`` target wrote in run H2 for
-A0 and B0 and in run H3 for C0, in the order of its ``MANIFEST.sha256`` (``make handoff-manifest`` checks a
-rebuild against it). ``handoff_manifest_d0.sha256`` is the ``MANIFEST_d0.sha256`` that ``make handoff-d0``
-wrote in run HD1 (``make handoff-manifest-d0`` checks a rebuild against it), ``layout_checksums.sha256`` and
-``layout_checksums_d0.sha256`` are ``sha256sum`` of the released DEFs and of D0's signed-off DEFs, and
+``handoff_manifest.sha256`` holds the checksums that the Makefile's ``handoff`` target wrote in run H4, in the
+order of its ``MANIFEST.sha256`` (``make handoff-manifest`` checks a rebuild against it), and
+``handoff_manifest_d0.sha256`` is the ``MANIFEST_d0.sha256`` that ``make handoff-d0`` wrote in run HD2
+(``make handoff-manifest-d0`` checks a rebuild against it). ``layout_checksums.sha256`` and
+``layout_checksums_d0.sha256`` are ``sha256sum`` of the DEFs of TL1 and TL2, which are signed off, and
 ``signoff.csv`` is written by ``signoff run --record``.

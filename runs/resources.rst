@@ -53,6 +53,15 @@ level                run    elapsed      peak, tree  largest single  verdict
 ``str_top_c0``       REL6   1,639 s      18.2 GB     9.5 GB          SIGNOFF PASS
 ``str_carrier_d0``   REL6   1,461 s      23.7 GB     10.6 GB         SIGNOFF PASS
 ``str_top_d0``       REL6   1,703 s      19.5 GB     8.5 GB          SIGNOFF PASS
+``str_carrier_b0``   S19    1,454 s      27.8 GB     12.3 GB         SIGNOFF PASS
+``str_top_b0``       S20    1,770 s      17.0 GB     10.6 GB         SIGNOFF PASS
+``str_carrier_c0``   S21    1,632 s      26.4 GB     10.2 GB         SIGNOFF PASS
+``str_carrier``      S22    1,664 s      23.3 GB     9.2 GB          SIGNOFF PASS
+``str_carrier_d0``   SD4    1,937 s      24.6 GB     10.5 GB         SIGNOFF PASS
+``str_top``          S23    2,095 s      18.7 GB     9.1 GB          SIGNOFF PASS
+``str_top_d0``       ST4    1,903 s      20.0 GB     8.4 GB          SIGNOFF PASS
+``str_top_b0``       S24    2,034 s      19.4 GB     9.6 GB          SIGNOFF PASS
+``str_top_c0``       S25    1,986 s      18.6 GB     9.9 GB          SIGNOFF PASS
 ===================  =====  ===========  ==========  ==============  ===============
 
 SD1, ST1, SD2 and ST2 are D0's first full sign-offs, which fail on setup slack (``first_pass_d0.rst``); each
@@ -83,6 +92,11 @@ them 10 more (2 hours 54 minutes); its largest peak was the C0 partition's, 25.4
 again, but ``make signoff`` does not. With D0, REL6's eight runs took 204 minutes in turn and ``make
 signoff`` 3 hours 40 minutes, with the layouts' up-to-date checks ahead of the runs and the checks of all
 four revisions after them; its largest peak was 27.2 GB (the A0 and C0 partitions).
+
+S19 to S25, SD4 and ST4 ran on the development build of ``runs/register_port.rst``, one after another.
+Beside them ran, at times, the hand-off builds (``make handoff-d0``, which peaked at 17.3 GB, beside S19 and
+``make handoff`` beside S20) and the CI checks CI12 and CI13 (beside S23, ST4, S24 and S25). ST4 and S23 took
+12% and 28% longer than REL6's runs of their levels.
 
 The CI check peaked at 19.2 GB over its whole run (CI11, its largest process 4.0 GB, in synthesis), so it
 does not fit beside a partition's sign-off either, and REL6 ran the two in turn.
