@@ -31,6 +31,7 @@ module str_regs (
   logic        launch_q;
   logic        port_request_q;
   logic        ack_sync;
+  logic        answer_ready;
   logic        answer_load;
   logic        capture_clock;
   logic        captured_we;       // no reset: read only after an accepted request
@@ -42,9 +43,12 @@ module str_regs (
 
   // No answer is taken while the core reset is asserted. An access that is pending then is carried out
   // again by the core side once the reset ends, so whatever reg_ack answers after rst_n falls acts on the
-  // registers as they are after the reset. The request falls only with an answer.
+  // registers as they are after the reset. The reg_clk copy of the core reset is asserted asynchronously,
+  // so reg_ack alone takes it: the request falls in the cycle after reg_ack rises, and the read data loads
+  // at every edge at which reg_ack may rise, so it holds the answered data whichever way that edge resolves.
   assign accept = reg_req & ~launch_q & ~port_request_q & ~reg_ack;
-  assign answer_load = port_request_q & ack_sync & core_rst_reg_n;
+  assign answer_ready = port_request_q & ack_sync;
+  assign answer_load = answer_ready & core_rst_reg_n;
 
   // The capture registers have no reset, so their gate stays shut during reset and they keep the last
   // accepted access while the core side may still be working from it.
@@ -70,7 +74,7 @@ module str_regs (
       reg_ack <= 1'b0;
     end else begin
       launch_q <= accept;
-      port_request_q <= launch_q | (port_request_q & ~answer_load);
+      port_request_q <= launch_q | (port_request_q & ~reg_ack);
       reg_ack <= answer_load | (reg_ack & (reg_req | ack_sync));
     end
   end
@@ -84,7 +88,7 @@ module str_regs (
 
   str_clock_gate u_read_gate (
     .clk     (reg_clk),
-    .en      (answer_load),
+    .en      (answer_ready & ~reg_ack),
     .rst_n   (reg_rst_n),
     .scan_en (scan_en),
     .gclk    (read_clock)

@@ -397,6 +397,40 @@ module str_regs_tb;
     expect_read(12'h001, 32'h0);
     expect_read(12'h502, reset_value(1, 8'h02));
 
+    // BACK-TO-BACK ACCESSES
+    // Two carrier writes back to back reach the carrier this far apart, which is how long a hold set and
+    // cleared by two register writes lasts: longer than the 123 cycles of hold that the elastic buffer
+    // covers at one pair a cycle. The acknowledge comes within six register clock cycles of the request.
+    begin
+      realtime request_at;
+      realtime first_at;
+      realtime spacing;
+      fork
+        begin
+          @(posedge cfg_req[0]);
+          first_at = $realtime;
+          @(posedge cfg_req[0]);
+          spacing = $realtime - first_at;
+        end
+        begin
+          write_word(12'h405, 32'h1);
+          write_word(12'h405, 32'h0);
+        end
+      join
+      $display("str_regs: back-to-back carrier writes reach the carrier %0.1f ns (%0d core cycles) apart",
+               spacing, $rtoi(spacing / 0.709 + 0.5));
+      if (spacing <= 123 * 0.709) fail("back-to-back writes reach the carrier within 123 core cycles");
+      fork
+        access(1'b0, 12'h001, '0);
+        begin
+          @(posedge reg_req);
+          request_at = $realtime;
+        end
+      join
+      $display("str_regs: reg_ack rises %0.1f ns after reg_req", answered_at - request_at);
+      if (answered_at - request_at > 60.0) fail("reg_ack came more than six register clock cycles after reg_req");
+    end
+
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
