@@ -22,7 +22,8 @@ export FLOW_THREADS
 all: model-check unit latency formal bench flow flow-b0 flow-c0 c0-checks equivalence floorplan-check early sim-checks \
      layout-metrics frozen-check frozen-check-c0 layout-metrics-b0 layout-metrics-c0 picture handoff \
      d0-model-check d0-latency d0-bench flow-d0 str_carrier_d0-equivalence str_top_d0-equivalence layout-metrics-d0 \
-     sim-checks-d0 str_carrier_d0-check floorplan-listed-bad str_top_d0-check str_carrier_d0-early str_top_d0-early
+     sim-checks-d0 str_carrier_d0-check floorplan-listed-bad str_top_d0-check str_carrier_d0-early str_top_d0-early \
+     reset-crossing reset-crossing-bad
 
 # MODEL AND CASES
 cases:
@@ -188,7 +189,8 @@ SIGNOFF_CHECKS := \
   "layout-metrics" "layout-metrics-b0" "layout-metrics-c0" "layout-metrics-d0" \
   "frozen-check" "frozen-check-c0" \
   "floorplan-check" "str_carrier_d0-check" "str_top_d0-check" \
-  "$(foreach level,$(SIGNOFF_LEVELS),$(level)-floorplan-routed)"
+  "$(foreach level,$(SIGNOFF_LEVELS),$(level)-floorplan-routed)" \
+  "reset-crossing" "reset-crossing-bad"
 
 signoff: flow flow-b0 flow-c0 flow-d0
 	for level in $(SIGNOFF_LEVELS); do \

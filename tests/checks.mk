@@ -441,3 +441,37 @@ view-bad-model:
 level-checks: flat-timing clock-skew ir-sum floorplan-routed
 
 level-checks-bad: flat-bad sram-risk-bad ir-sum-bad frozen-check-bad
+
+# RESET CROSSINGS
+# Each level's final netlist: an asynchronously asserted reset may reach the data inputs and clock-gate
+# enables of at most one register of each clock (tests/resets/check.py). The tops hold the eight flops of
+# their four reset synchronizers, the partitions none. reset-crossing-bad synthesizes the top from a copy of
+# the sources with tests/resets/answer_gate.patch, whose reg_clk copy of the core reset reaches three
+# registers, and the check must fail on it for that reason.
+RESET_LEVELS ?= str_carrier str_top str_carrier_b0 str_top_b0 str_carrier_c0 str_top_c0 str_carrier_d0 str_top_d0
+RESET_BAD := $(CHECK_OUT)/resets/bad
+# The Liberty files that a level's synthesis read, taken from its settings when the step runs.
+reset_libs = $$(set -a && . $(1)/settings.env && echo $$SYNTH_LIB_FILES $$ADDITIONAL_LIBS)
+
+.PHONY: reset-crossing reset-crossing-bad
+reset-crossing: $(addprefix reset-crossing-,$(RESET_LEVELS))
+
+reset-crossing-%:
+	@mkdir -p $(CHECK_OUT)/resets
+	@$(PYTHON) tests/resets/check.py --netlist $(FLOW_BUILD)/$*/results/6_final.v \
+	  --lib $(call reset_libs,$(FLOW_BUILD)/$*) --expect-async $(if $(findstring str_top,$*),8,0) \
+	  --report $(CHECK_OUT)/resets/$*.txt > /dev/null; status=$$?; \
+	  grep -v '^  asynchronous reset of' $(CHECK_OUT)/resets/$*.txt; test $$status -eq 0
+
+reset-crossing-bad:
+	@rm -rf $(RESET_BAD) && mkdir -p $(RESET_BAD)/src
+	@cp -r rtl $(RESET_BAD)/src/ && patch -s -d $(RESET_BAD)/src -p1 < tests/resets/answer_gate.patch
+	@$(MAKE) --no-print-directory -f tools/flow.mk FLOW_LEVEL=str_top FLOW_BUILD=$(RESET_BAD)/build synth \
+	  VERILOG_FILES="$(addprefix $(RESET_BAD)/src/,$(filter rtl/common/% rtl/top/%,$(shell $(PYTHON) flow/common/design_files.py design.json files)))"
+	@if $(PYTHON) tests/resets/check.py --netlist $(RESET_BAD)/build/str_top/synth/str_top.v \
+	  --lib $(call reset_libs,$(RESET_BAD)/build/str_top) --expect-async 8 > $(RESET_BAD)/check.txt; then \
+	  echo "the reset-crossing check passed the top whose core reset reaches three reg_clk registers"; exit 1; fi
+	@grep '^FAIL' $(RESET_BAD)/check.txt
+	@grep -q '^FAIL: reset .* reaches 3 registers of clock reg_clk' $(RESET_BAD)/check.txt \
+	  || { echo "the reset-crossing check failed, but not on the three reg_clk registers"; exit 1; }
+	@echo "the reset-crossing check fails on the patched top, as it must"
