@@ -78,10 +78,13 @@ C6.
      - Core-side handshake flops on ``reg_rst_n`` synchronized into ``clk``. No access starts in a core
        reset, and the core side drops its acknowledge in reset. The port takes no answer while a
        ``reg_clk`` copy of the core reset is asserted, so a pending request is carried out again after the
-       reset, on the registers as they are after it.
+       reset, on the registers as they are after it. That copy is asserted asynchronously and reaches
+       ``reg_ack`` alone; the request and the read data follow ``reg_ack``.
      - core reset in each cycle of a register transfer, with reads of registers that the reset changes;
        first access after each reset
-     - passes (bench runs ``core_sweep`` and ``core_reset`` on the RTL and on every level's netlists)
+     - passes (bench runs ``core_sweep`` and ``core_reset`` on the RTL and on every level's netlists;
+       the reset-crossing check of every final netlist, which fails on a top whose copy reaches three
+       registers)
    * - R8
      - After a core reset alone the credit counters are zero and the decoders return nothing, so the
        carriers stop and the merge buffers overflow.
