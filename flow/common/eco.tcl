@@ -225,6 +225,59 @@ if {[info exists ::env(FLOW_ECO_OUTPUT_DELAY_PORTS)]} {
     utl::info FLW 66 "[llength [get_ports $::env(FLOW_ECO_OUTPUT_DELAY_PORTS)]] outputs delayed"
 }
 
+# HOLD AT LISTED OUTPUTS
+# Flat timing counts the decoder link outputs from the partition register nearest the mean clock arrival of
+# both levels, which shares only the clock root with the link registers, where this session counts them
+# from a top register on their own clock branch. On the B0 top of runs/reset_crossing.rst that gave
+# dec_data[36] +20.4 ps of hold at FF here and -0.3 ps in flat timing, with about 80 ps of flat setup at SS.
+# A new BUFx2 at each pin cost up to 69 ps of setup at SS, so each listed output under the listed target
+# here keeps its port buffer and place, and takes the BUFx2, BUFx3 or BUFx4 of any threshold that reaches
+# the target with the most setup, or else the most hold, while setup keeps its margin.
+if {[info exists ::env(FLOW_ECO_OUTPUT_HOLD_PORTS)]} {
+    set choices {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp {^BUFx[234]_ASAP7_75t_(SL|L|R)$} [$master getName]]} { lappend choices $master }
+        }
+    }
+    proc ::output_hold_score {port} {
+        set hold [get_property $port slack_min]
+        set setup [get_property $port slack_max]
+        if {$setup < $::env(FLOW_ECO_SETUP_MARGIN)} { return -1e9 }
+        expr {$hold >= $::env(FLOW_ECO_OUTPUT_HOLD_TARGET) ? 1e6 + $setup : $hold}
+    }
+    set changed 0
+    foreach port [get_ports $::env(FLOW_ECO_OUTPUT_HOLD_PORTS)] {
+        if {[get_property $port slack_min] >= $::env(FLOW_ECO_OUTPUT_HOLD_TARGET)} continue
+        set bterm [$block findBTerm [get_full_name $port]]
+        set driver ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
+            utl::warn FLW 68 "[get_full_name $port]: no port buffer drives it, left as it is"
+            continue
+        }
+        set hold_before [get_property $port slack_min]
+        set kept [$driver getMaster]
+        set best [::output_hold_score $port]
+        foreach master $choices {
+            $driver swapMaster $master
+            set score [::output_hold_score $port]
+            if {$score > $best + 0.05} {
+                set best $score
+                set kept $master
+            }
+        }
+        $driver swapMaster $kept
+        $driver setDoNotTouch 1
+        incr changed
+        utl::info FLW 67 [format "%s: %s as %s, hold %.1f to %.1f ps, setup %.1f ps" [get_full_name $port] \
+            [$driver getName] [$kept getName] $hold_before [get_property $port slack_min] [get_property $port slack_max]]
+    }
+    utl::info FLW 69 "$changed listed outputs under the hold target"
+}
+
 # HOLD AT LISTED PORTS
 # This session takes its reference register for the port budgets at both corners, and sign-off at one, so
 # that the two read hold at some inputs apart by more than the margin: the decoder credit inputs came out

@@ -28,10 +28,17 @@ export FLOW_ECO_SETUP_MARGIN = 3
 export FLOW_ECO_HOLD_TARGETED = 1
 
 # The decoder credit inputs read hold up to 10 ps worse at sign-off than in the ECO's own timing
-# (flow/common/eco.tcl). On the top of runs/register_port.rst they read 3 to 5 ps worse in flat timing, and
-# a target of 10 ps left +9.6 ps of flat hold at FF and +7.9 ps of flat setup on the flow's extraction.
+# (flow/common/eco.tcl), and sign-off's extraction reads them about 4 ps shorter in hold than the flow's
+# (runs/register_port.rst). On the top of runs/reset_crossing.rst a target of 10 ps left -1.7 ps of flat
+# setup at SS and +14.8 ps of flat hold at FF on the flow's extraction, so the target is 8 ps.
 export FLOW_ECO_PORT_HOLD_PORTS = dec_credit*
-export FLOW_ECO_PORT_HOLD_TARGET = 10
+export FLOW_ECO_PORT_HOLD_TARGET = 8
+
+# The decoder link outputs read about 21 ps more hold in the ECO's own timing than in flat timing
+# (flow/common/eco.tcl), where B0's 10 ps of hold uncertainty left four of them under 0 ps at FF on the top
+# of runs/reset_crossing.rst. Their port buffers take a slower master where they are under 25 ps here.
+export FLOW_ECO_OUTPUT_HOLD_PORTS = dec_valid dec_carrier* dec_data*
+export FLOW_ECO_OUTPUT_HOLD_TARGET = 25
 
 # The top's own scan chain ends take a hold buffer for flat timing in shift mode (flow/common/eco.tcl)
 export FLOW_ECO_OUTPUT_DELAY_PORTS = scan_out[64] scan_out[65] scan_out[66] scan_out[67] scan_out[68] \
