@@ -18,9 +18,10 @@ fails where that can happen:
   describes, on a statement it can't parse, and where the number of asynchronously reset registers differs
   from --expect-async.
 
-It does not follow a reset through the asynchronous clear of a register to that register's output and on
-(the registers that this design clears asynchronously are the reset synchronizers' own flops, whose
-outputs are the resets it follows).
+The check is structural. It says which registers decide on each reset's assertion, not that the one
+register it allows resolves in time: reg_ack, the only one that is not the first flop of a reset tree,
+has a whole reg_clk cycle before the requester or the port reads it. Reconvergence of one reset with
+itself is not judged. The constraints are not read, so paths that only test mode opens count as well.
 
 Usage: check.py --netlist N.v --lib A.lib[.gz] ... --expect-async K [--report FILE]
 Exits 0 when every reset reaches at most one register of each clock, 1 otherwise.
