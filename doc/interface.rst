@@ -86,7 +86,8 @@ and reads 0 after a write. The port captures address, write enable and data in `
 it accepts a request, and the core works only from that copy.
 
 An access takes about six ``reg_clk`` cycles: ``reg_ack`` rises about five cycles after ``reg_req`` and
-falls three to four cycles after ``reg_req`` falls, so back-to-back accesses are about ten cycles (100 ns)
+falls at the first or second ``reg_clk`` edge after ``reg_req`` falls. A request that follows at once waits until
+the last access has ended on the core side, so back-to-back accesses are about eight cycles (80 ns)
 apart. Every address answers. Addresses that hold no register read
 0 and ignore writes. Bits outside a register's fields read 0 and ignore writes. Word addresses 0x000 to 0x0FF hold the top's registers, and carrier ``c`` occupies
 0x400 + 0x100 ``c`` to 0x4FF + 0x100 ``c`` with the register offsets below.

@@ -86,8 +86,9 @@ Main sizes and margins
 - A carrier consumes exactly one pair a step, and the channelizer offers at most one pair a cycle, so the
   elastic buffer fills only under ``hold``. At one pair a cycle five accepted pairs are in the write
   register, the memory read and the window, so its 128 pairs cover 123 cycles of hold. A hold set and
-  cleared by two register writes lasts longer (about 140 cycles at 709 ps, the spacing of two back-to-back
-  carrier writes in the register port's unit test), so at the full input rate it overflows the buffer.
+  cleared by two back-to-back register writes lasts about 113 cycles at 709 ps (the spacing of two carrier
+  writes in the register port's unit test), within that cover. One more ``reg_clk`` cycle between the two
+  writes (about 14 cycles) takes it past 123, and at the full input rate the buffer then overflows.
 - The merge buffer holds 512 symbols, 422 ns of one carrier at 1.212 Gsym/s, or about 590 cycles without
   credits.
 - The link carries 4 symbols a cycle, 5,640 Msym/s, against 4,848 Msym/s for four carriers offered 1%
@@ -216,7 +217,8 @@ synchronizer into ``clk`` for the core side of the register port, and ``rst_n`` 
 acknowledge in reset, so an access that is pending then is carried out again once the reset ends, on the
 registers as they are after it. That output is asserted asynchronously, so ``reg_ack`` alone takes it: the
 request falls in the cycle after ``reg_ack`` rises, and the read data loads at every edge at which
-``reg_ack`` may rise. Each asynchronously asserted reset reaches the data input of one register of each
+``reg_ack`` may rise. ``reg_ack`` falls with ``reg_req``, and the next access is accepted once the
+acknowledge of the last one has fallen on the core side. Each asynchronously asserted reset reaches the data input of one register of each
 clock and no more (the root of the core reset tree, the two port reset registers and ``reg_ack``), so no
 two registers can resolve its assertion differently. A check of every level's final netlist holds this. Every other flop uses the synchronized
 reset as a synchronous reset, through a pipelined reset tree, because ASAP7 scan flops have no

@@ -46,7 +46,9 @@ module str_regs (
   // registers as they are after the reset. The reg_clk copy of the core reset is asserted asynchronously,
   // so reg_ack alone takes it: the request falls in the cycle after reg_ack rises, and the read data loads
   // at every edge at which reg_ack may rise, so it holds the answered data whichever way that edge resolves.
-  assign accept = reg_req & ~launch_q & ~port_request_q & ~reg_ack;
+  // reg_ack falls with reg_req, and the next access is accepted once the acknowledge of the last one has
+  // fallen on the core side, so accesses follow each other as closely as when the request fell with reg_ack.
+  assign accept = reg_req & ~launch_q & ~port_request_q & ~reg_ack & ~ack_sync;
   assign answer_ready = port_request_q & ack_sync;
   assign answer_load = answer_ready & core_rst_reg_n;
 
@@ -75,7 +77,7 @@ module str_regs (
     end else begin
       launch_q <= accept;
       port_request_q <= launch_q | (port_request_q & ~reg_ack);
-      reg_ack <= answer_load | (reg_ack & (reg_req | ack_sync));
+      reg_ack <= answer_load | (reg_ack & reg_req);
     end
   end
 

@@ -399,8 +399,9 @@ module str_regs_tb;
 
     // BACK-TO-BACK ACCESSES
     // Two carrier writes back to back reach the carrier this far apart, which is how long a hold set and
-    // cleared by two register writes lasts: longer than the 123 cycles of hold that the elastic buffer
-    // covers at one pair a cycle. The acknowledge comes within six register clock cycles of the request.
+    // cleared by two register writes lasts at the least: within the 123 cycles of hold that the elastic
+    // buffer covers at one pair a cycle. The acknowledge comes within six register clock cycles of the
+    // request.
     begin
       realtime request_at;
       realtime first_at;
@@ -419,7 +420,7 @@ module str_regs_tb;
       join
       $display("str_regs: back-to-back carrier writes reach the carrier %0.1f ns (%0d core cycles) apart",
                spacing, $rtoi(spacing / 0.709 + 0.5));
-      if (spacing <= 123 * 0.709) fail("back-to-back writes reach the carrier within 123 core cycles");
+      if (spacing > 123 * 0.709) fail("back-to-back writes reach the carrier more than 123 core cycles apart");
       fork
         access(1'b0, 12'h001, '0);
         begin
