@@ -9,8 +9,12 @@ set_dont_use $::env(FLOW_DONT_USE)
 read_db $::env(FLOW_ECO_SOURCE)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_ECO_SDC)
-set_propagated_clock [all_clocks]
+# With FLOW_ECO_LATE_CONSTRAINTS the constraints are read after the extraction (CONSTRAINTS below).
+set late_constraints [expr {[info exists ::env(FLOW_ECO_LATE_CONSTRAINTS)] && $::env(FLOW_ECO_LATE_CONSTRAINTS)}]
+if {!$late_constraints} {
+    read_sdc $::env(FLOW_ECO_SDC)
+    set_propagated_clock [all_clocks]
+}
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 
@@ -24,6 +28,18 @@ proc ::eco_extract {name} {
     read_spef $spef
 }
 eco_extract eco_before
+
+# CONSTRAINTS
+# The port budgets count from the register nearest the mean clock arrival, which the constraints choose as
+# they are read. Read with the extraction in, as sign-off reads them, they choose sign-off's register. Read
+# before it, they took another one on the A0 top of runs/reset_crossing.rst, where the credit inputs then
+# read 13 to 15 ps less hold here than at sign-off. The extraction is read again after them, as flat timing
+# does. The partitions' ECOs keep the earlier order, in which their signed-off layouts were made.
+if {$late_constraints} {
+    read_sdc $::env(FLOW_ECO_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef [file join $::env(FLOW_ECO_RESULTS) eco_before.spef]
+}
 
 proc ::eco_report {title} {
     utl::info FLW 60 [format "%s: setup %.1f ps, hold %.1f ps, slew violations %d" $title \
@@ -161,8 +177,40 @@ if {![info exists ::env(FLOW_ECO_HOLD_TARGETED)]} {
     set dbu [$block getDbUnitsPerMicron]
     set stepped 0
     set added 0
+    # The registers behind the listed hold ports take their hold from the step at those ports below, which
+    # chooses among the delay cells already on their paths: a buffer added here would only lengthen them.
+    # On the B0 top of runs/reset_crossing.rst this repair put two more buffers before each credit
+    # register, and the best mix of the four then left -13 ps of setup at SS in the final report.
+    set port_held {}
+    if {[info exists ::env(FLOW_ECO_PORT_HOLD_PORTS)]} {
+        set walk {}
+        foreach bterm [$block getBTerms] {
+            if {[string match $::env(FLOW_ECO_PORT_HOLD_PORTS) [$bterm getName]]} { lappend walk [$bterm getNet] }
+        }
+        set visited {}
+        while {[llength $walk]} {
+            set next {}
+            foreach net $walk {
+                if {[dict exists $visited [$net getName]]} continue
+                dict set visited [$net getName] 1
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[[$inst getMaster] isSequential]} {
+                        dict set port_held $iterm 1
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
+                    }
+                }
+            }
+            set walk $next
+        }
+    }
     foreach pin [all_registers -data_pins] {
         if {[get_property $pin slack_min] >= $::env(FLOW_ECO_HOLD_MARGIN)} continue
+        if {[dict exists $port_held [sta::sta_to_db_pin $pin]]} continue
         set iterm [sta::sta_to_db_pin $pin]
         # Hold buffers on the path, nearest first
         set path {}

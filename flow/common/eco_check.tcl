@@ -10,8 +10,6 @@ unset -nocomplain ::env(FLOW_TEST_PORTS)
 read_db $::env(FLOW_ECO_SOURCE)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_ECO_SDC)
-set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
 # PARTITION ABSTRACT
@@ -38,6 +36,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file join $::env(FLOW_ECO_RESULTS) eco_check.spef]
 write_spef $spef
+read_spef $spef
+# The constraints choose their reference register for the port budgets as they are read, so they are read
+# with the extraction in, as sign-off reads them (flow/common/eco.tcl), and the extraction again after.
+read_sdc $::env(FLOW_ECO_SDC)
+set_propagated_clock [all_clocks]
 read_spef $spef
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

@@ -27,15 +27,18 @@ export FLOW_ECO_SETUP_MARGIN = 3
 # Hold is mended endpoint by endpoint on the extracted layout (flow/common/eco.tcl)
 export FLOW_ECO_HOLD_TARGETED = 1
 
-# The decoder credit inputs read hold up to 10 ps worse at sign-off than in the ECO's own timing
-# (flow/common/eco.tcl), and sign-off's extraction reads them about 4 ps shorter in hold than the flow's
-# (runs/register_port.rst). On the top of runs/reset_crossing.rst a target of 10 ps left -1.7 ps of flat
-# setup at SS and +14.8 ps of flat hold at FF on the flow's extraction, so the target is 8 ps.
+# The constraints are read after the extraction, so that the port budgets count from sign-off's reference
+# register (flow/common/eco.tcl)
+export FLOW_ECO_LATE_CONSTRAINTS = 1
+
+# The decoder credit inputs: with the constraints read after the extraction, the ECO's own timing reads
+# their hold within about 2 ps of sign-off's on the top of runs/reset_crossing.rst (it read 13 to 15 ps
+# less before), so the target is 5 ps.
 export FLOW_ECO_PORT_HOLD_PORTS = dec_credit*
-export FLOW_ECO_PORT_HOLD_TARGET = 8
+export FLOW_ECO_PORT_HOLD_TARGET = 5
 
 # The decoder link outputs read about 21 ps more hold in the ECO's own timing than in flat timing
-# (flow/common/eco.tcl), where B0's 10 ps of hold uncertainty left four of them under 0 ps at FF on the top
+# (flow/common/eco.tcl), where B0's 10 ps of hold uncertainty left four of them under 0 ps at FF on a top
 # of runs/reset_crossing.rst. Their port buffers take a slower master where they are under 25 ps here.
 export FLOW_ECO_OUTPUT_HOLD_PORTS = dec_valid dec_carrier* dec_data*
 export FLOW_ECO_OUTPUT_HOLD_TARGET = 25
