@@ -1,42 +1,49 @@
 Since release 1.2
 =================
 
-Main after release 1.2 (``3a19966``) repairs the register port, so the top of every revision is laid out
-and signed off again. The four partitions are those of release 1.2, byte for byte. No release run has been
-made on main yet. Its figures come from the runs of the development build in ``runs/register_port.rst``.
+Main after release 1.2 (``3a19966``) repairs the register port twice over, so the top of every revision is
+laid out and signed off again. The four partitions are those of release 1.2, byte for byte. No release run
+has been made on main yet. Its figures come from the runs of the development build in
+``runs/register_port.rst`` and ``runs/reset_crossing.rst``.
 
 Register port
 -------------
 
-An access that the core side had already carried out when ``rst_n`` fell was still answered after the
-reset, so a write was acknowledged and then cleared, and a read returned the value from before the reset.
-The testbench's ``core_sweep`` run found it at 26 of 116 offsets (BP1). The port now takes no answer while
-a ``reg_clk`` copy of the core reset is asserted, its request falls only with an answer, and the core side
-drops its acknowledge in reset, so a pending request is carried out again after the reset. An access that
-``reg_ack`` answers after ``rst_n`` falls acts on the registers as they are after the reset, as the
-interface document (Resets) requires. The testbench passes on the RTL (BP2) and on every level's netlists
-in sign-off.
+- An access that is pending when ``rst_n`` falls is carried out again after the reset, on the registers as
+  they are after it, as the interface document (Resets) requires: the port takes no answer while a
+  ``reg_clk`` copy of the core reset is asserted, and the core side drops its acknowledge in reset.
+- That copy is asserted asynchronously, so ``reg_ack`` alone takes it. The request falls in the cycle after
+  ``reg_ack`` rises, the read data loads at every edge at which ``reg_ack`` may rise, ``reg_ack`` falls
+  with ``reg_req``, and the next access is accepted once the core side's acknowledge has fallen.
+- ``reg_ack`` rises about five ``reg_clk`` cycles after ``reg_req``, and back-to-back accesses are about
+  eight cycles (80 ns) apart, one cycle closer than in release 1.2. A hold set and cleared by two
+  back-to-back register writes now lasts about 113 core cycles, within the elastic buffer's 123 cycles of
+  cover (the plan, Main sizes and margins).
+- The testbench passes on the RTL at 709 ps and 666 ps and on every level's netlists in sign-off, with
+  ``core_sweep`` and ``port_sweep`` at 16 more seeds (BP4). A check of every level's final netlist
+  (``make reset-crossing``) holds each asynchronously asserted reset to one register of each clock, and
+  fails on a top with the fault put back (``make reset-crossing-bad``).
 
 Layouts and sign-off
 --------------------
 
-Each top is built again from the repaired RTL by its own flow: A0's from synthesis, B0's by the timing ECO
-on it, C0's as B0's top timed with the C0 partition, and D0's from synthesis. The B0 ECO's step at the
-decoder credit inputs now chooses the masters of every delay cell between the port and the register
-together, since sizing the nearest alone left B0's top at +0.55 ps setup and flat timing 2.49 ps short
-(S20, F9).
+Each top is built again by its own flow: A0's from synthesis, B0's by the timing ECO on it, C0's as B0's
+top timed with the C0 partition, and D0's from synthesis. The B0 ECO reads the constraints after the
+extraction, so that the port budgets count from the same reference register as at sign-off, chooses the
+delay cells at the credit inputs for a hold target of 5 ps, and gives the port buffers of the decoder link
+outputs slower masters where flat timing needs more hold.
 
 ====================  ========================================  ===============
 level                 layout                                    DEF (SHA-256)
 ====================  ========================================  ===============
 ``str_carrier``       release 1.2's                             ``f04fd4d5``
-``str_top``           new, from synthesis (TL1)                 ``14eb3aed``
+``str_top``           new, from synthesis (TL4)                 ``06be5a5c``
 ``str_carrier_b0``    release 1.2's                             ``977e2d71``
-``str_top_b0``        the timing ECO on the new A0 top (TL2)    ``044d95b2``
+``str_top_b0``        the timing ECO on the new A0 top (TL4)    ``b5ab6470``
 ``str_carrier_c0``    release 1.2's                             ``68c9db11``
-``str_top_c0``        B0's top, timed with the C0 partition     ``044d95b2``
+``str_top_c0``        B0's top, timed with the C0 partition     ``b5ab6470``
 ``str_carrier_d0``    release 1.2's                             ``4dfceebb``
-``str_top_d0``        new, from synthesis (TL1)                 ``155f3dd0``
+``str_top_d0``        new, from synthesis (TL4)                 ``48c63035``
 ====================  ========================================  ===============
 
 Each level was signed off again, partitions ahead of their tops:
@@ -44,38 +51,39 @@ Each level was signed off again, partitions ahead of their tops:
 ===================  =====  ===============  ==========================  ===========================
 level                run    verdict          setup SS / hold FF          release 1.2 (REL6)
 ===================  =====  ===============  ==========================  ===========================
-``str_carrier``      S22    SIGNOFF PASS     +14.741 / +5.312 ps         the same
-``str_top``          S23    SIGNOFF PASS     +27.021 / +4.605 ps         +19.141 / +2.279 ps
-``str_carrier_b0``   S19    SIGNOFF PASS     +12.885 / +4.227 ps         the same
-``str_top_b0``       S24    SIGNOFF PASS     +16.523 / +3.816 ps         +17.193 / +2.146 ps
-``str_carrier_c0``   S21    SIGNOFF PASS     +9.637 / +4.227 ps          the same
-``str_top_c0``       S25    SIGNOFF PASS     +16.523 / +3.816 ps         +17.193 / +2.146 ps
-``str_carrier_d0``   SD4    SIGNOFF PASS     +7.788 / +5.077 ps          the same
-``str_top_d0``       ST4    SIGNOFF PASS     +6.287 / +2.373 ps          +8.448 / +2.573 ps
+``str_carrier``      S27    SIGNOFF PASS     +14.741 / +5.312 ps         the same
+``str_top``          S28    SIGNOFF PASS     +17.619 / +5.661 ps         +19.141 / +2.279 ps
+``str_carrier_b0``   S29    SIGNOFF PASS     +12.885 / +4.227 ps         the same
+``str_top_b0``       S31    SIGNOFF PASS     +10.905 / +2.337 ps         +17.193 / +2.146 ps
+``str_carrier_c0``   S30    SIGNOFF PASS     +9.637 / +4.227 ps          the same
+``str_top_c0``       S32    SIGNOFF PASS     +10.905 / +2.337 ps         +17.193 / +2.146 ps
+``str_carrier_d0``   SD6    SIGNOFF PASS     +7.788 / +5.077 ps          the same
+``str_top_d0``       ST5    SIGNOFF PASS     +18.381 / +1.738 ps         +8.448 / +2.573 ps
 ===================  =====  ===============  ==========================  ===========================
 
-SC1 (``make signoff-checks`` after the last sign-off run, commit 440d4de's layouts) ran every own sign-off
-script and each passed:
+SC2 (``make signoff-checks`` after the last sign-off run, on the layouts of commit 25ab1d3's checksums) ran
+every own sign-off script in 20 minutes, beside ``make handoff``, and each passed:
 
 - latency tests of A0 and B0, of C0's copy and of D0's copy
 - constraint targets of B0, C0 and D0, 8 sessions each
-- flat timing on sign-off's extraction, setup SS / hold FF in ``func`` and ``shift``: A0 +11.71 / +1.65
-  ps, B0 +11.78 / +3.79 ps, C0 +7.91 / +3.79 ps, D0 +7.49 / +2.16 ps (release 1.2: +14.16 / +2.29,
-  +11.77 / +2.16, +7.91 / +2.16, +7.49 / +2.54 ps)
-- port registers within 26.5 ps (A0 to C0) and 18.4 ps (D0) of the mean of both levels
-- IR sums 2.509% / 1.647% (A0), 2.516% / 1.651% (B0), 2.514% / 1.650% (C0), 2.651% / 1.962% (D0)
+- flat timing on sign-off's extraction, setup SS / hold FF in ``func`` and ``shift``: A0 +9.40 / +5.28
+  ps, B0 +3.25 / +2.31 ps, C0 +6.68 / +2.31 ps, D0 +7.49 / +1.64 ps
+- port registers within 26.8 ps (A0), 26.7 ps (B0, C0) and 27.9 ps (D0, window 33.3 ps) of the mean of
+  both levels
+- IR sums 2.561% / 1.678% (A0), 2.569% / 1.682% (B0), 2.567% / 1.681% (C0), 2.712% / 2.006% (D0)
 - SRAM risk: closest setup +100.15 ps (A0 to C0) and +35.36 ps (D0), closest hold +24.15, +22.17, +22.17
-  and +27.05 ps
+  and +27.05 ps, as before
 - scan shift of every revision's partition, top and whole block, and the four-state and random-start
   simulations
-- layout metrics: SLVT 12.93% (A0), 13.00% (B0, C0) and 5.89% (D0) of the top's cells, hold buffers 5.34%,
-  5.39%, 5.39% and 4.67% of its cell area, the partitions as in release 1.2, channels 11.34 and 10.80 um
+- layout metrics: SLVT 10.09% (A0), 10.14% (B0, C0) and 6.62% (D0) of the top's cells, hold buffers 5.11%,
+  5.16%, 5.16% and 5.11% of its cell area, the partitions as in release 1.2, channels 11.34 and 10.80 um
 - frozen checks of B0 against A0 and C0 against B0, and the floorplan and scan checks of the placed and
   routed levels, the D0 partition's utilization listed (73.8% placed, 76.0% routed)
+- the reset-crossing check on all eight final netlists, and its failure on the patched top
 
-A0's flat hold of +1.65 ps lies at ``credit_q[1]``, behind A0's route hold step; at the B0 top the credit
-registers keep +5.66 to +6.60 ps of flat hold and +13.49 to +18.52 ps of flat setup.
-
+The smallest margins are D0's: +1.74 ps of hold at the top (ST5, at ``u_regs.captured_wdata[17]``) and
++1.64 ps of flat hold (``dec_data[5]``). At the B0 top the credit registers keep +3.25 to +11.07 ps of flat
+setup at SS and +5.15 to +9.44 ps of flat hold at FF (FX1, on the same extraction).
 
 Other changes since 1.2
 -----------------------
@@ -83,8 +91,8 @@ Other changes since 1.2
 - ``make signoff`` runs the project's own sign-off scripts of every revision after the eight sign-offs
   (``make signoff-checks``) and fails when one of them fails: the latency tests, the constraint targets,
   flat timing, clock skew, the IR sum and the SRAM risk figures, the scan shift simulations of all four
-  revisions and the four-state simulations, the layout metrics, the frozen checks, and the floorplan and
-  scan checks of the placed and routed levels.
+  revisions and the four-state simulations, the layout metrics, the frozen checks, the floorplan and scan
+  checks of the placed and routed levels, and the reset-crossing check with its bad case.
 - The floorplan and scan check takes its listed misses from ``tests/pending`` itself, one miss of one level
   per row, so that the D0 partition's utilization no longer waives the rest of that check. CI fails a
   listed level with a turned macro (``make floorplan-listed-bad``), and ``make`` runs the D0 partition's
@@ -96,13 +104,17 @@ Other changes since 1.2
 Open and listed items
 ---------------------
 
-- The items of release 1.2 stand, with main's smallest margins: hold +2.37 ps at the D0 top (ST4), flat
-  hold +1.65 ps in A0 at a credit register and +2.16 ps in D0 (SC1).
-- The credit inputs' delay cells are chosen by the flow's own rules against the layout flow's timing,
-  which reads them 3 to 5 ps away from sign-off's in hold on main's B0 top.
+- The items of release 1.2 stand, with main's smallest margins: hold +1.74 ps at the D0 top (ST5), flat hold
+  +1.64 ps in D0 and flat setup +3.25 ps in B0 at a credit register (SC2).
+- The layout flows of the A0 and D0 tops and the partitions' ECOs read the constraints before the
+  extraction, so their own timing of the port budgets can count from another reference register than
+  sign-off's: at the credit inputs of TL4's A0 top the two read hold 13 to 15 ps apart. Only the B0 ECO
+  and the C0 top check read them after it.
+- The credit inputs' window and the decoder link outputs' hold depend on where each new top layout puts the
+  link registers' clock against that reference; TL3's and TL4's B0 tops needed ECO changes for it.
 - ``make layout-metrics`` reads the A0 partition's floorplan utilization as 61.36%, where S7 recorded
   61.99% on the same floorplan. The difference has not been traced.
-- Main has had no release run: CI13 and SC1 ran in the development build and a clean clone, not ``make
+- Main has had no release run: the sign-off runs and SC2 ran in the development build, not ``make
   signoff`` from a clean clone.
 
 Release 1.2

@@ -62,6 +62,16 @@ level                run    elapsed      peak, tree  largest single  verdict
 ``str_top_d0``       ST4    1,903 s      20.0 GB     8.4 GB          SIGNOFF PASS
 ``str_top_b0``       S24    2,034 s      19.4 GB     9.6 GB          SIGNOFF PASS
 ``str_top_c0``       S25    1,986 s      18.6 GB     9.9 GB          SIGNOFF PASS
+``str_carrier``      S26    1,900 s      23.1 GB     8.4 GB          SIGNOFF PASS
+``str_carrier_d0``   SD5    1,785 s      22.9 GB     8.0 GB          SIGNOFF FAIL
+``str_carrier``      S27    1,646 s      29.3 GB     8.6 GB          SIGNOFF PASS
+``str_carrier_d0``   SD6    1,618 s      22.8 GB     8.5 GB          SIGNOFF PASS
+``str_top``          S28    1,871 s      18.1 GB     9.4 GB          SIGNOFF PASS
+``str_top_d0``       ST5    1,952 s      19.4 GB     8.5 GB          SIGNOFF PASS
+``str_carrier_b0``   S29    1,665 s      27.7 GB     12.6 GB         SIGNOFF PASS
+``str_carrier_c0``   S30    1,364 s      24.9 GB     13.3 GB         SIGNOFF PASS
+``str_top_b0``       S31    1,767 s      18.3 GB     10.3 GB         SIGNOFF PASS
+``str_top_c0``       S32    1,745 s      18.9 GB     8.8 GB          SIGNOFF PASS
 ===================  =====  ===========  ==========  ==============  ===============
 
 SD1, ST1, SD2 and ST2 are D0's first full sign-offs, which fail on setup slack (``first_pass_d0.rst``); each
@@ -97,6 +107,12 @@ S19 to S25, SD4 and ST4 ran on the development build of ``runs/register_port.rst
 Beside them ran, at times, the hand-off builds (``make handoff-d0``, which peaked at 17.3 GB, beside S19 and
 ``make handoff`` beside S20) and the CI checks CI12 and CI13 (beside S23, ST4, S24 and S25). ST4 and S23 took
 12% and 28% longer than REL6's runs of their levels.
+
+S26 to S32, SD5, SD6 and ST5 ran on the development build of ``runs/reset_crossing.rst``. The partitions
+ran one at a time, at times beside layout runs and sign-off's extraction of other levels. The tops ran two
+at a time, S28 beside ST5 and S31 beside S32, 90 s apart: the machine's memory in use, read every 15 s,
+stayed at or under 30 GB with S28 and ST5 together and 33 GB with S31 and S32, and each pair took about 33
+minutes where two runs in turn take an hour. ``make signoff`` still runs one level at a time.
 
 The CI check peaked at 19.2 GB over its whole run (CI11, its largest process 4.0 GB, in synthesis), so it
 does not fit beside a partition's sign-off either, and REL6 ran the two in turn.
