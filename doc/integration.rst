@@ -18,13 +18,14 @@ signed off all four from a clean clone of the release commit, as REL5 did the fi
 quote. The views for integration are built by ``make handoff`` (Hand-off views below).
 
 Main since release 1.2 holds the repaired register port, and its top of each revision is a new layout,
-signed off in S23 (A0), S24 (B0), S25 (C0) and ST4 (D0) with the partitions of release 1.2 (S22, S19, S21
-and SD4 repeat their figures). Pins, widths, budgets, constraints, outlines and the partitions are
-unchanged. The tables below that quote S9, S13, S18 or ST3 describe release 1.2's tops, and their top-level
-figures (clock arrivals, slacks at the port groups, power, drop) differ on main's tops, whose sign-off and
-flat timing figures are in ``runs/register_port.rst``. Main's hand-off (H4, HD2) reads back all 48
-standalone constraint files with no miss, and its top views agree with flat timing within 0.83 ps (A0 to
-C0) and 0.61 ps (D0).
+signed off in S28 (A0), S31 (B0), S32 (C0) and ST5 (D0) with the partitions of release 1.2 (S27, S29, S30
+and SD6). Pins, widths, budgets, constraints, outlines and the partitions are unchanged; the register
+port's acknowledge falls with ``reg_req``, and back-to-back accesses are about eight ``reg_clk`` cycles
+apart (the interface document, Register port). The tables below that quote S9, S13, S18 or ST3 describe
+release 1.2's tops, and their top-level figures (clock arrivals, slacks at the port groups, power, drop)
+differ on main's tops, whose sign-off and flat timing figures are in ``runs/reset_crossing.rst``. Main's
+hand-off (H5, HD3) reads back all 48 standalone constraint files with no miss, and its top views agree
+with flat timing within 0.61 ps (A0 to C0) and 0.62 ps (D0).
 
 Outline
 -------

@@ -85,6 +85,10 @@ The smallest margins are D0's: +1.74 ps of hold at the top (ST5, at ``u_regs.cap
 +1.64 ps of flat hold (``dec_data[5]``). At the B0 top the credit registers keep +3.25 to +11.07 ps of flat
 setup at SS and +5.15 to +9.44 ps of flat hold at FF (FX1, on the same extraction).
 
+``make handoff`` and ``make handoff-d0`` (H5, HD3) write 112 and 32 files on sign-off's extraction; the
+48 standalone constraint files read back with no miss, and the top's views agree with flat timing within
+0.62 ps.
+
 Other changes since 1.2
 -----------------------
 

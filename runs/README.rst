@@ -521,13 +521,53 @@ Register port repair (``register_port.rst``):
   C0) and 0.61 ps (D0) of flat timing; the manifests in ``runs/`` are theirs. ``make handoff-d0`` peaked at
   17.3 GB of memory.
 
+Register port reset crossing (``reset_crossing.rst``):
+
+- RX1 (commits 5e6d1aa and b3a33e9, ``make reset-crossing``): every asynchronously asserted reset of the
+  repaired top reaches one register of each clock or none, and the partitions have none; on the top
+  synthesized with ``tests/resets/answer_gate.patch`` the check fails on the three ``reg_clk`` registers.
+- BP3 (commit abb790c, ``reg_ack`` alone taking the core reset's ``reg_clk`` copy): the testbench's eleven
+  runs pass at 709 ps, ``core_sweep`` and ``port_sweep`` at seeds 1 to 8 and 11 to 18; back-to-back
+  carrier writes 140 core cycles apart.
+- S26 and SD5 (``signoff run --record`` of the A0 and D0 partitions on BP3's RTL): S26 SIGNOFF PASS
+  (superseded by S27); SD5 SIGNOFF FAIL, the testbench's ``fixed`` run at 666 ps stopped by its
+  100,000-cycle watchdog in bench, mutants and gatesim.
+- TL3 (BP3's RTL, commit 0613c94's B0 ECO): new tops, the partitions byte for byte; B0's first ECO missed
+  flat timing on the flow's extraction by 1.68 ps setup and 0.34 ps hold, the port buffer step mended the
+  hold. Superseded.
+- BP4 (commit b3a33e9, ``reg_ack`` falling with ``reg_req``): the eleven runs pass at 709 ps and 666 ps
+  (``fixed`` in 78,767 and 83,507 cycles), ``core_sweep`` and ``port_sweep`` at the 16 seeds; back-to-back
+  carrier writes 113 core cycles apart.
+- TL4 (BP4's RTL, commit a813428's flow): tops A0 ``06be5a5c``, B0 and C0 ``b5ab6470``, D0 ``48c63035``,
+  the partitions byte for byte; all four top netlists equal to the RTL.
+- SL1 and SL2 (``signoff run --only slack`` on TL4's B0 top before and after commit a813428): setup
+  -19.9 ps at ``credit_q[2]``, then +10.9 ps setup and +2.34 ps hold; on A0's and D0's tops +17.6 / +5.66
+  ps and +18.4 / +1.74 ps.
+- FX1 (flat timing of TL4 on the extraction of ``make LEVEL-handoff-extraction``): A0 +9.40 / +5.28 ps,
+  B0 +3.25 / +2.31 ps, C0 +6.68 / +2.31 ps, D0 +7.49 / +1.64 ps.
+- S27, SD6, S29 and S30 (``signoff run --record`` of the four partitions on BP4's RTL, one at a time):
+  SIGNOFF PASS, setup SS / hold FF +14.741 / +5.312, +7.788 / +5.077, +12.885 / +4.227 and +9.637 /
+  +4.227 ps as in release 1.2; the bench's window and the power follow the faster register port (80.4,
+  88.2, 80.7 and 80.6 mW).
+- S28, ST5, S31 and S32 (``signoff run --record`` of TL4's A0, D0, B0 and C0 tops after their partitions,
+  two at a time): SIGNOFF PASS, +17.619 / +5.661, +18.381 / +1.738, +10.905 / +2.337 and +10.905 / +2.337
+  ps; IR 2.292%, 2.403%, 2.299% and 2.297% VDD.
+- SC2 (``make signoff-checks`` after S32): every own sign-off script passed (``reset_crossing.rst``); flat
+  timing A0 +9.40 / +5.28 ps, B0 +3.25 / +2.31 ps, C0 +6.68 / +2.31 ps, D0 +7.49 / +1.64 ps; the
+  reset-crossing check on all eight final netlists and on the patched top.
+- H5 and HD3 (``make handoff`` and ``make handoff-d0`` after SC2 started, on TL4): 112 and 32 files, 48
+  standalone constraint files with no read-back miss, the top's views within 0.61 ps (A0 to C0) and 0.62
+  ps (D0) of flat timing, the doctored view failing; the manifests in ``runs/`` are theirs, and all eight
+  DEFs equal their checksums.
+
 Records: ``first_placement.rst`` (the long paths and their fixes), ``first_full_pass.rst`` (clock trees,
 routing and the first full sign-off of both levels), ``closure_a0.rst`` (power grids, reset removal, the
 credit inputs and flat timing up to A0), ``b0_preview.rst`` (B0's constraints on A0's layouts),
 ``closure_b0.rst`` (the B0 ECO to sign-off), ``closure_c0.rst`` (the C0 functional ECO to sign-off),
 ``first_pass_d0.rst`` (revision D0 at 666 ps from its first synthesis to its RTL freeze),
 ``closure_d0.rst`` (D0's closure to sign-off at both levels), ``register_port.rst`` (the register
-port repair, the new tops and their sign-off),
+port repair, the new tops and their sign-off), ``reset_crossing.rst`` (the register port's reset crossing,
+the tops laid out again and every level signed off again),
 ``sram_risk.rst`` (macro paths with the macros' timing
 scaled to SS and FF), ``resources.rst`` (time and memory of the sign-off runs).
 
@@ -535,9 +575,9 @@ Generated files: ``release_1.0.txt``, ``release_1.0.1.txt``, ``release_1.1.txt``
 are written by ``release_excerpt.sh`` from the logs of REL3, REL4, REL5 and REL6 (the first by its version
 of 1.0, the second by that of 1.0.1, before the C0 levels and the ECO report were added, the third by that
 of 1.1, before the D0 levels, D0's hand-off and the checksum logs were added), and
-``handoff_manifest.sha256`` holds the checksums that the Makefile's ``handoff`` target wrote in run H4, in the
+``handoff_manifest.sha256`` holds the checksums that the Makefile's ``handoff`` target wrote in run H5, in the
 order of its ``MANIFEST.sha256`` (``make handoff-manifest`` checks a rebuild against it), and
-``handoff_manifest_d0.sha256`` is the ``MANIFEST_d0.sha256`` that ``make handoff-d0`` wrote in run HD2
+``handoff_manifest_d0.sha256`` is the ``MANIFEST_d0.sha256`` that ``make handoff-d0`` wrote in run HD3
 (``make handoff-manifest-d0`` checks a rebuild against it). ``layout_checksums.sha256`` and
-``layout_checksums_d0.sha256`` are ``sha256sum`` of the DEFs of TL1 and TL2, which are signed off, and
+``layout_checksums_d0.sha256`` are ``sha256sum`` of the DEFs of TL4, which are signed off, and
 ``signoff.csv`` is written by ``signoff run --record``.

@@ -160,3 +160,14 @@ every own sign-off script in 20 minutes, beside ``make handoff``, and each passe
 The smallest margins are D0's: +1.74 ps of hold at the top (ST5, at ``u_regs.captured_wdata[17]``) and
 +1.64 ps of flat hold (``dec_data[5]``). At the B0 top the credit registers keep +3.25 to +11.07 ps of flat
 setup at SS and +5.15 to +9.44 ps of flat hold at FF (FX1, on the same extraction).
+
+Hand-off
+--------
+
+H5 and HD3 (``make handoff`` beside SC2, then ``make handoff-d0``) wrote 112 and 32 files on sign-off's
+extraction, and the 48 standalone constraint files read back with no miss. The top's views agree with
+flat timing within 0.61 ps (A0 to C0) and 0.62 ps (D0), and the doctored view fails the view check. The
+manifests in ``runs/`` are theirs, and ``make handoff-manifest``, ``make handoff-manifest-d0``, ``make
+layout-checksums`` and ``make layout-checksums-d0`` pass on the build that made them.
+
+No ECO or metal-change script became unneeded: the flows are query-based and were rerun as they are.
