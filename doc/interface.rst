@@ -199,9 +199,11 @@ port                 dir    meaning
 ``scan_out[15:0]``   out    scan chain outputs
 ===================  =====  ===============================================================
 
-The datapath leaves reset in the second cycle after ``enable`` rises, the first in which it accepts a pair,
-with the settings of every write requested before the cycle of the rise. It is in reset from the second
-cycle after ``enable`` falls, and ``sym_valid`` is low from the third.
+The datapath leaves reset in the second cycle after ``enable`` rises, the first in which it accepts a pair.
+It runs with the settings of every write requested two or more cycles before the rise, and with none
+requested in the cycle of the rise or later. A write requested in the cycle before the rise reaches every
+setting but ``TAP_INIT_i``. The datapath is in reset from the second cycle after ``enable`` falls, and
+``sym_valid`` is low from the third.
 
 Resets
 ------
